@@ -94,3 +94,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_line_words_per_kcycle"
 min = 1000
+
+# Outline fixed at RTL freeze: 2878.85 x 2056.32 um, 1.4:1, long side east-west,
+# from 46% utilization of cells and SRAMs over the core.
+[[goal]]
+figure = "die_area_um2"
+min = 5919300
+max = 5920400
