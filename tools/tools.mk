@@ -1,4 +1,4 @@
-# Tool commands for synthesis and equivalence checking, included by the Makefile
+# Tool commands for synthesis, unit simulation and equivalence checking, included by the Makefile
 
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 KIT_LIBS := $(PDK_ROOT)/sky130A/libs.ref
@@ -8,6 +8,11 @@ SRAM_LIB := $(KIT_LIBS)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
 # Synthesis
 SYNTHESIZE = gatesyn tools/synth.tcl
 UNIT_TABLE = python3 tools/unit_table.py
+
+# Simulation
+# Unit testbenches on the RTL: tests/unit/run_units.py fills in {filelist} and
+# {top} and adds each run's plusargs.
+UNIT_SIMULATOR = poppy sim --timescale 1ns/1ps --seed 1 -f {filelist} --top {top}
 
 # Place and route
 # laypnr runs the stock flow's OpenROAD steps and scripts.
