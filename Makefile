@@ -9,6 +9,7 @@ SIGNOFF_CONFIG = signoff/fec_decoder.toml
 
 include Makefile.synth.mk
 include Makefile.layout.mk
+include Makefile.units.mk
 -include Makefile.signoff.mk
 
 # The layout names its inputs by absolute path
@@ -18,7 +19,8 @@ $(CURDIR)/build/grade/%: build/grade/derates.sdc ;
 .PHONY: help model vectors bench early ci
 
 help:
-	@echo "make ci         what CI runs: model, bench and mutants, synthesis, placement, checks"
+	@echo "make ci         what CI runs: model, unit benches, bench and mutants, synthesis, placement, checks"
+	@echo "make units      unit testbenches on the RTL, with a check of their generated vectors"
 	@echo "make bench      sign-off's lock, design, bench, coverage and mutant checks"
 	@echo "make synth      synthesized netlist in build/synth"
 	@echo "make layout     floorplan to detailed placement, reports, check and picture"
@@ -39,4 +41,4 @@ bench:
 early: layout-place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_PLACED_DEF) -j $(THREADS) --out build/signoff/early
 
-ci: model bench synth layout-place layout-check equivalence early
+ci: model units bench synth layout-place layout-check equivalence early

@@ -19,6 +19,7 @@ module fec_bch_decoder_tb;
   typedef struct {
     int          cycle;
     logic [16:0] result;
+    bit          inconsistent;
   } result_expectation_t;
 
   logic        clk;
@@ -73,6 +74,7 @@ module fec_bch_decoder_tb;
   int results_checked;
   int successes_checked;
   int failures_checked;
+  int inconsistent_checked;
   int masks_flushed;
   int results_flushed;
   int flushes;
@@ -126,15 +128,19 @@ module fec_bch_decoder_tb;
         result_expected = result_queue.pop_front();
         if (result_expected.cycle != cycle
             || result_expected.result != {out_marked_words, out_count, out_success}) begin
-          report_error($sformatf("result %05x, expected %05x in cycle %0d",
+          report_error($sformatf("result %05x, expected %05x in cycle %0d%s",
                                  {out_marked_words, out_count, out_success},
-                                 result_expected.result, result_expected.cycle));
+                                 result_expected.result, result_expected.cycle,
+                                 result_expected.inconsistent ? " (D = 0, S5 not S1^5)" : ""));
         end
         results_checked++;
         if (result_expected.result[0]) begin
           successes_checked++;
         end else begin
           failures_checked++;
+        end
+        if (result_expected.inconsistent) begin
+          inconsistent_checked++;
         end
       end
     end else if (result_queue.size() > 0 && result_queue[0].cycle <= cycle) begin
@@ -186,7 +192,8 @@ module fec_bch_decoder_tb;
                                  mask: vectors[base + 1 + WORDS + position]});
         end
         result_queue.push_back('{cycle: start + WORDS - 1 + MASK_LATENCY + 1,
-                                 result: vectors[base + 1 + 2 * WORDS][16:0]});
+                                 result: vectors[base + 1 + 2 * WORDS][16:0],
+                                 inconsistent: vectors[base][16]});
       end else begin
         skipped++;
       end
@@ -228,6 +235,7 @@ module fec_bch_decoder_tb;
     results_checked = 0;
     successes_checked = 0;
     failures_checked = 0;
+    inconsistent_checked = 0;
     masks_flushed = 0;
     results_flushed = 0;
     flushes = 0;
@@ -278,7 +286,9 @@ module fec_bch_decoder_tb;
     $display("masks checked %0d, dropped by flush %0d", masks_checked, masks_flushed);
     $display("results checked %0d (success %0d, failure %0d), dropped by flush %0d",
              results_checked, successes_checked, failures_checked, results_flushed);
-    if (error_count != 0 || results_checked == 0 || successes_checked == 0 || failures_checked == 0) begin
+    $display("results with D = 0 and S5 not S1^5 checked %0d", inconsistent_checked);
+    if (error_count != 0 || results_checked == 0 || successes_checked == 0 || failures_checked == 0
+        || inconsistent_checked == 0) begin
       $fatal(1, "FAIL: %0d errors", error_count);
     end
     $display("PASS");

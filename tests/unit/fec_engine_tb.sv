@@ -4,7 +4,14 @@
 module fec_engine_tb;
 
   localparam int MAX_CYCLES = 4096;
+  localparam int MAX_CODEWORDS = 512;
   localparam int ENGINE_DELAY = 448;
+  localparam int ROWS_AFTER_FLUSH = 30;
+
+  localparam int COMMITTED = 0;
+  localparam int DEADLINE_DROP = 1;
+  localparam int FULL_DROP = 2;
+  localparam int FLUSHED = 3;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b1;
@@ -47,7 +54,17 @@ module fec_engine_tb;
   logic [35:0] expected [MAX_CYCLES];
   logic [22:0] port0_expected [MAX_CYCLES];
   logic [19:0] port1_expected [MAX_CYCLES];
-  logic [31:0] counts [4];
+  logic [31:0] counts [5];
+  logic [39:0] codewords [MAX_CODEWORDS];
+  int          commit_at [MAX_CYCLES];
+  int          drop_at [MAX_CYCLES];
+  int          outcome_count [4];
+  int          outcome_errors;
+  int          late_deadline_drops;
+  int          flush_index;
+  int          last_flush [MAX_CYCLES];
+  int          rows_after_flush;
+  int          stale_rows;
   string       case_folder;
   int          cycles;
   int          index;
@@ -94,6 +111,50 @@ module fec_engine_tb;
       end
       if (valid) begin
         checked_valid++;
+      end
+
+      // A row whose position 0 came in before a flush must never leave as valid after it
+      if (last_flush[source + ENGINE_DELAY - 1] >= source - int'(stream[source][35:32]) && out_valid === 1'b1) begin
+        stale_rows++;
+        if (stale_rows <= 10) begin
+          $display("cycle %0d: row %0d position %0d came in before the flush in cycle %0d, yet leaves as valid",
+                   source + ENGINE_DELAY, stream[source][41:36], stream[source][35:32],
+                   last_flush[source + ENGINE_DELAY - 1]);
+        end
+      end
+      if (flush_index >= 0 && source > flush_index && stream[source][35:32] == 4'd0) begin
+        rows_after_flush++;
+      end
+    end
+  end
+
+  function automatic string describe(int number);
+    logic [39:0] entry = codewords[number];
+    return $sformatf("codeword of data row %0d (first correction at position %0d, %0d flips)",
+                     entry[7:0], entry[19:16], entry[9:8]);
+  endfunction
+
+  // Commit or drop of each queued codeword in the cycle the model gives
+  always @(posedge clk) begin
+    if (running && index > 0 && index <= cycles) begin
+      automatic int source = index - 1;
+      if (commit_at[source] >= 0) begin
+        if (outer_corrected_increment !== 3'(codewords[commit_at[source]][9:8])) begin
+          outcome_errors++;
+          $display("cycle %0d: %s is committed in the model, not here", source, describe(commit_at[source]));
+        end
+      end else if (outer_corrected_increment !== 3'd0) begin
+        outcome_errors++;
+        $display("cycle %0d: commit of %0d flips that the model does not make", source, outer_corrected_increment);
+      end
+      if (drop_at[source] >= 0) begin
+        if (dropped_commit !== 1'b1) begin
+          outcome_errors++;
+          $display("cycle %0d: %s is dropped in the model, not here", source, describe(drop_at[source]));
+        end
+      end else if (dropped_commit !== 1'b0) begin
+        outcome_errors++;
+        $display("cycle %0d: drop that the model does not make", source);
       end
     end
   end
@@ -173,8 +234,39 @@ module fec_engine_tb;
     $readmemh({case_folder, "/port1.hex"}, port1_expected);
     $readmemh({case_folder, "/counts.hex"}, counts);
     cycles = int'(counts[0]);
-    if (cycles <= ENGINE_DELAY || cycles > MAX_CYCLES || $isunknown(stream[cycles - 1])) begin
+    if (cycles <= ENGINE_DELAY || cycles > MAX_CYCLES || $isunknown(stream[cycles - 1])
+        || $isunknown(counts[4]) || counts[4] > MAX_CODEWORDS) begin
       $fatal(1, "unusable vectors in %s", case_folder);
+    end
+
+    // Outcomes by cycle
+    for (int i = 0; i < MAX_CYCLES; i++) begin
+      commit_at[i] = -1;
+      drop_at[i] = -1;
+    end
+    if (counts[4] > 0) begin
+      $readmemh({case_folder, "/codewords.hex"}, codewords, 0, int'(counts[4]) - 1);
+    end
+    for (int number = 0; number < int'(counts[4]); number++) begin
+      automatic int when = int'(codewords[number][39:24]);
+      automatic int outcome = int'(codewords[number][21:20]);
+      outcome_count[outcome]++;
+      if (outcome == COMMITTED) begin
+        commit_at[when] = number;
+      end else if (outcome != FLUSHED) begin
+        drop_at[when] = number;
+      end
+      if (outcome == DEADLINE_DROP && codewords[number][19:16] != 4'd0) begin
+        late_deadline_drops++;
+      end
+    end
+    // Latest flush at or before each cycle
+    flush_index = -1;
+    for (int i = 0; i < MAX_CYCLES; i++) begin
+      if (i < cycles && stream[i][44]) begin
+        flush_index = i;
+      end
+      last_flush[i] = flush_index;
     end
 
     index = 0;
@@ -192,6 +284,19 @@ module fec_engine_tb;
              inner_flips, counts[1], outer_flips, counts[2], dropped, counts[3]);
     $display("undo writes %0d, commit writes %0d, writes merged at the pins %0d",
              undo_writes, commit_writes, merged_writes);
+    $display("codewords in the model %0d: committed %0d, dropped at the deadline %0d (%0d with a first correction at position 1 or later), dropped with the queue full %0d, flushed %0d",
+             counts[4], outcome_count[COMMITTED], outcome_count[DEADLINE_DROP], late_deadline_drops,
+             outcome_count[FULL_DROP], outcome_count[FLUSHED]);
+    $display("codeword outcomes that differ from the model %0d", outcome_errors);
+    if (flush_index >= 0) begin
+      $display("rows checked after the last flush %0d, words from before a flush left as valid %0d",
+               rows_after_flush, stale_rows);
+      if (rows_after_flush < ROWS_AFTER_FLUSH) begin
+        errors++;
+        $display("fewer than %0d rows checked after the last flush", ROWS_AFTER_FLUSH);
+      end
+    end
+    errors += outcome_errors + stale_rows;
     if (inner_flips != int'(counts[1]) || outer_flips != int'(counts[2]) || dropped != int'(counts[3])) begin
       errors++;
       $display("count mismatch");

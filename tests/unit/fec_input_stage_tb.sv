@@ -386,6 +386,7 @@ module fec_input_stage_tb;
 
     if (errors == 0) begin
       $display("fec_input_stage_tb: 35 passed, 0 failed");
+      $display("PASS");
     end else begin
       $display("fec_input_stage_tb: %0d errors", errors);
       $error("fec_input_stage_tb failed");

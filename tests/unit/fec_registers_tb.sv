@@ -473,6 +473,8 @@ module fec_registers_tb;
     $display("fec_registers_tb: %0d passed, %0d failed", tests - failures, failures);
     if (failures != 0) begin
       $error("fec_registers_tb failed");
+    end else begin
+      $display("PASS");
     end
     $finish;
   end

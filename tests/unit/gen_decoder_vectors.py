@@ -1,15 +1,23 @@
 #!/usr/bin/env python3
-"""Write the test vectors of the BCH decoder core unit testbench."""
+"""Write tests/cases/unit_decoder/vectors.hex, the generated vectors of the BCH decoder unit testbench.
+
+The expected masks and results come from the reference model (model/bch.py).
+"""
 
 import argparse
 import os
 import random
 import sys
 
-FIELD_ORDER = 511
-CODE_BITS = 448
-WORD_BITS = 32
-CODEWORD_WORDS = 14
+MODEL = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model")
+sys.path.insert(0, MODEL)
+
+import bch  # noqa: E402
+import gf  # noqa: E402
+
+CODE_BITS = bch.LENGTH
+WORD_BITS = bch.WORD_BITS
+CODEWORD_WORDS = bch.WORDS
 CASE_LINES = 30
 MAX_CASES = 2000
 
@@ -18,118 +26,28 @@ ENABLE_BIT = 0
 GAP_SHIFT = 4
 FLUSH_BIT = 8
 FLUSH_POSITION_SHIFT = 12
+INCONSISTENT_BIT = 16
 
-
-def build_field():
-    """Power and log tables of GF(2^9) with p(x) = x^9 + x^4 + 1."""
-    power = []
-    value = 1
-    for _ in range(FIELD_ORDER):
-        power.append(value)
-        value <<= 1
-        if value & 0x200:
-            value ^= 0x211
-    log = {element: exponent for exponent, element in enumerate(power)}
-    assert len(log) == FIELD_ORDER, "p(x) is not primitive"
-    return power, log
-
-
-POWER, LOG = build_field()
-
-
-def alpha(exponent):
-    return POWER[exponent % FIELD_ORDER]
-
-
-def multiply(a, b):
-    if a == 0 or b == 0:
-        return 0
-    return POWER[(LOG[a] + LOG[b]) % FIELD_ORDER]
-
-
-def poly_multiply_field(p, q):
-    """Product of polynomials with GF(2^9) coefficients, lowest degree first."""
-    product = [0] * (len(p) + len(q) - 1)
-    for i, a in enumerate(p):
-        for j, b in enumerate(q):
-            product[i + j] ^= multiply(a, b)
-    return product
-
-
-def minimal_polynomial(power):
-    """Binary minimal polynomial of alpha^power, as an integer bit mask."""
-    conjugates = set()
-    exponent = power % FIELD_ORDER
-    while exponent not in conjugates:
-        conjugates.add(exponent)
-        exponent = exponent * 2 % FIELD_ORDER
-    polynomial = [1]
-    for exponent in conjugates:
-        polynomial = poly_multiply_field(polynomial, [alpha(exponent), 1])
-    assert all(coefficient in (0, 1) for coefficient in polynomial)
-    return sum(coefficient << degree for degree, coefficient in enumerate(polynomial))
-
-
-def binary_multiply(p, q):
-    product = 0
-    while q:
-        if q & 1:
-            product ^= p
-        p <<= 1
-        q >>= 1
-    return product
-
-
-M1 = minimal_polynomial(1)
-M3 = minimal_polynomial(3)
-M5 = minimal_polynomial(5)
-GENERATOR = binary_multiply(binary_multiply(M1, M3), M5)
-assert GENERATOR.bit_length() - 1 == 27
-
-
-def evaluate(bits, power):
-    """r(alpha^power) of a received word held as a 448-bit integer."""
-    total = 0
-    degree = 0
-    while bits:
-        if bits & 1:
-            total ^= alpha(power * degree)
-        bits >>= 1
-        degree += 1
-    return total
+M1 = bch.M1
+M3 = bch.M3
+GENERATOR = bch.GENERATOR
+alpha = gf.alpha
+binary_multiply = gf.binary_poly_mul
 
 
 def decode(received):
-    """Decoding rule of the specification: (success, error bits, count)."""
-    s1 = evaluate(received, 1)
-    s3 = evaluate(received, 3)
-    s5 = evaluate(received, 5)
-    s1_squared = multiply(s1, s1)
-    d = multiply(s1_squared, s1) ^ s3
-    if s1 == 0 and s3 == 0 and s5 == 0:
-        return True, 0, 0
-    if d != 0:
-        n = multiply(s1_squared, s3) ^ s5
-        locator = [d, multiply(s1, d), n, multiply(d, d) ^ multiply(s1, n)]
-    elif s1 != 0:
-        if s5 != multiply(multiply(s1_squared, s1_squared), s1):
-            return False, 0, 0
-        locator = [1, s1]
-    else:
-        return False, 0, 0
-    degree = max(index for index, term in enumerate(locator) if term != 0)
+    """The model's decoding rule on a 448-bit word: (success, marked bits, count)."""
+    result = bch.decode(to_words(received))
     errors = 0
-    marks = 0
-    for bit in range(CODE_BITS):
-        value = 0
-        for index, term in enumerate(locator):
-            value ^= multiply(term, alpha(-index * bit))
-        if value == 0:
-            errors |= 1 << bit
-            marks += 1
-    if marks != degree:
-        return False, errors, 0
-    return True, errors, marks
+    for degree in result.roots:
+        errors |= 1 << degree
+    return result.success, errors, result.count
+
+
+def inconsistent(received):
+    """D = 0 with S5 not S1^5, where the solver fails and hands on the locator 1."""
+    case, locator = bch.locator_of(*bch.split_syndrome(bch.syndrome(to_words(received))))
+    return case in (3, 4) and locator is None
 
 
 def to_words(bits):
@@ -182,10 +100,24 @@ def error_pattern_in_word(generator, word, count):
     return pattern
 
 
+def inconsistent_word(generator):
+    """A codeword with one error, or none, plus a multiple of M1 M3, which moves S5 alone."""
+    m1_m3 = binary_multiply(M1, M3)
+    while True:
+        multiple = binary_multiply(m1_m3, generator.getrandbits(CODE_BITS - m1_m3.bit_length() + 1))
+        received = random_codeword(generator) ^ multiple
+        if generator.random() < 0.75:
+            received ^= error_pattern(generator, 1)
+        if inconsistent(received):
+            return received
+
+
 def make_case(generator, received, enable, flush_share):
     control = 0
     if enable:
         control |= 1 << ENABLE_BIT
+    if inconsistent(received):
+        control |= 1 << INCONSISTENT_BIT
     share = generator.random()
     if share < 0.6:
         gap = 0
@@ -230,8 +162,10 @@ def main():
 
     received_words = directed_words(generator)
     while len(received_words) < arguments.cases:
-        kind = generator.randrange(7)
-        if kind == 6:
+        kind = generator.randrange(8)
+        if kind == 7:
+            received_words.append(("D = 0, S5 not S1^5, random", inconsistent_word(generator)))
+        elif kind == 6:
             received_words.append(("random word", generator.getrandbits(CODE_BITS)))
         else:
             codeword = random_codeword(generator)

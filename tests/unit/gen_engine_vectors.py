@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the input stream and expected output of the engine unit testbench."""
+"""Write the generated stream and expectations of the engine unit testbench into tests/cases/unit_engine."""
 
 import argparse
 import os
@@ -7,12 +7,21 @@ import random
 
 from gen_decoder_vectors import CODE_BITS, alpha, decode
 
+# The reference model, on the path that gen_decoder_vectors sets
+import decoder  # noqa: E402
+
 WORDS = 14
 WORD_BITS = 32
 WORD_MASK = (1 << WORD_BITS) - 1
 PARITY_BITS = 27
 ROW_CYCLES = 14
 ENGINE_DELAY = 32 * ROW_CYCLES
+
+# Codeword outcomes in codewords.hex
+COMMITTED = 0
+DEADLINE_DROP = 1
+FULL_DROP = 2
+FLUSHED = 3
 
 # One syndrome triple S1 | S3 << 9 | S5 << 18 for each degree
 COLUMNS = [alpha(d) | alpha(3 * d) << 9 | alpha(5 * d) << 18 for d in range(CODE_BITS)]
@@ -143,6 +152,33 @@ def load_pattern(generator, table, row, first, last):
     return best if best is not None else pattern
 
 
+def check_with_model(queued, undo_writes, flush_cycle):
+    """The port-0 schedule of the reference model must give every codeword the same outcome."""
+    names = {"committed": COMMITTED, "flushed": FLUSHED}
+    codewords = []
+    for codeword in queued:
+        positions = [position for position, _ in codeword["corrections"]]
+        codewords.append(decoder.Codeword(codeword["row"], codeword["arrival"], positions,
+                                          codeword["deadline"], codeword["flips"], []))
+    undos = [(queued_cycle, position % 2, row, position) for queued_cycle, row, position in undo_writes]
+
+    # The model starts afresh after a flush, as the engine does
+    if flush_cycle is None:
+        decoder.commit_schedule(0, undos, codewords, None)
+    else:
+        decoder.commit_schedule(0, [undo for undo in undos if undo[0] <= flush_cycle],
+                                [codeword for codeword in codewords if codeword.arrival <= flush_cycle], flush_cycle)
+        decoder.commit_schedule(0, [undo for undo in undos if undo[0] > flush_cycle],
+                                [codeword for codeword in codewords if codeword.arrival > flush_cycle], None)
+    for ours, model in zip(queued, codewords):
+        if model.outcome == "dropped":
+            outcome = DEADLINE_DROP if model.drop == "deadline" else FULL_DROP
+        else:
+            outcome = names[model.outcome]
+        assert (outcome, model.first_write) == (ours["outcome"], ours["first_write"]), \
+            f"data row {ours['row']}: the model has {model.outcome} at {model.time}"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--seed", type=int, default=1)
@@ -260,7 +296,8 @@ def main():
         if success and corrections:
             deadline = cycle(data_row + 2 * corrections[0][0] + 32, corrections[0][0]) - 3
             arrivals[arrival] = {"row": data_row, "corrections": corrections, "flips": count,
-                                 "deadline": deadline, "step": 0, "last_read": None}
+                                 "arrival": arrival, "deadline": deadline, "step": 0, "last_read": None,
+                                 "first_write": None, "outcome": None, "time": None}
 
     # Port 0 of the free bank, cycle by cycle: deadline drops, arrival, then
     # the oldest undo write for the bank or the head codeword's next operation
@@ -278,9 +315,11 @@ def main():
             if codeword["step"] <= len(codeword["corrections"]) and now == codeword["deadline"]:
                 held.remove(codeword)
                 dropped += 1
+                codeword["outcome"], codeword["time"] = DEADLINE_DROP, now
         if now in arrivals:
             if len(held) == 2:
                 dropped += 1
+                arrivals[now]["outcome"], arrivals[now]["time"] = FULL_DROP, now
             else:
                 held.append(arrivals[now])
         issued = next((write for write in undo_queue if write[1] % 2 == free_bank), None)
@@ -297,15 +336,24 @@ def main():
                 free_port[now] = (0b10 if step < count else 0b11) | address(head["row"] + 2 * position, position) << 4
                 if step < count:
                     head["last_read"] = now
+                elif step == count:
+                    head["first_write"] = now
                 head["step"] += 1
                 if head["step"] == 2 * count:
                     held.pop(0)
                     committed.append(head)
                     outer_flips += head["flips"]
+                    head["outcome"], head["time"] = COMMITTED, now
+        assert dropped - dropped_before <= 1, "two drops in one cycle"
         free_port[now] |= int(dropped > dropped_before) << 2
         if now == flush_cycle:
+            for codeword in held:
+                codeword["outcome"], codeword["time"] = FLUSHED, now
             undo_queue = []
             held = []
+
+    queued = [arrivals[arrival] for arrival in sorted(arrivals)]
+    check_with_model(queued, undo_writes, flush_cycle)
 
     for codeword in committed:
         for position, mask in codeword["corrections"]:
@@ -352,12 +400,30 @@ def main():
         for value in port1:
             file.write(f"{value:05x}\n")
 
+    # Outcome of each queued codeword: cycle, outcome, first corrected position,
+    # flips and data row
+    with open(os.path.join(output, "codewords.hex"), "w", encoding="ascii") as file:
+        file.write(header)
+        for codeword in queued:
+            value = (codeword["time"] << 24 | codeword["outcome"] << 20 | codeword["corrections"][0][0] << 16
+                     | codeword["flips"] << 8 | codeword["row"])
+            file.write(f"{value:010x}\n")
+
     with open(os.path.join(output, "counts.hex"), "w", encoding="ascii") as file:
         file.write(header)
-        file.write(f"{cycles:08x}\n{inner_flips:08x}\n{outer_flips:08x}\n{dropped:08x}\n")
+        file.write(f"{cycles:08x}\n{inner_flips:08x}\n{outer_flips:08x}\n{dropped:08x}\n{len(queued):08x}\n")
 
     for kind, number in sorted(kinds.items()):
         print(f"{kind:10s} {number:4d}")
+    outcomes = ["committed", "dropped at the deadline", "dropped with the queue full", "flushed"]
+    for outcome, name in enumerate(outcomes):
+        print(f"codewords {name}: {sum(codeword['outcome'] == outcome for codeword in queued)}")
+    late = [codeword for codeword in queued if codeword["corrections"][0][0] >= 1 and codeword["first_write"] is not None]
+    if late:
+        wait = max(codeword["first_write"] - codeword["arrival"] for codeword in late)
+        margin = min(codeword["deadline"] - codeword["first_write"] for codeword in late)
+        print(f"first writes at position 1 or later: {len(late)}, longest wait {wait} cycles, "
+              f"smallest margin to the deadline {margin} cycles")
     print(f"inner flips {inner_flips}, inner failures {inner_failures}, undo writes {len(undo_writes)}, "
           f"outer decodes {outer_decodes}, commits {len(committed)}, outer flips {outer_flips}, "
           f"dropped {dropped}")
