@@ -72,20 +72,21 @@ if {{[info exists ::SIGNOFF_CORNER]}} {{
 # session that names no corner (synthesis, the flow), where setup is closed at
 # that corner.
 if {{$grade_corner eq "" || $grade_corner eq "{slow}"}} {{
-    set grade_late_data {late_aged}
+    set grade_late_cell {late_aged}
     set grade_late_sram {sram_late_aged}
 }} else {{
-    set grade_late_data {late_ocv}
+    set grade_late_cell {late_ocv}
     set grade_late_sram {sram_late}
 }}
 
 # On-chip variation
-# Aging goes on data cells only. The launch and capture clock branches age
-# alike, and an aged late clock would also age the capture clock of the hold
-# check, which must stay unaged at every corner.
+# Aging goes on every late cell delay at {slow}, clock cells included, so
+# that the launch clock of a setup check ages with its data. The same late
+# clock is the capture clock of a hold check there, which makes hold at
+# {slow} more pessimistic and never kinder. Early delays, which launch the
+# hold checks, stay unaged, and so does every delay at the other corners.
 set_timing_derate -early -cell_delay {early}
-set_timing_derate -late -clock -cell_delay {late_ocv}
-set_timing_derate -late -data -cell_delay $grade_late_data
+set_timing_derate -late -cell_delay $grade_late_cell
 set_timing_derate -early -net_delay {early}
 set_timing_derate -late -net_delay {late_ocv}
 
