@@ -78,10 +78,16 @@ $(ROUTED)/6_final.gds: $(ROUTED)/6_final.def flow/gds_pins.py
 	$(ROUTE_FLOW) do-klayout_tech do-klayout do-klayout_wrap do-gds-merged
 	$(PYTHON_EXE) flow/gds_pins.py --in $(ROUTED)/6_1_merged.gds --out $@
 
-# Hand-off views: one session for the abstract and constraints, one a corner
-# for parasitics and timing
-handoff: $(HANDOFF)/fec_decoder.gds $(HANDOFF)/fec_decoder.v $(HANDOFF)/fec_decoder.lef \
-         $(foreach corner,$(CORNER_NAMES),$(HANDOFF)/fec_decoder_$(corner).lib)
+# Hand-off views: one session for the abstract and the constraints of each
+# mode, one a corner for parasitics and timing
+MODES = func shift
+VIEW_INPUTS = $(ROUTED)/6_final.def flow/views.tcl $(foreach mode,$(MODES),constraints/$(mode).sdc) \
+              constraints/common.sdc $(GRADE_DIR)/derates.sdc
+HANDOFF_VIEWS = $(HANDOFF)/fec_decoder.gds $(HANDOFF)/fec_decoder.v $(HANDOFF)/fec_decoder.lef \
+                $(foreach mode,$(MODES),$(HANDOFF)/fec_decoder_$(mode).sdc) \
+                $(foreach corner,$(CORNER_NAMES),$(HANDOFF)/fec_decoder_$(corner).lib $(HANDOFF)/fec_decoder_$(corner).spef)
+
+handoff: $(HANDOFF_VIEWS)
 
 $(HANDOFF)/fec_decoder.gds: $(ROUTED)/6_final.gds
 	mkdir -p $(HANDOFF)
@@ -91,17 +97,28 @@ $(HANDOFF)/fec_decoder.v: $(ROUTED)/6_final.v
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
-VIEW_SESSION = VIEW_DIR=$(HANDOFF) VIEW_DB=$(ROUTED)/6_final.odb VIEW_SDC=constraints/func.sdc \
-               VIEW_SRAM_LIBERTY=$(SRAM_TIMING_LIB) $(OPENROAD_EXE) -threads $(ROUTE_THREADS) -exit flow/views.tcl
+VIEW_SESSION = VIEW_DIR=$(HANDOFF) VIEW_DB=$(ROUTED)/6_final.odb VIEW_CONSTRAINTS=constraints \
+               VIEW_MODES="$(MODES)" VIEW_SRAM_LIBERTY=$(SRAM_TIMING_LIB) \
+               $(OPENROAD_EXE) -threads $(ROUTE_THREADS) -exit flow/views.tcl
 
-$(HANDOFF)/fec_decoder.lef $(HANDOFF)/fec_decoder.sdc &: $(ROUTED)/6_final.def flow/views.tcl
+$(HANDOFF)/fec_decoder.lef $(foreach mode,$(MODES),$(HANDOFF)/fec_decoder_$(mode).sdc) &: $(VIEW_INPUTS)
 	VIEW_LIBERTY=$(CELL_LIB)ss_100C_1v60.lib $(VIEW_SESSION)
 
 define corner_view
-$(HANDOFF)/fec_decoder_$(1).lib $(HANDOFF)/fec_decoder_$(1).spef &: $(ROUTED)/6_final.def flow/views.tcl
+$(HANDOFF)/fec_decoder_$(1).lib $(HANDOFF)/fec_decoder_$(1).spef &: $(VIEW_INPUTS)
 	VIEW_CORNER=$(1) VIEW_LIBERTY=$(CELL_LIB)$(1).lib VIEW_RC_RULES=$(RC_RULES).$(2).calibre $$(VIEW_SESSION)
 endef
 $(foreach pair,$(CORNER_RC),$(eval $(call corner_view,$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair))))))
+
+# Read-back of the views, each in a fresh session of the open timer
+READBACK_EXE ?= openroad
+READBACK_TIMER ?= sta
+.PHONY: handoff-check
+handoff-check: $(filter-out %.gds,$(HANDOFF_VIEWS))
+	$(PYTHON) scripts/read_views.py --views $(HANDOFF) --out $(HANDOFF)/readback \
+	  --exe $(READBACK_EXE) --timer $(READBACK_TIMER) \
+	  --modes $(MODES) --corners $(CORNER_NAMES) --cell-liberty $(CELL_LIB) --sram-liberty $(SRAM_TIMING_LIB) \
+	  --tech-lef $(firstword $(TECH_LEFS)) --derates $(GRADE_DIR)/derates.sdc --threads $(THREADS)
 
 # Own checks of the layout
 route-checks: $(ROUTE_CHECKS)/trunks.txt $(ROUTE_CHECKS)/clocks.txt $(ROUTE_CHECKS)/scan_shift.txt \

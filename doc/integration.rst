@@ -2,72 +2,256 @@
 Integration notes
 =================
 
-The decoder is delivered as one flat hard block, ``fec_decoder``, for sky130hd. It has
-two clocks, two resets, a 32-bit line input, a 32-bit decoded output and an APB3 slave.
-These notes say what the chip has to provide around it.
+The decoder is delivered as one flat hard block, ``fec_decoder``, for sky130hd. The die
+is 2,878.85 x 2,056.32 um and holds eight sky130_sram_2kbyte_1rw1r_32x512_8 macros. The
+block is routed on met1 to met5 and carries its own supply grid on met4 and met5. It
+has two clocks, two resets, a 32-bit line input, a 32-bit decoded output, an APB3 slave
+and 16 scan chains. These notes say what the chip has to provide around it.
 
-Clocks and resets
-=================
+Figures come from the third whole sign-off run, on the layout of commit c369068,
+unless a figure names another run. Every figure that involves the SRAMs rests on the
+kit's typical-only timing view and is an estimate.
 
-clk_line is the CDR's recovered clock, 78.125 MHz (the line rate divided by 32), and
-enters at the middle of the west edge. clk_apb is the system's APB clock, 50 MHz, and is
-asynchronous to it. The block contains its own clock trees. The line clock's insertion
-delay inside the block is at most 3.5 ns and its skew within 0.6 ns at every corner,
-which the top's clock plan must allow for at the west and east interfaces. clk_apb is
-delayed inside the block to about the same insertion as clk_line (3.0 ns against
-2.8 ns mean arrival at ss in the second full sign-off pass), which keeps hold between
-the two clocks in scan shift, where they run in phase.
+Clocks
+======
 
-rst_line_n and rst_apb_n are asynchronous, active low, and may be asserted at any time.
-Each must be held low for at least 8 clk_line cycles and 6 clk_apb cycles with both
-clocks running. The interface description gives what each reset alone does.
+=========  =====================  =====  ======================  ===========
+clock      source                 edge   function                scan shift
+=========  =====================  =====  ======================  ===========
+clk_line   CDR recovered clock    west   12.8 ns (78.125 MHz)    40 ns
+clk_apb    system APB clock       south  20 ns (50 MHz),         40 ns
+                                         asynchronous
+=========  =====================  =====  ======================  ===========
 
-If clk_line stops (for example when the optical signal is lost and the CDR stops its
-clock), APB accesses to line registers end with PSLVERR after 256 clk_apb cycles, so
-software is never blocked. It should then assert rst_line_n once the clock is back.
+clk_line is the line rate divided by 32. The block contains both clock trees. The
+clk_line insertion delay at ss_100C_1v60 is 3.510 ns with a skew of 0.575 ns (1.87 ns
+at tt_025C_1v80 and 1.25 ns at ff_n40C_1v95), measured on extracted wires without OCV.
+The target is at most 3.5 ns, so insertion is 10 ps over it, which is listed as an
+open item of the block. Each corner's timing view gives the insertion delay of both
+clocks as its minimum and maximum clock tree path, and the chip's clock tree should
+balance the flops that talk to the block against these values.
+
+When the optical signal is lost, the CDR may stop clk_line while rst_line_n stays
+high. The line domain then holds its state, and its outputs (``rx_lock``, ``dec_*``)
+keep their last values, so the chip should qualify them with its own knowledge of the
+CDR state. The APB side keeps working. An access to a line register completes with
+PSLVERR in the 256th clk_apb cycle after its setup phase and sets ERROR.TIMEOUT, and
+every later line access completes at once with PSLVERR until the acknowledge arrives
+or either reset clears the handshake. When the clock comes back, the line domain may
+still perform the access that timed out, and the APB side then sends its CONTROL value
+again. We recommend asserting rst_line_n once the CDR has locked again, since the
+decoder will have lost frame lock in any case.
+
+Resets
+======
+
+Both resets are active low, asserted asynchronously and released through a
+synchronizer in their own domain. Each domain also synchronizes the other domain's
+reset and uses it only to clear its own handshake registers.
+
+==========  ============================  ===========================================
+reset       minimum length                effect
+==========  ============================  ===========================================
+rst_line_n  8 clk_line cycles and 6       every line register, the input stage back
+            clk_apb cycles, whichever is  to HUNT, counters to zero, outputs low; a
+            longer (120 ns with nominal   line access in progress ends with PSLVERR
+            clocks), both clocks running
+rst_apb_n   the same                      every APB register, CONTROL back to its
+                                          reset value, which is sent to the line
+                                          domain after the release; the line domain
+                                          keeps running and counting
+==========  ============================  ===========================================
+
+The minimum length covers the other domain's synchronizers, so both clocks must run
+while either reset is held. An APB transfer may start in the first clk_apb cycle after
+rst_apb_n rises. The interface description gives the full behaviour of each reset.
+
+Pins
+====
+
+Every signal pin sits on the edge planned for it. The order below is that of a trial
+database of the same layout (commit c369068), from south to north on the west and east edges and from
+west to east on the south and north edges. The pin placer may change the order in a
+later layout, so the chip should take positions from the LEF.
+
+=====  =====  ==================  =========================================================
+edge   layer  span (um)           pins in order
+=====  =====  ==================  =========================================================
+west   met3   y 956.4 to 1,005.4  rx_data[0] to rx_data[31], rst_line_n, rx_lock, rx_slip,
+                                  clk_line
+east   met3   y 960.5 to 1,005.4  dec_data[0] to dec_data[31], dec_sof, dec_valid
+south  met2   x 1,339.8 to        apb_prdata[0] to [31], apb_paddr[0] to [11],
+              1,415.2             apb_pwdata[0] to [31], apb_penable, apb_pready,
+                                  apb_psel, apb_pslverr, apb_pwrite, clk_apb, rst_apb_n
+north  met2   x 1,339.8 to        scan_out[0] to [15], scan_in[0] to [15], test_mode,
+              1,370.1             scan_en
+=====  =====  ==================  =========================================================
+
+The west and east groups sit at the middle of their edges. The south and north groups
+sit over the logic channel between engines 1 and 2, which is the channel nearest the
+middle of the die.
 
 Port timing
 ===========
 
-Budgets count from the mean clock arrival at the block's registers.
+Budgets count from the mean clock arrival at the block's registers, and give the part
+of the period that lies outside the block.
 
-=====================  ============  =========  ==========================================
-interface              edge          clock      budget outside the block
-=====================  ============  =========  ==========================================
-rx_data                west          clk_line   8.3 ns input delay (deserializer across
-                                                the die)
-rx_slip, rx_lock       west          clk_line   8.3 ns output delay
-dec_data, dec_valid,   east          clk_line   5.8 ns output delay
+=====================  ======  =========  ===================================================
+interface              edge    clock      budget outside the block
+=====================  ======  =========  ===================================================
+rx_data                west    clk_line   8.3 ns input delay (the deserializer sits across
+                                          the die)
+rx_slip, rx_lock       west    clk_line   8.3 ns output delay
+dec_data, dec_valid,   east    clk_line   5.8 ns output delay
 dec_sof
-APB                    south         clk_apb    8 ns input and output delay
-test_mode, scan_en,    north         clk_line   half the period in functional mode,
-scan_in, scan_out                               20 ns in scan shift (40 ns)
-=====================  ============  =========  ==========================================
+APB inputs and         south   clk_apb    8 ns input and output delay
+outputs
+rst_line_n, rst_apb_n  west,   clk_line   6.4 ns input delay, bounded to 12.8 ns; no hold
+                       south              check, since both are asynchronous
+test_mode, scan_en,    north   clk_line   half the period in function, 20 ns in scan shift
+scan_in, scan_out              (chain 0:  (40 ns period)
+                               clk_apb)
+=====================  ======  =========  ===================================================
 
-Inputs are assumed driven by a sky130_fd_sc_hd__buf_2 (clocks by a clkbuf_8) and outputs
-to see 10 fF. Every input goes to a flip-flop near its pin, and every output comes from
-one.
+Inputs are assumed to be driven by sky130_fd_sc_hd__buf_2 (the clocks by clkbuf_8), and
+outputs to see 10 fF. Minimum input and output delays are 0 ns. Every input goes to a
+register near its pin and every output comes from one. Two groups of inputs have no
+load inside the block: apb_paddr[1:0], since the registers are word aligned, and
+apb_pwdata[31:2], since no register has more than two writable bits.
 
-Test
-====
+Scan test
+=========
 
-The block has full scan with 16 chains, each in one clock domain, stitched by placement,
-with no lockup latches. scan_en is the shift enable and also drives the test input of
-every clock gate, and test_mode bypasses the reset synchronizers. Both must be 0 in
-functional use. Scan shift runs at 25 MHz on both clocks.
+The block has full scan with 16 chains and no lockup latches. Chain 0 (scan_in[0] to
+scan_out[0]) holds the clk_apb registers and chains 1 to 15 the clk_line registers.
+scan_en is the shift enable and also the test enable of every clock gate, so the gates'
+own enables are still exercised in capture. test_mode bypasses the reset synchronizers.
+
+In scan test the tester drives test_mode high, holds both resets high, and runs both
+clocks at 25 MHz from one source and in phase at the block's pins. The shift-mode
+constraints give every scan port 20 ns of the 40 ns period outside the block. In
+function test_mode and scan_en must be held at 0.
 
 Power
 =====
 
-The block has one supply pair, vccd1 and vssd1, on a met4 and met5 grid whose strap
-ends at the block boundary are where the chip grid joins it. The static drop limit of
-2.5% per rail is shared between the block and the chip, since the drops add.
+The block has one supply pair, VDD and VSS, which also supply the SRAMs (their vccd1
+and vssd1). The grid has met4 straps running north and south (1.6 um wide, 55.2 um
+pitch) and met5 straps running east and west (1.6 um wide, 54.4 um pitch), with
+dedicated met5 straps over the SRAMs' supply bars. In the LEF each supply pin has its
+met4 strap ends on the north and south edges (52 each for VDD and VSS) and its met5
+strap ends on the west and east edges (41 VDD and 42 VSS straps), and the met5 straps
+are also given at full length. The chip joins the block at these strap ends, with met4
+from the north and south and met5 from the west and east, each on the strap's own
+layer, because the block's obstructions leave no room for a via over a strap end. A
+ring around the block with a short stub to every strap end is one way to do this.
+Chip wiring must not cross the block, because the abstract obstructs met1 to met5 over
+the whole die.
+
+The workload run of the testbench gives 124.0 mW at tt_025C_1v80. The SRAMs' share of
+it rests on their typical view and is an estimate. For the IR analysis each SRAM counts 5 mW
+as an estimate, and the supply is fed at every strap end on the boundary. The worst
+static drop measured was 0.025% of the supply (0.44 mV), against a limit of 2.5% per
+rail for the block and the chip together. The block thus takes about 1% of that limit
+and leaves 2.475% to the chip's grid up to the strap ends. This holds only if the
+chip feeds the block at all its strap ends, as the analysis did.
+
+Timing views and derates
+========================
+
+Each corner has a Liberty view written from the routed block in a session of its own,
+in the functional mode and from constraints without the port drivers. The clock port
+arcs include the block's clock tree. The views hold only ports, so the clock-to-clock
+bounds inside the block (set_max_delay between clk_line and clk_apb) are not part of
+them, and test_mode and scan_en have no arcs because the functional mode holds them at
+0. The reset inputs have a setup arc and no hold arc. No view is delivered for scan
+shift, which the chip times against the shift-mode constraints.
+
+The long-life grade adds a 7% late derate for end of life on top of 5% OCV, so cells
+are derated late by 1.1235 at ss_100C_1v60 and by 1.05 at the other corners, early by
+0.95, nets by 1.05 late and 0.95 early, and the SRAMs by 10% as they have a typical
+view only. The views carry these derates only in part. We compared an arc written with
+and without them on a trial database of the layout of commit c369068 (ss_100C_1v60,
+16 fF on the output):
+
+=============================  ==============  =================  ==================
+arc                            with derates    without derates    chip derate added
+=============================  ==============  =================  ==================
+rx_data[5] setup (rise)        -2.231 ns       -2.431 ns          unchanged
+rx_data[5] hold (rise)         2.912 ns        2.516 ns           unchanged
+clk_line minimum period        11.347 ns       10.073 ns          unchanged
+clk_line to dec_data[5]        4.221 ns        4.221 ns           4.742 ns
+clk_line clock tree path, max  3.455 ns        3.455 ns           not used in timing
+=============================  ==============  =================  ==================
+
+The block session itself timed clk_line to dec_data[5] at 4.739 ns with the derates,
+and at 4.221 ns without them. So the setup, hold, period and pulse-width checks of the
+views already carry the block's derates, while the clock-to-output arcs and the clock
+tree paths are written without them. The chip must therefore apply the grade's cell
+delay derates to the fec_decoder instance as it does to its own cells (late 1.1235 at
+ss_100C_1v60, 1.05 at the other corners, early 0.95), which ages the output arcs to
+match the block (4.742 ns above). It must not put a cell check derate on fec_decoder,
+because that would derate the block's checks a second time. The insertion delays in
+the views are not derated either.
+
+The views time a port against the block's clock pin, with the block's own insertion
+delay inside the arc, while the budgets above count from the mean register arrival.
+A chip whose flops next to the block are balanced against the block's insertion delay
+(the clock tree path of each corner) sees the budgets as they are given.
 
 Views
 =====
 
-``make signoff`` writes the hand-off views into ``build/handoff``: the GDS, the LEF
-abstract, the netlist, the SDC, and Liberty and SPEF for each corner (ss_100C_1v60,
-tt_025C_1v80, ff_n40C_1v95). Each corner's Liberty is written in a session of its own
-from an SDC without the port drivers, so the fast view does not inherit slow delays.
-The SRAM timing inside these views rests on the kit's typical-only view.
+``make handoff`` writes the views from the routed block into ``build/handoff``, and
+``make signoff`` writes them as part of the whole sign-off build.
+
+=================================  =====================================================
+file                               content
+=================================  =====================================================
+fec_decoder.gds                    layout with the pins copied to the drawing layers
+fec_decoder.lef                    abstract: pins, met4 and met5 supply pins,
+                                   obstructions over the whole die on met1 to met5
+fec_decoder.v                      final netlist
+fec_decoder_func.sdc,              constraints of each mode, with the port drivers and
+fec_decoder_shift.sdc              without the grade's derates
+fec_decoder_CORNER.lib             timing view of each corner in the functional mode
+fec_decoder_CORNER.spef            parasitics of each corner (max, nominal and min RC
+                                   for ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95)
+=================================  =====================================================
+
+The written constraints leave out the derates because they change with the corner. The
+chip takes them for each corner from the grade step (``build/grade/derates.sdc``,
+sourced with SIGNOFF_CORNER set to the corner). The final netlist leaves out
+physical-only cells, the antenna diodes among them, and the SPEF still names the
+diodes, so a timer that reads both warns about each diode (55 in the trial database)
+and leaves out its pin capacitance.
+
+``make handoff-check`` reads the views back, each in a fresh OpenROAD or OpenSTA
+session, and writes the logs and ``summary.txt`` into ``build/handoff/readback``. It
+reads the LEF with each corner's Liberty into a small wrapper and compares pins, edges,
+layers and arcs, runs the router's pin access on the LEF placed in a small top, reads
+the netlist with each corner's SPEF and the functional constraints, and reads the
+constraints of each mode on the netlist. It fails on any error or warning (other than
+the diode warnings above and the router's note that it skips the PDK's LEF58 enclosure
+rules), an unannotated net with loads, a port without an arc that is neither unloaded nor held by
+case analysis, or a view that did not read to the end. The summary also gives the worst
+slack of each corner as the open timer sees it.
+
+Sign-off
+========
+
+The chip team can rerun the block's sign-off with the installed command::
+
+    make grade
+    signoff run signoff/fec_decoder.toml
+
+``signoff/fec_decoder.toml`` names the files, modes, macros and crossings, and includes
+``signoff/fec_decoder.limits.toml``, which holds the specification's limits (periods,
+uncertainty, port budgets, transition limits, corners, IR drop and the SRAM power
+estimate). The grade step ``scripts/grade.py`` reads the installed PDK and writes the
+derates for each corner, the SRAMs' run-time views and the clock trunk rule into
+``build/grade``. A frozen copy of a routed result can be judged with
+``-D layout=FOLDER -D netlist=FILE``. ``make signoff`` instead rebuilds the whole block
+from the checkout to GDS, runs the command and the project's own checks, and writes the
+views.
