@@ -12,3 +12,7 @@ export TRUNK_ROUTE_HOOK = $(CURDIR)/tools/hooks/trunk_first.tcl
 # scripts/scan_shift_sim.py and scripts/four_state_sim.py, which run it in
 # their work folder. Only exit 0 with the bench's PASS line passes.
 GATE_SIMULATOR = poppy sim -nospecify --timescale 1ns/1ps -f {filelist} --top {top}
+
+# The router's own options for the ECO's detailed routing, sourced by
+# flow/eco.tcl
+export ECO_ROUTE_HOOK = $(CURDIR)/tools/hooks/eco_route.tcl
