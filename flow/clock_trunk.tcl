@@ -20,6 +20,7 @@ set gate_master [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
 set tap_sinks 96
 set tap_span [expr {300 * $dbu}]
 set rib_loads 8
+set rib_pitch [expr {14 * $dbu}]
 
 # The smallest inverter that drives a met5 stretch of this length and these
 # loads with a sharp edge (about 0.3 ns at ss). Shorter stretches come out
@@ -189,7 +190,10 @@ proc clock_loads {port} {
 # The tree builder needs two or three levels under a gate whose registers
 # spread over more than tap_span, which makes that branch the latest of all.
 # Such a gate gets a copy for every compact group of its registers, with the
-# same enable and test enable, placed in the middle of the group.
+# same enable and test enable, placed in the middle of the group. The gate
+# itself moves to the middle of the group it keeps, since the placer, which
+# does not weigh clock nets, left some gates hundreds of microns from their
+# registers.
 proc gate_sinks {gate} {
   set sinks {}
   set net [[$gate findITerm GCLK] getNet]
@@ -204,6 +208,13 @@ proc gate_sinks {gate} {
   return $sinks
 }
 
+proc group_centre {group} {
+  set xs [lmap sink $group {lindex $sink 1}]
+  set ys [lmap sink $group {lindex $sink 2}]
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
 lassign [clock_loads clk_line] line_port line_loads
 set gate_copies 0
 foreach iterm $line_loads {
@@ -212,18 +223,16 @@ foreach iterm $line_loads {
     continue
   }
   set sinks [gate_sinks $gate]
-  if {[llength $sinks] < 2} {
+  if {[llength $sinks] == 0} {
     continue
   }
   set groups [split_sinks $sinks $tap_sinks $tap_span]
+  $gate setLocation {*}[group_centre [lindex $groups 0]]
   set index 0
   foreach group [lrange $groups 1 end] {
     incr index
     set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$index]
-    set xs [lmap sink $group {lindex $sink 1}]
-    set ys [lmap sink $group {lindex $sink 2}]
-    $copy setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $copy setLocation {*}[group_centre $group]
     $copy setPlacementStatus PLACED
     foreach pin {CLK GATE SCE} {
       [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
@@ -307,7 +316,10 @@ for {set channel 0} {$channel < $channel_count} {incr channel} {
 
 # Taps on the channel axis, and rib buffers for each half channel
 # A half channel with more than rib_loads taps and gates gets several rib
-# buffers side by side at the spine, each for one stretch of the axis.
+# buffers in a row across the axis just outside the spine's lanes, each for
+# one stretch of the axis. Stacked on the axis between the lanes, they
+# crowded their met4 wires and the taps there, and the router narrowed trunk
+# wire or dropped it to met3.
 set tap_nets {}
 set tap_count 0
 set rib_count 0
@@ -346,8 +358,9 @@ dict for {rib members} [lsort -stride 2 -dictionary $ribs] {
   set loads [lsort -real -index 1 [expr {$side eq "north" ? "-increasing" : "-decreasing"}] $loads]
   set buffers [expr {([llength $loads] + $rib_loads - 1) / $rib_loads}]
   for {set k 0} {$k < $buffers} {incr k} {
-    set step [expr {($side eq "north" ? 1 : -1) * (10 + 6 * $k) * $dbu}]
-    set rib_buffer [place_cell $rib_master clk_line_rib_${rib}_$k $axis_x [expr {[lindex $lanes $channel] + $step}]]
+    set x [expr {$axis_x + ($k - ($buffers - 1) / 2.0) * $rib_pitch}]
+    set y [expr {$side eq "north" ? [tcl::mathfunc::max {*}$lanes] + $lane_step : [tcl::mathfunc::min {*}$lanes] - $lane_step}]
+    set rib_buffer [place_cell $rib_master clk_line_rib_${rib}_$k $x $y]
     [input_of $rib_buffer] connect [lindex $spine_nets $channel]
     set rib_net [drive $rib_buffer clk_line_rib_${rib}_$k]
     set first [expr {$k * [llength $loads] / $buffers}]
@@ -360,6 +373,49 @@ dict for {rib members} [lsort -stride 2 -dictionary $ribs] {
 }
 puts "clock_trunk: clk_line root, feed, [llength $spine_nets] spine stretches, $rib_count rib buffers,\
   $tap_count taps, [llength $gated_nets] clock gates on the ribs ($gate_copies copies)"
+
+# Last level under each clock gate
+# Every gate drives buffers placed beside it, each for a group of at most
+# leaf_sinks of its registers, and these buffers drive the registers. With
+# the tree builder's level under a gate, the gate drove its buffers over a
+# long trunk net at twice the width, which made the gated branches the
+# latest and crowded met5 around the inner FIFOs. One buffer for more than
+# 20 registers gave more than the 150 ps of clock slew that sign-off allows
+# at tt.
+set leaf_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
+set leaf_sinks 20
+set leaf_count 0
+foreach gated $gated_nets {
+  set net [$block findNet $gated]
+  set gate ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      lassign [pin_centre $iterm] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {$gate eq "" || [llength $sinks] == 0} {
+    continue
+  }
+  lassign [$gate getLocation] x y
+  set x [expr {$x + [[$gate getMaster] getWidth]}]
+  foreach group [split_sinks $sinks $leaf_sinks $tap_span] {
+    set name clk_line_leaf_$leaf_count
+    set leaf [place_cell $leaf_master $name $x $y]
+    set leaf_net [drive $leaf $name]
+    foreach sink $group {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $leaf_net
+    }
+    [input_of $leaf] connect $net
+    set x [expr {$x + [$leaf_master getWidth]}]
+    incr leaf_count
+  }
+}
+puts "clock_trunk: [llength $gated_nets] clock gates drive their registers through $leaf_count buffers beside them"
 
 # clk_apb: a root buffer in the middle of its registers, and a tree below it
 lassign [clock_loads clk_apb] apb_port apb_loads
@@ -391,8 +447,8 @@ foreach inst [$block getInsts] {
 detailed_placement
 check_placement -verbose
 
-# The tree builder works below the taps and gates only. It aims at 0.2 ns
+# The tree builder works below the taps and the clk_apb root only. It aims at 0.2 ns
 # of slew at ss, which keeps the register clock pins within the 150 ps that
 # sign-off allows at tt.
-set ::env(CTS_ARGS) [list -clk_nets [concat $tap_nets $gated_nets clk_apb_tap] \
+set ::env(CTS_ARGS) [list -clk_nets [concat $tap_nets clk_apb_tap] \
   -apply_ndr none -no_insertion_delay -max_slew 0.2 -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}]

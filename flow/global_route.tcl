@@ -62,6 +62,44 @@ make_tracks met5 -x_offset [lindex $x_tracks 0] -x_pitch [lindex $x_tracks 1] \
 puts "global_route: met5 tracks every [expr {$track_pitch / double($dbu)}] um, in step with\
   [llength $strap_centres] straps"
 
+# Tracks beside the SRAM rows' straps
+# The straps over the SRAM supply bars lie off the regular pitch, and the
+# track just beside each pair leaves too little room for a trunk wire at
+# twice the width and spacing, so the router drew trunk wire there at the
+# minimum width. A met5 blockage over each such track keeps every wire off it.
+set wire_width [$met5 getWidth]
+set trunk_width [expr {$trunk_width_factor * $wire_width}]
+set trunk_spacing [expr {$trunk_width_factor * [$met5 getSpacing]}]
+set die [$block getDieArea]
+set track_first [expr {[$die yMin] + ([tcl::mathfunc::min {*}$strap_centres] - [$die yMin]) % $track_pitch}]
+set blocked {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $met5 || [$box getDX] < [$box getDY]} {
+        continue
+      }
+      set low [expr {[$box yMin] - $trunk_spacing - $trunk_width / 2}]
+      set high [expr {[$box yMax] + $trunk_spacing + $trunk_width / 2}]
+      set track [expr {$track_first + (($low - $track_first) / $track_pitch) * $track_pitch}]
+      for {} {$track < $high} {incr track $track_pitch} {
+        set bottom [expr {$track - $wire_width / 2}]
+        set top [expr {$track + $wire_width / 2}]
+        if {$track <= $low || ($top > [$box yMin] && $bottom < [$box yMax]) || $track in $blocked} {
+          continue
+        }
+        odb::dbObstruction_create $block $met5 [$box xMin] $bottom [$box xMax] $top
+        lappend blocked $track
+      }
+    }
+  }
+}
+puts "global_route: [llength $blocked] met5 tracks blocked beside the straps:\
+  [lmap track [lsort -integer $blocked] {format %.2f [expr {$track / double($dbu)}]}] um"
+
 # Layers
 # Trunk nets (clock nets that reach no register or SRAM clock pin) keep to
 # met4 and met5; leaf nets and signals may use every layer. The router counts

@@ -154,6 +154,7 @@ def write_trunk_rule(out, kit):
 set trunk_rule clock_trunk
 set trunk_layers {{{' '.join(TRUNK_LAYERS)}}}
 set trunk_minimum_width {{{' '.join(minimum)}}}
+set trunk_width_factor {TRUNK_FACTOR:g}
 create_ndr -name $trunk_rule -width {{{' '.join(widths)}}} -spacing {{{' '.join(spacings)}}}
 """
     (out / "trunk_rule.tcl").write_text(text)

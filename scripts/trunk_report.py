@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Report the layers and widths of every clock trunk net in a routed DEF."""
+"""Report the layers, widths and lengths of every clock trunk net in a routed DEF, with a verdict."""
 
 import argparse
 import re
@@ -240,8 +240,14 @@ def main():
     parser.add_argument("--layers", nargs="+", default=["met4", "met5"], help="trunk layers")
     parser.add_argument("--width-factor", type=float, default=2.0,
                         help="trunk width over the layer's minimum width")
+    # A met1 pin is reached from a met4 trunk wire through a via stack. Where
+    # the met4 track over the pin is taken, the router offsets the stack on
+    # met2 or met3 to the next free track: past a 1.6 um met4 strap with the
+    # trunk's 0.6 um spacing on both sides, and past one more trunk wire
+    # (0.6 um wide with its spacing), which is about 5 um from the cell.
     parser.add_argument("--pin-reach", type=float, default=5.0,
-                        help="microns around a connected cell or port in which lower layers count as pin access")
+                        help="microns around a connected cell or port in which lower layers and narrowed "
+                             "trunk wire count as pin access")
     parser.add_argument("--out", help="report file (default: standard output)")
     args = parser.parse_args()
 
@@ -263,7 +269,8 @@ def main():
     lines = []
     faults = []
     total = defaultdict(float)
-    lines.append("%-40s %-12s %8s %8s %8s %8s  %s" % ("net", "rule", "met4_um", "met5_um", "access", "below", "widths"))
+    lines.append("%-40s %-12s %8s %8s %-20s %8s %8s %8s  %s" % (
+        "net", "rule", "met4_um", "met5_um", "widths_um", "narrow", "access", "below", "verdict"))
     for name in sorted(trunks):
         net = nets[name]
         try:
@@ -277,7 +284,7 @@ def main():
         boxes = pin_boxes(net, components, pins, sizes, args.pin_reach)
         lengths = defaultdict(float)
         seen_widths = defaultdict(set)
-        access = below = 0.0
+        access = below = narrow = 0.0
         for segment in segments:
             layer, taper, x0, y0, x1, y1 = segment
             length = abs(x1 - x0) + abs(y1 - y0)
@@ -295,21 +302,24 @@ def main():
             total[layer] += length
             seen_widths[layer].add(width)
             if width < args.width_factor * widths[layer] - 1e-6 and not near_pin and length > 0:
+                narrow += length
                 faults.append("%s: %.2f um on %s at width %.2f, minimum %.2f, at (%.2f %.2f)"
                               % (name, length, layer, width, widths[layer], x0, y0))
         total["access"] += access
         total["below"] += below
+        total["narrow"] += narrow
         shown = " ".join("%s:%s" % (layer, "/".join("%g" % w for w in sorted(values)))
                          for layer, values in sorted(seen_widths.items()))
-        lines.append("%-40s %-12s %8.1f %8.1f %8.1f %8.1f  %s" % (
+        lines.append("%-40s %-12s %8.1f %8.1f %-20s %8.1f %8.1f %8.1f  %s" % (
             name, net["rule"] or "-", lengths.get("met4", 0.0), lengths.get("met5", 0.0),
-            access, below, shown))
+            shown or "-", narrow, access, below, "pass" if narrow == 0 and below == 0 else "FAIL"))
 
     lines.append("")
     lines.append("%d trunk nets and %d leaf nets from %s" % (len(trunks), len(leaves), " ".join(args.clocks)))
-    lines.append("trunk wire: %s; pin access %.1f um; elsewhere below %s %.1f um"
+    lines.append("trunk wire: %s; narrowed away from pins %.1f um; pin access %.1f um; "
+                 "elsewhere below %s %.1f um (pin access: within %.1f um of a connected cell or port)"
                  % (", ".join("%s %.1f um" % (layer, total[layer]) for layer in args.layers),
-                    total["access"], args.layers[0], total["below"]))
+                    total["narrow"], total["access"], args.layers[0], total["below"], args.pin_reach))
     lines.append("%d faults" % len(faults))
     lines += faults
     text = "\n".join(lines) + "\n"
