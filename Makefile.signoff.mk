@@ -11,8 +11,11 @@ ROUTE_BUILD ?= $(CURDIR)/build/route
 HANDOFF ?= $(CURDIR)/build/handoff
 ROUTE_THREADS ?= 6
 
+# The routed design and the ECO's results are two variants of the flow; the
+# final stages run on the ECO's.
 PLACED = $(LAYOUT_BUILD)/results/sky130hd/fec_decoder/base
-ROUTED = $(ROUTE_BUILD)/results/sky130hd/fec_decoder/base
+ROUTE_RESULTS = $(ROUTE_BUILD)/results/sky130hd/fec_decoder/base
+ROUTED = $(ROUTE_BUILD)/results/sky130hd/fec_decoder/eco
 ROUTE_CHECKS = $(ROUTE_BUILD)/checks
 KIT = $(PDK_ROOT)/sky130A/libs.ref
 CELL_LIB = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
@@ -30,6 +33,7 @@ ROUTE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(CURDIR)/flow/route.mk NUM_CORES=$(ROUTE_THREADS) \
              OPENROAD_EXE=$(OPENROAD_EXE) LAYOUT_BUILD=$(LAYOUT_BUILD) \
              ROUTE_BUILD=$(ROUTE_BUILD) GRADE_DIR=$(GRADE_DIR)
+FINAL_FLOW = $(ROUTE_FLOW) FLOW_VARIANT=eco
 
 CLOCK_SCRIPTS = flow/clock_trunk.tcl flow/clock_nets.tcl flow/post_cts.tcl
 ROUTE_SETTINGS = flow/route.mk flow/config.mk flow/flow.sdc constraints/func.sdc \
@@ -38,31 +42,68 @@ ROUTE_SETTINGS = flow/route.mk flow/config.mk flow/flow.sdc constraints/func.sdc
 
 define route_stage
 $(PYTHON) flow/stage.py --name $(1) --stamps $(ROUTE_BUILD)/stamps \
-  --inputs $(ROUTE_SETTINGS) $(2) --outputs $(ROUTED)/$(1).odb -- $(ROUTE_FLOW) $(3)
+  --inputs $(ROUTE_SETTINGS) $(2) --outputs $(ROUTE_RESULTS)/$(1).odb -- $(ROUTE_FLOW) $(3)
 endef
 
-.PHONY: route gds handoff signoff route-checks
+.PHONY: route eco gds handoff signoff route-checks
 
 # Clock tree and routing
-route: $(ROUTED)/5_2_route.odb
+# Make enters these recipes whenever a setting is newer; each stage then runs
+# only if the content of its inputs has changed.
+route: $(ROUTE_RESULTS)/5_2_route.odb
 
 # PLACE_TARGET= takes the placed design as it stands, without running placement.
 PLACE_TARGET ?= layout-place
 $(PLACED)/3_place.odb $(PLACED)/3_place.sdc &: $(PLACE_TARGET)
 	test -f $(PLACED)/3_place.odb
 
-$(ROUTED)/3_place.odb: $(PLACED)/3_place.odb $(PLACED)/3_place.sdc
-	mkdir -p $(ROUTED)
-	cp $(PLACED)/3_place.sdc $(ROUTED)/3_place.sdc
+$(ROUTE_RESULTS)/3_place.odb: $(PLACED)/3_place.odb $(PLACED)/3_place.sdc
+	mkdir -p $(ROUTE_RESULTS)
+	cp $(PLACED)/3_place.sdc $(ROUTE_RESULTS)/3_place.sdc
 	cp $< $@
 
-$(ROUTED)/5_2_route.odb: $(ROUTED)/3_place.odb $(CLOCK_SCRIPTS) flow/global_route.tcl \
-                         flow/clock_balance.tcl flow/post_global_route.tcl $(TRUNK_LAYER_HOOK) \
-                         flow/detail_route.tcl $(TRUNK_ROUTE_HOOK)
-	$(call route_stage,4_1_cts,$(ROUTED)/3_place.odb $(CLOCK_SCRIPTS),do-4_1_cts do-4_cts)
-	$(call route_stage,5_1_grt,$(ROUTED)/4_1_cts.odb flow/global_route.tcl \
+$(ROUTE_RESULTS)/5_2_route.odb: $(ROUTE_RESULTS)/3_place.odb $(ROUTE_SETTINGS) $(CLOCK_SCRIPTS) \
+                                flow/global_route.tcl flow/clock_balance.tcl flow/post_global_route.tcl \
+                                $(TRUNK_LAYER_HOOK) flow/detail_route.tcl $(TRUNK_ROUTE_HOOK)
+	$(call route_stage,4_1_cts,$(ROUTE_RESULTS)/3_place.odb $(CLOCK_SCRIPTS),do-4_1_cts do-4_cts)
+	$(call route_stage,5_1_grt,$(ROUTE_RESULTS)/4_1_cts.odb flow/global_route.tcl \
 	  flow/clock_balance.tcl flow/post_global_route.tcl $(TRUNK_LAYER_HOOK),do-5_1_grt)
-	$(call route_stage,5_2_route,$(ROUTED)/5_1_grt.odb flow/detail_route.tcl $(TRUNK_ROUTE_HOOK),do-5_2_route)
+	$(call route_stage,5_2_route,$(ROUTE_RESULTS)/5_1_grt.odb flow/detail_route.tcl $(TRUNK_ROUTE_HOOK),do-5_2_route)
+
+# ECO on the routed design
+# One session a mode, each writing its own database: hold and setup repair
+# on extracted wires, and trunk nets that the trunk report faults routed
+# again. The record of each round is in $(ROUTED)/eco.
+ECO_SETTINGS = flow/eco.tcl flow/clock_nets.tcl scripts/trunk_report.py $(TRUNK_LAYER_HOOK) $(ECO_ROUTE_HOOK) \
+               $(GRADE_DIR)/trunk_rule.tcl $(SRAM_TIMING_LIB) constraints/common.sdc $(GRADE_DIR)/derates.sdc
+ECO_HOLD_MARGIN ?= 0.05
+ECO_SETUP_MARGIN ?= 0.1
+ECO_ROUNDS ?= 3
+ECO_REACH ?= 0
+export ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_ROUNDS ECO_REACH
+ECO_SESSION = ECO_DIR=$(ROUTED)/eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+              ECO_ROUNDS=$(ECO_ROUNDS) ECO_REACH=$(ECO_REACH) ECO_CELL_LIB=$(CELL_LIB) \
+              ECO_SRAM_LIBERTY=$(SRAM_TIMING_LIB) ECO_RC_RULES=$(RC_RULES) \
+              ECO_TRUNK_REPORT="$(PYTHON) $(CURDIR)/scripts/trunk_report.py --lef $(TECH_LEFS)" \
+              FLOW_DIR=$(CURDIR)/flow TRUNK_RULE=$(GRADE_DIR)/trunk_rule.tcl \
+              TRUNK_LAYER_HOOK=$(TRUNK_LAYER_HOOK) ECO_ROUTE_HOOK=$(ECO_ROUTE_HOOK)
+
+define eco_stage
+$(PYTHON) flow/stage.py --name eco_$(1) --stamps $(ROUTE_BUILD)/stamps \
+  --inputs $(ECO_SETTINGS) constraints/$(1).sdc $(2) --outputs $(3) \
+  --variables ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_ROUNDS ECO_REACH -- \
+  env $(ECO_SESSION) ECO_MODE=$(1) ECO_SDC=$(CURDIR)/constraints/$(1).sdc ECO_DB_IN=$(2) ECO_DB_OUT=$(3) \
+  $(OPENROAD_EXE) -threads $(ROUTE_THREADS) -exit flow/eco.tcl
+endef
+
+eco: $(ROUTED)/5_2_route.odb
+
+$(ROUTED)/5_2_route.odb: $(ROUTE_RESULTS)/5_2_route.odb $(ECO_SETTINGS) constraints/func.sdc constraints/shift.sdc
+	mkdir -p $(ROUTED)/eco
+	$(call eco_stage,func,$(ROUTE_RESULTS)/5_2_route.odb,$(ROUTED)/5_2_eco_func.odb)
+	$(call eco_stage,shift,$(ROUTED)/5_2_eco_func.odb,$(ROUTED)/5_2_route.odb)
+	cp $(ROUTE_RESULTS)/5_1_grt.sdc $(ROUTED)/5_1_grt.sdc
+	cat $(ROUTED)/eco/slack_func.txt $(ROUTED)/eco/slack_shift.txt
 
 # Fill, DEF, final netlist and GDS
 # The merged GDS has the block's pins on datatype 16 only; gds_pins.py copies
@@ -70,12 +111,13 @@ $(ROUTED)/5_2_route.odb: $(ROUTED)/3_place.odb $(CLOCK_SCRIPTS) flow/global_rout
 gds: $(ROUTED)/6_final.gds
 
 $(ROUTED)/6_final.def $(ROUTED)/6_final.v &: $(ROUTED)/5_2_route.odb flow/finish.tcl
-	$(call route_stage,6_final,$(ROUTED)/5_2_route.odb flow/finish.tcl,\
-	  do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	$(PYTHON) flow/stage.py --name 6_final --stamps $(ROUTE_BUILD)/stamps \
+	  --inputs $(ROUTE_SETTINGS) $(ROUTED)/5_2_route.odb flow/finish.tcl --outputs $(ROUTED)/6_final.odb -- \
+	  $(FINAL_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	test -f $(ROUTED)/6_final.def
 
 $(ROUTED)/6_final.gds: $(ROUTED)/6_final.def flow/gds_pins.py
-	$(ROUTE_FLOW) do-klayout_tech do-klayout do-klayout_wrap do-gds-merged
+	$(FINAL_FLOW) do-klayout_tech do-klayout do-klayout_wrap do-gds-merged
 	$(PYTHON_EXE) flow/gds_pins.py --in $(ROUTED)/6_1_merged.gds --out $@
 
 # Hand-off views: one session for the abstract and the constraints of each

@@ -7,7 +7,7 @@ patience = 3
 # A frozen copy of a routed result can be judged with -D layout=FOLDER and
 # -D netlist=FILE.
 [vars]
-layout = "build/route/results/sky130hd/fec_decoder/base"
+layout = "build/route/results/sky130hd/fec_decoder/eco"
 netlist = "build/synth/fec_decoder.synth.v"
 
 [files]
