@@ -93,7 +93,7 @@ $(PYTHON) flow/stage.py --name eco_$(1) --stamps $(ROUTE_BUILD)/stamps \
   --inputs $(ECO_SETTINGS) constraints/$(1).sdc $(2) --outputs $(3) \
   --variables ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_ROUNDS ECO_REACH -- \
   env $(ECO_SESSION) ECO_MODE=$(1) ECO_SDC=$(CURDIR)/constraints/$(1).sdc ECO_DB_IN=$(2) ECO_DB_OUT=$(3) \
-  $(OPENROAD_EXE) -threads $(ROUTE_THREADS) -exit flow/eco.tcl
+  $(OPENROAD_EXE) -threads $(ROUTE_THREADS) -log $(ROUTED)/eco/$(1).log -exit flow/eco.tcl
 endef
 
 eco: $(ROUTED)/5_2_route.odb
@@ -135,15 +135,11 @@ $(HANDOFF)/fec_decoder.gds: $(ROUTED)/6_final.gds
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/fec_decoder.v: $(ROUTED)/6_final.v
-	mkdir -p $(HANDOFF)
-	cp $< $@
-
 VIEW_SESSION = VIEW_DIR=$(HANDOFF) VIEW_DB=$(ROUTED)/6_final.odb VIEW_CONSTRAINTS=constraints \
                VIEW_MODES="$(MODES)" VIEW_SRAM_LIBERTY=$(SRAM_TIMING_LIB) \
                $(OPENROAD_EXE) -threads $(ROUTE_THREADS) -exit flow/views.tcl
 
-$(HANDOFF)/fec_decoder.lef $(foreach mode,$(MODES),$(HANDOFF)/fec_decoder_$(mode).sdc) &: $(VIEW_INPUTS)
+$(HANDOFF)/fec_decoder.v $(HANDOFF)/fec_decoder.lef $(foreach mode,$(MODES),$(HANDOFF)/fec_decoder_$(mode).sdc) &: $(VIEW_INPUTS)
 	VIEW_LIBERTY=$(CELL_LIB)ss_100C_1v60.lib $(VIEW_SESSION)
 
 define corner_view
@@ -192,9 +188,13 @@ $(ROUTE_CHECKS)/four_state.txt: $(HANDOFF)/fec_decoder.v scripts/four_state_sim.
 	mv $@.part $@
 
 # Sign-off: the whole command on the routed block, then the layout's own checks
-# A failure of either part fails the target, after both have run.
+# and the read-back of the views. A failure of either part fails the target,
+# after both have run. SIGNOFF_FLAGS=--record writes the run's figures to
+# runs/signoff.csv.
+SIGNOFF_THREADS ?= 12
+SIGNOFF_FLAGS ?=
 signoff: gds handoff
 	status=0; \
-	signoff run signoff/fec_decoder.toml || status=1; \
-	$(MAKE) --no-print-directory -k route-checks || status=1; \
+	signoff run signoff/fec_decoder.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k layout-check route-checks handoff-check || status=1; \
 	exit $$status

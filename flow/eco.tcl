@@ -165,7 +165,7 @@ proc place_changes {before} {
   check_placement -verbose
 }
 
-file delete $out/slack_$mode.txt
+file delete $out/slack_$mode.txt {*}[glob -nocomplain $out/trunks_${mode}_*.txt]
 extract_corners
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)

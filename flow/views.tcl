@@ -1,6 +1,6 @@
 # Hand-off views of the routed block
 # With VIEW_CORNER set, this writes the parasitics and the timing view of one
-# corner; without it, the abstract and the constraints of each mode. Each
+# corner; without it, the netlist, the abstract and the constraints of each mode. Each
 # corner gets a session of its own, since with several corners loaded the
 # fast view would take the slow corner's clock-to-output.
 set out $::env(VIEW_DIR)
@@ -31,6 +31,19 @@ if {![info exists ::env(VIEW_CORNER)]} {
     unset_timing_derate
     write_sdc -mode $mode -no_timestamp $out/${name}_$mode.sdc
   }
+
+  # Netlist with the antenna diodes
+  # The parasitics name the diodes' pins, so the netlist keeps them and leaves
+  # out only fill and tap cells, which connect to no signal.
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {__(fill|tapvpwrvgnd|decap)_\d+$} [$master getName]]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $out/$name.v
 
   # Abstract
   # Every layer in use is blocked over the whole block, pins included. The

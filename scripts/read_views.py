@@ -16,9 +16,6 @@ ROUTING_LAYERS = {"met1", "met2", "met3", "met4", "met5"}
 SIGNAL_ROLES = {"setup", "hold", "Reg Clk to Q"}
 CLOCK_ROLES = {"period", "width"}
 
-# The final netlist leaves out physical-only cells, and the SPEF still names
-# the antenna diodes among them. Their warnings are counted, not failed.
-PHYSICAL_ONLY = re.compile(r"(instance|net) ANTENNA_\d+(:DIODE)? not found")
 # The router does not take the kit's LEF58 enclosure rules on the cut layers.
 ROUTER_NOTES = re.compile(r"DRT-0349")
 
@@ -259,7 +256,7 @@ def main():
                                    sdc=main_sdc, corner=corner, derates=args.derates,
                                    spef=views / ("%s_%s.spef" % (NAME, corner)), done=DONE)
         finished, text, status = run_session(args.timer, args.threads, out, label, script)
-        if not check_session(summary, label, finished, text, status, [PHYSICAL_ONLY]):
+        if not check_session(summary, label, finished, text, status):
             continue
         counts = re.findall(r"^Found (\d+) (unannotated|partially unannotated) drivers", text, re.M)
         loaded = re.findall(r"^unannotated with loads (\S+)", text, re.M)
