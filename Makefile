@@ -4,7 +4,7 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 PYTHON ?= python3
-THREADS ?= 4
+THREADS ?= 8
 SIGNOFF_CONFIG = signoff/fec_decoder.toml
 
 include Makefile.synth.mk

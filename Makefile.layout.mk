@@ -4,7 +4,7 @@
 PYTHON ?= python3
 LAYOUT_BUILD ?= $(CURDIR)/build/flow
 LAYOUT_PICTURES ?= $(CURDIR)/build/layout
-LAYOUT_THREADS ?= 6
+LAYOUT_THREADS ?= 8
 SYNTH_NETLIST ?= $(CURDIR)/build/synth/fec_decoder.synth.v
 GRADE_DIR ?= $(CURDIR)/build/grade
 FLOW_SDC ?= $(CURDIR)/flow/flow.sdc

@@ -9,7 +9,7 @@ LAYOUT_BUILD ?= $(CURDIR)/build/flow
 GRADE_DIR ?= $(CURDIR)/build/grade
 ROUTE_BUILD ?= $(CURDIR)/build/route
 HANDOFF ?= $(CURDIR)/build/handoff
-ROUTE_THREADS ?= 6
+ROUTE_THREADS ?= 8
 
 # The routed design and the ECO's results are two variants of the flow; the
 # final stages run on the ECO's.
@@ -78,7 +78,7 @@ ECO_SETTINGS = flow/eco.tcl flow/clock_nets.tcl scripts/trunk_report.py $(TRUNK_
                $(GRADE_DIR)/trunk_rule.tcl $(SRAM_TIMING_LIB) constraints/common.sdc $(GRADE_DIR)/derates.sdc
 ECO_HOLD_MARGIN ?= 0.05
 ECO_SETUP_MARGIN ?= 0.1
-ECO_ROUNDS ?= 3
+ECO_ROUNDS ?= 5
 ECO_REACH ?= 0
 export ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_ROUNDS ECO_REACH
 ECO_SESSION = ECO_DIR=$(ROUTED)/eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \

@@ -1,6 +1,6 @@
 # Grade, synthesis and equivalence checking
 
-THREADS ?= 4
+THREADS ?= 8
 ENGINES = $(shell sed -n 's/^ *parameter int ENGINES *= *\([0-9]*\).*/\1/p' rtl/fec_decoder.sv)
 RTL_FILES = $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 UNITS = fec_input_stage fec_engine fec_delay_lines fec_output_stage fec_apb_registers fec_line_registers

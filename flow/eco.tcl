@@ -196,7 +196,15 @@ set ::eco_first_nets $::trunk_net_names
 
 set touched [changed_nets $before]
 set best ""
-for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+if {[llength $touched] == 0} {
+  set best [llength $faults]
+  set kept 0
+  write_db $::env(ECO_DB_OUT)
+}
+if {$best eq "0"} {
+  global_route -end_incremental
+}
+for {set round 1} {$best ne "0" && $round <= $::env(ECO_ROUNDS)} {incr round} {
   foreach net [concat [lmap name [fault_nets $faults] {$block findNet $name}] [nets_near $faults $::env(ECO_REACH)]] {
     if {$net ne "NULL" && [lsearch -exact $touched $net] < 0} {
       lappend touched $net
@@ -211,7 +219,8 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   global_route -end_incremental
   source $::env(ECO_ROUTE_HOOK)
 
-  # The round with the fewest trunk faults is kept.
+  # The round with the fewest trunk faults is kept, or the design as it came
+  # in (round 0) if the repairs changed no cell and no round did better.
   set faults [trunk_faults round$round]
   puts "eco: round $round leaves [llength $faults] trunk faults on [llength [fault_nets $faults]] nets: [fault_nets $faults]"
   extract_corners
@@ -221,7 +230,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     set kept $round
     write_db $::env(ECO_DB_OUT)
   }
-  if {[llength $faults] == 0 || $round == $::env(ECO_ROUNDS)} {
+  if {$best == 0 || $round == $::env(ECO_ROUNDS)} {
     break
   }
   set touched {}
