@@ -78,10 +78,12 @@ ECO_SETTINGS = flow/eco.tcl flow/clock_nets.tcl scripts/trunk_report.py $(TRUNK_
                $(GRADE_DIR)/trunk_rule.tcl $(SRAM_TIMING_LIB) constraints/common.sdc $(GRADE_DIR)/derates.sdc
 ECO_HOLD_MARGIN ?= 0.05
 ECO_SETUP_MARGIN ?= 0.1
+ECO_SLEW_MARGIN ?= 5
 ECO_ROUNDS ?= 5
 ECO_REACH ?= 0
-export ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_ROUNDS ECO_REACH
+export ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_ROUNDS ECO_REACH
 ECO_SESSION = ECO_DIR=$(ROUTED)/eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+              ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
               ECO_ROUNDS=$(ECO_ROUNDS) ECO_REACH=$(ECO_REACH) ECO_CELL_LIB=$(CELL_LIB) \
               ECO_SRAM_LIBERTY=$(SRAM_TIMING_LIB) ECO_RC_RULES=$(RC_RULES) \
               ECO_TRUNK_REPORT="$(PYTHON) $(CURDIR)/scripts/trunk_report.py --lef $(TECH_LEFS)" \
@@ -91,7 +93,7 @@ ECO_SESSION = ECO_DIR=$(ROUTED)/eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP
 define eco_stage
 $(PYTHON) flow/stage.py --name eco_$(1) --stamps $(ROUTE_BUILD)/stamps \
   --inputs $(ECO_SETTINGS) constraints/$(1).sdc $(2) --outputs $(3) \
-  --variables ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_ROUNDS ECO_REACH -- \
+  --variables ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_ROUNDS ECO_REACH -- \
   env $(ECO_SESSION) ECO_MODE=$(1) ECO_SDC=$(CURDIR)/constraints/$(1).sdc ECO_DB_IN=$(2) ECO_DB_OUT=$(3) \
   $(OPENROAD_EXE) -threads $(ROUTE_THREADS) -log $(ROUTED)/eco/$(1).log -exit flow/eco.tcl
 endef

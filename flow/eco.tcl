@@ -175,8 +175,10 @@ puts "eco: [llength [fault_nets $faults]] trunk nets with faults: [fault_nets $f
 set before [cell_state]
 
 # Repairs
+# Slew and load first, on the extracted wires, then hold and setup.
 set_routing_layers -signal met1-met5 -clock [join $trunk_layers -]
 global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 if {[worst_slack -max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
