@@ -392,18 +392,47 @@ Clocks
 
 clk_line enters at the middle of the west edge. Its trunk is a spine on met5 along
 the middle band, with ribs on met4 up and down each channel, and buffers placed by
-script. The tree builder adds only the last level. Every trunk net, meaning every
-clock net above the leaf nets of both clocks, is routed on met4 and met5 at twice the
-minimum width and spacing. The targets are an insertion delay of at most 3.5 ns and a
-skew within 0.6 ns at every corner. clk_apb gets a small local tree over the register
-block.
+script. Every trunk net, meaning every clock net above the leaf nets of both clocks,
+is routed on met4 and met5 at twice the minimum width and spacing. The targets are an
+insertion delay of at most 3.5 ns and a skew within 0.6 ns at every corner, and we aim
+for 0.1 ns of margin on both, since every later change moves them. clk_apb gets a
+small local tree over the register block, delayed to end with clk_line's so that the
+paths between the two register blocks hold in scan shift.
+
+From the pin, a root buffer and an inverter feed one met5 stretch of the spine for
+each channel, each in a lane of its own 16 um from the next. At the end of a stretch,
+rib buffers stand in a row across the channel axis just outside the lanes, one for
+every eight taps and clock gates of that half channel. A tap is a clkbuf_16 on the
+axis for a group of at most 96 registers within 300 um, and the tree builder adds the
+last level below it. A clock gate sits in the middle of its registers, and drives
+one clkbuf_16 beside it for every group of at most 20 of them, which drives the
+registers. A gate whose registers spread wider gets a copy for every compact group.
+The tree builder adds nothing below a gate. Branches that come out early on the first
+global route get delay cells at their input, up to a cap of 3.15 ns on that route
+(about 3.4 ns once extracted).
+
+The met5 tracks are every second track, in step with the straps, so that a trunk wire
+at twice the width keeps twice the spacing from a strap. The straps over the SRAM
+supply bars lie off that pitch, so the track just beside each pair is blocked for
+every net. A trunk segment below met4 counts as pin access when it lies within 5 um
+of the cell whose pin it reaches: that is how far the router may have to move a via
+stack from the pin to the next free met4 track, past a 1.6 um strap and one more
+trunk wire, each with the trunk's spacing.
 
 Timing budgets
 --------------
 
-All budgets are at ss_100C_1v60 with the aging derate (late cells x 1.1235), 0.4 ns
-of setup uncertainty and the SRAMs' typical-only timing, so the SRAM figures are
-estimates.
+All budgets are at ss_100C_1v60 with the aging derate, 0.4 ns of setup uncertainty
+and the SRAMs' typical-only timing, so the SRAM figures are estimates. The derate puts
+5% of on-chip variation on every cell and net delay (late x 1.05, early x 0.95), and
+at ss_100C_1v60 the 7% end-of-life aging on every late cell delay as well, clock
+cells included: late cells x 1.05 x 1.07 = 1.1235. A setup check there thus sees an
+aged launch clock and aged data against an unaged early capture clock. The same late
+clock is the capture clock of a hold check at that corner, which makes hold at ss
+more pessimistic and never kinder; hold launches on early delays, which are never
+aged, and hold at tt and ff is unaged. The SRAMs, with a typical view only, take 10%
+in place of 5% (late x 1.10, aged 1.177 at ss) on their delays, and 10% on their
+setup checks.
 
 ==============================  ==============================================
 path                            budget
