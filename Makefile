@@ -21,10 +21,12 @@ $(CURDIR)/build/grade/%: build/grade/derates.sdc ;
 help:
 	@echo "make ci         what CI runs: model, unit benches, bench and mutants, synthesis, placement, checks"
 	@echo "make units      unit testbenches on the RTL, with a check of their generated vectors"
+	@echo "make unit-mutants  unit testbenches on RTL copies with each surviving mutant of sign-off's draw"
 	@echo "make bench      sign-off's lock, design, bench, coverage and mutant checks"
 	@echo "make synth      synthesized netlist in build/synth"
 	@echo "make layout     floorplan to detailed placement, reports, check and picture"
 	@echo "make signoff    the whole flow to GDS and the whole sign-off run"
+	@echo "make derate-compare  which arcs of the hand-off timing views carry the grade's derates"
 
 # Reference model and its vectors
 model:
@@ -41,4 +43,4 @@ bench:
 early: layout-place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_PLACED_DEF) -j $(THREADS) --out build/signoff/early
 
-ci: model units bench synth layout-place layout-check equivalence early
+ci: model units unit-mutants bench synth layout-place layout-check equivalence early

@@ -19,10 +19,15 @@ unit-vectors-check:
 units: unit-vectors-check
 	$(PYTHON) tests/unit/run_units.py --simulator '$(UNIT_SIMULATOR)' --out $(UNIT_BUILD)
 
+# The unit runs on copies of the RTL with each survivor of the sign-off
+# command's mutant draw: every one must be caught by a unit run
+unit-mutants: unit-vectors-check
+	$(PYTHON) tests/unit/run_mutants.py --simulator '$(UNIT_SIMULATOR)' --out $(UNIT_BUILD)/mutants
+
 # Writes the committed vectors again, after a change to the model or a generator
 unit-vectors:
 	$(PYTHON) tests/unit/gen_decoder_vectors.py
 	for case in $(UNIT_ENGINE_CASES); do $(PYTHON) tests/unit/gen_engine_vectors.py --case $$case || exit 1; done
 	$(PYTHON) tests/unit/gen_prbs_words.py
 
-.PHONY: units unit-vectors unit-vectors-check
+.PHONY: units unit-mutants unit-vectors unit-vectors-check

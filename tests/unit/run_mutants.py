@@ -1,0 +1,93 @@
+#!/usr/bin/env python3
+"""Run the unit testbenches on copies of the RTL with the sign-off draw's survivors.
+
+Three mutants of the sign-off command's mutant draw survive the top-level bench
+(survivors 7, 9 and 24, listed in the README). Each is written here as an edit
+of one line in a copy of the RTL, and every unit run is made on each copy. A
+mutant counts as caught when at least one unit run fails on it. The script
+exits 1 if a mutant is not caught, if a line to edit is not found as written,
+or if the unit runs do not all pass on the unchanged RTL.
+
+The edits apply to every instance of the module, where the draw mutated one
+instance; a unit bench holds one instance, so it sees the same fault.
+"""
+
+import argparse
+import os
+import shutil
+import subprocess
+import sys
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
+
+# id, file, line, text of the line, replacement, what the draw changed
+MUTANTS = [
+    (7, "fec_chien.sv", 111,
+     "      search_fail <= in_fail;",
+     "      search_fail <= 1'b0;",
+     "search_fail stuck at 0 in 'if (load) begin'"),
+    (9, "fec_row_tags.sv", 27,
+     "      tags <= '0;",
+     "      tags <= 33'h200;",
+     "bit 9 of the constant inverted in 'tags <= '0;' of the flush"),
+    (24, "fec_port0_arbiter.sv", 442,
+     "      entry_countdown_next[insert_entry] = staging_deadline;",
+     "      entry_countdown_next[insert_entry] = staging_deadline; entry_countdown_next[0][1] = 1'b1;",
+     "bit 1 of the branch's countdowns (entry 0's bit 1) stuck at 1 when a codeword is inserted"),
+]
+
+
+def units(simulator, rtl, out):
+    command = [sys.executable, os.path.join(ROOT, "tests", "unit", "run_units.py"),
+               "--simulator", simulator, "--rtl", rtl, "--out", out]
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--simulator", required=True, help="as for run_units.py")
+    parser.add_argument("--out", default=os.path.join(ROOT, "build", "units", "mutants"))
+    arguments = parser.parse_args()
+    out = os.path.abspath(arguments.out)
+    shutil.rmtree(out, ignore_errors=True)
+    os.makedirs(out)
+
+    faults = []
+    code, text = units(arguments.simulator, os.path.join(ROOT, "rtl"), os.path.join(out, "unchanged"))
+    print(f"unchanged RTL: {'all unit runs pass' if code == 0 else 'FAIL'}")
+    if code != 0:
+        print(text)
+        faults.append("the unit runs fail on the unchanged RTL")
+
+    for number, name, line, old, new, change in MUTANTS:
+        copy = os.path.join(out, f"mutant_{number}", "rtl")
+        shutil.copytree(os.path.join(ROOT, "rtl"), copy)
+        path = os.path.join(copy, name)
+        with open(path) as file:
+            lines = file.read().split("\n")
+        if line > len(lines) or lines[line - 1] != old:
+            faults.append(f"mutant {number}: line {line} of rtl/{name} is not '{old.strip()}'")
+            print(f"mutant {number:2d}  NOT APPLIED  rtl/{name}:{line} has changed")
+            continue
+        lines[line - 1] = new
+        with open(path, "w") as file:
+            file.write("\n".join(lines))
+        code, text = units(arguments.simulator, copy, os.path.join(out, f"mutant_{number}", "units"))
+        failed = [row.split()[0] for row in text.splitlines() if " FAIL" in row]
+        with open(os.path.join(out, f"mutant_{number}", "units.txt"), "w") as file:
+            file.write(text)
+        if code != 0 and failed:
+            print(f"mutant {number:2d}  caught by {', '.join(failed):30s} rtl/{name}:{line}, {change}")
+        else:
+            faults.append(f"mutant {number} survives the unit runs")
+            print(f"mutant {number:2d}  SURVIVES     rtl/{name}:{line}, {change}")
+
+    for fault in faults:
+        print(f"FAIL  {fault}")
+    print("UNIT MUTANTS PASS" if not faults else "UNIT MUTANTS FAIL")
+    sys.exit(1 if faults else 0)
+
+
+if __name__ == "__main__":
+    main()
