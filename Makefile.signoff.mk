@@ -160,6 +160,22 @@ handoff-check: $(filter-out %.gds,$(HANDOFF_VIEWS))
 	  --modes $(MODES) --corners $(CORNER_NAMES) --cell-liberty $(CELL_LIB) --sram-liberty $(SRAM_TIMING_LIB) \
 	  --tech-lef $(firstword $(TECH_LEFS)) --derates $(GRADE_DIR)/derates.sdc --threads $(THREADS)
 
+# Which arcs of the hand-off views carry the grade's derates: each corner's view
+# written again without them and compared table by table (integration notes,
+# "Timing views and derates"). Not part of make signoff.
+DERATE_COMPARE = $(HANDOFF)/derates
+.PHONY: derate-compare
+derate-compare: $(foreach corner,$(CORNER_NAMES),$(DERATE_COMPARE)/$(corner).txt)
+
+define derate_compare
+$(DERATE_COMPARE)/$(1).txt: $(HANDOFF)/fec_decoder_$(1).lib flow/view_without_derates.tcl scripts/compare_views.py
+	VIEW_DIR=$(DERATE_COMPARE) VIEW_CORNER=$(1) VIEW_DB=$(ROUTED)/6_final.odb VIEW_CONSTRAINTS=constraints \
+	  VIEW_LIBERTY=$(CELL_LIB)$(1).lib VIEW_SRAM_LIBERTY=$(SRAM_TIMING_LIB) VIEW_SPEF=$(HANDOFF)/fec_decoder_$(1).spef \
+	  $(OPENROAD_EXE) -threads $(ROUTE_THREADS) -exit flow/view_without_derates.tcl
+	$(PYTHON) scripts/compare_views.py --with $$< --without $(DERATE_COMPARE)/fec_decoder_$(1)_underated.lib --out $$@
+endef
+$(foreach corner,$(CORNER_NAMES),$(eval $(call derate_compare,$(corner))))
+
 # Own checks of the layout
 route-checks: $(ROUTE_CHECKS)/trunks.txt $(ROUTE_CHECKS)/clocks.txt $(ROUTE_CHECKS)/scan_shift.txt \
               $(ROUTE_CHECKS)/four_state.txt

@@ -8,8 +8,8 @@ block is routed on met1 to met5 and carries its own supply grid on met4 and met5
 has two clocks, two resets, a 32-bit line input, a 32-bit decoded output, an APB3 slave
 and 16 scan chains. These notes say what the chip has to provide around it.
 
-Figures come from the third whole sign-off run, on the layout of commit c369068,
-unless a figure names another run. Every figure that involves the SRAMs rests on the
+Figures come from the release run, ``make signoff`` from a clean checkout (see the
+README's Release 1.0 section), unless a figure names another run. Every figure that involves the SRAMs rests on the
 kit's typical-only timing view and is an estimate.
 
 Clocks
@@ -24,10 +24,11 @@ clk_apb    system APB clock       south  20 ns (50 MHz),         40 ns
 =========  =====================  =====  ======================  ===========
 
 clk_line is the line rate divided by 32. The block contains both clock trees. The
-clk_line insertion delay at ss_100C_1v60 is 3.510 ns with a skew of 0.575 ns (1.87 ns
-at tt_025C_1v80 and 1.25 ns at ff_n40C_1v95), measured on extracted wires without OCV.
-The target is at most 3.5 ns, so insertion is 10 ps over it, which is listed as an
-open item of the block. Each corner's timing view gives the insertion delay of both
+clk_line insertion delay at ss_100C_1v60 is 3.253 ns with a skew of 0.449 ns (1.808 ns
+and 0.287 ns at tt_025C_1v80, 1.210 ns and 0.203 ns at ff_n40C_1v95), measured on
+extracted wires without OCV, against targets of at most 3.5 ns and 0.6 ns. clk_apb is
+delayed to end with clk_line (2.879 ns at ss), so that the paths between the two
+register blocks hold in scan shift. Each corner's timing view gives the insertion delay of both
 clocks as its minimum and maximum clock tree path, and the chip's clock tree should
 balance the flops that talk to the block against these values.
 
@@ -69,10 +70,10 @@ rst_apb_n rises. The interface description gives the full behaviour of each rese
 Pins
 ====
 
-Every signal pin sits on the edge planned for it. The order below is that of a trial
-database of the same layout (commit c369068), from south to north on the west and east edges and from
-west to east on the south and north edges. The pin placer may change the order in a
-later layout, so the chip should take positions from the LEF.
+Every signal pin sits on the edge planned for it. The order and spans below are those
+of the release run's LEF (pin centres), from south to north on the west and east edges
+and from west to east on the south and north edges. The pin placer may change them in
+a later layout, so the chip should take positions from the LEF.
 
 =====  =====  ==================  =========================================================
 edge   layer  span (um)           pins in order
@@ -149,12 +150,12 @@ ring around the block with a short stub to every strap end is one way to do this
 Chip wiring must not cross the block, because the abstract obstructs met1 to met5 over
 the whole die.
 
-The workload run of the testbench gives 124.0 mW at tt_025C_1v80. The SRAMs' share of
+The workload run of the testbench gives 123.7 mW at tt_025C_1v80. The SRAMs' share of
 it rests on their typical view and is an estimate. For the IR analysis each SRAM counts 5 mW
 as an estimate, and the supply is fed at every strap end on the boundary. The worst
-static drop measured was 0.025% of the supply (0.44 mV), against a limit of 2.5% per
-rail for the block and the chip together. The block thus takes about 1% of that limit
-and leaves 2.475% to the chip's grid up to the strap ends. This holds only if the
+static drop measured was 0.029% of the supply on VDD (0.53 mV) and 0.028% on VSS,
+against a limit of 2.5% per rail for the block and the chip together. The block thus
+takes about 1.2% of that limit and leaves 2.47% to the chip's grid up to the strap ends. This holds only if the
 chip feeds the block at all its strap ends, as the analysis did.
 
 Timing views and derates
@@ -168,32 +169,34 @@ them, and test_mode and scan_en have no arcs because the functional mode holds t
 0. The reset inputs have a setup arc and no hold arc. No view is delivered for scan
 shift, which the chip times against the shift-mode constraints.
 
-The long-life grade adds a 7% late derate for end of life on top of 5% OCV, so cells
-are derated late by 1.1235 at ss_100C_1v60 and by 1.05 at the other corners, early by
-0.95, nets by 1.05 late and 0.95 early, and the SRAMs by 10% as they have a typical
-view only. The views carry these derates only in part. We compared an arc written with
-and without them on a trial database of the layout of commit c369068 (ss_100C_1v60,
-16 fF on the output):
+The long-life grade adds a 7% late derate for end of life on top of 5% OCV. At
+ss_100C_1v60 every late cell delay, clock cells included, is derated by 1.1235, and by
+1.05 at the other corners; early cell delays by 0.95, nets by 1.05 late and 0.95 early,
+and the SRAMs by 10% as they have a typical view only. The views carry these derates
+only in part. ``make derate-compare`` writes each corner's view again without them,
+from the same database and parasitics, and compares the two table by table
+(``runs/derate-compare.txt``, release run). Difference, with minus without, in ns:
 
-=============================  ==============  =================  ==================
-arc                            with derates    without derates    chip derate added
-=============================  ==============  =================  ==================
-rx_data[5] setup (rise)        -2.231 ns       -2.431 ns          unchanged
-rx_data[5] hold (rise)         2.912 ns        2.516 ns           unchanged
-clk_line minimum period        11.347 ns       10.073 ns          unchanged
-clk_line to dec_data[5]        4.221 ns        4.221 ns           4.742 ns
-clk_line clock tree path, max  3.455 ns        3.455 ns           not used in timing
-=============================  ==============  =================  ==================
+=========================  ===============  ===============  ===============
+arcs                       ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
+=========================  ===============  ===============  ===============
+setup (65 tables)          +0.19 to +0.88   +0.09 to +0.23   +0.06 to +0.15
+hold (63 tables)           +0.34 to +0.52   +0.09 to +0.16   +0.06 to +0.10
+minimum period             +0.79 to +1.54   +0.15 to +0.34   +0.09 to +0.22
+minimum pulse width        +0.41 to +0.57   +0.14 to +0.19   +0.09 to +0.13
+clock to output (86)       0                0                0
+clock tree path, min, max  0                0                0
+=========================  ===============  ===============  ===============
 
-The block session itself timed clk_line to dec_data[5] at 4.739 ns with the derates,
-and at 4.221 ns without them. So the setup, hold, period and pulse-width checks of the
-views already carry the block's derates, while the clock-to-output arcs and the clock
-tree paths are written without them. The chip must therefore apply the grade's cell
-delay derates to the fec_decoder instance as it does to its own cells (late 1.1235 at
-ss_100C_1v60, 1.05 at the other corners, early 0.95), which ages the output arcs to
-match the block (4.742 ns above). It must not put a cell check derate on fec_decoder,
-because that would derate the block's checks a second time. The insertion delays in
-the views are not derated either.
+So the setup, hold, period and pulse-width checks of the views already carry the
+block's derates, while the clock-to-output arcs and the clock tree paths are written
+without them. The chip must therefore apply the grade's cell delay derates to the
+fec_decoder instance as it does to its own cells (late 1.1235 at ss_100C_1v60, 1.05 at
+the other corners, early 0.95), which ages the output arcs as the block's own timing
+does: on a trial database of the layout of commit c369068, clk_line to dec_data[5] at
+ss_100C_1v60 came to 4.742 ns that way, against 4.739 ns in the block's session. It must
+not put a cell check derate on fec_decoder, because that would derate the block's
+checks a second time. The insertion delays in the views are not derated either.
 
 The views time a port against the block's clock pin, with the block's own insertion
 delay inside the arc, while the budgets above count from the mean register arrival.
@@ -222,10 +225,9 @@ fec_decoder_CORNER.spef            parasitics of each corner (max, nominal and m
 
 The written constraints leave out the derates because they change with the corner. The
 chip takes them for each corner from the grade step (``build/grade/derates.sdc``,
-sourced with SIGNOFF_CORNER set to the corner). The final netlist leaves out
-physical-only cells, the antenna diodes among them, and the SPEF still names the
-diodes, so a timer that reads both warns about each diode (55 in the trial database)
-and leaves out its pin capacitance.
+sourced with SIGNOFF_CORNER set to the corner). The final netlist leaves out only fill,
+tap and decap cells, which connect to no signal; it keeps the antenna diodes, which
+the SPEF names, so that a timer that reads both counts their pin capacitance.
 
 ``make handoff-check`` reads the views back, each in a fresh OpenROAD or OpenSTA
 session, and writes the logs and ``summary.txt`` into ``build/handoff/readback``. It
@@ -233,7 +235,7 @@ reads the LEF with each corner's Liberty into a small wrapper and compares pins,
 layers and arcs, runs the router's pin access on the LEF placed in a small top, reads
 the netlist with each corner's SPEF and the functional constraints, and reads the
 constraints of each mode on the netlist. It fails on any error or warning (other than
-the diode warnings above and the router's note that it skips the PDK's LEF58 enclosure
+the router's note that it skips the PDK's LEF58 enclosure
 rules), an unannotated net with loads, a port without an arc that is neither unloaded nor held by
 case analysis, or a view that did not read to the end. The summary also gives the worst
 slack of each corner as the open timer sees it.
