@@ -6,7 +6,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 given only the statement of work and the plan. They worked concrete cases through it
 and reported only faults they could show. A second reading of the plan added the cases
 R14 to R16. Each row gives the failing case, how serious it is, what the design now
-does about it, and the test or run that covers it. The status column gives the state at the second full sign-off pass (RTL of 3fac225).
+does about it, and the test or run that covers it. The status column gives the state at the fourth
+whole sign-off run (RTL of 3fac225, layout scripts of cc049dd).
 
 Findings
 ========
@@ -54,7 +55,7 @@ Findings
        them to the core grid in the channels.
      - The flow's unconnected-supply check and the early sign-off run in CI; the grid
        and macro checks of the first full sign-off run.
-     - closed: grid and macros pass in the second full pass
+     - closed: grid and macros pass in every whole run since the second
    * - R4
      - SRAM address and write-mask pins have a 0.04 ns transition limit in the kit's
        view that only a large inverter close to the pin meets at ss, while turning puts
@@ -73,10 +74,13 @@ Findings
        would be routed at default width on met1 to met3.
      - serious
      - A trunk net is every clock net of both clocks above the leaf nets. The tree
-       builder adds only the last level, and every trunk net is routed on met4 and
-       met5 at twice minimum width and spacing.
-     - The trunk report on the routed design (first full pass).
-     - open: the trunk report finds 207 um at minimum width and 706 um below met4 (third pass)
+       builder adds only the last level below the taps, clock gates drive buffers
+       placed beside them, and every trunk net is routed on met4 and met5 at twice
+       minimum width and spacing, with the ECO routing any faulted trunk net again.
+     - The trunk report on the routed design, with pin access defined as within 5 um
+       of the connected cell (``make route-checks``, ``make signoff``).
+     - closed: 0 faults on 399 trunk nets, no wire at minimum width and none below
+       met4 away from pin access (fourth whole run)
    * - R6
      - Three outer corrections (six port-0 operations) and two undo writes in one bank
        in one row slot need 8 free cycles against 7.
@@ -140,7 +144,8 @@ Findings
      - At most three multipliers with their additions per stage, and the solver is
        written without a division.
      - Placed timing at ss with every derate.
-     - closed: setup slack +1.72 ns after routing
+     - closed: setup slack +0.978 ns at ss with the aging on every late cell (fourth
+       whole run)
    * - R14
      - A reset of one domain clears the other domain's handshake flip-flops
        asynchronously, and their outputs feed flip-flops of the live domain

@@ -2,8 +2,10 @@
 Runs
 ====
 
-Every run that decided something has a short record in this folder. The commit is
-that of the RTL; the trials ran the layout scripts as committed in 5057e97. Figures rest on
+Every run that decided something has a short record in this folder. Up to the
+placement trials the commit is that of the RTL, and those trials ran the layout
+scripts as committed in 5057e97; from the first full pass on, the RTL is that of
+3fac225 and the commit is that of the layout scripts. Figures rest on
 the SRAM's typical-only Liberty and are estimates. WNS and TNS are setup figures at
 ss_100C_1v60 with the aging derate, in the functional view unless the record says
 otherwise. Area is the die.
@@ -101,3 +103,33 @@ otherwise. Area is the die.
      - 0
      - 5.920
      - ``trunk-rule.rst``, ``signoff-third-pass.txt``
+   * - aging derate on the launch clock, third layout timed again
+     - 7ceb5f6 (layout of c369068)
+     - slack check only
+     - 1.481
+     - 0
+     - 0.053
+     - not run
+     - not run
+     - 5.920
+     - ``aging-derate.rst``
+   * - trunk and insertion trials
+     - ae965c9 to 8526c4c
+     - final DEF, own checks
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 5.920
+     - ``trunk-closure.rst``
+   * - fourth full pass with the ECO, recorded
+     - cc049dd
+     - GDS, whole sign-off (SIGNOFF PASS), own checks
+     - 0.978
+     - 0
+     - 0.103
+     - 0
+     - 0
+     - 5.920
+     - ``signoff-fourth-pass.txt``, ``eco.rst``, ``trunk-report-excerpt.txt``, ``signoff.csv``
