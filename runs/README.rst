@@ -133,3 +133,18 @@ otherwise. Area is the die.
      - 0
      - 5.920
      - ``signoff-fourth-pass.txt``, ``eco.rst``, ``trunk-report-excerpt.txt``, ``signoff.csv``
+   * - release run, make signoff in a clean clone
+     - fc4b617 (layout scripts of cc049dd)
+     - GDS, whole sign-off (SIGNOFF PASS), own checks, views read back
+     - 0.978
+     - 0
+     - 0.103
+     - 0
+     - 0
+     - 5.920
+     - ``signoff-release.txt``, ``handoff-readback.txt``, ``derate-compare.txt``
+
+``routed.png`` and ``placed.png`` are drawn from the release run's final and placed DEF
+by ``scripts/layout_picture.py`` (``--def``, ``--lef`` with the technology, cell and
+SRAM LEFs, ``--png``, ``--title``); ``make layout`` draws the placed picture the same
+way into the build folder.

@@ -51,10 +51,26 @@ third whole run (c369068)        144      207     706     3.510      0.575, 0.13
 after the ECO (8526c4c)          0        0       0       3.253      0.451, 0.14
 ===============================  =======  ======  ======  =========  ===========
 
-The last rows are the layout of the fourth whole run. Insertion now has 0.25 ns of
-margin and skew 0.15 ns. The latest registers are now on taps of channel 0, whose
-spine stretch is the longest; the earliest are SRAM clock pins on taps near the
-spine's middle.
+The last rows are the layout of the fourth whole run and of the release run, which
+came out the same. Insertion now has 0.25 ns of margin and skew 0.15 ns. The earliest
+clock pins at ss and tt are SRAM clock pins of engine 2. The latest register at every
+corner is ``gen_engine[1].u_engine.out_word[1]`` at (1374, 1121) um, in the channel
+between the SRAM columns of engines 1 and 2, read stage by stage at ss on the release
+run's extracted wires without OCV (capture clock of its setup check)::
+
+    clk_line (in)                              0.033  12.833
+    clk_line_root_buffer/X  clkbuf_16          0.490  13.323
+    clk_line_feed_buffer/Y  clkinv_16          0.522  13.844
+    clk_line_spine_2_buffer/Y  clkinv_4        0.536  14.381   8 loads, slew 0.431
+    clk_line_rib_2_north_0_buffer/X  clkbuf_16 0.431  14.811
+    clk_balance_141_buffer/X  clkdlybuf4s50_1  0.877  15.689
+    clk_line_tap_2_north_2_buffer/X  clkbuf_16 0.360  16.048   26 loads
+    out_word[1]/CLK                            0.004  16.053   (3.253 ns after the edge)
+
+So the latest branch is one that came out early on the first global route and got
+a balancing delay cell of 0.88 ns, which made it the latest once extracted: the
+balancing cell, not the spine's depth, sets the latest branch. The spine inverter of
+channel 2 is a clkinv_4 with 8 loads and 0.43 ns of slew, a second place to gain.
 
 Tried and not kept
 ------------------
@@ -71,4 +87,5 @@ Tried and not kept
 
 What limits further margin: the dense area of engine 1's inner FIFO in channel 1,
 where the router still narrows or drops a few trunk wires on the first detailed
-route, and the spine stretch to channel 0, which sets the latest branch.
+route, and the balancing step's delay cells, which are coarse against the 0.25 ns
+of insertion margin and set the latest branch.
