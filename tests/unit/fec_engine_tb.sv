@@ -60,6 +60,8 @@ module fec_engine_tb;
   int          drop_at [MAX_CYCLES];
   int          outcome_count [4];
   int          outcome_errors;
+  int          deadline_errors;
+  int          deadlines_checked;
   int          late_deadline_drops;
   int          flush_index;
   int          last_flush [MAX_CYCLES];
@@ -194,6 +196,38 @@ module fec_engine_tb;
     end
   end
 
+  // Deadline countdown of each held codeword
+  // The arbiter's own assertion looks at a countdown only when it reaches zero
+  // with the codeword still held, which a codeword committed in time never does,
+  // so we hold every countdown, every cycle, to the number of cycles until the
+  // outgoing path reads the word of the first write. A codeword that has made
+  // its first write can still be held after that read, with its countdown run
+  // on below zero, so the distance is signed and compared in nine bits.
+  always @(posedge clk) begin
+    if (running) begin
+      for (int entry = 0; entry < 2; entry++) begin
+        if (dut.u_port0_arbiter.entry_valid[entry]) begin
+          automatic logic [8:0] first = dut.u_port0_arbiter.entry_address[entry][0];
+          automatic int position = int'({first[2:0], dut.u_port0_arbiter.entry_bank[entry][0]});
+          automatic int rows_ahead = int'(6'(first[8:3] - dut.u_port0_arbiter.outgoing_row));
+          automatic int distance = (rows_ahead * 14 + position
+                                    - int'(dut.u_port0_arbiter.outgoing_position) + 896) % 896;
+          if (distance > 448) begin
+            distance -= 896;
+          end
+          deadlines_checked++;
+          if (dut.u_port0_arbiter.entry_countdown[entry] !== 9'(distance)) begin
+            deadline_errors++;
+            if (deadline_errors <= 10) begin
+              $display("cycle %0d: entry %0d counts %0d cycles to its deadline, the outgoing read of row %0d position %0d is %0d cycles away",
+                       index - 1, entry, dut.u_port0_arbiter.entry_countdown[entry], first[8:3], position, distance);
+            end
+          end
+        end
+      end
+    end
+  end
+
   // No unknown control output after reset
   always @(posedge clk) begin
     if (running && $isunknown({out_valid, out_position, out_row, corrected_increment,
@@ -288,6 +322,7 @@ module fec_engine_tb;
              counts[4], outcome_count[COMMITTED], outcome_count[DEADLINE_DROP], late_deadline_drops,
              outcome_count[FULL_DROP], outcome_count[FLUSHED]);
     $display("codeword outcomes that differ from the model %0d", outcome_errors);
+    $display("deadline countdowns checked %0d, off the outgoing read %0d", deadlines_checked, deadline_errors);
     if (flush_index >= 0) begin
       $display("rows checked after the last flush %0d, words from before a flush left as valid %0d",
                rows_after_flush, stale_rows);
@@ -296,7 +331,11 @@ module fec_engine_tb;
         $display("fewer than %0d rows checked after the last flush", ROWS_AFTER_FLUSH);
       end
     end
-    errors += outcome_errors + stale_rows;
+    errors += outcome_errors + stale_rows + deadline_errors;
+    if (outcome_count[COMMITTED] > 0 && deadlines_checked == 0) begin
+      errors++;
+      $display("no deadline countdown was checked");
+    end
     if (inner_flips != int'(counts[1]) || outer_flips != int'(counts[2]) || dropped != int'(counts[3])) begin
       errors++;
       $display("count mismatch");

@@ -2,11 +2,13 @@
 """Run the unit testbenches on copies of the RTL with the sign-off draw's survivors.
 
 Three mutants of the sign-off command's mutant draw survive the top-level bench
-(survivors 7, 9 and 24, listed in the README). Each is written here as an edit
-of one line in a copy of the RTL, and every unit run is made on each copy. A
-mutant counts as caught when at least one unit run fails on it. The script
-exits 1 if a mutant is not caught, if a line to edit is not found as written,
-or if the unit runs do not all pass on the unchanged RTL.
+(survivors 7, 9 and 24, listed in the README). A fourth, 24n, is a narrower
+variant of 24 that we wrote, in which only a deadline loaded into entry 0 gets
+bit 1 forced. Each is written here as an edit of one line in a copy of the RTL,
+and every unit run is made on each copy. A mutant counts as caught when at
+least one unit run fails on it. The script exits 1 if a mutant is not caught,
+if a line to edit is not found as written, or if the unit runs do not all pass
+on the unchanged RTL.
 
 The edits apply to every instance of the module, where the draw mutated one
 instance; a unit bench holds one instance, so it sees the same fault.
@@ -34,6 +36,10 @@ MUTANTS = [
      "      entry_countdown_next[insert_entry] = staging_deadline;",
      "      entry_countdown_next[insert_entry] = staging_deadline; entry_countdown_next[0][1] = 1'b1;",
      "bit 1 of the branch's countdowns (entry 0's bit 1) stuck at 1 when a codeword is inserted"),
+    ("24n", "fec_port0_arbiter.sv", 442,
+     "      entry_countdown_next[insert_entry] = staging_deadline;",
+     "      entry_countdown_next[insert_entry] = staging_deadline; if (insert_entry == 1'b0) entry_countdown_next[0][1] = 1'b1;",
+     "bit 1 of a new deadline stuck at 1 when it goes into entry 0"),
 ]
 
 
@@ -68,7 +74,7 @@ def main():
             lines = file.read().split("\n")
         if line > len(lines) or lines[line - 1] != old:
             faults.append(f"mutant {number}: line {line} of rtl/{name} is not '{old.strip()}'")
-            print(f"mutant {number:2d}  NOT APPLIED  rtl/{name}:{line} has changed")
+            print(f"mutant {number:>2}  NOT APPLIED  rtl/{name}:{line} has changed")
             continue
         lines[line - 1] = new
         with open(path, "w") as file:
@@ -78,10 +84,10 @@ def main():
         with open(os.path.join(out, f"mutant_{number}", "units.txt"), "w") as file:
             file.write(text)
         if code != 0 and failed:
-            print(f"mutant {number:2d}  caught by {', '.join(failed):30s} rtl/{name}:{line}, {change}")
+            print(f"mutant {number:>2}  caught by {', '.join(failed):30s} rtl/{name}:{line}, {change}")
         else:
             faults.append(f"mutant {number} survives the unit runs")
-            print(f"mutant {number:2d}  SURVIVES     rtl/{name}:{line}, {change}")
+            print(f"mutant {number:>2}  SURVIVES     rtl/{name}:{line}, {change}")
 
     for fault in faults:
         print(f"FAIL  {fault}")
