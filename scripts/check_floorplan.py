@@ -32,7 +32,9 @@ ROUTING_LAYERS = {"MIN_ROUTING_LAYER": "met1", "MAX_ROUTING_LAYER": "met5",
 SCAN_TWIN = re.compile(r"^sky130_fd_sc_hd__s(e)?df\w+_\d+$")
 PLAIN_FLOP = re.compile(r"^sky130_fd_sc_hd__(e)?df\w+_\d+$")
 CLOCK_GATE = re.compile(r"^sky130_fd_sc_hd__s?dlclkp_\d+$")
-BUFFER = re.compile(r"^sky130_fd_sc_hd__(clk)?buf_\d+$")
+# Delay cells pass a signal on too: hold repair and clock balancing add them
+# after placement, and the routed design is checked with the same rules.
+BUFFER = re.compile(r"^sky130_fd_sc_hd__((clk)?buf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$")
 INVERTER = re.compile(r"^sky130_fd_sc_hd__(clkinv|inv|bufinv)_\d+$")
 
 
