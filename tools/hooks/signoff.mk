@@ -16,3 +16,7 @@ GATE_SIMULATOR = poppy sim -nospecify --timescale 1ns/1ps -f {filelist} --top {t
 # The router's own options for the ECO's detailed routing, sourced by
 # flow/eco.tcl
 export ECO_ROUTE_HOOK = $(CURDIR)/tools/hooks/eco_route.tcl
+
+# The layer ranges of the upset ECO's routes, sourced by flow/upset_eco.tcl and,
+# in its repair sessions, by flow/eco.tcl in place of TRUNK_LAYER_HOOK
+export UPSET_LAYER_HOOK = $(CURDIR)/tools/hooks/upset_layers.tcl
