@@ -11,6 +11,7 @@ include Makefile.synth.mk
 include Makefile.layout.mk
 include Makefile.units.mk
 -include Makefile.signoff.mk
+include Makefile.eco.mk
 
 # The layout names its inputs by absolute path
 $(CURDIR)/build/synth/fec_decoder.synth.v: build/synth/fec_decoder.synth.v ;

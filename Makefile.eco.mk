@@ -1,0 +1,121 @@
+# Release 1.1: upset recovery as an ECO on the routed 1.0 design.
+# The 1.0 RTL and scripts stay as they are; eco/upset.patch is applied to a
+# copy of the RTL, its testbench and design.json in build/upset/src.
+
+UPSET_BUILD ?= $(CURDIR)/build/upset
+UPSET_SRC = build/upset/src
+UPSET_CONFIG = signoff/fec_decoder_upset.toml
+
+.PHONY: upset-rtl upset-sim-bench upset-synth
+
+upset-rtl: $(UPSET_SRC)/design.json
+
+$(UPSET_SRC)/design.json: eco/upset.patch design.json $(RTL_FILES) tb/fec_decoder_tb.sv
+	rm -rf $(UPSET_SRC)
+	mkdir -p $(UPSET_SRC)
+	cp -r rtl tb design.json $(UPSET_SRC)/
+	patch -s -d $(UPSET_SRC) -p1 --no-backup-if-mismatch < eco/upset.patch
+	sed -i -e 's|"rtl/|"$(UPSET_SRC)/rtl/|g' -e 's|"tb/|"$(UPSET_SRC)/tb/|g' $(UPSET_SRC)/design.json
+
+UPSET_RTL_FILES = $(shell test -f $(UPSET_SRC)/design.json && python3 -c 'import json; print(*json.load(open("$(UPSET_SRC)/design.json"))["files"])')
+
+# Sign-off's lock, design, bench, coverage and mutant checks on the patched copy
+upset-sim-bench: upset-rtl
+	signoff run $(UPSET_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/upset_bench
+
+# Synthesis of the patched copy: the netlist that the ECO takes its new logic from
+upset-synth: $(UPSET_BUILD)/synth/fec_decoder.synth.v
+
+$(UPSET_BUILD)/synth/fec_decoder.synth.v: $(UPSET_SRC)/design.json build/grade/derates.sdc tools/synth.tcl \
+                                         constraints/func.sdc constraints/common.sdc
+	$(SYNTHESIZE) fec_decoder $(UPSET_BUILD)/synth $(THREADS) $(UPSET_RTL_FILES)
+
+# The ECO on the routed database
+# Its start is the 1.0 ECO stage's routed database, before fill. One session
+# writes the patch into it (new cells placed, clocked, stitched and routed),
+# then the 1.0 repair script runs on it once for each mode, and the flow's
+# fill and final stages run on the result as a variant of their own.
+UPSET_LAYOUT = $(ROUTE_BUILD)/results/sky130hd/fec_decoder/upset
+UPSET_WORK = $(UPSET_BUILD)/work
+UPSET_HANDOFF = $(UPSET_BUILD)/handoff
+UPSET_CHECKS = $(UPSET_BUILD)/checks
+UPSET_COPY_SPACING ?= 20
+UPSET_TRUNK_SLEW ?= 0.40
+UPSET_FLOW = $(ROUTE_FLOW) FLOW_VARIANT=upset
+LIBERTY_TT = $(CELL_LIB)tt_025C_1v80.lib
+
+.PHONY: upset-eco upset-gds upset-handoff upset-checks upset-signoff
+
+$(UPSET_WORK)/start.v: $(ROUTED)/5_2_route.odb flow/upset_start.tcl
+	mkdir -p $(@D)
+	UPSET_DB_IN=$< UPSET_NETLIST=$@ $(OPENROAD_EXE) -no_init -exit flow/upset_start.tcl
+
+$(UPSET_WORK)/patch.tcl: $(UPSET_WORK)/start.v $(UPSET_BUILD)/synth/fec_decoder.synth.v build/synth/fec_decoder.synth.v \
+                         eco/upset_points.json scripts/eco_patch.py
+	$(PYTHON) scripts/eco_patch.py --old build/synth/fec_decoder.synth.v --new $(UPSET_BUILD)/synth/fec_decoder.synth.v \
+	  --database $(UPSET_WORK)/start.v --points eco/upset_points.json \
+	  --lef $(word 2,$(TECH_LEFS)) $(word 3,$(TECH_LEFS)) --liberty $(LIBERTY_TT) \
+	  --tcl $@ --report $(UPSET_WORK)/patch.txt
+
+UPSET_EDIT_SESSION = UPSET_DIR=$(UPSET_WORK) UPSET_COPY_SPACING=$(UPSET_COPY_SPACING) UPSET_TRUNK_SLEW=$(UPSET_TRUNK_SLEW) \
+  ECO_CELL_LIB=$(CELL_LIB) ECO_SRAM_LIBERTY=$(SRAM_TIMING_LIB) ECO_RC_RULES=$(RC_RULES) \
+  UPSET_DB_IN=$(ROUTED)/5_2_route.odb UPSET_PATCH=$(UPSET_WORK)/patch.tcl UPSET_SDC=$(CURDIR)/constraints/func.sdc \
+  UPSET_DB_OUT=$(UPSET_WORK)/upset_edit.odb FLOW_DIR=$(CURDIR)/flow TRUNK_RULE=$(GRADE_DIR)/trunk_rule.tcl \
+  TRUNK_LAYER_HOOK=$(UPSET_LAYER_HOOK) ECO_ROUTE_HOOK=$(ECO_ROUTE_HOOK)
+
+$(UPSET_WORK)/upset_edit.odb: $(UPSET_WORK)/patch.tcl flow/upset_eco.tcl flow/clock_nets.tcl $(ECO_SETTINGS) $(UPSET_LAYER_HOOK)
+	$(PYTHON) flow/stage.py --name upset_edit --stamps $(UPSET_BUILD)/stamps \
+	  --inputs $^ $(ROUTED)/5_2_route.odb --variables UPSET_COPY_SPACING UPSET_TRUNK_SLEW --outputs $@ -- \
+	  env $(UPSET_EDIT_SESSION) $(OPENROAD_EXE) -threads $(ROUTE_THREADS) -log $(UPSET_WORK)/edit.log -exit flow/upset_eco.tcl
+
+# The 1.0 repair script, once for each mode, on the patched database
+define upset_repair
+$(PYTHON) flow/stage.py --name upset_repair_$(1) --stamps $(UPSET_BUILD)/stamps \
+  --inputs $(ECO_SETTINGS) $(UPSET_LAYER_HOOK) constraints/$(1).sdc $(2) --outputs $(3) \
+  --variables ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_ROUNDS ECO_REACH -- \
+  env $(subst $(TRUNK_LAYER_HOOK),$(UPSET_LAYER_HOOK),$(subst $(ROUTED)/eco,$(UPSET_LAYOUT)/eco,$(ECO_SESSION))) ECO_MODE=$(1) ECO_SDC=$(CURDIR)/constraints/$(1).sdc \
+  ECO_DB_IN=$(2) ECO_DB_OUT=$(3) \
+  $(OPENROAD_EXE) -threads $(ROUTE_THREADS) -log $(UPSET_LAYOUT)/eco/$(1).log -exit flow/eco.tcl
+endef
+
+upset-eco: $(UPSET_LAYOUT)/5_2_route.odb
+
+$(UPSET_LAYOUT)/5_2_route.odb: $(UPSET_WORK)/upset_edit.odb $(ECO_SETTINGS) constraints/func.sdc constraints/shift.sdc
+	mkdir -p $(UPSET_LAYOUT)/eco
+	$(call upset_repair,func,$(UPSET_WORK)/upset_edit.odb,$(UPSET_LAYOUT)/5_2_eco_func.odb)
+	$(call upset_repair,shift,$(UPSET_LAYOUT)/5_2_eco_func.odb,$(UPSET_LAYOUT)/5_2_route.odb)
+	cp $(ROUTED)/5_1_grt.sdc $(UPSET_LAYOUT)/5_1_grt.sdc
+	cat $(UPSET_LAYOUT)/eco/slack_func.txt $(UPSET_LAYOUT)/eco/slack_shift.txt
+
+# Fill, final netlist and GDS of the ECO's result
+upset-gds: $(UPSET_LAYOUT)/6_final.gds
+
+$(UPSET_LAYOUT)/6_final.def $(UPSET_LAYOUT)/6_final.v &: $(UPSET_LAYOUT)/5_2_route.odb flow/finish.tcl
+	$(PYTHON) flow/stage.py --name upset_6_final --stamps $(UPSET_BUILD)/stamps \
+	  --inputs $(ROUTE_SETTINGS) $(UPSET_LAYOUT)/5_2_route.odb flow/finish.tcl --outputs $(UPSET_LAYOUT)/6_final.odb -- \
+	  $(UPSET_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	test -f $(UPSET_LAYOUT)/6_final.def
+
+$(UPSET_LAYOUT)/6_final.gds: $(UPSET_LAYOUT)/6_final.def flow/gds_pins.py
+	$(UPSET_FLOW) do-klayout_tech do-klayout do-klayout_wrap do-gds-merged
+	$(PYTHON_EXE) flow/gds_pins.py --in $(UPSET_LAYOUT)/6_1_merged.gds --out $@
+
+# Checks of the ECO's layout before fill: the copies' distance, the floorplan
+# check and the utilization, which count the new cells
+$(UPSET_LAYOUT)/5_2_route.def: $(UPSET_LAYOUT)/5_2_route.odb flow/write_def.tcl
+	DEF_DB=$< DEF_FILE=$@ $(OPENROAD_EXE) -no_init -exit flow/write_def.tcl
+
+$(UPSET_CHECKS)/copies.txt: $(UPSET_LAYOUT)/5_2_route.def scripts/check_copies.py eco/upset_copies.json
+	mkdir -p $(@D)
+	$(PYTHON) scripts/check_copies.py --def $< --lef $(word 2,$(TECH_LEFS)) --copies eco/upset_copies.json \
+	  --spacing $(UPSET_COPY_SPACING) > $@.part || { cat $@.part; exit 1; }
+	mv $@.part $@
+	cat $@
+
+$(UPSET_CHECKS)/floorplan.txt: $(UPSET_LAYOUT)/5_2_route.def scripts/check_floorplan.py scripts/utilization.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/check_floorplan.py --def $< --floorplan $(LAYOUT_BUILD)/floorplan.json --config flow/config.mk \
+	  --lef $(LAYOUT_LEFS) > $@.part || { cat $@.part; exit 1; }
+	$(PYTHON) scripts/utilization.py --def $< --lef $(LAYOUT_LEFS) >> $@.part
+	mv $@.part $@
+	cat $@

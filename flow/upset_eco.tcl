@@ -1,0 +1,564 @@
+# Upset-recovery ECO on the routed 1.0 design, before fill
+# The functional patch comes from scripts/eco_patch.py. Every 1.0 cell keeps
+# its place, except the trunk drivers that are upsized for clock slew. New
+# cells are placed beside what they connect to, the copies of a triplicated
+# bit at least UPSET_COPY_SPACING apart, new flops join the clock tree at the
+# nearest leaf net of their clock and a scan chain in front of the nearest
+# flop of that clock. The touched nets are routed again, trunk nets first.
+
+set out $::env(UPSET_DIR)
+file mkdir $out
+set spacing $::env(UPSET_COPY_SPACING)
+set slew_limit $::env(UPSET_TRUNK_SLEW)
+
+read_liberty $::env(ECO_CELL_LIB)ss_100C_1v60.lib
+read_liberty $::env(ECO_SRAM_LIBERTY)
+read_db $::env(UPSET_DB_IN)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+source $::env(FLOW_DIR)/clock_nets.tcl
+
+set rule_file [open $::env(TRUNK_RULE)]
+foreach line [split [read $rule_file] \n] {
+  if {[string match "set *" $line]} {
+    eval $line
+  }
+}
+close $rule_file
+
+# Start of the frozen comparison
+write_def $out/start.def
+
+# Trunk slew at the slow corner, on extracted wires
+proc trunk_slews {tag} {
+  define_process_corner -ext_model_index 0 ss
+  extract_parasitics -ext_model_file $::env(ECO_RC_RULES).max.calibre
+  write_spef $::out/trunk_$tag.spef
+  read_spef $::out/trunk_$tag.spef
+  file delete $::out/trunk_$tag.spef
+  set ::clock_tree_built 1
+  read_sdc $::env(UPSET_SDC)
+  unset_timing_derate
+  set rows {}
+  foreach net [trunk_nets] {
+    set worst 0.0
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    lappend rows [list [$net getName] $worst [[$driver getInst] getName] [[[$driver getInst] getMaster] getName] \
+      [expr {[llength [$net getITerms]] - 1}]]
+  }
+  set rows [lsort -real -decreasing -index 1 $rows]
+  set stream [open $::out/trunk_slew_$tag.txt w]
+  puts $stream "# trunk nets of both clocks by worst slew at ss_100C_1v60 (ns), $tag: net, slew, driver, cell, loads"
+  foreach row $rows {
+    puts $stream [format "%-44s %6.3f  %-40s %-28s %3d" {*}$row]
+  }
+  close $stream
+  return $rows
+}
+
+set slews [trunk_slews before]
+set_routing_layers -signal met1-met5 -clock [join $trunk_layers -]
+global_route -start_incremental
+set upsized {}
+foreach row $slews {
+  lassign $row net slew driver master
+  if {$slew <= $slew_limit} {
+    break
+  }
+  regexp {^(.*_)(\d+)$} $master -> kind size
+  set bigger [$db findMaster $kind[expr {$size * 2}]]
+  if {$bigger eq "NULL"} {
+    puts "upset_eco: $net at $slew ns is left as it is: $master is the largest of its kind"
+    continue
+  }
+  # The trunk's cells are kept from the repairs, so the mark is lifted for the swap.
+  set inst [$block findInst $driver]
+  $inst setDoNotTouch 0
+  $inst swapMaster $bigger
+  $inst setDoNotTouch 1
+  lappend upsized $driver
+  puts "upset_eco: $driver ($master) to [$bigger getName] for $net at $slew ns"
+}
+
+# Helpers of the patch
+set ::scan_enable [[$block findBTerm scan_en] getNet]
+set ::new_cells {}
+set ::new_registers {}
+set ::clock_ports {}
+set ::sweep {}
+set ::touched {}
+
+proc touch {net} {
+  if {$net ne "NULL" && [lsearch -exact $::touched $net] < 0} {
+    lappend ::touched $net
+  }
+}
+
+proc pin_net {instance pin} {
+  set inst [$::block findInst $instance]
+  if {$inst eq "NULL"} {
+    utl::error FLW 961 "the database has no $instance"
+  }
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 962 "$instance/$pin is not connected"
+  }
+  return $net
+}
+
+# Where a reset leaves its logic: back from a register's pin through the
+# buffers and inverters of its tree
+proc logic_root {instance pin} {
+  set net [pin_net $instance $pin]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {__(clk)?(buf|inv)_\d+$} [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# An input port's net inside the block: the net behind its input buffer
+proc port_net {port} {
+  set net [[$::block findBTerm $port] getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  foreach load $loads {
+    if {[regexp {__(clk)?buf_\d+$} [[[$load getInst] getMaster] getName]]} {
+      return [[[$load getInst] findITerm X] getNet]
+    }
+  }
+
+  # Where the port feeds an inverter only, the new logic gets a buffer of its own.
+  set name [string map {[ _ ] _} "upset_eco_input_$port"]
+  set buffer [$::block findInst $name]
+  if {$buffer eq "NULL"} {
+    set output [odb::dbNet_create $::block "${name}_net"]
+    new_cell sky130_fd_sc_hd__buf_2 $name [list A $net X $output]
+    set buffer [$::block findInst $name]
+  }
+  return [[$buffer findITerm X] getNet]
+}
+
+proc free_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend ::sweep [[$iterm getInst] getName]
+      $iterm disconnect
+    }
+  }
+  touch $net
+  return $net
+}
+
+proc new_cell {master name connections} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  foreach {pin net} $connections {
+    [$inst findITerm $pin] connect $net
+    touch $net
+  }
+  lappend ::new_cells $inst
+}
+
+# New flops are scan flops from the start, as the scan swap makes them.
+proc new_register {master name} {
+  regexp {^sky130_fd_sc_hd__([a-z]+)_(\d+)$} $master -> kind size
+  set inst [odb::dbInst_create $::block [$::db findMaster sky130_fd_sc_hd__s${kind}_$size] $name]
+  [$inst findITerm SCE] connect $::scan_enable
+  lappend ::new_registers $inst
+}
+
+proc new_q {name pin} {
+  set inst [$::block findInst $name]
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] eq "NULL"} {
+    $iterm connect [odb::dbNet_create $::block "${name}_$pin"]
+  }
+  return [$iterm getNet]
+}
+
+proc join_pin {instance pin net} {
+  set iterm [[$::block findInst $instance] findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    $iterm disconnect
+    touch $old
+    set driver [$old getFirstOutput]
+    if {$driver ne "NULL"} {
+      lappend ::sweep [[$driver getInst] getName]
+    }
+  }
+  $iterm connect $net
+  touch $net
+}
+
+# Every functional load of a register's output moves to the vote of its
+# copies; the vote itself and the scan chain stay on the register.
+proc take_loads {from to vote} {
+  foreach iterm [$from getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD" || [[$iterm getInst] getName] eq $vote} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $to
+  }
+  touch $from
+  touch $to
+}
+
+proc clock_of {instance port} {
+  dict set ::clock_ports $instance $port
+}
+
+# A register that the patch removes leaves its scan chain first: the scan
+# input (or the scan_out port) that its output reaches, through buffers and
+# delay cells, is joined to its own scan input. Cells that then drive nothing
+# are swept with the rest.
+proc leave_chain {instance} {
+  set inst [$::block findInst $instance]
+  set scan_in [[$inst findITerm SCD] getNet]
+  set pending [list [[$inst findITerm Q] getNet]]
+  set ends {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach bterm [$net getBTerms] {
+      lappend ends $bterm
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set cell [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend ends $iterm
+      } elseif {[regexp {__(buf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+|inv|clkinv|bufinv)_\d+$} [[$cell getMaster] getName]]} {
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  if {[llength $ends] != 1} {
+    utl::error FLW 964 "$instance reaches [llength $ends] scan inputs, not one"
+  }
+  set end [lindex $ends 0]
+  set former [$end getNet]
+  $end disconnect
+  $end connect $scan_in
+  touch $scan_in
+  touch $former
+  set driver [$former getFirstOutput]
+  if {$driver ne "NULL"} {
+    lappend ::sweep [[$driver getInst] getName]
+  }
+  [$inst findITerm SCD] disconnect
+}
+
+proc remove_register {instance} {
+  set inst [$::block findInst $instance]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      touch $net
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [$driver getInst] ne $inst} {
+        lappend ::sweep [[$driver getInst] getName]
+      }
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+
+# Cells of both nets before the patch, to find the 1.0 cells later
+set old_cells {}
+foreach inst [$block getInsts] {
+  dict set old_cells [$inst getName] 1
+}
+
+source $::env(UPSET_PATCH)
+
+# Dead logic
+# A cell whose outputs no longer reach any load goes, with the antenna diodes
+# on its nets, and its inputs' drivers are looked at in turn.
+proc live_loads {net} {
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set removed {}
+while {[llength $::sweep]} {
+  set inst [$block findInst [lindex $::sweep 0]]
+  set ::sweep [lrange $::sweep 1 end]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {[regexp {__(s?e?df|dl|sdl)} $master] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set live 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [live_loads [$iterm getNet]]} {
+      set live 1
+    }
+  }
+  if {$live} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    touch $net
+    if {[$iterm isInputSignal]} {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        lappend ::sweep [[$driver getInst] getName]
+      }
+    } else {
+      foreach load [$net getITerms] {
+        if {[string match *__diode_* [[[$load getInst] getMaster] getName]]} {
+          lappend removed [[$load getInst] getName]
+          odb::dbInst_destroy [$load getInst]
+        }
+      }
+    }
+  }
+  lappend removed [$inst getName]
+  odb::dbInst_destroy $inst
+}
+set stream [open $out/removed.txt w]
+puts $stream [join [lsort $removed] \n]
+close $stream
+puts "upset_eco: [llength $::new_registers] flops and [llength $::new_cells] cells added, [llength $removed] cells removed"
+
+# Placement
+# Each new cell starts at the middle of the placed cells it connects to, in a
+# few passes so that chains of new cells follow their ends. The copies of a
+# triplicated bit then start on a triangle round that point, at twice the
+# spacing from its middle, so that their outlines stay apart however the
+# legalizer moves them.
+proc neighbours_middle {inst} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getName] eq [$::scan_enable getName]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell ne $inst && [$cell getPlacementStatus] ne "NONE" && [$cell getPlacementStatus] ne "UNPLACED"} {
+        lassign [$cell getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  if {![llength $xs]} {
+    return {}
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+set added [concat $::new_registers $::new_cells]
+for {set pass 0} {$pass < 4} {incr pass} {
+  foreach inst $added {
+    set point [neighbours_middle $inst]
+    if {[llength $point]} {
+      $inst setLocation {*}$point
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+set copies {}
+foreach inst $::new_registers {
+  set name [string map {\\[ [ \\] ]} [$inst getName]]
+  if {[regexp {^(.*)\.(copy_|stage_)(\d)(\[\d+\]).*$} $name -> group kind index bit]} {
+    dict lappend copies "$group.$kind$bit" [list $inst $index]
+  }
+}
+# A synchronizer's first copy is a 1.0 flop, which stays where it is and
+# takes the middle of the triangle.
+dict for {key members} $copies {
+  if {[llength $members] == 3} {
+    set radius [expr {round($spacing * 2.0 * $dbu)}]
+    set xs {}
+    set ys {}
+    foreach member $members {
+      lassign [[lindex $member 0] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  } else {
+    set radius [expr {round($spacing * 2.0 * $dbu)}]
+    regexp {^(.*)\.stage_(\[\d+\])$} $key -> group bit
+    set first ""
+    foreach name [dict keys $old_cells] {
+      if {[string first "$group.stage$bit\$" [string map {\\[ [ \\] ]} $name]] == 0 && [regexp {__s?df} [[[$block findInst $name] getMaster] getName]]} {
+        set first [$block findInst $name]
+      }
+    }
+    if {$first eq ""} {
+      utl::error FLW 963 "no 1.0 flop $group.stage$bit"
+    }
+    lassign [$first getLocation] cx cy
+  }
+  foreach member $members {
+    lassign $member inst index
+    set angle [expr {2.0 * 3.14159265 * $index / 3.0}]
+    $inst setLocation [expr {$cx + round($radius * cos($angle))}] [expr {$cy + round($radius * sin($angle))}]
+  }
+}
+
+# The 1.0 cells hold still while the new and upsized ones are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $old_cells [$inst getName]] && [lsearch -exact $upsized [$inst getName]] < 0
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+# A tie cell beside some cells breaks the poly rule npc.2 without padding.
+set_placement_padding -masters [get_lib_cells sky130_fd_sc_hd__conb_1] -left 1 -right 1
+detailed_placement
+set_placement_padding -masters [get_lib_cells sky130_fd_sc_hd__conb_1] -left 0 -right 0
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach name $upsized {
+  foreach iterm [[$block findInst $name] getITerms] {
+    touch [$iterm getNet]
+  }
+}
+
+# Clock
+# A new flop joins the leaf net of its clock, with no gate on the way, that
+# clocks the nearest 1.0 flop.
+proc root_port {net} {
+  while {1} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {__(clkbuf|buf|clkinv|inv|clkdlybuf\w*|dlygate\w*)_\d+$} [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+set leaf_flops {}
+set root_of {}
+foreach inst [$block getInsts] {
+  if {![dict exists $old_cells [$inst getName]] || ![regexp {__s?e?df} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {![dict exists $root_of [$net getName]]} {
+    dict set root_of [$net getName] [root_port $net]
+  }
+  set port [dict get $root_of [$net getName]]
+  if {$port ne ""} {
+    dict lappend leaf_flops $port $inst
+  }
+}
+
+proc nearest {inst candidates} {
+  lassign [$inst getLocation] x y
+  set best ""
+  set distance 0
+  foreach other $candidates {
+    lassign [$other getLocation] ox oy
+    set d [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$best eq "" || $d < $distance} {
+      set best $other
+      set distance $d
+    }
+  }
+  return $best
+}
+
+set scan_report [open $out/scan_and_clock.txt w]
+foreach inst $::new_registers {
+  set port [dict get $::clock_ports [$inst getName]]
+  set sibling [nearest $inst [dict get $leaf_flops $port]]
+  set clock_net [[$sibling findITerm CLK] getNet]
+  [$inst findITerm CLK] connect $clock_net
+  touch $clock_net
+
+  # Scan: the new flop goes into the chain just ahead of that flop's neighbour.
+  set after [nearest $inst [dict get $leaf_flops $port]]
+  set scan_pin [$after findITerm SCD]
+  set chain_net [$scan_pin getNet]
+  $scan_pin disconnect
+  [$inst findITerm SCD] connect $chain_net
+  $scan_pin connect [new_q [$inst getName] Q]
+  touch $chain_net
+  touch [[$inst findITerm Q] getNet]
+  puts $scan_report "[$inst getName]: clock [$clock_net getName] ($port), scan in front of [$after getName]"
+}
+close $scan_report
+
+# Routing
+# Nets on new, removed, moved or rewired cells lose their wires. Trunk nets
+# among them are routed first.
+set trunk_names [lmap net [trunk_nets] {$net getName}]
+set live_nets {}
+foreach net $::touched {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    continue
+  }
+  lappend live_nets $net
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set ::touched $live_nets
+set ::trunk_layers $trunk_layers
+set ::trunk_net_names $trunk_names
+set ::env(GLOBAL_ROUTE_ARGS) ""
+source $::env(TRUNK_LAYER_HOOK)
+set ::eco_first_nets {}
+foreach net $::touched {
+  if {[lsearch -exact $trunk_names [$net getName]] >= 0} {
+    lappend ::eco_first_nets [$net getName]
+  }
+}
+puts "upset_eco: [llength $::touched] nets to route, [llength $::eco_first_nets] of them trunk nets: $::eco_first_nets"
+global_route -end_incremental
+source $::env(ECO_ROUTE_HOOK)
+
+trunk_slews after
+write_db $::env(UPSET_DB_OUT)

@@ -1,0 +1,3 @@
+# DEF of a database, for the checks that read the placed design
+read_db $::env(DEF_DB)
+write_def $::env(DEF_FILE)
