@@ -13,6 +13,15 @@ UNIT_TABLE = python3 tools/unit_table.py
 # Unit testbenches on the RTL: tests/unit/run_units.py fills in {filelist} and
 # {top} and adds each run's plusargs.
 UNIT_SIMULATOR = poppy sim --timescale 1ns/1ps --seed 1 -f {filelist} --top {top}
+# Upset testbench: tests/upset/run_upsets.py fills in {filelist} and {top}, adds
+# each flip's plusargs and runs eight at a time, so each run takes one thread.
+# On RTL, registers without reset and the SRAM arrays start at zero in both
+# instances: a flip that makes the design read a word that was never written
+# would otherwise carry X into the counters, which hardware cannot do. A netlist
+# runs from X with the kit's cell models and no timing. The runs share a build
+# cache, which takes about a third off each run.
+UPSET_SIMULATOR = poppy sim --cache build/upset_bench/cache --x-initial 0 --threads 1 --build-threads 1 --timescale 1ns/1ps --seed 1 -f {filelist} --top {top}
+UPSET_GATE_SIMULATOR = poppy sim --cache build/upset_bench/cache -nospecify --threads 1 --build-threads 1 --timescale 1ns/1ps --seed 1 -f {filelist} --top {top}
 
 # Place and route
 # laypnr runs the stock flow's OpenROAD steps and scripts.
