@@ -137,6 +137,8 @@ nocorrect       4,178   CONTROL.CORRECT = 0, bit error rate 1e-3, test_mode 1   
 port0           4,512   directed port-0 overload, queue full, described below     288        0       7, 0, 0
 port0_deadline  4,064   directed port-0 overload with first corrections at low    270        0       2, 0, 0
                         positions, so that codewords miss their deadline
+port0_engines   6,976   the deadline overload in every engine, in stages that     879        73      7, 6, 5
+                        only the engines after the first can correct
 reset_line      11,620  twelve line resets at the minimum length in traffic       30         0       0, 0, 0
 reset_both      11,844  as reset_line, for resets of both domains                 29         0       0, 0, 0
 reset_apb       9,918   locked traffic at 1e-3 for APB resets                     192        0       0, 0, 0
@@ -165,6 +167,18 @@ and 6, with one more at position 3 in every fourth row, so that the first correc
 of a data row lies early and its deadline is short. Two codewords of engine 0 reach
 their deadline with the first write not yet issued and are dropped there, which
 exercises the deadline countdown of the arbiter.
+
+In port0_deadline only engine 0 sees the overload, because it already corrects nearly
+every data row. The port0_engines run carries a pattern of errors that repeats every 32
+data rows and comes clean in stages. An engine can correct a data row only after the
+engines before it have removed enough of its errors, so each engine in turn gets six
+data rows in a row with corrections at three even positions from position 0 on, in row
+slots where a failed inner row also queues two undo writes to bank 0. Every engine then
+drops codewords at the deadline, engines 1 and 2 from both entries of the commit queue.
+The channel rows of a stage keep failing in the later engines, so a dropped codeword
+does not change the later stages. The pattern was found by a search on the decoding rule
+in which no failed decode may miscorrect, and the data rows that no engine corrects are
+counted as failed codewords.
 
 Regenerating the vectors
 ========================

@@ -126,6 +126,19 @@ def workload(engines):
     return assemble(plan.line(), plan.offset), True
 
 
+# The upset testbench needs the workload longer: a flip late in its window still has
+# 4,000 cycles to recover before the registers are judged, and the counters then
+# see channel errors again after the CLEAR.
+def upset(engines):
+    lock_frame = 6
+    output_frames = 45
+    end_frame = lock_frame + 3 + 2 * engines + output_frames - END_FRAMES + 1
+    stop = end_frame + END_FRAMES - 1 - drain_frames(engines)
+    plan = Plan(seed=111, start_word=frame_start(3) + 120, end_frame=end_frame, offset=13,
+                error_spans=[(frame_start(3), frame_start(stop), 1e-3)])
+    return assemble(plan.line(), plan.offset), True
+
+
 # One channel row of the heavy run carries five errors in a single word, which are then
 # also the only errors of that word's data row. Their syndromes in both codes give
 # D = 0 with S1 = alpha^257 and S5 != S1^5, so every decoder of every engine must fail
@@ -217,6 +230,53 @@ def port0_deadline(engines):
         if row % 4 == 3:
             flips.append(32 * (row * ROW_WORDS + DEADLINE_ODD_POSITION) + DEADLINE_ODD_BIT)
     plan = Plan(seed=515, start_word=frame_start(3) + 90, end_frame=end_frame, offset=0,
+                flips=flips)
+    return assemble(plan.line(), plan.offset), True
+
+
+# Deadline stress in every engine. An engine's outer decoder corrects a data row only
+# once the engines before it have taken enough of its errors away, so the rows below
+# come clean in stages, one stage per engine. Each stage gives its engine six data rows
+# in a row with corrections at three even positions from position 0 on, queued in row
+# slots where a failed inner row also queues two undo writes to bank 0, and the engine
+# drops codewords at the deadline (engines 1 and 2 from both queue entries). The pattern
+# repeats every 32 data rows, and rows 2i and 2i + 1 of the period carry the errors of
+# line i as (position, bit). It was found by a search on the decoding rule in which no
+# failed decode may miscorrect. The rows of a stage sit in channel rows that keep
+# failing in the later engines, so a dropped codeword leaves the later stages as they
+# were.
+STAGED_ERRORS = (
+    ((0, 16), (2, 8), (8, 12)),
+    ((0, 30), (4, 10), (6, 16)),
+    ((0, 30), (4, 16), (8, 17)),
+    ((0, 8), (1, 11), (3, 30), (10, 25)),
+    ((1, 11), (2, 14), (3, 9), (4, 28), (7, 8), (8, 4), (12, 16)),
+    ((0, 7), (4, 18), (6, 11), (9, 25)),
+    ((0, 30), (2, 6), (4, 11), (7, 25), (8, 14), (9, 3)),
+    ((0, 23), (2, 8), (8, 26), (10, 8)),
+    ((5, 31), (6, 12), (7, 28)),
+    ((0, 24), (2, 7), (7, 30), (8, 24), (9, 2), (12, 12), (13, 14)),
+    ((0, 11), (2, 1), (9, 31), (10, 30), (12, 21)),
+    ((0, 6), (3, 17), (4, 14), (6, 6), (8, 1), (9, 13), (12, 29)),
+    ((0, 30), (1, 1), (6, 22), (7, 25), (8, 5), (10, 9)),
+    ((3, 5), (5, 10), (8, 21), (10, 26), (11, 22), (12, 11), (13, 29)),
+    ((3, 30), (7, 25), (9, 17), (10, 17), (11, 21), (12, 29), (13, 0)),
+    ((1, 0), (2, 6), (3, 27), (9, 5), (10, 12), (11, 22), (13, 29)),
+)
+STAGED_PERIODS = 8
+
+
+def port0_engines(engines):
+    first = 7
+    start = first * FRAME_ROWS
+    rows = STAGED_PERIODS * 2 * len(STAGED_ERRORS)
+    flips = []
+    for row in range(start, start + rows):
+        for position, bit in STAGED_ERRORS[(row - start) // 2 % len(STAGED_ERRORS)]:
+            flips.append(32 * ((row + 2 * position) * ROW_WORDS + position) + bit)
+    last_channel_row = start + rows - 1 + 2 * (ROW_WORDS - 1)
+    end_frame = (last_channel_row + 1) // FRAME_ROWS + drain_frames(engines) - END_FRAMES + 1
+    plan = Plan(seed=525, start_word=frame_start(3) + 90, end_frame=end_frame, offset=0,
                 flips=flips)
     return assemble(plan.line(), plan.offset), True
 
@@ -315,11 +375,13 @@ def clock_stop(engines):
 
 RUNS = {
     "workload": workload,
+    "upset": upset,
     "heavy": heavy,
     "lock": lock,
     "nocorrect": nocorrect,
     "port0": port0,
     "port0_deadline": port0_deadline,
+    "port0_engines": port0_engines,
     "reset_line": reset_line,
     "reset_apb": reset_apb,
     "reset_both": reset_both,

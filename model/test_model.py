@@ -293,6 +293,12 @@ def test_port0_deadline_run_misses_deadlines():
     assert segments[-1].engines[0].deadline_drops > 1
 
 
+def test_port0_engines_run_misses_deadlines_in_every_engine():
+    stimulus, _ = gen_cases.port0_engines(config.ENGINES)
+    _, segments = decoder.Decoder(config.ENGINES).run(stimulus)
+    assert all(engine.deadline_drops > 1 for engine in segments[-1].engines)
+
+
 # Vectors
 
 def compare_cases(cases):
