@@ -12,6 +12,7 @@ include Makefile.layout.mk
 include Makefile.units.mk
 -include Makefile.signoff.mk
 include Makefile.eco.mk
+include Makefile.upset.mk
 
 # The layout names its inputs by absolute path
 $(CURDIR)/build/synth/fec_decoder.synth.v: build/synth/fec_decoder.synth.v ;
@@ -28,6 +29,8 @@ help:
 	@echo "make layout     floorplan to detailed placement, reports, check and picture"
 	@echo "make signoff    the whole flow to GDS and the whole sign-off run"
 	@echo "make derate-compare  which arcs of the hand-off timing views carry the grade's derates"
+	@echo "make upset-bench    the upset testbench on the release 1.1 RTL (upset-bench-1.0 on 1.0, which fails)"
+	@echo "make upset-signoff  the upset ECO on the routed 1.0 design, its sign-off and checks"
 
 # Reference model and its vectors
 model:
@@ -44,4 +47,4 @@ bench:
 early: layout-place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_PLACED_DEF) -j $(THREADS) --out build/signoff/early
 
-ci: model units unit-mutants bench synth layout-place layout-check equivalence early
+ci: model units unit-mutants bench synth layout-place layout-check equivalence early upset-sim-bench upset-bench
