@@ -50,9 +50,9 @@ $(UPSET_WORK)/start.v: $(ROUTED)/5_2_route.odb flow/upset_start.tcl
 	mkdir -p $(@D)
 	UPSET_DB_IN=$< UPSET_NETLIST=$@ $(OPENROAD_EXE) -no_init -exit flow/upset_start.tcl
 
-$(UPSET_WORK)/patch.tcl: $(UPSET_WORK)/start.v $(UPSET_BUILD)/synth/fec_decoder.synth.v build/synth/fec_decoder.synth.v \
+$(UPSET_WORK)/patch.tcl: $(UPSET_WORK)/start.v $(UPSET_BUILD)/synth/fec_decoder.synth.v \
                          eco/upset_points.json scripts/eco_patch.py
-	$(PYTHON) scripts/eco_patch.py --old build/synth/fec_decoder.synth.v --new $(UPSET_BUILD)/synth/fec_decoder.synth.v \
+	$(PYTHON) scripts/eco_patch.py --new $(UPSET_BUILD)/synth/fec_decoder.synth.v \
 	  --database $(UPSET_WORK)/start.v --points eco/upset_points.json \
 	  --lef $(word 2,$(TECH_LEFS)) $(word 3,$(TECH_LEFS)) --liberty $(LIBERTY_TT) \
 	  --tcl $@ --report $(UPSET_WORK)/patch.txt
@@ -119,3 +119,79 @@ $(UPSET_CHECKS)/floorplan.txt: $(UPSET_LAYOUT)/5_2_route.def scripts/check_floor
 	$(PYTHON) scripts/utilization.py --def $< --lef $(LAYOUT_LEFS) >> $@.part
 	mv $@.part $@
 	cat $@
+
+# Hand-off views of release 1.1, as for 1.0: one session for the abstract and
+# the constraints of each mode, one a corner for parasitics and timing
+UPSET_VIEW_INPUTS = $(UPSET_LAYOUT)/6_final.def flow/views.tcl $(foreach mode,$(MODES),constraints/$(mode).sdc) \
+                    constraints/common.sdc $(GRADE_DIR)/derates.sdc
+UPSET_VIEWS = $(UPSET_HANDOFF)/fec_decoder.gds $(UPSET_HANDOFF)/fec_decoder.v $(UPSET_HANDOFF)/fec_decoder.lef \
+              $(foreach mode,$(MODES),$(UPSET_HANDOFF)/fec_decoder_$(mode).sdc) \
+              $(foreach corner,$(CORNER_NAMES),$(UPSET_HANDOFF)/fec_decoder_$(corner).lib $(UPSET_HANDOFF)/fec_decoder_$(corner).spef)
+UPSET_VIEW_SESSION = VIEW_DIR=$(UPSET_HANDOFF) VIEW_DB=$(UPSET_LAYOUT)/6_final.odb VIEW_CONSTRAINTS=constraints \
+                     VIEW_MODES="$(MODES)" VIEW_SRAM_LIBERTY=$(SRAM_TIMING_LIB) \
+                     $(OPENROAD_EXE) -threads $(ROUTE_THREADS) -exit flow/views.tcl
+
+upset-handoff: $(UPSET_VIEWS)
+
+$(UPSET_HANDOFF)/fec_decoder.gds: $(UPSET_LAYOUT)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(UPSET_HANDOFF)/fec_decoder.v $(UPSET_HANDOFF)/fec_decoder.lef $(foreach mode,$(MODES),$(UPSET_HANDOFF)/fec_decoder_$(mode).sdc) &: $(UPSET_VIEW_INPUTS)
+	VIEW_LIBERTY=$(CELL_LIB)ss_100C_1v60.lib $(UPSET_VIEW_SESSION)
+
+define upset_corner_view
+$(UPSET_HANDOFF)/fec_decoder_$(1).lib $(UPSET_HANDOFF)/fec_decoder_$(1).spef &: $(UPSET_VIEW_INPUTS)
+	VIEW_CORNER=$(1) VIEW_LIBERTY=$(CELL_LIB)$(1).lib VIEW_RC_RULES=$(RC_RULES).$(2).calibre $$(UPSET_VIEW_SESSION)
+endef
+$(foreach pair,$(CORNER_RC),$(eval $(call upset_corner_view,$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair))))))
+
+# Own checks of the 1.1 layout and views, as for 1.0, and the copies' distance
+upset-checks: $(UPSET_CHECKS)/copies.txt $(UPSET_CHECKS)/floorplan.txt $(UPSET_CHECKS)/trunks.txt \
+              $(UPSET_CHECKS)/clocks.txt $(UPSET_CHECKS)/scan_shift.txt $(UPSET_CHECKS)/four_state.txt
+	$(PYTHON) scripts/read_views.py --views $(UPSET_HANDOFF) --out $(UPSET_HANDOFF)/readback \
+	  --exe $(READBACK_EXE) --timer $(READBACK_TIMER) \
+	  --modes $(MODES) --corners $(CORNER_NAMES) --cell-liberty $(CELL_LIB) --sram-liberty $(SRAM_TIMING_LIB) \
+	  --tech-lef $(firstword $(TECH_LEFS)) --derates $(GRADE_DIR)/derates.sdc --threads $(THREADS)
+
+$(UPSET_CHECKS)/trunks.txt: $(UPSET_LAYOUT)/6_final.def scripts/trunk_report.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/trunk_report.py --def $< --lef $(TECH_LEFS) --out $@.part
+	mv $@.part $@
+
+$(UPSET_CHECKS)/clocks.txt: $(UPSET_HANDOFF)/fec_decoder.v scripts/clock_report.py \
+                            $(foreach corner,$(CORNER_NAMES),$(UPSET_HANDOFF)/fec_decoder_$(corner).spef)
+	mkdir -p $(@D)
+	$(PYTHON) scripts/clock_report.py --netlist $< --sdc constraints/func.sdc --sram-liberty $(SRAM_TIMING_LIB) \
+	  $(foreach corner,$(CORNER_NAMES),--corner $(corner) $(CELL_LIB)$(corner).lib $(UPSET_HANDOFF)/fec_decoder_$(corner).spef) \
+	  --out $@.part
+	mv $@.part $@
+
+$(UPSET_CHECKS)/scan_shift.txt: $(UPSET_HANDOFF)/fec_decoder.v scripts/scan_shift_sim.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $< --work $(UPSET_CHECKS)/scan_shift \
+	  --simulator '$(GATE_SIMULATOR)' --out $@.part
+	mv $@.part $@
+
+$(UPSET_CHECKS)/four_state.txt: $(UPSET_HANDOFF)/fec_decoder.v scripts/four_state_sim.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/four_state_sim.py --netlist $< --work $(UPSET_CHECKS)/four_state \
+	  --simulator '$(GATE_SIMULATOR)' --out $@.part
+	mv $@.part $@
+
+# Sign-off of release 1.1: the whole command on the ECO's result, then its own
+# checks; either part failing fails the target, after both have run.
+upset-signoff: upset-gds upset-handoff
+	status=0; \
+	signoff run $(UPSET_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/fec_decoder_upset || status=1; \
+	$(MAKE) --no-print-directory -k upset-checks || status=1; \
+	exit $$status
+
+# The whole sign-off: release 1.0 with its checks, then the ECO and release 1.1
+# with theirs. Both run; either failing fails the target.
+.PHONY: signoff
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
+	$(MAKE) --no-print-directory upset-signoff || status=1; \
+	exit $$status

@@ -45,7 +45,7 @@ $(PYTHON) flow/stage.py --name $(1) --stamps $(ROUTE_BUILD)/stamps \
   --inputs $(ROUTE_SETTINGS) $(2) --outputs $(ROUTE_RESULTS)/$(1).odb -- $(ROUTE_FLOW) $(3)
 endef
 
-.PHONY: route eco gds handoff signoff route-checks
+.PHONY: route eco gds handoff signoff-1.0 route-checks
 
 # Clock tree and routing
 # Make enters these recipes whenever a setting is newer; each stage then runs
@@ -210,8 +210,9 @@ $(ROUTE_CHECKS)/four_state.txt: $(HANDOFF)/fec_decoder.v scripts/four_state_sim.
 # after both have run. SIGNOFF_FLAGS=--record writes the run's figures to
 # runs/signoff.csv.
 SIGNOFF_THREADS ?= 12
-SIGNOFF_FLAGS ?=
-signoff: gds handoff
+# With nothing on the pending list the verdicts come from the release bars.
+SIGNOFF_FLAGS ?= $(if $(strip $(shell grep -v '^\s*\(#\|$$\)' signoff/pending 2>/dev/null)),,--release)
+signoff-1.0: gds handoff
 	status=0; \
 	signoff run signoff/fec_decoder.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k layout-check route-checks handoff-check || status=1; \

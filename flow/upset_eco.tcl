@@ -98,6 +98,8 @@ set ::new_registers {}
 set ::clock_ports {}
 set ::sweep {}
 set ::touched {}
+set ::port_buffers {}
+set ::open_ends {}
 
 proc touch {net} {
   if {$net ne "NULL" && [lsearch -exact $::touched $net] < 0} {
@@ -147,6 +149,7 @@ proc port_net {port} {
     set output [odb::dbNet_create $::block "${name}_net"]
     new_cell sky130_fd_sc_hd__buf_2 $name [list A $net X $output]
     set buffer [$::block findInst $name]
+    dict set ::port_buffers $name [[[lindex $loads 0] getInst] getLocation]
   }
   return [[$buffer findITerm X] getNet]
 }
@@ -162,7 +165,12 @@ proc free_driver {net} {
   return $net
 }
 
+# New logic takes the next drive strength up where the library has one, since
+# it often lands further from its loads than synthesis assumed.
 proc new_cell {master name connections} {
+  if {[regexp {^(.*)_1$} $master -> kind] && ![string match *conb* $master] && [$::db findMaster ${kind}_2] ne "NULL"} {
+    set master ${kind}_2
+  }
   set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
   foreach {pin net} $connections {
     [$inst findITerm $pin] connect $net
@@ -230,11 +238,15 @@ proc leave_chain {instance} {
   set scan_in [[$inst findITerm SCD] getNet]
   set pending [list [[$inst findITerm Q] getNet]]
   set ends {}
+  set visited {}
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
+    lappend visited $net
     foreach bterm [$net getBTerms] {
-      lappend ends $bterm
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend ends [list port $bterm]
+      }
     }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
@@ -242,7 +254,7 @@ proc leave_chain {instance} {
       }
       set cell [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SCD"} {
-        lappend ends $iterm
+        lappend ends [list pin $iterm]
       } elseif {[regexp {__(buf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+|inv|clkinv|bufinv)_\d+$} [[$cell getMaster] getName]]} {
         foreach output [$cell getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -252,13 +264,36 @@ proc leave_chain {instance} {
       }
     }
   }
+  # The next register may have left the chain already at its end: the open
+  # end then moves back to this register's scan input.
+  if {[llength $ends] == 0} {
+    foreach net $visited {
+      set index [lsearch -exact -index 1 $::open_ends $net]
+      if {$index >= 0} {
+        lset ::open_ends $index 1 $scan_in
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+          lappend ::sweep [[$driver getInst] getName]
+        }
+        [$inst findITerm SCD] disconnect
+        return
+      }
+    }
+  }
   if {[llength $ends] != 1} {
     utl::error FLW 964 "$instance reaches [llength $ends] scan inputs, not one"
   }
-  set end [lindex $ends 0]
+  lassign [lindex $ends 0] kind end
   set former [$end getNet]
   $end disconnect
-  $end connect $scan_in
+
+  # A chain that ended on the register ends on a new flop of its clock instead,
+  # since its predecessor may be a synchronizer's first stage.
+  if {$kind eq "port"} {
+    lappend ::open_ends [list $end $scan_in [[$inst findITerm CLK] getNet]]
+  } else {
+    $end connect $scan_in
+  }
   touch $scan_in
   touch $former
   set driver [$former getFirstOutput]
@@ -349,6 +384,20 @@ while {[llength $::sweep]} {
   lappend removed [$inst getName]
   odb::dbInst_destroy $inst
 }
+# A new inverter or buffer with many loads gets a larger size.
+foreach inst $::new_cells {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(sky130_fd_sc_hd__(?:inv|buf|clkbuf))_(\d+)$} $master -> kind size]} {
+    continue
+  }
+  set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set loads [llength [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+  set wanted [expr {$loads >= 8 ? 8 : ($loads >= 3 ? 4 : $size)}]
+  if {$wanted > $size && [$db findMaster ${kind}_$wanted] ne "NULL"} {
+    $inst swapMaster [$db findMaster ${kind}_$wanted]
+  }
+}
+
 set stream [open $out/removed.txt w]
 puts $stream [join [lsort $removed] \n]
 close $stream
@@ -397,7 +446,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
 set copies {}
 foreach inst $::new_registers {
   set name [string map {\\[ [ \\] ]} [$inst getName]]
-  if {[regexp {^(.*)\.(copy_|stage_)(\d)(\[\d+\]).*$} $name -> group kind index bit]} {
+  if {[regexp {^(.*)\.(copy_|stage_)(\d)(\[\d+\])?\$.*$} $name -> group kind index bit]} {
     dict lappend copies "$group.$kind$bit" [list $inst $index]
   }
 }
@@ -417,7 +466,7 @@ dict for {key members} $copies {
     set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   } else {
     set radius [expr {round($spacing * 2.0 * $dbu)}]
-    regexp {^(.*)\.stage_(\[\d+\])$} $key -> group bit
+    regexp {^(.*)\.stage_(\[\d+\])?$} $key -> group bit
     set first ""
     foreach name [dict keys $old_cells] {
       if {[string first "$group.stage$bit\$" [string map {\\[ [ \\] ]} $name]] == 0 && [regexp {__s?df} [[[$block findInst $name] getMaster] getName]]} {
@@ -436,32 +485,11 @@ dict for {key members} $copies {
   }
 }
 
-# The 1.0 cells hold still while the new and upsized ones are legalized.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $old_cells [$inst getName]] && [lsearch -exact $upsized [$inst getName]] < 0
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-# A tie cell beside some cells breaks the poly rule npc.2 without padding.
-set_placement_padding -masters [get_lib_cells sky130_fd_sc_hd__conb_1] -left 1 -right 1
-detailed_placement
-set_placement_padding -masters [get_lib_cells sky130_fd_sc_hd__conb_1] -left 0 -right 0
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-foreach name $upsized {
-  foreach iterm [[$block findInst $name] getITerms] {
-    touch [$iterm getNet]
-  }
-}
-
 # Clock
-# A new flop joins the leaf net of its clock, with no gate on the way, that
-# clocks the nearest 1.0 flop.
+# New flops get leaf buffers of their own, one for every group of at most
+# eight within 60 um, each a copy of the nearest 1.0 leaf buffer of their
+# clock on the same feed, so that no 1.0 leaf takes more load. A 1.0 leaf is
+# the clock net of a 1.0 flop that reaches its port through buffers alone.
 proc root_port {net} {
   while {1} {
     if {[llength [$net getBTerms]]} {
@@ -509,15 +537,208 @@ proc nearest {inst candidates} {
   return $best
 }
 
-set scan_report [open $out/scan_and_clock.txt w]
-foreach inst $::new_registers {
-  set port [dict get $::clock_ports [$inst getName]]
-  set sibling [nearest $inst [dict get $leaf_flops $port]]
-  set clock_net [[$sibling findITerm CLK] getNet]
-  [$inst findITerm CLK] connect $clock_net
-  touch $clock_net
+# A new input buffer goes where the port's first cell stood.
+foreach {name location} $::port_buffers {
+  [$block findInst $name] setLocation {*}$location
+}
 
-  # Scan: the new flop goes into the chain just ahead of that flop's neighbour.
+set leaf_buffers {}
+dict for {port flops} $leaf_flops {
+  foreach flop $flops {
+    set driver [[[$flop findITerm CLK] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    if {![dict exists $leaf_buffers $port] || [lsearch -exact [dict get $leaf_buffers $port] [$driver getInst]] < 0} {
+      dict lappend leaf_buffers $port [$driver getInst]
+    }
+  }
+}
+
+set clock_report [open $out/scan_and_clock.txt w]
+set new_by_port {}
+foreach inst $::new_registers {
+  dict lappend new_by_port [dict get $::clock_ports [$inst getName]] $inst
+}
+set leaf_count 0
+# A leaf buffer serves new flops within 60 um of the first of its group.
+set ::leaf_reach [expr {60 * $dbu}]
+dict for {port pending} $new_by_port {
+  while {[llength $pending]} {
+    set seed [lindex $pending 0]
+    lassign [$seed getLocation] sx sy
+    set ranked [lsort -integer -index 1 [lmap inst $pending {
+      lassign [$inst getLocation] x y
+      list $inst [expr {abs($x - $sx) + abs($y - $sy)}]
+    }]]
+    set group {}
+    set rest {}
+    foreach pair $ranked {
+      if {[llength $group] < 8 && [lindex $pair 1] <= $::leaf_reach} {
+        lappend group [lindex $pair 0]
+      } else {
+        lappend rest [lindex $pair 0]
+      }
+    }
+    set pending $rest
+    set xs [lmap inst $group {lindex [$inst getLocation] 0}]
+    set ys [lmap inst $group {lindex [$inst getLocation] 1}]
+    set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set best ""
+    set distance 0
+    foreach leaf [dict get $leaf_buffers $port] {
+      lassign [$leaf getLocation] lx ly
+      set d [expr {abs($lx - $cx) + abs($ly - $cy)}]
+      if {$best eq "" || $d < $distance} {
+        set best $leaf
+        set distance $d
+      }
+    }
+    set feed [[$best findITerm A] getNet]
+    set name upset_eco_clock_[incr leaf_count]
+    set leaf_net [odb::dbNet_create $block ${name}_net]
+    $leaf_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [$best getMaster] $name]
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $leaf_net
+    $buffer setLocation $cx $cy
+    $buffer setPlacementStatus PLACED
+    lappend ::new_cells $buffer
+    foreach inst $group {
+      [$inst findITerm CLK] connect $leaf_net
+    }
+    touch $feed
+    touch $leaf_net
+    puts $clock_report "$name ([[$best getMaster] getName]) on [$feed getName] beside [$best getName], [llength $group] flops: [lmap inst $group {$inst getName}]"
+  }
+}
+close $clock_report
+
+# The 1.0 cells hold still while the new and upsized ones are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $old_cells [$inst getName]] && [lsearch -exact $upsized [$inst getName]] < 0
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+# A tie cell beside some cells breaks the poly rule npc.2 without padding.
+set_placement_padding -masters [get_lib_cells sky130_fd_sc_hd__conb_1] -left 1 -right 1
+detailed_placement
+set_placement_padding -masters [get_lib_cells sky130_fd_sc_hd__conb_1] -left 0 -right 0
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach name $upsized {
+  foreach iterm [[$block findInst $name] getITerms] {
+    touch [$iterm getNet]
+  }
+}
+
+
+# Inputs of new cells
+# A new cell that reads a signal with a buffer tree takes the copy whose buffer
+# stands nearest to it, so that it adds no long wire to a net far away.
+proc tree_nets {net} {
+  set root $net
+  while {1} {
+    set driver [$root getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {__(clk)?buf_\d+$} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set root [[[$driver getInst] findITerm A] getNet]
+  }
+  if {[dict exists $::trees [$root getName]]} {
+    return [dict get $::trees [$root getName]]
+  }
+  set nets [list $root]
+  set seen [dict create $root 1]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set cell [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {__(clk)?buf_\d+$} [[$cell getMaster] getName]]} {
+        set output [[$cell findITerm X] getNet]
+        if {$output ne "NULL" && ![dict exists $seen $output]} {
+          dict set seen $output 1
+          lappend nets $output
+        }
+      }
+    }
+  }
+  dict set ::trees [$root getName] $nets
+  return $nets
+}
+
+set ::trees {}
+set moved_inputs 0
+foreach inst [concat $::new_cells $::new_registers] {
+  lassign [$inst getLocation] x y
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+        || [[$iterm getMTerm] getName] in {CLK SCD}} {
+      continue
+    }
+    set best $net
+    set distance ""
+    foreach candidate [tree_nets $net] {
+      set driver [$candidate getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] dx dy
+      set d [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$distance eq "" || $d < $distance} {
+        set best $candidate
+        set distance $d
+      }
+    }
+    if {$best ne $net} {
+      $iterm disconnect
+      $iterm connect $best
+      touch $net
+      touch $best
+      incr moved_inputs
+    }
+  }
+}
+puts "upset_eco: $moved_inputs inputs of new cells moved to a nearer copy of their signal"
+
+# Scan
+# A chain that ended on a removed register ends on a new flop of its clock
+# that is no synchronizer stage. Every other new flop goes into a chain just
+# ahead of the nearest 1.0 flop of its clock.
+set scan_report [open $out/scan_and_clock.txt a]
+set chained {}
+foreach open_end $::open_ends {
+  lassign $open_end port_term scan_in clock_net
+  set port [root_port $clock_net]
+  set flop ""
+  foreach inst [dict get $new_by_port $port] {
+    if {[lsearch -exact $chained $inst] < 0 && ![string match *stage* [$inst getName]]} {
+      set flop $inst
+      break
+    }
+  }
+  if {$flop eq ""} {
+    utl::error FLW 966 "no new flop of $port can end the chain of [$port_term getName]"
+  }
+  [$flop findITerm SCD] connect $scan_in
+  $port_term connect [new_q [$flop getName] Q]
+  touch $scan_in
+  touch [[$flop findITerm Q] getNet]
+  lappend chained $flop
+  puts $scan_report "[$flop getName]: ends the chain of [$port_term getName]"
+}
+
+foreach inst $::new_registers {
+  if {[lsearch -exact $chained $inst] >= 0} {
+    continue
+  }
+  set port [dict get $::clock_ports [$inst getName]]
   set after [nearest $inst [dict get $leaf_flops $port]]
   set scan_pin [$after findITerm SCD]
   set chain_net [$scan_pin getNet]
@@ -526,7 +747,7 @@ foreach inst $::new_registers {
   $scan_pin connect [new_q [$inst getName] Q]
   touch $chain_net
   touch [[$inst findITerm Q] getNet]
-  puts $scan_report "[$inst getName]: clock [$clock_net getName] ($port), scan in front of [$after getName]"
+  puts $scan_report "[$inst getName]: scan in front of [$after getName]"
 }
 close $scan_report
 
@@ -550,13 +771,9 @@ set ::trunk_layers $trunk_layers
 set ::trunk_net_names $trunk_names
 set ::env(GLOBAL_ROUTE_ARGS) ""
 source $::env(TRUNK_LAYER_HOOK)
-set ::eco_first_nets {}
-foreach net $::touched {
-  if {[lsearch -exact $trunk_names [$net getName]] >= 0} {
-    lappend ::eco_first_nets [$net getName]
-  }
-}
-puts "upset_eco: [llength $::touched] nets to route, [llength $::eco_first_nets] of them trunk nets: $::eco_first_nets"
+set ::eco_first_nets $trunk_names
+set touched_trunks [lmap net $::touched {expr {[lsearch -exact $trunk_names [$net getName]] >= 0 ? [$net getName] : [continue]}}]
+puts "upset_eco: [llength $::touched] nets to route, [llength $touched_trunks] of them trunk nets: $touched_trunks"
 global_route -end_incremental
 source $::env(ECO_ROUTE_HOOK)
 

@@ -70,10 +70,11 @@ def main():
     closest = math.inf
     print(f"copies of each triplicated bit, closest pair outline to outline (um), at least {arguments.spacing}")
     for group in json.load(open(arguments.copies)):
-        for bit in range(group["bits"]):
+        # A group of no bits is a one-bit register, named without an index.
+        for bit in range(max(1, group["bits"])):
             members = []
             for copy in group["copies"]:
-                register = f"{group['name']}.{copy}[{bit}]"
+                register = f"{group['name']}.{copy}" + (f"[{bit}]" if group["bits"] else "")
                 found = [item for item in by_register.get(register, []) if re.search(r"__s?e?df", item[1][0])]
                 if len(found) != 1:
                     faults.append(f"{register}: {len(found)} flip-flops in the layout, not 1")

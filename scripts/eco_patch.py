@@ -29,7 +29,7 @@ import sys
 
 sys.setrecursionlimit(200000)
 
-SEQUENTIAL = re.compile(r"^sky130_fd_sc_hd__(s?e?df|dl|sdl|edf)")
+SEQUENTIAL = re.compile(r"^sky130_fd_sc_hd__(s?e?df\w+|dlx\w+|dlr\w+|s?dlclkp)_\d+$")
 CLOCK_GATE = re.compile(r"^sky130_fd_sc_hd__s?dlclkp")
 CONSTANT = re.compile(r"^sky130_fd_sc_hd__conb")
 
@@ -89,7 +89,9 @@ def normalize(expression):
 
 
 def base_name(instance):
-    return instance.split("$", 1)[0]
+    """The register's name: its RTL name, without the mapping suffix or the
+    suffix of a copy that the layout made of a clock gate."""
+    return re.sub(r"_copy\d+$", "", instance.split("$", 1)[0])
 
 
 def read_directions(lef_files):
@@ -344,7 +346,6 @@ def tcl_name(name):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--old", required=True, help="synthesized netlist of the routed design")
     parser.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
     parser.add_argument("--database", required=True, help="netlist written from the routed database")
     parser.add_argument("--points", required=True, help="JSON list of intended replacements")
@@ -355,9 +356,11 @@ def main():
     arguments = parser.parse_args()
 
     directions = read_directions(arguments.lef)
-    old = Netlist(arguments.old, directions)
+    # The old side is the routed design itself: the layout's repairs may have
+    # given a net of the synthesized netlist another function under the same
+    # name, so only the database's own cones are compared and reused.
+    old = Netlist(arguments.database, directions)
     new = Netlist(arguments.new, directions)
-    database = Netlist(arguments.database, directions)
     rules = json.load(open(arguments.points))
     new_points, old_points, inverted_points, split_points = find_points(new, old, rules)
 
@@ -383,9 +386,7 @@ def main():
         elif net in old.inputs:
             old_by_signature.setdefault(value, net)
         elif net in old.driver:
-            instance, pin = old.driver[net]
-            if database.pin_net(instance, pin) if instance in database.instances else None:
-                old_by_signature.setdefault(value, net)
+            old_by_signature.setdefault(value, net)
 
     old_sinks = sinks(old, directions)
     new_sinks = sinks(new, directions)
@@ -494,14 +495,8 @@ def main():
     # A reset root is found from a flop's pin, back through the buffers that
     # the layout added.
     for net, index in sorted(old_points.items(), key=lambda item: item[1]):
-        rule = rules[index]
-        if "root_at" in rule:
-            instance, pin = rule["root_at"].rsplit("/", 1)
-            full = {base_name(n): n for n in old.instances}[instance]
-            lines.append(f"set old_point_{index} [logic_root {tcl_name(full)} {pin}]")
-        else:
-            instance, pin = old.driver[net]
-            lines.append(f"set old_point_{index} [pin_net {tcl_name(instance)} {pin}]")
+        instance, pin = old.driver[net]
+        lines.append(f"set old_point_{index} [pin_net {tcl_name(instance)} {pin}]")
 
     for name in removed_registers:
         lines.append(f"leave_chain {tcl_name(old_registers[name])}")
