@@ -180,6 +180,143 @@ Findings
      - Run clock_stop.
      - closed: clock_stop passes
 
+Release 1.1: upset recovery
+===========================
+
+The job of release 1.1 was itself read once before work started (rows U1 to U5).
+The hardening plan, the specification's section on single-event upsets with its
+first RTL change, was then given with the statement of work to a reviewer who had
+no part in it, who worked the cases in a simulation of the register blocks (rows V1
+to V9). The status is that of the release 1.1 run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 28 21 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - U1
+     - A bench that compares outputs only cannot see a copy that is never corrected
+       or a vote fed twice from one copy: the output stays right after one flip and
+       the next flip breaks it.
+     - serious
+     - The upset bench reads all three copies after each flip and fails unless they
+       agree within one cycle (synchronizer copies: within their stages); it flips
+       every copy, then a second copy, and fails on a missing copy.
+     - Upset bench on the 1.1 RTL and on the final netlist.
+     - see runs/upset-bench-1.1.txt
+   * - U2
+     - A vote in front of a synchronizer, or a synchronizer stage left single, breaks
+       the crossing or resets a domain for one cycle.
+     - serious
+     - Every crossing copy has its own synchronizer and the vote comes after the last
+       stage; the reset synchronizers are triplicated and voted in their domain.
+     - Sign-off's crossings check with every copy named; upset bench flips of every
+       stage.
+     - crossings passes
+   * - U3
+     - Triplicating the counters would cost more than an ECO; the requirement must
+       say what a counter upset may do.
+     - minor
+     - Counters and sticky status stay in class (b) with a stated pass rule.
+     - Upset bench counter groups, judged after CLEAR.
+     - see the run record
+   * - U4
+     - The ECO needs its own sign-off configuration that still passes the lock.
+     - minor
+     - ``signoff/fec_decoder_upset.toml`` includes the locked limits, with a [frozen]
+       table and the ECO's goals.
+     - Sign-off lock check of that configuration.
+     - passes
+   * - U5
+     - Redundant copies change no port value, so sign-off's mutant draw can lose its
+       margin of one.
+     - minor
+     - ``fec_voted_register``, ``fec_reset_sync``, ``fec_sync_2ff`` and
+       ``fec_sync_3ff`` are under [[mutants.keep]] with their reason; a new bench run
+       (port0_engines) catches the survivors that the new draw brought.
+     - Sign-off mutants of the 1.1 configuration.
+     - 27 of 30
+   * - V1
+     - With the refresh alone, ``user_in_flight`` set while idle, ``request`` flipped
+       back before the line samples it, or PREADY set while a read waits each lose a
+       CLEAR that software saw completed; the counters stay wrong until the next
+       CLEAR.
+     - serious
+     - The request toggle and fields, the APB handshake state, the acknowledge and
+       PREADY and PSLVERR are triplicated, each crossing copy with its own
+       synchronizer.
+     - Upset bench CLEAR and back-to-back runs.
+     - see runs/upset-bench-1.1.txt
+   * - V2
+     - A flip of ``line_wait`` while the bus is idle launches the idle bus as a
+       request and can clear the counters at any later time.
+     - serious
+     - ``line_wait`` is triplicated with the handshake state.
+     - Upset bench flips of every copy of the handshake state.
+     - see runs/upset-bench-1.1.txt
+   * - V3
+     - ``line_wait`` lost during a CONTROL write leaves ``user_in_flight`` set, which
+       blocks the refresh: correction stays off.
+     - serious
+     - As V2.
+     - As V2.
+     - see runs/upset-bench-1.1.txt
+   * - V4
+     - Taking the APB copy of CONTROL from the bus at the handshake's end lets a
+       PREADY upset undo a write that got OKAY (a regression from 1.0).
+     - serious
+     - PREADY is triplicated, and the APB copy takes the value when the bus completes
+       the CONTROL write with OKAY; no refresh starts while that answer is on the bus.
+     - Upset bench CONTROL-write runs.
+     - see runs/upset-bench-1.1.txt
+   * - V5
+     - An acknowledge upset soon after a CLEAR repeats it, which is not class (b).
+     - minor
+     - The acknowledge is triplicated.
+     - As V1.
+     - see runs/upset-bench-1.1.txt
+   * - V6
+     - The stated weight of a segment-flag upset is wrong when the segment above is
+       all ones (off by 15 x 256, not 256).
+     - minor
+     - The specification states a multiple of the segment's least significant bit.
+     - Upset bench counter_flags group.
+     - rule corrected
+   * - V7
+     - Class (a) upsets leave counts of real events in the counters until CLEAR,
+       which the plan did not say.
+     - minor
+     - Written in the specification's Bounds; counters are judged after CLEAR.
+     - Upset bench.
+     - written down
+   * - V8
+     - The interface description did not mention the periodic refresh, which can
+       lengthen a line access by about 12 APB cycles.
+     - minor
+     - Written in the interface description.
+     - Sign-off bench runs, whose line-access limit the refresh stays within.
+     - written down
+   * - V9
+     - The group table and the list of changes left out the triplicated synchronizers
+       of the other domain's reset.
+     - minor
+     - Added.
+     - None needed.
+     - written down
+   * - V10
+     - (not confirmed by the reviewer) B_line of 4,000 cycles may be short when a row
+       is mis-corrected in every engine; the worst loss of lock reads 4,386 cycles.
+     - minor
+     - B_line is now 5,000 and B_control 6,000 line cycles, derived in the
+       specification.
+     - Upset bench bounds.
+     - taken
+
 Considered and not adopted
 ==========================
 

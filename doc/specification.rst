@@ -443,3 +443,187 @@ SRAM read data to its register  half a cycle (6.4 ns) less the access time
 APB in, APB out                 20 - 8 - 0.4 = 11.6 ns
 one solver stage                at most three GF(2^9) multipliers in series
 ==============================  ==============================================
+
+Single-event upsets
+===================
+
+The block flies for 15 years in geostationary orbit, where heavy ions and protons
+flip stored bits now and then (the reference document on satellite network
+resilience against high-energy disruptions, sections "Single Event Effects" and "SEE
+Prevention and Mitigation Strategies"). Release 1.0 left this open. Release 1.1 states
+what one upset may do and hardens every register that would otherwise stop the
+decoder until software or a reset steps in. No upset rate is assumed: the
+requirement is behavioural and holds for any single upset at any time.
+
+Upsets considered
+-----------------
+
+* One flipped bit in any flip-flop in functional mode, at any cycle and in the middle
+  of traffic. The reset synchronizers and the clock-crossing synchronizers are
+  included.
+* One flipped bit in one word of any SRAM (the delay-line banks and each engine's
+  window banks).
+
+Out of scope, with the reason:
+
+* Transients on clock and reset nets. They hit every register of a branch at once and
+  belong to the chip's clock and reset distribution, which we do not own.
+* The SRAM periphery (decoders, sense amplifiers, write drivers). The macro is a kit
+  block, and its behaviour under a hit inside its control logic is not described.
+* Scan mode. The tester holds the block and reloads every register on each pattern.
+* Upsets of two or more bits. The copies of a triplicated register are placed far
+  enough apart that one particle cannot reach two of them (see below); any other
+  multi-bit upset is outside the requirement.
+* Clock-gate latches. They hold the enable for half a cycle; an upset there adds or
+  drops one clock edge of the gated registers, which is class (a) below, but the
+  latches are not flipped by the upset testbench.
+
+Classes
+-------
+
+One upset falls into one of four classes:
+
+====  =======================================================================
+(a)   transient: wrong output words, codewords, counts or one bus answer for a
+      bounded time, then correct operation by itself
+(b)   a counter or a sticky status bit is off until it is read and cleared: the
+      value differs from the fault-free one by the flipped bit's weight (or in the
+      one status bit) until CLEAR or the bit's own clear, and is right after it
+(c)   persistent until software writes a register
+(d)   persistent until a reset
+====  =======================================================================
+
+A flipped segment flag of a counter (``full_below``) passes or holds one carry into
+the segment above it, so the counter then differs by a multiple of that segment's
+least significant bit, and is right after CLEAR.
+
+Bounds
+------
+
+Every line-domain register outside the register block carries state that the
+stream renews. A flipped word, tag, row number or decoder state reaches the output
+within the pipeline's depth: 27 rows in the delay lines and up to 13 more of read
+offset, and 32 rows in each of the three engines, where a row that one engine
+mis-corrects can be handed to the next for up to 26 rows more. This gives (27 + 13 +
+3 x 58) x 14 = 2,996 cycles at the worst. An upset that breaks the frame count or the
+lock state costs a loss of lock: at most four missed markers (4 frames of 224
+cycles), a search of one frame and two verifying frames, then the pipeline again,
+7 x 224 + 2,996 = 4,564 cycles. We take one bound, B_line = 5,000 line cycles (64 us).
+
+A register-block upset that leaves the line copy of CONTROL different from the APB
+copy is repaired by the periodic refresh below within one refresh period (256 APB
+cycles), one user transfer that may be in flight (at most 256 APB cycles to its
+timeout) and one handshake (about 12 APB cycles), 524 APB cycles or 10.5 us (819 line
+cycles). The output is then right after B_line, so B_control = 5,819, which we count
+as 6,000 line cycles. An APB answer is wrong for at most the one transfer in flight.
+
+A class (a) disturbance can change the counts of real events (corrected bits,
+failed codewords, a loss of lock), which the counters keep until CLEAR. They are
+compared after a CLEAR, where they must equal the fault-free ones.
+
+Register groups
+---------------
+
+Flip-flop counts are those of the synthesized 1.0 netlist, for three engines (per
+engine figures times three). The class is the one the 1.0 RTL shows, and the one it
+shows in 1.1 after the changes below.
+
+================================================  =====  ======  ======================
+group                                             flops  1.0     1.1
+================================================  =====  ======  ======================
+input pins, window, alignment and marker search   203    (a)     (a), B_line
+lock state machine and visible state              24     (a)     (a), B_line
+frame position and row count                      10     (a)     (a), B_line
+descrambler                                       15     (a)     (a), B_line
+input stage stream registers                      43     (a)     (a), B_line
+engines: decoders, delays, arbiter, row tags,     4,299  (a)     (a), B_line
+stream and port registers
+engines: inner FIFO entries                       1,920  (a)     (a), B_line
+engines: inner FIFO pointers                      30     (d)     (a), B_line
+delay-line control and read pipe                  196    (a)     (a), B_line
+output stage and output syndrome                  66     (a)     (a), B_line
+counters and segment flags                        265    (b)     (b)
+counter increment sum                             5      (b)     (b)
+line copy of CONTROL                              2      (c)     triplicated, 6 flops
+APB copy of CONTROL                               2      (c)     triplicated, 6 flops
+request toggle and held request                   8      (c)     triplicated, 24 flops
+line acknowledge                                  1      (c)     triplicated, 3 flops
+request synchronizer (line side)                  3      (a)     triplicated, 9 flops
+APB handshake state and timeout count             12     (c)     triplicated, 36 flops
+acknowledge synchronizer (APB side)               3      (a)     triplicated, 9 flops
+other domain's reset, synchronized, both sides    4      (a)     triplicated, 12 flops
+PREADY and PSLVERR                                2      (c)     triplicated, 6 flops
+read data, hold register, setup records           66     (a)     (a), one transfer
+ERROR.timeout                                     1      (b)     (b)
+reset synchronizers, two per domain               4      (d)     triplicated, 12 flops
+CONTROL refresh count (new in 1.1)                \-     \-      (a), no effect
+================================================  =====  ======  ======================
+
+The groups add up to the 7,184 flip-flops of 1.0. Release 1.1 has 7,274: 27
+registers are replaced by 81 copies, 28 synchronizer copies and the 8 refresh count
+bits are added.
+
+The 1.0 cases behind the (c) and (d) entries:
+
+* An upset of the line copy of CONTROL turns correction off (bit 0) or holds the input
+  stage in HUNT (bit 1) until software writes CONTROL again.
+* The APB side launches a CONTROL write and an upset returns ``request`` to its old
+  value before the line side samples it. The transfer ends with PREADY, the APB copy
+  takes the new value and the line copy never does. Upsets of the held request fields
+  or of ``user_in_flight`` end the same way.
+* An upset of the handshake state loses or repeats a CLEAR that software was told is
+  done, or answers a transfer that the line side never served: ``user_in_flight`` or
+  ``line_wait`` set while the bus is idle, ``request`` flipped back before it is
+  sampled, or PREADY set while a read waits. The counters are then wrong until the
+  next CLEAR, which no refresh can mend.
+* An upset of a reset synchronizer stage resets its whole domain for one cycle. In the
+  line domain CONTROL returns to its reset value, and the APB side, sampling that
+  pulse through its own synchronizer, most often misses it and never sends CONTROL
+  again. In the APB domain the APB copy of CONTROL is lost.
+* The inner FIFO of each engine has a read pointer and a write pointer that count on
+  their own. An upset of either changes the FIFO's delay for good, so every inner
+  write lands on the wrong word until the next reset. This breaks the rule of the
+  stream section that no unit keeps a free-running count of its own.
+
+Hardening in release 1.1
+------------------------
+
+Five changes remove every (c) and (d) entry:
+
+* Every register whose upset the 1.0 table marks (c), and PREADY and PSLVERR, is
+  triplicated in ``fec_voted_register``: three flip-flops, a bitwise vote, and every
+  copy reloads from the voted state in every cycle. One flipped copy is outvoted at
+  once and corrected at the next edge. These are both copies of CONTROL, the request
+  toggle and its fields, the line-side acknowledge, the APB handshake state with the
+  timeout count, and PREADY and PSLVERR.
+* Every crossing of the handshake goes as three copies. Each copy of the request
+  toggle and of the acknowledge has its own synchronizer in ``fec_sync_3ff``, voted
+  after the last stage in the receiving domain, and the line side votes the three
+  copies of the request fields, which stay qualified by the toggle. No vote sits in
+  front of a first stage or between stages.
+* Each ``fec_reset_sync`` holds three synchronizers and votes their last stages. A
+  flipped stage shifts out by itself within two cycles, and the voted reset does not
+  move. The other domain takes the three synchronizer outputs one by one, each through
+  a synchronizer of its own in ``fec_sync_2ff``, and votes after them.
+* The APB copy of CONTROL takes the value of a CONTROL write in the cycle that the bus
+  completes it with OKAY, which is what software was told. The APB side sends its copy
+  to the line side again every 256 APB cycles, as it already did after a reset or a
+  late acknowledge, never while a user transfer is in flight or its answer is on the
+  bus. This mends a line copy that an unseen line reset or a double upset has left
+  behind, within B_control. A user line access may wait for one refresh, about 12 APB
+  cycles.
+* The inner FIFO's read pointer is loaded from the write pointer's next value in every
+  cycle, so an upset of either pointer disturbs at most the 20 words in the FIFO.
+
+The refresh alone was the first plan for the handshake. An independent review of it
+showed single upsets that lose or repeat a CLEAR, which no refresh can mend, so the
+handshake is triplicated as well (the design review table, rows V1 to V4).
+
+Copies in the layout
+--------------------
+
+The three copies of every triplicated bit are placed at least 20 um apart, outline to
+outline. We assume that one particle can upset cells within a few micrometres of its
+track, and 20 um puts at least one full flip-flop width and several rows between any
+two copies. The copy check of the layout (``check_copies.py``) measures the closest
+pair on the final placement and fails below 20 um.
