@@ -257,3 +257,33 @@ derates for each corner, the SRAMs' run-time views and the clock trunk rule into
 ``-D layout=FOLDER -D netlist=FILE``. ``make signoff`` instead rebuilds the whole block
 from the checkout to GDS, runs the command and the project's own checks, and writes the
 views.
+
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with upset recovery added as an ECO on the routed design.
+Nothing changes at the pins: the same ports in the same order and places, the same
+outline, the same port timing budgets and the same register map. Every 1.0 cell
+keeps its place, except the removed cells that the ECO's sign-off configuration lists
+and one clock spine inverter made larger. The chip takes the 1.1 views from
+``build/upset/handoff`` (GDS, LEF, netlist, SDC of each mode, Liberty and SPEF of
+each corner), written as for 1.0.
+
+What the chip can rely on, for one flipped bit in any flip-flop or SRAM word in
+functional mode (specification, Single-event upsets):
+
+* No reset and no register write is ever needed to recover.
+* CONTROL, the register handshake, PREADY and PSLVERR and the reset synchronizers are
+  triplicated, so an upset there changes nothing at the ports.
+* Any other upset gives wrong ``dec_*`` words, a loss of lock or one wrong APB
+  answer for at most 5,000 clk_line cycles (64 us), or 6,000 if it reaches the line
+  copy of CONTROL.
+* A counter or ERROR.TIMEOUT may be off until the next CLEAR (or write of ERROR), and
+  is right after it. The counters also keep the events that a disturbance really
+  caused, such as a loss of lock.
+* A line access may take about 12 clk_apb cycles longer when it meets the periodic
+  refresh of CONTROL.
+
+Transients on the clock and reset nets, the SRAM periphery, scan mode and upsets of
+more than one bit are outside this; the copies of a triplicated bit are at least 20
+um apart, outline to outline.

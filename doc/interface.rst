@@ -115,6 +115,14 @@ Only one access to the line domain is in progress at a time. The APB side also s
 the CONTROL value by itself after any reset (see Resets); an APB access to a line
 register waits while that transfer is in progress.
 
+From release 1.1 the APB side also sends its CONTROL value every 256 clk_apb cycles,
+never while a line access is in flight or its answer is on the bus, so that an upset
+of the line copy is mended (specification, Single-event upsets). A line access that
+meets such a transfer waits for it, about 12 clk_apb cycles more. In release 1.1 the
+request, its fields and the acknowledge cross as three copies, each through its own
+synchronizer and voted on the receiving side; the other domain's reset crosses the
+same way. None of this changes what is seen at the ports.
+
 Timeout
 -------
 
