@@ -41,6 +41,12 @@ UPSET_HANDOFF = $(UPSET_BUILD)/handoff
 UPSET_CHECKS = $(UPSET_BUILD)/checks
 UPSET_COPY_SPACING ?= 20
 UPSET_TRUNK_SLEW ?= 0.40
+# The repairs of the ECO keep a wider slew margin than those of 1.0: the
+# nets that they route again are held to met1 to met3, and sign-off's
+# extraction, which counts the via resistance of the kit, reads their
+# slew up to about 0.05 ns higher than the repair's own.
+UPSET_SLEW_MARGIN ?= 15
+export UPSET_SLEW_MARGIN
 UPSET_FLOW = $(ROUTE_FLOW) FLOW_VARIANT=upset
 LIBERTY_TT = $(CELL_LIB)tt_025C_1v80.lib
 
@@ -72,8 +78,9 @@ $(UPSET_WORK)/upset_edit.odb: $(UPSET_WORK)/patch.tcl flow/upset_eco.tcl flow/cl
 define upset_repair
 $(PYTHON) flow/stage.py --name upset_repair_$(1) --stamps $(UPSET_BUILD)/stamps \
   --inputs $(ECO_SETTINGS) $(UPSET_LAYER_HOOK) constraints/$(1).sdc $(2) --outputs $(3) \
-  --variables ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_ROUNDS ECO_REACH -- \
+  --variables ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SLEW_MARGIN UPSET_SLEW_MARGIN ECO_ROUNDS ECO_REACH -- \
   env $(subst $(TRUNK_LAYER_HOOK),$(UPSET_LAYER_HOOK),$(subst $(ROUTED)/eco,$(UPSET_LAYOUT)/eco,$(ECO_SESSION))) ECO_MODE=$(1) ECO_SDC=$(CURDIR)/constraints/$(1).sdc \
+  ECO_SLEW_MARGIN=$(UPSET_SLEW_MARGIN) \
   ECO_DB_IN=$(2) ECO_DB_OUT=$(3) \
   $(OPENROAD_EXE) -threads $(ROUTE_THREADS) -log $(UPSET_LAYOUT)/eco/$(1).log -exit flow/eco.tcl
 endef

@@ -1,10 +1,12 @@
 # Upset-recovery ECO on the routed 1.0 design, before fill
 # The functional patch comes from scripts/eco_patch.py. Every 1.0 cell keeps
 # its place, except the trunk drivers that are upsized for clock slew. New
-# cells are placed beside what they connect to, the copies of a triplicated
-# bit at least UPSET_COPY_SPACING apart, new flops join the clock tree at the
-# nearest leaf net of their clock and a scan chain in front of the nearest
-# flop of that clock. The touched nets are routed again, trunk nets first.
+# cells are placed beside what they connect to, the register block's inside
+# its region, the copies of a triplicated bit at
+# least UPSET_COPY_SPACING apart; new inputs from a port take the nearest net
+# of its buffer tree; new flops join the clock tree on leaf buffers of their
+# own and a scan chain in front of the nearest flop of their clock. The
+# touched nets are routed again, trunk nets first.
 
 set out $::env(UPSET_DIR)
 file mkdir $out
@@ -68,6 +70,14 @@ proc trunk_slews {tag} {
 }
 
 set slews [trunk_slews before]
+# Input ports that the functional constraints hold constant
+set constant_ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [sta::pin_sim_logic_value [sta::find_pin [$bterm getName]]] in {0 1}} {
+    lappend constant_ports [$bterm getName]
+  }
+}
+puts "upset_eco: ports held constant in the functional mode: $constant_ports"
 set_routing_layers -signal met1-met5 -clock [join $trunk_layers -]
 global_route -start_incremental
 set upsized {}
@@ -179,9 +189,14 @@ proc new_cell {master name connections} {
   lappend ::new_cells $inst
 }
 
-# New flops are scan flops from the start, as the scan swap makes them.
+# New flops are scan flops from the start, as the scan swap makes them, and
+# of the next drive strength up from size 1: the copies stand apart, so their
+# outputs reach further to their vote than synthesis assumed.
 proc new_register {master name} {
   regexp {^sky130_fd_sc_hd__([a-z]+)_(\d+)$} $master -> kind size
+  if {$size == 1 && [$::db findMaster sky130_fd_sc_hd__s${kind}_2] ne "NULL"} {
+    set size 2
+  }
   set inst [odb::dbInst_create $::block [$::db findMaster sky130_fd_sc_hd__s${kind}_$size] $name]
   [$inst findITerm SCE] connect $::scan_enable
   lappend ::new_registers $inst
@@ -324,6 +339,37 @@ foreach inst [$block getInsts] {
   dict set old_cells [$inst getName] 1
 }
 
+
+# Helpers for new clock cells
+set ::trunk_cells {}
+set ::trunk_new_nets {}
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc trunk_cell {master name input x y} {
+  set inst [odb::dbInst_create $::block $master $name]
+  [$inst findITerm A] connect $input
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend ::trunk_cells $inst
+  touch $input
+  return $inst
+}
+
+proc trunk_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  lappend ::trunk_new_nets $net
+  return $net
+}
+
+
 source $::env(UPSET_PATCH)
 
 # Dead logic
@@ -432,12 +478,40 @@ proc neighbours_middle {inst} {
   return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 
+# The register block's cells stay in its region, the middle channel between
+# the SRAM columns (specification, Floorplan), as the floorplan check's units
+# rule asks; cells of other units go where their connections are.
+set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+set ::channel_west 0
+set ::channel_east [[$block getDieArea] xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$box xMax] <= $middle} {
+      set ::channel_west [expr {max($::channel_west, [$box xMax])}]
+    }
+    if {[$box xMin] >= $middle} {
+      set ::channel_east [expr {min($::channel_east, [$box xMin])}]
+    }
+  }
+}
+set ::channel_margin [expr {round(10 * $dbu)}]
+puts "upset_eco: register block region x [expr {$::channel_west / double($dbu)}] to [expr {$::channel_east / double($dbu)}] um"
+
+proc in_region {inst x} {
+  if {![string match u_registers.* [string map {\\ {}} [$inst getName]]]} {
+    return $x
+  }
+  set width [[$inst getMaster] getWidth]
+  return [expr {min(max($x, $::channel_west + $::channel_margin), $::channel_east - $::channel_margin - $width)}]
+}
+
 set added [concat $::new_registers $::new_cells]
 for {set pass 0} {$pass < 4} {incr pass} {
   foreach inst $added {
     set point [neighbours_middle $inst]
     if {[llength $point]} {
-      $inst setLocation {*}$point
+      $inst setLocation [in_region $inst [lindex $point 0]] [lindex $point 1]
       $inst setPlacementStatus PLACED
     }
   }
@@ -451,7 +525,9 @@ foreach inst $::new_registers {
   }
 }
 # A synchronizer's first copy is a 1.0 flop, which stays where it is and
-# takes the middle of the triangle.
+# takes the middle of the triangle. copy_sets holds every set with all three
+# flops: instance, copy index, and whether the ECO may move it.
+set copy_sets {}
 dict for {key members} $copies {
   if {[llength $members] == 3} {
     set radius [expr {round($spacing * 2.0 * $dbu)}]
@@ -478,10 +554,16 @@ dict for {key members} $copies {
     }
     lassign [$first getLocation] cx cy
   }
+  set cx [in_region [lindex $members 0 0] $cx]
   foreach member $members {
     lassign $member inst index
     set angle [expr {2.0 * 3.14159265 * $index / 3.0}]
-    $inst setLocation [expr {$cx + round($radius * cos($angle))}] [expr {$cy + round($radius * sin($angle))}]
+    $inst setLocation [in_region $inst [expr {$cx + round($radius * cos($angle))}]] [expr {$cy + round($radius * sin($angle))}]
+  }
+  if {[llength $members] == 2} {
+    dict set copy_sets $key [concat [list [list $first 0 0]] [lmap member $members {list {*}$member 1}]]
+  } else {
+    dict set copy_sets $key [lmap member $members {list {*}$member 1}]
   }
 }
 
@@ -561,9 +643,18 @@ foreach inst $::new_registers {
   dict lappend new_by_port [dict get $::clock_ports [$inst getName]] $inst
 }
 set leaf_count 0
-# A leaf buffer serves new flops within 60 um of the first of its group.
-set ::leaf_reach [expr {60 * $dbu}]
+set new_leaves {}
+# A leaf buffer serves new flops within 60 um of the first of its group, at
+# most eight; on clk_apb, whose one feed net drives all its leaves, at most
+# sixteen within 100 um, so that the feed takes fewer new loads.
 dict for {port pending} $new_by_port {
+  if {$port eq "clk_apb"} {
+    set ::leaf_reach [expr {100 * $dbu}]
+    set leaf_size 16
+  } else {
+    set ::leaf_reach [expr {60 * $dbu}]
+    set leaf_size 8
+  }
   while {[llength $pending]} {
     set seed [lindex $pending 0]
     lassign [$seed getLocation] sx sy
@@ -574,7 +665,7 @@ dict for {port pending} $new_by_port {
     set group {}
     set rest {}
     foreach pair $ranked {
-      if {[llength $group] < 8 && [lindex $pair 1] <= $::leaf_reach} {
+      if {[llength $group] < $leaf_size && [lindex $pair 1] <= $::leaf_reach} {
         lappend group [lindex $pair 0]
       } else {
         lappend rest [lindex $pair 0]
@@ -611,32 +702,475 @@ dict for {port pending} $new_by_port {
     touch $feed
     touch $leaf_net
     puts $clock_report "$name ([[$best getMaster] getName]) on [$feed getName] beside [$best getName], [llength $group] flops: [lmap inst $group {$inst getName}]"
+    dict lappend new_leaves [$feed getName] $buffer
   }
+}
+# A feed net that would take more than two new leaves keeps its 1.0 loads
+# and wires: the new leaves hang on a copy of its driver, on the same input
+# and beside it.
+dict for {feed_name leaves} $new_leaves {
+  if {[llength $leaves] <= 2} {
+    continue
+  }
+  set feed [$block findNet $feed_name]
+  set driver [[$feed getFirstOutput] getInst]
+  lassign [$driver getLocation] dx dy
+  set copy [trunk_cell [$driver getMaster] ${feed_name}_upset_buffer [[$driver findITerm A] getNet] $dx $dy]
+  set copy_net [trunk_net ${feed_name}_upset]
+  [output_of $copy] connect $copy_net
+  foreach leaf $leaves {
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $copy_net
+  }
+  touch $copy_net
+  set ::touched [lsearch -all -inline -not -exact $::touched $feed]
+  lappend ::new_cells $copy
+  puts $clock_report "[$copy getName] ([[$driver getMaster] getName]) beside [$driver getName] drives the [llength $leaves] new leaves of $feed_name"
 }
 close $clock_report
 
-# The 1.0 cells hold still while the new and upsized ones are legalized.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $old_cells [$inst getName]] && [lsearch -exact $upsized [$inst getName]] < 0
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# New inputs from a port
+# A new input fed, through buffers and inverters only, from an input port
+# (other than a clock) is joined to that port's buffer tree near it, at the
+# places the cells take before legalization. Inputs from a port that both
+# modes hold constant (scan_en and test_mode, found from the functional
+# constraints) get buffers of their own, one buf_4 for every group of at
+# most twelve within 80 um, fed once it stands from the nearest net of the
+# tree of their polarity whose driver is of size 4 or more and has fewer than
+# sixteen loads, through a shared buf_8 where that lies over 150 um off,
+# since the repairs, which time each mode with the port constant,
+# see no transition on such nets. Any other input takes the net of the tree,
+# of its polarity, whose driver stands nearest to it, among nets with fewer
+# than 24 loads, and the repairs mend what that leaves.
+set ::pass_cell {__(buf|clkbuf|inv|clkinv|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$}
+proc inverting {inst} {
+  return [regexp {__(clk)?inv_\d+$} [[$inst getMaster] getName]]
+}
+
+# Port and polarity of a net, through pass cells up to an input port
+proc port_of {net} {
+  set parity 0
+  while {1} {
+    if {[llength [$net getBTerms]]} {
+      return [list [[lindex [$net getBTerms] 0] getName] $parity]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp $::pass_cell [[[$driver getInst] getMaster] getName]]} {
+      return {}
+    }
+    set parity [expr {$parity ^ [inverting [$driver getInst]]}]
+    set net [[[$driver getInst] findITerm A] getNet]
   }
 }
-# A tie cell beside some cells breaks the poly rule npc.2 without padding.
-set_placement_padding -masters [get_lib_cells sky130_fd_sc_hd__conb_1] -left 1 -right 1
-detailed_placement
-set_placement_padding -masters [get_lib_cells sky130_fd_sc_hd__conb_1] -left 0 -right 0
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+
+# Every net of a port's tree: net, polarity, driver's place, loads
+proc port_tree {port} {
+  if {[dict exists $::port_trees $port]} {
+    return [dict get $::port_trees $port]
+  }
+  set bterm [$::block findBTerm $port]
+  set pending [list [list [$bterm getNet] 0]]
+  set tree {}
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net parity
+    set pending [lrange $pending 1 end]
+    set driver [$net getFirstOutput]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      if {[regexp $::pass_cell [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        set output [output_of $inst]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [list [$output getNet] [expr {$parity ^ [inverting $inst]}]]
+        }
+      }
+    }
+    if {$driver ne "NULL" && ![[$driver getInst] isDoNotTouch]} {
+      lassign [[$driver getInst] getLocation] x y
+      lappend tree [list $net $parity $x $y $loads]
+    }
+  }
+  dict set ::port_trees $port $tree
+  return $tree
 }
-check_placement -verbose
+
+set ::port_trees {}
+set clock_inputs {clk_line clk_apb}
+set reach_report [open $out/port_loads.txt w]
+set moved_loads 0
+set held_inputs {}
+set ::fanout_feeds {}
+foreach inst [concat $::new_registers $::new_cells] {
+  # A new buffer or inverter is a branch of the tree itself.
+  if {[regexp $::pass_cell [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] ix iy
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set root [port_of $net]
+    if {![llength $root] || [lindex $root 0] in $clock_inputs} {
+      continue
+    }
+    lassign $root port parity
+    if {$port in $constant_ports} {
+      dict lappend held_inputs [list $port $parity] $iterm
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set now 1e12
+    } else {
+      lassign [[$driver getInst] getLocation] dx dy
+      set now [expr {abs($dx - $ix) + abs($dy - $iy)}]
+    }
+    set best ""
+    set distance $now
+    foreach entry [port_tree $port] {
+      lassign $entry candidate candidate_parity x y loads
+      if {$candidate_parity != $parity || $loads >= 24 || $candidate eq $net} {
+        continue
+      }
+      set d [expr {abs($x - $ix) + abs($y - $iy)}]
+      if {$d + 20 * $dbu < $distance} {
+        set best $candidate
+        set distance $d
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    touch $net
+    touch $best
+    incr moved_loads
+    # The tree's load counts follow the move.
+    set tree [dict get $::port_trees $port]
+    set index [lsearch -exact -index 0 $tree $best]
+    lset tree $index 4 [expr {[lindex $tree $index 4] + 1}]
+    dict set ::port_trees $port $tree
+    puts $reach_report [format "%-40s %-6s %-12s from %s (%s um) to %s (%.0f um)" [$inst getName] [[$iterm getMTerm] getName] $port \
+      [$net getName] [expr {$driver eq "NULL" ? "port" : round($now / double($dbu))}] [$best getName] [expr {$distance / double($dbu)}]]
+  }
+}
+puts "upset_eco: $moved_loads new inputs moved to a nearer net of their port's tree"
+
+# Buffers for the inputs from constant ports
+set fanout_count 0
+dict for {key iterms} $held_inputs {
+  lassign $key port parity
+  set pending $iterms
+  while {[llength $pending]} {
+    lassign [[[lindex $pending 0] getInst] getLocation] sx sy
+    set ranked [lsort -integer -index 1 [lmap iterm $pending {
+      lassign [[$iterm getInst] getLocation] x y
+      list $iterm [expr {abs($x - $sx) + abs($y - $sy)}]
+    }]]
+    set group {}
+    set rest {}
+    foreach pair $ranked {
+      if {[llength $group] < 12 && [lindex $pair 1] <= 80 * $dbu} {
+        lappend group [lindex $pair 0]
+      } else {
+        lappend rest [lindex $pair 0]
+      }
+    }
+    set pending $rest
+    set xs [lmap iterm $group {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $group {lindex [[$iterm getInst] getLocation] 1}]
+    set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set name upset_eco_fanout_[incr fanout_count]
+    set output [odb::dbNet_create $block ${name}_net]
+    set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_4] $name]
+    [$buffer findITerm X] connect $output
+    dict set ::fanout_feeds [$buffer getName] [list $port $parity]
+    $buffer setLocation $cx $cy
+    $buffer setPlacementStatus PLACED
+    lappend ::new_cells $buffer
+    foreach iterm $group {
+      set old [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $output
+      touch $old
+    }
+    touch $output
+    puts $reach_report [format "%-24s buf_4 for %2d inputs from %s" $name [llength $group] $port]
+  }
+}
+puts "upset_eco: $fanout_count buffers for new inputs from constant ports"
+
+# Legalization
+# The register block's new flops are legalized first, alone, inside an
+# inclusive region over the channel (every other cell locked, since the
+# legalizer keeps unlisted movable cells out of a region); then the other new
+# cells with the region taken off. The region stands again while the copies
+# are spread, and goes before routing. The 1.0 cells hold still throughout,
+# except the upsized ones.
+proc make_region {} {
+  set region [odb::dbRegion_create $::block upset_registers]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {$::channel_west + $::channel_margin}] [[$::block getCoreArea] yMin] \
+    [expr {$::channel_east - $::channel_margin}] [[$::block getCoreArea] yMax]
+  set group [odb::dbGroup_create $region upset_registers]
+  foreach inst $::register_cells {
+    $group addInst $inst
+  }
+  return [list $region $group]
+}
+
+proc drop_region {pair} {
+  odb::dbGroup_destroy [lindex $pair 1]
+  odb::dbRegion_destroy [lindex $pair 0]
+}
+
+# Legalizes the cells listed in movable, every other placed cell locked
+proc legalize {movable} {
+  set free {}
+  foreach inst $movable {
+    dict set free [$inst getName] 1
+  }
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  # A tie cell beside some cells breaks the poly rule npc.2 without padding.
+  set_placement_padding -masters [get_lib_cells sky130_fd_sc_hd__conb_1] -left 1 -right 1
+  detailed_placement
+  set_placement_padding -masters [get_lib_cells sky130_fd_sc_hd__conb_1] -left 0 -right 0
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+set ::register_cells {}
+set other_cells {}
+foreach inst [concat $::new_registers $::new_cells] {
+  if {[string match u_registers.* [string map {\\ {}} [$inst getName]]]} {
+    lappend ::register_cells $inst
+  } else {
+    lappend other_cells $inst
+  }
+}
+foreach name $upsized {
+  lappend other_cells [$block findInst $name]
+}
+set region [make_region]
+legalize $::register_cells
+drop_region $region
+legalize $other_cells
+set region [make_region]
+
+# Copy distance
+# The legalizer may pack copies together where free sites are few. A set
+# whose closest pair, outline to outline, is under the spacing has one of
+# those two flops (a new one, the later copy) moved further out from the
+# others, in its own direction, and legalized alone, in up to eight rounds.
+proc outline_gap {a b} {
+  set p [$a getBBox]
+  set q [$b getBBox]
+  set dx [expr {max(0, max([$p xMin], [$q xMin]) - min([$p xMax], [$q xMax]))}]
+  set dy [expr {max(0, max([$p yMin], [$q yMin]) - min([$p yMax], [$q yMax]))}]
+  return [expr {hypot($dx, $dy)}]
+}
+
+proc closest_pair {members} {
+  set best {}
+  for {set i 0} {$i < [llength $members]} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < [llength $members]} {incr j} {
+      set d [outline_gap [lindex $members $i 0] [lindex $members $j 0]]
+      if {![llength $best] || $d < [lindex $best 0]} {
+        set best [list $d $i $j]
+      }
+    }
+  }
+  return $best
+}
+
+set wanted [expr {($spacing + 2.0) * $dbu}]
+for {set round 1} {$round <= 8} {incr round} {
+  set moved {}
+  dict for {key members} $copy_sets {
+    lassign [closest_pair $members] d i j
+    if {$d >= $wanted} {
+      continue
+    }
+    set pick [expr {[lindex $members $j 2] ? $j : $i}]
+    if {![lindex $members $pick 2]} {
+      utl::error FLW 967 "$key: no copy of the pair may move"
+    }
+    set inst [lindex $members $pick 0]
+    set xs {}
+    set ys {}
+    foreach member $members {
+      if {[lindex $member 0] ne $inst} {
+        lassign [[lindex $member 0] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    set cx [expr {([lindex $xs 0] + [lindex $xs 1]) / 2.0}]
+    set cy [expr {([lindex $ys 0] + [lindex $ys 1]) / 2.0}]
+    set angle [expr {2.0 * 3.14159265 * [lindex $members $pick 1] / 3.0 + 0.5 * $round}]
+    set radius [expr {$spacing * (2.0 + $round) * $dbu}]
+    set x [in_region $inst [expr {round($cx + $radius * cos($angle))}]]
+    set y [expr {round($cy + $radius * sin($angle))}]
+    $inst setLocation $x $y
+    lappend moved $inst
+  }
+  puts "upset_eco: copy distance round $round, [llength $moved] flops moved"
+  if {![llength $moved]} {
+    break
+  }
+  legalize $moved
+}
 foreach name $upsized {
   foreach iterm [[$block findInst $name] getITerms] {
     touch [$iterm getNet]
   }
 }
+drop_region $region
+
+# The new logic and buffers move to the middle of what they connect to now
+# that the flops stand, and are legalized again: a voter between its copies
+# and its loads, a clock leaf buffer or a buffer for a constant port among
+# the pins it drives.
+proc loads_middle {inst} {
+  set xs {}
+  set ys {}
+  foreach iterm [[[output_of $inst] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    return {}
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+set centred {}
+for {set pass 0} {$pass < 2} {incr pass} {
+  foreach inst $::new_cells {
+    if {[string match upset_eco_input_* [$inst getName]]} {
+      continue
+    }
+    if {[string match upset_eco_clock_* [$inst getName]] || [string match upset_eco_fanout_* [$inst getName]]} {
+      set point [loads_middle $inst]
+    } else {
+      set point [neighbours_middle $inst]
+    }
+    if {[llength $point]} {
+      $inst setLocation {*}$point
+      if {$pass == 0} {
+        lappend centred $inst
+      }
+    }
+  }
+}
+legalize $centred
+
+# Feeds of the buffers for constant ports
+proc nearest_feed {port parity px py} {
+  set best {}
+  foreach entry [port_tree $port] {
+    lassign $entry candidate candidate_parity x y loads
+    set driver [[$candidate getFirstOutput] getInst]
+    if {$candidate_parity != $parity || $loads >= 16 || ![regexp {_(\d+)$} [[$driver getMaster] getName] -> size] || $size < 4} {
+      continue
+    }
+    set d [expr {abs($x - $px) + abs($y - $py)}]
+    if {![llength $best] || $d < [lindex $best 1]} {
+      set best [list $candidate $d $x $y]
+    }
+  }
+  if {![llength $best]} {
+    utl::error FLW 968 "no net of the $port tree can feed a buffer near ($px, $py)"
+  }
+  return $best
+}
+
+proc count_load {port net} {
+  set tree [dict get $::port_trees $port]
+  set index [lsearch -exact -index 0 $tree $net]
+  lset tree $index 4 [expr {[lindex $tree $index 4] + 1}]
+  dict set ::port_trees $port $tree
+}
+
+# A buffer within 150 um of a feed joins it; the buffers further off share
+# two buf_8 in a row for each port and polarity, one halfway from the feed
+# to their middle, one at their middle.
+set repeaters {}
+set far {}
+dict for {name key} $::fanout_feeds {
+  lassign $key port parity
+  set buffer [$block findInst $name]
+  lassign [$buffer getLocation] bx by
+  lassign [nearest_feed $port $parity $bx $by] best distance
+  if {$distance > 150 * $dbu} {
+    dict lappend far $key $buffer
+    continue
+  }
+  [$buffer findITerm A] connect $best
+  touch $best
+  count_load $port $best
+  puts $reach_report [format "%-24s fed from %s (%.0f um)" $name [$best getName] [expr {$distance / double($dbu)}]]
+}
+dict for {key buffers} $far {
+  lassign $key port parity
+  set xs [lmap buffer $buffers {lindex [$buffer getLocation] 0}]
+  set ys [lmap buffer $buffers {lindex [$buffer getLocation] 1}]
+  set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  lassign [nearest_feed $port $parity $cx $cy] best distance x y
+  set name upset_eco_fanout_${port}_$parity
+  set feed $best
+  foreach {suffix px py} [list a [expr {($x + $cx) / 2}] [expr {($y + $cy) / 2}] b $cx $cy] {
+    set repeater [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_8] ${name}_$suffix]
+    [$repeater findITerm A] connect $feed
+    set feed [odb::dbNet_create $block ${name}_${suffix}_net]
+    [$repeater findITerm X] connect $feed
+    $repeater setLocation $px $py
+    $repeater setPlacementStatus PLACED
+    lappend ::new_cells $repeater
+    lappend repeaters $repeater
+    touch $feed
+  }
+  foreach buffer $buffers {
+    [$buffer findITerm A] connect $feed
+  }
+  touch $feed
+  touch $best
+  count_load $port $best
+  puts $reach_report [format "%-24s two buf_8 fed from %s (%.0f um from the middle of %d buffers), feeds %s" $name [$best getName] \
+    [expr {$distance / double($dbu)}] [llength $buffers] [lmap buffer $buffers {$buffer getName}]]
+}
+close $reach_report
+if {[llength $repeaters]} {
+  legalize $repeaters
+}
+
+set copy_report [open $out/copies.txt w]
+dict for {key members} $copy_sets {
+  lassign [closest_pair $members] d i j
+  puts $copy_report [format "%-50s %7.1f um  %s to %s" $key [expr {$d / $dbu}] [[lindex $members $i 0] getName] [[lindex $members $j 0] getName]]
+}
+close $copy_report
+check_placement -verbose
+
 
 
 # Scan
@@ -707,6 +1241,15 @@ set ::eco_first_nets $trunk_names
 set touched_trunks [lmap net $::touched {expr {[lsearch -exact $trunk_names [$net getName]] >= 0 ? [$net getName] : [continue]}}]
 puts "upset_eco: [llength $::touched] nets to route, [llength $touched_trunks] of them trunk nets: $touched_trunks"
 global_route -end_incremental
+# The new trunk nets take the trunk rule for detailed routing, as every trunk
+# net does after its global route, and the repairs leave the new trunk cells
+# as they leave the others.
+foreach net $::trunk_new_nets {
+  assign_ndr -ndr $trunk_rule -net [$net getName]
+}
+foreach inst $::trunk_cells {
+  $inst setDoNotTouch 1
+}
 source $::env(ECO_ROUTE_HOOK)
 
 trunk_slews after
