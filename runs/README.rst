@@ -147,7 +147,8 @@ otherwise. Area is the die.
 Release 1.1 (the upset ECO on the routed 1.0 design) has its own records:
 ``upset-eco.rst`` (the ECO run), ``upset-bench-1.0.txt`` (the upset testbench on the
 1.0 RTL, which fails), ``upset-bench-1.1.txt`` and ``upset-bench-gates-1.1.txt`` (on
-the 1.1 RTL and the ECO's netlist), ``signoff-upset.txt`` (the ECO's sign-off run)
+the 1.1 RTL and the ECO's netlist), ``signoff-upset.txt`` (the ECO's sign-off run with ``--record``, and the release
+run of both configurations in a clean clone of 0348876)
 and ``routed-1.1.png``, drawn like ``routed.png`` from the ECO's final DEF.
 
 ``routed.png`` and ``placed.png`` are drawn from the release run's final and placed DEF
