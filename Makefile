@@ -31,6 +31,8 @@ help:
 	@echo "make derate-compare  which arcs of the hand-off timing views carry the grade's derates"
 	@echo "make upset-bench    the upset testbench on the release 1.1 RTL (upset-bench-1.0 on 1.0, which fails)"
 	@echo "make upset-signoff  the upset ECO on the routed 1.0 design, its sign-off and checks"
+	@echo "make upset-bench-gates NETLIST=F  the upset testbench on a netlist (upset-bench-negative: its negative checks)"
+	@echo "make trunk-slews    clock trunk slew and spine arrivals at ss on sign-off's extraction (after make signoff)"
 
 # Reference model and its vectors
 model:

@@ -41,6 +41,17 @@ UPSET_HANDOFF = $(UPSET_BUILD)/handoff
 UPSET_CHECKS = $(UPSET_BUILD)/checks
 UPSET_COPY_SPACING ?= 20
 UPSET_TRUNK_SLEW ?= 0.40
+# Trunk nets over that slew whose driver is the largest of its kind stay as
+# they are. Ways to shorten such a stretch were tried on the spine of channel
+# 0 and are off (runs/upset-eco.rst): moving its driver part of the way
+# toward its loads (UPSET_TRUNK_MOVES = clk_line_spine_0:0.55 or :0.35), a
+# clkbuf_16 repeater (UPSET_TRUNK_REPEATERS = clk_line_spine_0:0.55
+# clk_line_spine_4:0.55) and two clkinv_16 in a row (UPSET_TRUNK_REPEATERS =
+# clk_line_spine_0:0.43,0.86:sky130_fd_sc_hd__clkinv_16).
+UPSET_TRUNK_MOVES ?=
+UPSET_TRUNK_REPEATERS ?=
+# Exported, so that the stage's record sees their values
+export UPSET_COPY_SPACING UPSET_TRUNK_SLEW UPSET_TRUNK_MOVES UPSET_TRUNK_REPEATERS
 # The repairs of the ECO keep a wider slew margin than those of 1.0: the
 # nets that they route again are held to met1 to met3, and sign-off's
 # extraction, which counts the via resistance of the kit, reads their
@@ -50,7 +61,7 @@ export UPSET_SLEW_MARGIN
 UPSET_FLOW = $(ROUTE_FLOW) FLOW_VARIANT=upset
 LIBERTY_TT = $(CELL_LIB)tt_025C_1v80.lib
 
-.PHONY: upset-eco upset-gds upset-handoff upset-checks upset-signoff
+.PHONY: upset-eco upset-gds upset-handoff upset-checks upset-signoff upset-settings
 
 $(UPSET_WORK)/start.v: $(ROUTED)/5_2_route.odb flow/upset_start.tcl
 	mkdir -p $(@D)
@@ -64,14 +75,19 @@ $(UPSET_WORK)/patch.tcl: $(UPSET_WORK)/start.v $(UPSET_BUILD)/synth/fec_decoder.
 	  --tcl $@ --report $(UPSET_WORK)/patch.txt
 
 UPSET_EDIT_SESSION = UPSET_DIR=$(UPSET_WORK) UPSET_COPY_SPACING=$(UPSET_COPY_SPACING) UPSET_TRUNK_SLEW=$(UPSET_TRUNK_SLEW) \
+  UPSET_TRUNK_MOVES='$(UPSET_TRUNK_MOVES)' UPSET_TRUNK_REPEATERS='$(UPSET_TRUNK_REPEATERS)' \
   ECO_CELL_LIB=$(CELL_LIB) ECO_SRAM_LIBERTY=$(SRAM_TIMING_LIB) ECO_RC_RULES=$(RC_RULES) \
   UPSET_DB_IN=$(ROUTED)/5_2_route.odb UPSET_PATCH=$(UPSET_WORK)/patch.tcl UPSET_SDC=$(CURDIR)/constraints/func.sdc \
   UPSET_DB_OUT=$(UPSET_WORK)/upset_edit.odb FLOW_DIR=$(CURDIR)/flow TRUNK_RULE=$(GRADE_DIR)/trunk_rule.tcl \
   TRUNK_LAYER_HOOK=$(UPSET_LAYER_HOOK) ECO_ROUTE_HOOK=$(ECO_ROUTE_HOOK)
 
-$(UPSET_WORK)/upset_edit.odb: $(UPSET_WORK)/patch.tcl flow/upset_eco.tcl flow/clock_nets.tcl $(ECO_SETTINGS) $(UPSET_LAYER_HOOK)
+# make calls the stage every time, so that a changed setting (in this file or
+# on the command line) reaches its record, which redoes the session only if
+# an input's content or a setting has changed.
+$(UPSET_WORK)/upset_edit.odb: $(UPSET_WORK)/patch.tcl flow/upset_eco.tcl flow/clock_nets.tcl $(ECO_SETTINGS) $(UPSET_LAYER_HOOK) \
+                              upset-settings
 	$(PYTHON) flow/stage.py --name upset_edit --stamps $(UPSET_BUILD)/stamps \
-	  --inputs $^ $(ROUTED)/5_2_route.odb --variables UPSET_COPY_SPACING UPSET_TRUNK_SLEW --outputs $@ -- \
+	  --inputs $(filter-out upset-settings,$^) $(ROUTED)/5_2_route.odb --variables UPSET_COPY_SPACING UPSET_TRUNK_SLEW UPSET_TRUNK_MOVES UPSET_TRUNK_REPEATERS --outputs $@ -- \
 	  env $(UPSET_EDIT_SESSION) $(OPENROAD_EXE) -threads $(ROUTE_THREADS) -log $(UPSET_WORK)/edit.log -exit flow/upset_eco.tcl
 
 # The 1.0 repair script, once for each mode, on the patched database
@@ -155,11 +171,21 @@ $(foreach pair,$(CORNER_RC),$(eval $(call upset_corner_view,$(firstword $(subst 
 
 # Own checks of the 1.1 layout and views, as for 1.0, and the copies' distance
 upset-checks: $(UPSET_CHECKS)/copies.txt $(UPSET_CHECKS)/floorplan.txt $(UPSET_CHECKS)/trunks.txt \
-              $(UPSET_CHECKS)/clocks.txt $(UPSET_CHECKS)/scan_shift.txt $(UPSET_CHECKS)/four_state.txt
+              $(UPSET_CHECKS)/clocks.txt $(UPSET_CHECKS)/scan_shift.txt $(UPSET_CHECKS)/four_state.txt \
+              $(UPSET_CHECKS)/upset_gates.txt
 	$(PYTHON) scripts/read_views.py --views $(UPSET_HANDOFF) --out $(UPSET_HANDOFF)/readback \
 	  --exe $(READBACK_EXE) --timer $(READBACK_TIMER) \
 	  --modes $(MODES) --corners $(CORNER_NAMES) --cell-liberty $(CELL_LIB) --sram-liberty $(SRAM_TIMING_LIB) \
 	  --tech-lef $(firstword $(TECH_LEFS)) --derates $(GRADE_DIR)/derates.sdc --threads $(THREADS)
+
+# The upset testbench on the ECO's final netlist (every copy of every hardened
+# bit flipped), and its negative checks on two faulty copies of that netlist
+$(UPSET_CHECKS)/upset_gates.txt: $(UPSET_LAYOUT)/6_final.v tests/upset/run_upsets.py tests/upset/negative_netlists.py
+	mkdir -p $(@D)
+	$(MAKE) --no-print-directory upset-bench-gates NETLIST=$< > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
+	$(MAKE) --no-print-directory upset-bench-negative NETLIST=$< >> $@.part 2>&1 || { tail -20 $@.part; exit 1; }
+	mv $@.part $@
+	grep -e "^upsets:" -e "^upset-bench-negative:" $@
 
 $(UPSET_CHECKS)/trunks.txt: $(UPSET_LAYOUT)/6_final.def scripts/trunk_report.py
 	mkdir -p $(@D)
@@ -202,3 +228,18 @@ signoff:
 	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
 	$(MAKE) --no-print-directory upset-signoff || status=1; \
 	exit $$status
+
+# Clock trunk slew and spine arrivals at ss on sign-off's own extraction, for
+# 1.0 and for the ECO, read from the folders that make signoff leaves. A
+# report for runs/upset-eco.rst, not a check: sign-off times the clock's
+# slew limit itself.
+TRUNK_SLEW_RUNS = fec_decoder fec_decoder_upset
+.PHONY: trunk-slews
+trunk-slews:
+	mkdir -p build/trunk_slews
+	for run in $(TRUNK_SLEW_RUNS); do \
+	  TRUNK_RUN=build/signoff/$$run TRUNK_REPORT=build/trunk_slews/$$run.txt TRUNK_SDC=constraints/func.sdc \
+	  CELL_LIB=$(CELL_LIB) SRAM_LIBERTY=$(SRAM_TIMING_LIB) LEF_FILES='$(TECH_LEFS)' FLOW_DIR=flow \
+	  $(OPENROAD_EXE) -no_init -exit -threads $(THREADS) flow/trunk_slews.tcl || exit 1; \
+	  head -12 build/trunk_slews/$$run.txt; \
+	done

@@ -81,6 +81,8 @@ puts "upset_eco: ports held constant in the functional mode: $constant_ports"
 set_routing_layers -signal met1-met5 -clock [join $trunk_layers -]
 global_route -start_incremental
 set upsized {}
+set slow_trunks {}
+set slow_slews {}
 foreach row $slews {
   lassign $row net slew driver master
   if {$slew <= $slew_limit} {
@@ -89,7 +91,8 @@ foreach row $slews {
   regexp {^(.*_)(\d+)$} $master -> kind size
   set bigger [$db findMaster $kind[expr {$size * 2}]]
   if {$bigger eq "NULL"} {
-    puts "upset_eco: $net at $slew ns is left as it is: $master is the largest of its kind"
+    lappend slow_trunks $net
+    dict set slow_slews $net $slew
     continue
   }
   # The trunk's cells are kept from the repairs, so the mark is lifted for the swap.
@@ -369,6 +372,88 @@ proc trunk_net {name} {
   return $net
 }
 
+# Long trunk stretches: moves and repeaters (attempts, off by default)
+# A trunk net over the slew limit whose driver is already the largest of its
+# kind is left as it is, unless UPSET_TRUNK_MOVES or UPSET_TRUNK_REPEATERS
+# names it (as net:fraction). A move takes its driver that fraction of the
+# way toward the middle of its loads; a repeater (clkbuf_16) placed there
+# takes all its loads. Both were tried on the spine of channel 0 and are not
+# used: runs/upset-eco.rst gives what each did.
+proc stretch_point {net fraction} {
+  set driver [[$net getFirstOutput] getInst]
+  lassign [$driver getLocation] dx dy
+  set loads {}
+  set sx 0.0
+  set sy 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+      lassign [[$iterm getInst] getLocation] lx ly
+      set sx [expr {$sx + $lx}]
+      set sy [expr {$sy + $ly}]
+    }
+  }
+  set count [llength $loads]
+  return [list $driver $dx $dy [expr {round($dx + $fraction * ($sx / $count - $dx))}] \
+    [expr {round($dy + $fraction * ($sy / $count - $dy))}] $loads]
+}
+proc microns {x y} {
+  return [format "(%.1f, %.1f) um" [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+set moved_drivers {}
+set stretch_repeaters {}
+foreach name $slow_trunks {
+  set net [$block findNet $name]
+  set move [lsearch -inline -glob $::env(UPSET_TRUNK_MOVES) $name:*]
+  set repeat [lsearch -inline -glob $::env(UPSET_TRUNK_REPEATERS) $name:*]
+  if {$move ne ""} {
+    lassign [stretch_point $net [lindex [split $move :] 1]] driver dx dy x y loads
+    $driver setDoNotTouch 0
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    $driver setDoNotTouch 1
+    touch $net
+    touch [[$driver findITerm A] getNet]
+    lappend moved_drivers $driver
+    puts "upset_eco: [$driver getName] moved from [microns $dx $dy] to [microns $x $y] for $name"
+  } elseif {$repeat ne ""} {
+    # net:fractions[:master]; a chain of inverters must keep the polarity
+    lassign [split $repeat :] - fractions master
+    if {$master eq ""} {
+      set master sky130_fd_sc_hd__clkbuf_16
+    }
+    set fractions [split $fractions ,]
+    if {[string match *inv* $master] && [llength $fractions] % 2} {
+      utl::error FLW 967 "$repeat: an odd number of inverters would invert the clock"
+    }
+    set points [lmap fraction $fractions {stretch_point $net $fraction}]
+    set loads [lindex $points 0 5]
+    set input $net
+    set index 0
+    foreach point $points {
+      lassign $point driver dx dy x y
+      set repeater [trunk_cell [$db findMaster $master] ${name}_repeater_[incr index]_buffer $input $x $y]
+      set far [trunk_net ${name}_far_$index]
+      [output_of $repeater] connect $far
+      touch $far
+      lappend stretch_repeaters $repeater
+      puts "upset_eco: [$repeater getName] ($master) at [microns $x $y] on $name"
+      set input $far
+    }
+    # The loads are trunk cells, kept from the repairs: the mark is lifted for the move.
+    foreach iterm $loads {
+      set load [$iterm getInst]
+      set kept [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $input
+      $load setDoNotTouch $kept
+    }
+    puts "upset_eco: [$input getName] takes the [llength $loads] loads of $name"
+  } else {
+    puts "upset_eco: $name at [dict get $slow_slews $name] ns is left as it is: its driver is the largest of its kind"
+  }
+}
 
 source $::env(UPSET_PATCH)
 
@@ -966,6 +1051,7 @@ foreach inst [concat $::new_registers $::new_cells] {
 foreach name $upsized {
   lappend other_cells [$block findInst $name]
 }
+set other_cells [concat $other_cells $moved_drivers $stretch_repeaters]
 set region [make_region]
 legalize $::register_cells
 drop_region $region
