@@ -115,30 +115,89 @@ shift, kept round (2)      11.256     16.847     0.143     0.067
 Clock trunk slew
 ================
 
-Trunk nets above 0.40 ns at ss_100C_1v60, read by the ECO script on its own
-extraction (which reads about 0.03 ns above the sign-off run's reading):
+Two readings at ss_100C_1v60 with the same extraction rules (the kit's max RC
+rules): sign-off's own extraction, which its timing checks use (``make
+trunk-slews`` reads the worst slew at each trunk net's loads from a sign-off run's
+DEF and slow SPEF with the functional constraints; ``runs/trunk-slews-1.1.txt``),
+and the ECO script's extraction in the router's session, which reads more wire
+capacitance on the long met5 stretches (``clk_line_spine_0``: 0.454 pF against
+0.323 pF in sign-off's SPEF of the same layout). "Before" is the 1.0 layout (1.0
+sign-off run of the clean ``make signoff`` of 0348876; the ECO's reading of the 1.0
+routed database), "after" the ECO's final layout (its sign-off run with
+``--record``, the same files as the clean run). Every trunk net above 0.40 ns on
+either reading:
 
-=====================  =========  =====================  =========  ===================
-net                    before     driver                 after      fix
-=====================  =========  =====================  =========  ===================
-clk_line_spine_0       0.548      clkinv_16, 7 loads     0.549      none (see below)
-clk_line_spine_2       0.459      clkinv_4, 8 loads      0.260      clkinv_8
-clk_line_feed          0.445      clkinv_16, 5 loads     0.442      none (see below)
-clk_line_spine_4       0.423      clkinv_16, 2 loads     0.422      none (see below)
-clk_line_root          0.416      clkbuf_16, 1 load      0.415      none (see below)
-clk_apb_tap            0.166      clkbuf_16, 5 loads     0.168      new leaves on a copy
-=====================  =========  =====================  =========  ===================
+=====================  ===================  ===================  ===================  ====================
+net                    driver, loads        sign-off's reading   ECO's reading        fix
+                                            before / after (ns)  before / after (ns)
+=====================  ===================  ===================  ===================  ====================
+clk_line_spine_0       clkinv_16, 7         0.448 / 0.411        0.548 / 0.549        none (three attempts
+                                                                                      below)
+clk_line_spine_2       clkinv_4, 8          0.423 / 0.236        0.459 / 0.260        clkinv_8
+clk_line_feed          clkinv_16, 5         0.368 / 0.370        0.445 / 0.442        none
+clk_line_spine_4       clkinv_16, 2         0.301 / 0.300        0.423 / 0.422        none
+clk_line_root          clkbuf_16, 1         0.324 / 0.319        0.416 / 0.415        none
+=====================  ===================  ===================  ===================  ====================
 
-The four left over are the long stretches of the spine: the root wire runs 720 um
-from the west edge to the feed inverter, the feed 720 um to the spine inverters at
-the middle, and spines 0 and 4 about 1,300 um back west and on east. Their slew
-comes from the wire's load on the largest clock cells; buf_16 and inv_16 in place of
-clkbuf_16 and clkinv_16 gave the same or worse slew on the same wires (a timing
-session on the 1.0 database). One attempt split them (tried while the ECO script was
-written, in no commit): every such net with two or more loads got a copy of its driver beside it
-taking half its loads, the root a second driver. The new met5 stretches beside the
-existing lanes left 82 trunk faults after the first repair round, and spine 0 read
-0.614 and 0.573 ns on its two halves, worse than before; a repeater halfway on each
-long stretch would add a stage to every branch below it and was not tried. These
-four stay above 0.40 ns; the sign-off run's electrical and clocks checks pass with
-them (``runs/signoff-upset.txt``).
+On sign-off's reading, 1.0 had two trunk nets above 0.40 ns and 1.1 has one,
+``clk_line_spine_0`` at 0.411 ns, 0.039 ns under the 0.45 ns clock limit that
+sign-off times. The ECO does not touch it; it read 0.448 ns in 1.0 because signal
+wires beside it, which the ECO routed again below met4, added coupling (its
+capacitance in sign-off's SPEF: 0.359 pF in 1.0, 0.323 pF in 1.1). On the ECO's
+own reading four nets stay above 0.40 ns, all under 0.45 ns but spine 0.
+
+These are the long stretches of the spine: the root wire runs 720 um from the west
+edge to the feed inverter, the feed 720 um to the spine inverters at the middle, and
+spines 0 and 4 about 1,300 um back west and on east. Their slew comes from the
+wire's load on the largest clock cells; buf_16 and inv_16 in place of clkbuf_16 and
+clkinv_16 gave the same or worse slew on the same wires (a timing session on the 1.0
+database). The root and the feed lead to every register, so a stage added there
+moves the whole tree; spine 0 was tried four ways, each a whole ECO run to the
+final layout:
+
+1. Split by driver copies (tried while the ECO script was written, in no commit):
+   every such net with two or more loads got a copy of its driver beside it taking
+   half its loads, the root a second driver. The new met5 stretches beside the
+   existing lanes left 82 trunk faults after the first repair round, and spine 0 read
+   0.614 and 0.573 ns on its two halves (ECO's reading), worse than before.
+2. A repeater: a clkbuf_16 at 0.55 of the way from the spine inverter to the middle of
+   its loads, on spines 0 and 4 (``make upset-gds UPSET_TRUNK_REPEATERS='clk_line_spine_0:0.55
+   clk_line_spine_4:0.55'``, then sign-off's electrical, clocks, slack and frozen
+   checks, and ``flow/trunk_slews.tcl`` on that run). On sign-off's reading every
+   trunk net came under 0.38 ns (spine 0's far half 0.362 ns), but the added stage
+   made channel 0's registers 0.41 ns later (latest 3.067 to 3.474 ns, derated
+   reading) and channel 4's 0.33 ns later, so that channel 0 became the latest of the
+   tree and the spread of clk_line arrivals rose from 0.52 to 0.74 ns against the
+   0.6 ns skew limit; the clk_line port registers' skew rose from 0.174 to 0.352 ns
+   and setup at ss fell from +0.694 to +0.547 ns. On the ECO's reading the far half
+   read 0.451 ns: a clkbuf_16 drives the same wire more slowly than a clkinv_16. The
+   trunk report reached 0 in the third functional round (7, 1, 0 faults). Not kept.
+3. Moving spine 0's inverter toward its loads, so that its wire no longer runs back
+   west beside the feed (``UPSET_TRUNK_MOVES``): at 0.55 of the way it stood beside
+   the feed buffer at (719.7, 995.3) um, and spine 0 read 0.313 ns (ECO's reading);
+   at 0.35, at (982.9, 992.4) um, 0.419 ns. Either way the feed net, whose load moved,
+   is routed again through the middle channel: the feed read 0.470 and 0.464 ns, and
+   the trunk report kept 3 and 10 faults after five rounds in each session (0.55:
+   33, 7, 5, 4, 3 in the functional session; 0.35: 24, 13, 9, 9, 10). Not kept.
+4. Two clkinv_16 in a row on spine 0, at 0.43 and 0.86 of the way (``make upset-gds
+   UPSET_TRUNK_REPEATERS='clk_line_spine_0:0.43,0.86:sky130_fd_sc_hd__clkinv_16'``,
+   then the same sign-off checks and ``flow/trunk_slews.tcl``): the polarity holds,
+   each stage drives about a third of the wire, and the three stages read 0.253,
+   0.240 and 0.184 ns (ECO's reading); on sign-off's reading every trunk net came
+   under 0.36 ns. Channel 0's registers came 0.19 ns later (latest 3.258 ns, derated
+   reading, against 3.232 on spine 1), the spread of clk_line arrivals went from
+   0.52 to 0.54 ns, setup at ss fell to +0.518 ns and hold stayed at +0.106 ns; the
+   electrical, slack and clocks checks passed. But the new spine wires, routed
+   through channel 1's rib buffers, left 5 trunk nets faulted after the edit, and
+   the new ``clk_apb_tap_upset`` (the APB leaves' own tap net, 446 um of met4 through
+   the register block) kept two met3 jogs away from its pins through five rounds in
+   each session (12, 5, 4, 2, 2 faults in the functional session; 2 in every shift
+   round): the trunk report fails. Not kept. It is the one attempt that mends the
+   slew on both readings; what it lacks is a routing of the new trunk nets that
+   leaves the other trunk nets whole.
+
+Both settings stay in the ECO script, off by default (``Makefile.eco.mk``); with them
+off the script gives the released layout byte for byte (final netlist md5
+635186a558c628ccfe8bb2b602998168, DEF 094cad8da7d32a87fe4baf5bcab0afba).
+``clk_line_spine_0`` stays above 0.40 ns at ss; the sign-off run's electrical and
+clocks checks pass with it (``runs/signoff-upset.txt``).
