@@ -131,7 +131,7 @@ either reading:
 net                    driver, loads        sign-off's reading   ECO's reading        fix
                                             before / after (ns)  before / after (ns)
 =====================  ===================  ===================  ===================  ====================
-clk_line_spine_0       clkinv_16, 7         0.448 / 0.411        0.548 / 0.549        none (three attempts
+clk_line_spine_0       clkinv_16, 7         0.448 / 0.411        0.548 / 0.549        none (four attempts
                                                                                       below)
 clk_line_spine_2       clkinv_4, 8          0.423 / 0.236        0.459 / 0.260        clkinv_8
 clk_line_feed          clkinv_16, 5         0.368 / 0.370        0.445 / 0.442        none
@@ -192,9 +192,13 @@ final layout:
    the new ``clk_apb_tap_upset`` (the APB leaves' own tap net, 446 um of met4 through
    the register block) kept two met3 jogs away from its pins through five rounds in
    each session (12, 5, 4, 2, 2 faults in the functional session; 2 in every shift
-   round): the trunk report fails. Not kept. It is the one attempt that mends the
-   slew on both readings; what it lacks is a routing of the new trunk nets that
+   round): the trunk report fails. Not kept. It is the one attempt that mends spine
+   0's slew on both readings; what it lacks is a routing of the new trunk nets that
    leaves the other trunk nets whole.
+
+In attempts 2 and 4 sign-off's frozen check failed only on its list of moved 1.0
+cells: the repairs resize and move a few different 1.0 cells in each run (two in
+the release, listed under ``except``).
 
 Both settings stay in the ECO script, off by default (``Makefile.eco.mk``); with them
 off the script gives the released layout byte for byte (final netlist md5
