@@ -42,14 +42,15 @@ UPSET_CHECKS = $(UPSET_BUILD)/checks
 UPSET_COPY_SPACING ?= 20
 UPSET_TRUNK_SLEW ?= 0.40
 # Trunk nets over that slew whose driver is the largest of its kind stay as
-# they are. Ways to shorten such a stretch were tried on the spine of channel
-# 0 and are off (runs/upset-eco.rst): moving its driver part of the way
-# toward its loads (UPSET_TRUNK_MOVES = clk_line_spine_0:0.55 or :0.35), a
-# clkbuf_16 repeater (UPSET_TRUNK_REPEATERS = clk_line_spine_0:0.55
-# clk_line_spine_4:0.55) and two clkinv_16 in a row (UPSET_TRUNK_REPEATERS =
-# clk_line_spine_0:0.43,0.86:sky130_fd_sc_hd__clkinv_16).
+# they are, but for the settings below. The spine of channel 0 gets two
+# clkinv_16 in a row, at 0.30 and 0.64 of the way toward its loads, routed
+# before the patch's nets (runs/upset-eco.rst). Other ways tried on it are
+# off: moving its driver part of the way toward its loads
+# (UPSET_TRUNK_MOVES = clk_line_spine_0:0.55 or :0.35), a clkbuf_16 repeater
+# (UPSET_TRUNK_REPEATERS = clk_line_spine_0:0.55 clk_line_spine_4:0.55) and
+# two clkinv_16 at 0.43 and 0.86 routed with the patch's nets.
 UPSET_TRUNK_MOVES ?=
-UPSET_TRUNK_REPEATERS ?=
+UPSET_TRUNK_REPEATERS ?= clk_line_spine_0:0.30,0.64:sky130_fd_sc_hd__clkinv_16
 # Exported, so that the stage's record sees their values
 export UPSET_COPY_SPACING UPSET_TRUNK_SLEW UPSET_TRUNK_MOVES UPSET_TRUNK_REPEATERS
 # The repairs of the ECO keep a wider slew margin than those of 1.0: the

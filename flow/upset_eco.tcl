@@ -6,7 +6,9 @@
 # least UPSET_COPY_SPACING apart; new inputs from a port take the nearest net
 # of its buffer tree; new flops join the clock tree on leaf buffers of their
 # own and a scan chain in front of the nearest flop of their clock. The
-# touched nets are routed again, trunk nets first.
+# touched nets are routed again, trunk nets first. Spine 0 of clk_line gets
+# two inverters in a row (UPSET_TRUNK_REPEATERS), whose nets are routed
+# before the patch's.
 
 set out $::env(UPSET_DIR)
 file mkdir $out
@@ -372,13 +374,37 @@ proc trunk_net {name} {
   return $net
 }
 
-# Long trunk stretches: moves and repeaters (attempts, off by default)
+# Legalizes the cells listed in movable, every other placed cell locked
+proc legalize {movable} {
+  set free {}
+  foreach inst $movable {
+    dict set free [$inst getName] 1
+  }
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  # A tie cell beside some cells breaks the poly rule npc.2 without padding.
+  set_placement_padding -masters [get_lib_cells sky130_fd_sc_hd__conb_1] -left 1 -right 1
+  detailed_placement
+  set_placement_padding -masters [get_lib_cells sky130_fd_sc_hd__conb_1] -left 0 -right 0
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Long trunk stretches: moves and repeaters, as the settings name them
 # A trunk net over the slew limit whose driver is already the largest of its
 # kind is left as it is, unless UPSET_TRUNK_MOVES or UPSET_TRUNK_REPEATERS
 # names it (as net:fraction). A move takes its driver that fraction of the
-# way toward the middle of its loads; a repeater (clkbuf_16) placed there
-# takes all its loads. Both were tried on the spine of channel 0 and are not
-# used: runs/upset-eco.rst gives what each did.
+# way toward the middle of its loads; a repeater (clkbuf_16 unless the setting
+# names a master) placed there takes all its loads, and several fractions give
+# a chain. The release uses two clkinv_16 on the spine of channel 0; the moves
+# and the other repeaters that were tried are off: runs/upset-eco.rst gives
+# what each did.
 proc stretch_point {net fraction} {
   set driver [[$net getFirstOutput] getInst]
   lassign [$driver getLocation] dx dy
@@ -453,6 +479,29 @@ foreach name $slow_trunks {
   } else {
     puts "upset_eco: $name at [dict get $slow_slews $name] ns is left as it is: its driver is the largest of its kind"
   }
+}
+
+# A repeater's nets are routed on their own, before the patch's nets: the
+# repeaters are legalized first, where the patch's cells do not compete for
+# their sites, and the stretch's nets take their global route while every other
+# net keeps the 1.0 route, so that they can take the stretch's old tracks.
+set routed_stretch 0
+if {[llength $stretch_repeaters]} {
+  legalize $stretch_repeaters
+  set stretch_nets $::touched
+  foreach net $stretch_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set ::trunk_layers $trunk_layers
+  set ::trunk_net_names [lmap net [trunk_nets] {$net getName}]
+  set ::env(GLOBAL_ROUTE_ARGS) ""
+  source $::env(TRUNK_LAYER_HOOK)
+  puts "upset_eco: global route of the stretch's nets first: [lmap net $stretch_nets {$net getName}]"
+  global_route -end_incremental
+  global_route -start_incremental
+  set routed_stretch 1
 }
 
 source $::env(UPSET_PATCH)
@@ -1017,28 +1066,6 @@ proc drop_region {pair} {
   odb::dbRegion_destroy [lindex $pair 0]
 }
 
-# Legalizes the cells listed in movable, every other placed cell locked
-proc legalize {movable} {
-  set free {}
-  foreach inst $movable {
-    dict set free [$inst getName] 1
-  }
-  set held {}
-  foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  # A tie cell beside some cells breaks the poly rule npc.2 without padding.
-  set_placement_padding -masters [get_lib_cells sky130_fd_sc_hd__conb_1] -left 1 -right 1
-  detailed_placement
-  set_placement_padding -masters [get_lib_cells sky130_fd_sc_hd__conb_1] -left 0 -right 0
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-}
-
 set ::register_cells {}
 set other_cells {}
 foreach inst [concat $::new_registers $::new_cells] {
@@ -1051,7 +1078,7 @@ foreach inst [concat $::new_registers $::new_cells] {
 foreach name $upsized {
   lappend other_cells [$block findInst $name]
 }
-set other_cells [concat $other_cells $moved_drivers $stretch_repeaters]
+set other_cells [concat $other_cells $moved_drivers [expr {$routed_stretch ? {} : $stretch_repeaters}]]
 set region [make_region]
 legalize $::register_cells
 drop_region $region

@@ -47,20 +47,21 @@ except = [
   "rebuffer8238", "rebuffer8369", "rebuffer8924", "rebuffer8925", "rebuffer8928", "rebuffer9569",
   "rebuffer9773",
   "clk_line_spine_2_buffer",
-  "_31505_", "rebuffer1835"
+  "_55576_", "rebuffer1835", "rebuffer9767"
 ]
-reason = "removed by the upset patch: registers replaced by their triplicated copies and logic left without loads; clk_line_spine_2_buffer is upsized from clkinv_4 to clkinv_8 for clock slew and moved to fit; _31505_ and rebuffer1835 are resized by the ECO's repair sessions and moved to fit"
+reason = "removed by the upset patch: registers replaced by their triplicated copies and logic left without loads; clk_line_spine_2_buffer is upsized from clkinv_4 to clkinv_8 for clock slew and moved to fit; _55576_, rebuffer1835 and rebuffer9767 are resized by the ECO's repair sessions and moved to fit"
 
 # The ECO's own targets: cells added and nets rerouted with room over the
 # first ECO run (488 and 2,771), cells moved only where a resized cell needs
-# room (the trunk driver and the cells that the repairs resize).
+# room (the trunk driver and the cells that the repairs resize: two in the
+# first ECO run, three since spine 0's repeaters, so at most four in all).
 [[goal]]
 figure = "cells_added"
 max = 750
 
 [[goal]]
 figure = "cells_moved"
-max = 3
+max = 4
 
 [[goal]]
 figure = "nets_rerouted"
