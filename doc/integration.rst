@@ -265,14 +265,15 @@ Release 1.1 is release 1.0 with upset recovery added as an ECO on the routed des
 Nothing changes at the pins: the same ports in the same order and places, the same
 outline, the same port timing budgets and the same register map. Every 1.0 cell
 keeps its place, except the removed cells that the ECO's sign-off configuration lists,
-one clock spine inverter made larger and two cells that the ECO's repairs resize. The
+one clock spine inverter made larger and three cells that the ECO's repairs resize;
+the clock spine of channel 0 gains two inverters. The
 chip takes the 1.1 views from ``build/upset/handoff`` (GDS, LEF, netlist, SDC of each
 mode, Liberty and SPEF of each corner), written as for 1.0.
 
 The clock figures move a little (own clock report of the 1.1 views, extracted wires
-without OCV; ``runs/signoff-upset.txt``): clk_line insertion 3.211 ns and skew
-0.536 ns at ss_100C_1v60 (1.754 and 0.304 ns at tt_025C_1v80, 1.173 and 0.204 ns at
-ff_n40C_1v95); clk_apb arrives between 3.080 and 3.372 ns at ss, since its new
+without OCV; ``runs/signoff-upset.txt``): clk_line insertion 3.240 ns and skew
+0.558 ns at ss_100C_1v60 (1.768 and 0.312 ns at tt_025C_1v80, 1.189 and 0.215 ns at
+ff_n40C_1v95); clk_apb arrives between 3.080 and 3.378 ns at ss, since its new
 registers hang on a tap of their own. The chip balances against the 1.1 timing
 views' values, as for 1.0.
 

@@ -400,7 +400,10 @@ small local tree over the register block, delayed to end with clk_line's so that
 paths between the two register blocks hold in scan shift.
 
 From the pin, a root buffer and an inverter feed one met5 stretch of the spine for
-each channel, each in a lane of its own 16 um from the next. At the end of a stretch,
+each channel, each in a lane of its own 16 um from the next. In release 1.1 the
+1,300 um stretch to channel 0 is cut in three by two clkinv_16 in a row, so that no
+trunk net keeps more than 0.40 ns of slew at ss on sign-off's extraction (1.0 had
+0.448 ns on that stretch). At the end of a stretch,
 rib buffers stand in a row across the channel axis just outside the lanes, one for
 every eight taps and clock gates of that half channel. A tap is a clkbuf_16 on the
 axis for a group of at most 96 registers within 300 um, and the tree builder adds the

@@ -14,16 +14,16 @@ fec_decoder,synth_cells,37543
 fec_decoder,timed_endpoints,34409
 fec_decoder,wire_length_um,2.23351e+06
 fec_decoder_upset,bench_line_words_per_kcycle,1000
-fec_decoder_upset,cell_area_um2,495094
+fec_decoder_upset,cell_area_um2,495212
 fec_decoder_upset,core_area_um2,5.84999e+06
 fec_decoder_upset,die_area_um2,5.91984e+06
 fec_decoder_upset,excepted_endpoints,5442
 fec_decoder_upset,exceptions,12
-fec_decoder_upset,hold_slack_ns,0.102621
+fec_decoder_upset,hold_slack_ns,0.103125
 fec_decoder_upset,max_delays_ns,52.8
 fec_decoder_upset,period_ns,12.8
-fec_decoder_upset,power_mw,124.493
-fec_decoder_upset,setup_slack_ns,0.694051
+fec_decoder_upset,power_mw,124.563
+fec_decoder_upset,setup_slack_ns,0.508739
 fec_decoder_upset,synth_cells,37849
 fec_decoder_upset,timed_endpoints,34949
-fec_decoder_upset,wire_length_um,2.31573e+06
+fec_decoder_upset,wire_length_um,2.31748e+06

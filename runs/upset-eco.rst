@@ -10,8 +10,10 @@ RTL change is ``eco/upset.patch`` on a copy of the frozen RTL. Commands:
 What the ECO did
 ================
 
-Figures of the build of commit 9aca981's scripts (``make upset-gds``), which the
-ECO's sign-off run in ``runs/signoff-upset.txt`` judged.
+Figures of the build of commit eb717ce's scripts (``make upset-gds``), which the
+ECO's sign-off run in ``runs/signoff-upset.txt`` judged. The patch's figures are those
+of the first 1.1 run (scripts of 9aca981); eb717ce adds the two repeaters on the
+clock spine of channel 0 (Clock trunk slew, below).
 
 ``scripts/eco_patch.py`` compares the synthesized 1.1 netlist with the netlist of the
 routed 1.0 database, cone by cone, on random values and, where a cone reads at most
@@ -31,6 +33,7 @@ new clock leaf buffers                      15
 copies of a tap driver for the new leaves   2
 buf_4 for inputs from constant ports        21
 buf_8 on the far feeds of those             4
+clkinv_16 repeaters on clk_line spine 0     2
 inputs moved to a nearer net of a port tree 23
 ==========================================  =======
 
@@ -93,10 +96,18 @@ Trunk wiring
 
 Every rerouted signal net of the ECO is held to met1 to met3 by the router's per-net
 layer range (``tools/hooks/upset_layers.tcl``), so that it takes no track beside a
-trunk wire. The edit session routes the 8 trunk nets that it touches first. The
-functional repair session's first round left 0 trunk faults; the shift session's
-first round left 1 (``clk_line_tap_2_north_10``) and its second 0. So the final 0
-comes from the cause in the first session and from a second round in the second.
+trunk wire. The edit session gives the nets of spine 0's repeaters (below) a global
+route of their own before the patch's nets, then routes the 11 trunk nets that it
+touches first in the detailed route. The edit still left 19 trunk faults on 9 nets,
+all in channel 1 and the middle, where the new spine wires pass or end: trunk nets
+there (``clk_line_feed``, ``clk_line_spine_1`` and ``_2``, three taps of channel 1
+and two nets below the taps) were routed again round the new wires, partly on met3 or at
+minimum width, and spine 0 itself has one narrow stretch at its first repeater. The repair rounds route the faulted
+trunk nets first: the functional session went 19, 6, 0 and kept its second round;
+the shift session 0, 2, 1, 0 and kept its third. So the final 0 comes from repair
+rounds in both sessions, not from the cause. Without the repeaters (the first 1.1
+release, commit 8779cd7) the edit left none and the functional session's first round
+none; the shift session reached 0 in its second round.
 
 Timing
 ======
@@ -106,11 +117,15 @@ Worst slack of the repair sessions on extracted wires (ns):
 =========================  =========  =========  ========  ========
 session                    setup ss   setup ff   hold tt   hold ff
 =========================  =========  =========  ========  ========
-func, after the edit       -2.251     3.370      0.142     0.067
-func, kept round (1)       0.368      3.370      0.143     0.067
-shift, after func          11.247     16.845     -0.029    -0.064
-shift, kept round (2)      11.256     16.847     0.143     0.067
+func, after the edit       -1.766     3.340      0.144     0.062
+func, kept round (2)       0.187      3.325      0.121     0.056
+shift, after func          11.260     16.832     -0.011    -0.047
+shift, kept round (3)      10.768     16.693     0.137     0.064
 =========================  =========  =========  ========  ========
+
+Sign-off's own slack check on the same layout (``runs/signoff-upset.txt``) gives setup
++0.509 ns at ss with aging and hold +0.103 ns at ff (+0.694 and +0.103 ns in the first
+1.1 release); the repair sessions read setup lower.
 
 Clock trunk slew
 ================
@@ -120,31 +135,34 @@ rules): sign-off's own extraction, which its timing checks use (``make
 trunk-slews`` reads the worst slew at each trunk net's loads from a sign-off run's
 DEF and slow SPEF with the functional constraints; ``runs/trunk-slews-1.1.txt``),
 and the ECO script's extraction in the router's session, which reads more wire
-capacitance on the long met5 stretches (``clk_line_spine_0``: 0.454 pF against
-0.323 pF in sign-off's SPEF of the same layout). "Before" is the 1.0 layout (1.0
+capacitance on the long met5 stretches (``clk_line_spine_0`` of 1.0: 0.454 pF against
+0.323 pF in sign-off's SPEF of the same wires). "Before" is the 1.0 layout (1.0
 sign-off run of the clean ``make signoff`` of 0348876; the ECO's reading of the 1.0
-routed database), "after" the ECO's final layout (its sign-off run with
-``--record``, the same files as the clean run). Every trunk net above 0.40 ns on
-either reading:
+routed database); "after" on sign-off's reading is the ECO's final layout (its
+sign-off run with ``--record``), on the ECO's reading the layout after the edit's
+route, before the repair rounds (``build/upset/work/trunk_slew_after.txt``). Every
+trunk net above 0.40 ns on either reading:
 
 =====================  ===================  ===================  ===================  ====================
 net                    driver, loads        sign-off's reading   ECO's reading        fix
                                             before / after (ns)  before / after (ns)
 =====================  ===================  ===================  ===================  ====================
-clk_line_spine_0       clkinv_16, 7         0.448 / 0.411        0.548 / 0.549        none (four attempts
-                                                                                      below)
-clk_line_spine_2       clkinv_4, 8          0.423 / 0.236        0.459 / 0.260        clkinv_8
-clk_line_feed          clkinv_16, 5         0.368 / 0.370        0.445 / 0.442        none
-clk_line_spine_4       clkinv_16, 2         0.301 / 0.300        0.423 / 0.422        none
-clk_line_root          clkbuf_16, 1         0.324 / 0.319        0.416 / 0.415        none
+clk_line_spine_0       clkinv_16, 7         0.448 / 0.156,       0.548 / 0.198,       two clkinv_16 in a
+                                            0.159, 0.211         0.219, 0.250         row (below)
+clk_line_spine_2       clkinv_4, 8          0.423 / 0.244        0.459 / 0.284        clkinv_8
+clk_line_feed          clkinv_16, 5         0.368 / 0.380        0.445 / 0.472        none
+clk_line_spine_1       clkinv_16, 11        0.302 / 0.306        0.369 / 0.428        none
+clk_line_spine_4       clkinv_16, 2         0.301 / 0.301        0.423 / 0.424        none
+clk_line_root          clkbuf_16, 1         0.324 / 0.317        0.416 / 0.416        none
 =====================  ===================  ===================  ===================  ====================
 
-On sign-off's reading, 1.0 had two trunk nets above 0.40 ns and 1.1 has one,
-``clk_line_spine_0`` at 0.411 ns, 0.039 ns under the 0.45 ns clock limit that
-sign-off times. The ECO does not touch it; it read 0.448 ns in 1.0 because signal
-wires beside it, which the ECO routed again below met4, added coupling (its
-capacitance in sign-off's SPEF: 0.359 pF in 1.0, 0.323 pF in 1.1). On the ECO's
-own reading four nets stay above 0.40 ns, all under 0.45 ns but spine 0.
+Spine 0's three figures after are its three stages: ``clk_line_spine_0``,
+``clk_line_spine_0_far_1`` and ``clk_line_spine_0_far_2``. On sign-off's reading no
+trunk net of 1.1 is above 0.40 ns; the highest is the feed at 0.380 ns. On the ECO's
+reading four stay above 0.40 ns: the feed, spine 1 (routed again round the new spine
+wires in the edit, 0.369 to 0.428 ns), spine 4 and the root; the feed is over the
+0.45 ns clock limit on that reading (0.472 ns, 0.445 in 1.0), under it on
+sign-off's, whose electrical check passes (``runs/signoff-upset.txt``).
 
 These are the long stretches of the spine: the root wire runs 720 um from the west
 edge to the feed inverter, the feed 720 um to the spine inverters at the middle, and
@@ -152,8 +170,10 @@ spines 0 and 4 about 1,300 um back west and on east. Their slew comes from the
 wire's load on the largest clock cells; buf_16 and inv_16 in place of clkbuf_16 and
 clkinv_16 gave the same or worse slew on the same wires (a timing session on the 1.0
 database). The root and the feed lead to every register, so a stage added there
-moves the whole tree; spine 0 was tried four ways, each a whole ECO run to the
-final layout:
+would add to the whole tree's insertion delay, 3.2 ns at ss against the 3.5 ns
+limit. Spine 0 drives its 7 rib buffers, all within 50 um of each other at the west
+edge, from the middle of the block; it was tried five ways, each a whole ECO run to
+the final layout (settings in ``Makefile.eco.mk``):
 
 1. Split by driver copies (tried while the ECO script was written, in no commit):
    every such net with two or more loads got a copy of its driver beside it taking
@@ -161,7 +181,7 @@ final layout:
    existing lanes left 82 trunk faults after the first repair round, and spine 0 read
    0.614 and 0.573 ns on its two halves (ECO's reading), worse than before.
 2. A repeater: a clkbuf_16 at 0.55 of the way from the spine inverter to the middle of
-   its loads, on spines 0 and 4 (``make upset-gds UPSET_TRUNK_REPEATERS='clk_line_spine_0:0.55
+   its loads, on spines 0 and 4 (``UPSET_TRUNK_REPEATERS='clk_line_spine_0:0.55
    clk_line_spine_4:0.55'``, then sign-off's electrical, clocks, slack and frozen
    checks, and ``flow/trunk_slews.tcl`` on that run). On sign-off's reading every
    trunk net came under 0.38 ns (spine 0's far half 0.362 ns), but the added stage
@@ -179,29 +199,40 @@ final layout:
    is routed again through the middle channel: the feed read 0.470 and 0.464 ns, and
    the trunk report kept 3 and 10 faults after five rounds in each session (0.55:
    33, 7, 5, 4, 3 in the functional session; 0.35: 24, 13, 9, 9, 10). Not kept.
-4. Two clkinv_16 in a row on spine 0, at 0.43 and 0.86 of the way (``make upset-gds
-   UPSET_TRUNK_REPEATERS='clk_line_spine_0:0.43,0.86:sky130_fd_sc_hd__clkinv_16'``,
-   then the same sign-off checks and ``flow/trunk_slews.tcl``): the polarity holds,
-   each stage drives about a third of the wire, and the three stages read 0.253,
-   0.240 and 0.184 ns (ECO's reading); on sign-off's reading every trunk net came
-   under 0.36 ns. Channel 0's registers came 0.19 ns later (latest 3.258 ns, derated
-   reading, against 3.232 on spine 1), the spread of clk_line arrivals went from
-   0.52 to 0.54 ns, setup at ss fell to +0.518 ns and hold stayed at +0.106 ns; the
-   electrical, slack and clocks checks passed. But the new spine wires, routed
-   through channel 1's rib buffers, left 5 trunk nets faulted after the edit, and
-   the new ``clk_apb_tap_upset`` (the APB leaves' own tap net, 446 um of met4 through
-   the register block) kept two met3 jogs away from its pins through five rounds in
-   each session (12, 5, 4, 2, 2 faults in the functional session; 2 in every shift
-   round): the trunk report fails. Not kept. It is the one attempt that mends spine
-   0's slew on both readings; what it lacks is a routing of the new trunk nets that
-   leaves the other trunk nets whole.
+4. Two clkinv_16 in a row at 0.43 and 0.86 of the way, legalized and routed with the
+   patch's cells and nets: the three stages read 0.253, 0.240 and 0.184 ns (ECO's
+   reading), every trunk net under 0.36 ns on sign-off's, channel 0's registers
+   0.19 ns later, electrical, slack and clocks passing, setup at ss +0.518 ns. But the
+   first inverter stood among channel 1's rib buffers (877.6 um), the repeaters took
+   sites that the patch's cells then missed, and the global route of all the touched
+   nets together sent the ECO's new ``clk_apb_tap_upset`` another way through the
+   register block: 5 trunk nets faulted after the edit, and ``clk_apb_tap_upset`` kept
+   two met3 jogs through five rounds in each session (12, 5, 4, 2, 2 in the functional
+   session; 2 in every shift round). Not kept.
+5. Released: two clkinv_16 in a row at 0.30 and 0.64 of the way, at (1048.7, 991.7)
+   and (601.2, 996.6) um, outside channel 1's rib buffers, each stage about 440 um of
+   the wire (``UPSET_TRUNK_REPEATERS =
+   clk_line_spine_0:0.30,0.64:sky130_fd_sc_hd__clkinv_16``, the default). The
+   repeaters are legalized alone, before the patch's cells, and their three nets take
+   a global route of their own while every other net keeps its 1.0 route; the
+   patch's cells and nets follow as without them. The polarity holds (two
+   inversions). Results above; channel 0's registers are 0.18 ns later (latest
+   3.067 to 3.249 ns, derated reading, against 3.258 on spine 1), the spread of
+   clk_line arrivals 0.51 ns (``runs/trunk-slews-1.1.txt``). The price is the trunk
+   rounds (Trunk wiring, above).
 
-In attempts 2 and 4 sign-off's frozen check failed only on its list of moved 1.0
-cells: the repairs resize and move a few different 1.0 cells in each run (two in
-the release, listed under ``except``).
+Alongside attempt 5, three variants of it were run and not kept: the inverters at
+0.34 and 0.67, to the final layout (every trunk net under 0.38 ns on
+sign-off's reading, trunk rounds 13, 8, 0 and 0, 0, but three data pins over the
+0.9 ns transition limit after the repairs, worst 0.907 ns, so sign-off's electrical
+check failed); the trunk rule put on the new spine nets before their global route
+rather than after it, as every other trunk net has it, to the final layout (13, 9, 1,
+10, 2, 0 functional rounds, 0, 4, 0 shift rounds); and a detailed route of the spine
+nets alone before the patch (17, 24, 4, 7, 7, 7 functional rounds, then stopped).
+Each ran from the working tree of eb717ce before it was committed; the last two were
+edits of the script that were not kept.
 
-Both settings stay in the ECO script, off by default (``Makefile.eco.mk``); with them
-off the script gives the released layout byte for byte (final netlist md5
-635186a558c628ccfe8bb2b602998168, DEF 094cad8da7d32a87fe4baf5bcab0afba).
-``clk_line_spine_0`` stays above 0.40 ns at ss; the sign-off run's electrical and
-clocks checks pass with it (``runs/signoff-upset.txt``).
+In attempts 2, 4 and 5 sign-off's frozen check first failed only on its list of
+moved 1.0 cells: the repairs resize and move a few different 1.0 cells in each run
+(two in the first 1.1 run, three in the released one, listed under ``except``).
+The move settings and the other repeater settings stay in the ECO script, off.
