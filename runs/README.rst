@@ -148,12 +148,12 @@ Release 1.1 (the upset ECO on the routed 1.0 design) has its own records:
 ``upset-eco.rst`` (the ECO run), ``upset-bench-1.0.txt`` (the upset testbench on the
 1.0 RTL, which fails), ``upset-bench-1.1.txt`` and ``upset-bench-gates-1.1.txt`` (on
 the 1.1 RTL and the ECO's netlist), ``signoff-upset.txt`` (the ECO's sign-off run with ``--record``, and the release
-run of both configurations in clean clones of 0348876 and 8779cd7), ``trunk-slews-1.1.txt`` (clock
+run of both configurations in a clean clone of eb717ce), ``trunk-slews-1.1.txt`` (clock
 trunk slew and spine arrivals at ss on sign-off's extraction of both releases) and
-``routed-1.1.png``, drawn like ``routed.png`` from the ECO's final DEF. The attempts
-on the clock trunk's slew in ``upset-eco.rst`` ran from the working tree of the commit
-that added their settings (off by default), before it was committed, with the
-settings given there; they were not run again from the commit.
+``routed-1.1.png``, drawn like ``routed.png`` from the ECO's final DEF of eb717ce. The
+attempts on the clock trunk's slew in ``upset-eco.rst`` ran from the working tree of
+the commit that added their settings, before it was committed, with the settings
+given there; they were not run again from the commit.
 
 ``routed.png`` and ``placed.png`` are drawn from the release run's final and placed DEF
 by ``scripts/layout_picture.py`` (``--def``, ``--lef`` with the technology, cell and

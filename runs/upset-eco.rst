@@ -21,21 +21,21 @@ routed 1.0 database, cone by cone, on random values and, where a cone reads at m
 stand for each other on purpose (a removed register and the vote of its copies, a
 synchronizer's last stage and the vote of its three, each reset's root).
 
-==========================================  =======
-patch                                       count
-==========================================  =======
-registers added (copies, refresh)           117
-registers removed (replaced by copies)      27
-1.0 register and gate pins rejoined         27
-new logic cells from the 1.1 netlist        158
-1.0 cells left without loads, removed       79
-new clock leaf buffers                      15
-copies of a tap driver for the new leaves   2
-buf_4 for inputs from constant ports        21
-buf_8 on the far feeds of those             4
-clkinv_16 repeaters on clk_line spine 0     2
-inputs moved to a nearer net of a port tree 23
-==========================================  =======
+===========================================  =======
+patch                                        count
+===========================================  =======
+registers added (copies, refresh)            117
+registers removed (replaced by copies)       27
+1.0 register and gate pins rejoined          27
+new logic cells from the 1.1 netlist         158
+1.0 cells left without loads, removed        79
+new clock leaf buffers                       15
+copies of a tap driver for the new leaves    2
+buf_4 for inputs from constant ports         21
+buf_8 on the far feeds of those              4
+clkinv_16 repeaters on clk_line spine 0      2
+inputs moved to a nearer net of a port tree  23
+===========================================  =======
 
 Placement, in order:
 
@@ -105,8 +105,8 @@ and two nets below the taps) were routed again round the new wires, partly on me
 minimum width, and spine 0 itself has one narrow stretch at its first repeater. The repair rounds route the faulted
 trunk nets first: the functional session went 19, 6, 0 and kept its second round;
 the shift session 0, 2, 1, 0 and kept its third. So the final 0 comes from repair
-rounds in both sessions, not from the cause. Without the repeaters (the first 1.1
-release, commit 8779cd7) the edit left none and the functional session's first round
+rounds in both sessions, not from the cause. Without the repeaters (the previous 1.1
+layout, commits 0348876 and 8779cd7) the edit left none and the functional session's first round
 none; the shift session reached 0 in its second round.
 
 Timing
@@ -124,8 +124,8 @@ shift, kept round (3)      10.768     16.693     0.137     0.064
 =========================  =========  =========  ========  ========
 
 Sign-off's own slack check on the same layout (``runs/signoff-upset.txt``) gives setup
-+0.509 ns at ss with aging and hold +0.103 ns at ff (+0.694 and +0.103 ns in the first
-1.1 release); the repair sessions read setup lower.
++0.509 ns at ss with aging and hold +0.103 ns at ff (+0.694 and +0.103 ns in the previous
+1.1 layout); the repair sessions read setup lower.
 
 Clock trunk slew
 ================
@@ -234,5 +234,5 @@ edits of the script that were not kept.
 
 In attempts 2, 4 and 5 sign-off's frozen check first failed only on its list of
 moved 1.0 cells: the repairs resize and move a few different 1.0 cells in each run
-(two in the first 1.1 run, three in the released one, listed under ``except``).
+(two in the previous 1.1 layout, three in this one, listed under ``except``).
 The move settings and the other repeater settings stay in the ECO script, off.
