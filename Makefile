@@ -13,6 +13,7 @@ include Makefile.units.mk
 -include Makefile.signoff.mk
 include Makefile.eco.mk
 include Makefile.upset.mk
+include Makefile.releases.mk
 
 # The layout names its inputs by absolute path
 $(CURDIR)/build/synth/fec_decoder.synth.v: build/synth/fec_decoder.synth.v ;
