@@ -8,9 +8,8 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
 # Cells
-# A met5 trunk wire at twice the minimum width carries about 0.23 fF/um once
-# extracted, so inverters, which are faster than buffers at such loads,
-# drive the long stretches of the spine.
+# Inverters, which are faster than buffers at the loads of long met5 wire,
+# drive the feeds and the spine.
 set rib_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
 set tap_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
 set gate_master [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
@@ -21,20 +20,6 @@ set tap_sinks 96
 set tap_span [expr {300 * $dbu}]
 set rib_loads 8
 set rib_pitch [expr {14 * $dbu}]
-
-# The smallest inverter that drives a met5 stretch of this length and these
-# loads with a sharp edge (about 0.3 ns at ss). Shorter stretches come out
-# earlier; the balance on the first global route evens them out.
-proc inverter_for {length loads} {
-  set microns [expr {$length / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-  set load [expr {$microns * 0.23e-3 + $loads}]
-  foreach {most size} {0.02 1 0.04 2 0.08 4 0.16 8} {
-    if {$load <= $most} {
-      return [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_$size]
-    }
-  }
-  return [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
-}
 
 # Geometry of the SRAM columns and rows
 set column_spans {}
@@ -282,37 +267,121 @@ foreach iterm $line_loads {
   $iterm disconnect
 }
 
-# Root buffer and feed inverter from the pin to the middle of the spine
-# The spine runs on met5 along the band between the SRAM rows, and every
-# path from the pin passes two inverters on it.
+# Root buffer, two feeds and the spine
+# The pin is on the west edge, so one feed reaching every channel would put
+# a 1,300 um stretch of met5 behind a single spine inverter (0.45 ns of slew
+# at ss in release 1.0). The trunk splits at a west hub halfway between
+# channels 0 and 1 instead. A short west feed there drives the spine
+# inverters of the western channels in place; a long east feed carries the
+# clock to an east hub on the middle channel, whose inverters drive the rest.
+# Every path keeps the same stages (root, feed, spine, rib, tap), and each
+# inverter is sized to its load, so that the stages come out alike and the
+# balance only trims.
 set line_net [$line_port getNet]
 lassign [pin_centre $line_port] pin_x pin_y
-set root_x [expr {[$core xMin] + 2 * $dbu}]
-set spine_middle [expr {([lindex $channel_x 0] + [lindex $channel_x end]) / 2}]
-set feed_x [expr {($root_x + $spine_middle) / 2}]
+set root_x [expr {[$core xMin] + 4 * $dbu}]
 set channel_count [llength $channel_x]
+set west_hub [expr {([lindex $channel_x 0] + [lindex $channel_x 1]) / 2}]
+set east_hub [lindex $channel_x [expr {$channel_count / 2}]]
 set lane_step [expr {16 * $dbu}]
-set feed_y [expr {$spine_y - ($channel_count + 1) / 2 * $lane_step}]
+
+# One lane for the east feed and one for each stretch, centred on the band
+set lane_count [expr {$channel_count + 1}]
+set lanes {}
+for {set k 0} {$k < $lane_count} {incr k} {
+  lappend lanes [expr {$spine_y + round(($k - ($lane_count - 1) / 2.0) * $lane_step)}]
+}
+set feed_lane [lindex $lanes 0]
+
+# Loads in fF: met5 trunk wire at twice the width on sign-off's extraction,
+# and input pins at ss
+set wire_load 0.185
+set input_load {
+  sky130_fd_sc_hd__clkinv_2 5.2 sky130_fd_sc_hd__clkinv_4 10.3 sky130_fd_sc_hd__clkinv_8 20.4
+  sky130_fd_sc_hd__clkinv_16 38.3 sky130_fd_sc_hd__clkbuf_16 7.5
+}
+# Each inverter takes the size whose load per unit of drive comes nearest
+# to load_per_size, the ratio of a clkinv_16 on the longest stretch; equal
+# ratios give equal delays and slews (about 0.3 ns at ss).
+set ::load_per_size 16.0
+proc sized_inverter {load} {
+  set best 16
+  foreach size {2 4 8 16} {
+    if {abs(log($load / $size / $::load_per_size)) < abs(log($load / $best / $::load_per_size))} {
+      set best $size
+    }
+  }
+  return [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_$best]
+}
+
+# Rib buffers a channel will carry, counted ahead of the ribs
+set rib_counts {}
+for {set channel 0} {$channel < $channel_count} {incr channel} {
+  set count 0
+  foreach side {north south} {
+    if {[dict exists $ribs ${channel}_$side]} {
+      set sinks 0
+      set gates 0
+      foreach member [dict get $ribs ${channel}_$side] {
+        if {[lindex $member 3] eq "gate"} {
+          incr gates
+        } else {
+          incr sinks
+        }
+      }
+      set taps [expr {($sinks + $tap_sinks - 1) / $tap_sinks}]
+      incr count [expr {($taps + $gates + $rib_loads - 1) / $rib_loads}]
+    }
+  }
+  lappend rib_counts $count
+}
+
+# Spine stretches, west hub first
+set spine_nets {}
+set west_inputs {}
+set east_inputs {}
+set east_input_load 0.0
+set west_input_load 0.0
+for {set channel 0} {$channel < $channel_count} {incr channel} {
+  set hub [expr {[lindex $channel_x $channel] < ($west_hub + $east_hub) / 2 ? $west_hub : $east_hub}]
+  set reach [expr {abs([lindex $channel_x $channel] - $hub) / double($dbu)}]
+  set lane [lindex $lanes [expr {$channel + 1}]]
+  set load [expr {$reach * $wire_load + [lindex $rib_counts $channel] * ([dict get $input_load sky130_fd_sc_hd__clkbuf_16] + 2.0)}]
+  set master [sized_inverter $load]
+  set driver [place_cell $master clk_line_spine_$channel $hub $lane]
+  lappend spine_nets [drive $driver clk_line_spine_$channel]
+  if {$hub == $west_hub} {
+    lappend west_inputs [input_of $driver]
+    set west_input_load [expr {$west_input_load + [dict get $input_load [$master getName]]}]
+  } else {
+    lappend east_inputs [input_of $driver]
+    set east_input_load [expr {$east_input_load + [dict get $input_load [$master getName]]}]
+  }
+  puts [format "clock_trunk: spine %d from x %.0f um, %.0f um long, %.0f fF, %s" $channel \
+    [expr {$hub / double($dbu)}] $reach $load [$master getName]]
+}
+
+# Feeds
+set east_load [expr {($east_hub - $west_hub) / double($dbu) * $wire_load + $east_input_load}]
+set east_feed [place_cell [sized_inverter $east_load] clk_line_feed $west_hub $feed_lane]
+set east_net [drive $east_feed clk_line_feed]
+foreach iterm $east_inputs {
+  $iterm connect $east_net
+}
+set west_load [expr {2 * $lane_step / double($dbu) * $wire_load + $west_input_load}]
+set west_feed [place_cell [sized_inverter $west_load] clk_line_feed_west $west_hub $spine_y]
+set west_net [drive $west_feed clk_line_feed_west]
+foreach iterm $west_inputs {
+  $iterm connect $west_net
+}
+puts [format "clock_trunk: east feed %.0f fF %s, west feed %.0f fF %s" $east_load \
+  [[$east_feed getMaster] getName] $west_load [[$west_feed getMaster] getName]]
+
 set root [place_cell $rib_master clk_line_root $root_x $pin_y]
 [input_of $root] connect $line_net
-set feed [place_cell [inverter_for [expr {$spine_middle - $feed_x}] [expr {0.04 * $channel_count}]] \
-  clk_line_feed $feed_x $feed_y]
-[input_of $feed] connect [drive $root clk_line_root]
-set feed_net [drive $feed clk_line_feed]
-
-# Spine stretches from the middle to every channel
-# Each stretch runs in a lane of its own, 16 um from the next, since the
-# router fits no two trunk wires at twice the spacing into one gcell row.
-set spine_nets {}
-set lanes {}
-for {set channel 0} {$channel < $channel_count} {incr channel} {
-  set reach [expr {abs([lindex $channel_x $channel] - $spine_middle)}]
-  set lane [expr {$spine_y + round(($channel - ($channel_count - 1) / 2.0) * $lane_step)}]
-  lappend lanes $lane
-  set driver [place_cell [inverter_for $reach 0.06] clk_line_spine_$channel $spine_middle $lane]
-  [input_of $driver] connect $feed_net
-  lappend spine_nets [drive $driver clk_line_spine_$channel]
-}
+set root_net [drive $root clk_line_root]
+[input_of $east_feed] connect $root_net
+[input_of $west_feed] connect $root_net
 
 # Taps on the channel axis, and rib buffers for each half channel
 # A half channel with more than rib_loads taps and gates gets several rib
@@ -359,7 +428,7 @@ dict for {rib members} [lsort -stride 2 -dictionary $ribs] {
   set buffers [expr {([llength $loads] + $rib_loads - 1) / $rib_loads}]
   for {set k 0} {$k < $buffers} {incr k} {
     set x [expr {$axis_x + ($k - ($buffers - 1) / 2.0) * $rib_pitch}]
-    set y [expr {$side eq "north" ? [tcl::mathfunc::max {*}$lanes] + $lane_step : [tcl::mathfunc::min {*}$lanes] - $lane_step}]
+    set y [expr {$side eq "north" ? [tcl::mathfunc::max {*}$lanes] + 2 * $lane_step : [tcl::mathfunc::min {*}$lanes] - 2 * $lane_step}]
     set rib_buffer [place_cell $rib_master clk_line_rib_${rib}_$k $x $y]
     [input_of $rib_buffer] connect [lindex $spine_nets $channel]
     set rib_net [drive $rib_buffer clk_line_rib_${rib}_$k]

@@ -60,5 +60,6 @@ export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_IO_PLACEMENT_TCL = $(FLOW_DIR)/save_stage.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/check_endpoints.tcl
+export COPIES_FILE = $(FLOW_DIR)/copies.json
 export POST_RESIZE_TCL = $(FLOW_DIR)/save_stage.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_supplies.tcl

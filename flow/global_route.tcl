@@ -100,6 +100,71 @@ foreach net [$block getNets] {
 puts "global_route: [llength $blocked] met5 tracks blocked beside the straps:\
   [lmap track [lsort -integer $blocked] {format %.2f [expr {$track / double($dbu)}]}] um"
 
+# Keep-out at the die's edge
+# A block that abuts others must keep its wires at least one spacing inside
+# the boundary, but for the wire that reaches a pin. A thin obstruction along
+# every edge on every routing layer, broken over each pin of that layer, keeps
+# the router's spacing from the boundary; the supply straps are not routed
+# and still end at the edge.
+set edge_bands 0
+foreach layer [[$block getTech] getLayers] {
+  if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 1} {
+    continue
+  }
+  set band [expr {max([$layer getWidth] / 2, 10)}]
+  set clear [expr {[$layer getSpacing] + [$layer getWidth]}]
+  set gaps {west {} east {} south {} north {}}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] ne $layer} {
+          continue
+        }
+        if {[$box xMin] <= [$die xMin]} {
+          dict lappend gaps west [list [expr {[$box yMin] - $clear}] [expr {[$box yMax] + $clear}]]
+        }
+        if {[$box xMax] >= [$die xMax]} {
+          dict lappend gaps east [list [expr {[$box yMin] - $clear}] [expr {[$box yMax] + $clear}]]
+        }
+        if {[$box yMin] <= [$die yMin]} {
+          dict lappend gaps south [list [expr {[$box xMin] - $clear}] [expr {[$box xMax] + $clear}]]
+        }
+        if {[$box yMax] >= [$die yMax]} {
+          dict lappend gaps north [list [expr {[$box xMin] - $clear}] [expr {[$box xMax] + $clear}]]
+        }
+      }
+    }
+  }
+  dict for {edge spans} $gaps {
+    set vertical [expr {$edge in {west east}}]
+    set low [expr {$vertical ? [$die yMin] : [$die xMin]}]
+    set high [expr {$vertical ? [$die yMax] : [$die xMax]}]
+    set pieces {}
+    set start $low
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span from to
+      if {$from > $start} {
+        lappend pieces [list $start $from]
+      }
+      set start [expr {max($start, $to)}]
+    }
+    if {$start < $high} {
+      lappend pieces [list $start $high]
+    }
+    foreach piece $pieces {
+      lassign $piece from to
+      switch $edge {
+        west  {odb::dbObstruction_create $block $layer [$die xMin] $from [expr {[$die xMin] + $band}] $to}
+        east  {odb::dbObstruction_create $block $layer [expr {[$die xMax] - $band}] $from [$die xMax] $to}
+        south {odb::dbObstruction_create $block $layer $from [$die yMin] $to [expr {[$die yMin] + $band}]}
+        north {odb::dbObstruction_create $block $layer $from [expr {[$die yMax] - $band}] $to [$die yMax]}
+      }
+      incr edge_bands
+    }
+  }
+}
+puts "global_route: $edge_bands obstructions along the die's edge"
+
 # Layers
 # Trunk nets (clock nets that reach no register or SRAM clock pin) keep to
 # met4 and met5; leaf nets and signals may use every layer. The router counts

@@ -19,6 +19,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 
 # Detailed route
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_end.tcl
 
 # Finish
 export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
