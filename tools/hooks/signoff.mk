@@ -8,6 +8,10 @@ export TRUNK_LAYER_HOOK = $(CURDIR)/tools/hooks/trunk_layers.tcl
 # flow/detail_route.tcl
 export TRUNK_ROUTE_HOOK = $(CURDIR)/tools/hooks/trunk_first.tcl
 
+# The router's count of violations once the held trunk is released, sourced
+# by flow/detail_route_end.tcl
+export TRUNK_CHECK_HOOK = $(CURDIR)/tools/hooks/trunk_check.tcl
+
 # Gate-level simulation in four states: {filelist} and {top} are filled in by
 # scripts/scan_shift_sim.py and scripts/four_state_sim.py, which run it in
 # their work folder. Only exit 0 with the bench's PASS line passes.
