@@ -11,7 +11,6 @@ include Makefile.synth.mk
 include Makefile.layout.mk
 include Makefile.units.mk
 -include Makefile.signoff.mk
-include Makefile.eco.mk
 include Makefile.upset.mk
 include Makefile.releases.mk
 

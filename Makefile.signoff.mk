@@ -45,7 +45,7 @@ $(PYTHON) flow/stage.py --name $(1) --stamps $(ROUTE_BUILD)/stamps \
   --inputs $(ROUTE_SETTINGS) $(2) --outputs $(ROUTE_RESULTS)/$(1).odb -- $(ROUTE_FLOW) $(3)
 endef
 
-.PHONY: route eco gds handoff signoff-1.0 route-checks
+.PHONY: route eco gds handoff signoff route-checks
 
 # Clock tree and routing
 # Make enters these recipes whenever a setting is newer; each stage then runs
@@ -180,7 +180,37 @@ $(foreach corner,$(CORNER_NAMES),$(eval $(call derate_compare,$(corner))))
 
 # Own checks of the layout
 route-checks: $(ROUTE_CHECKS)/trunks.txt $(ROUTE_CHECKS)/clocks.txt $(ROUTE_CHECKS)/scan_shift.txt \
-              $(ROUTE_CHECKS)/four_state.txt
+              $(ROUTE_CHECKS)/four_state.txt $(ROUTE_CHECKS)/copies.txt $(ROUTE_CHECKS)/floorplan.txt \
+              $(ROUTE_CHECKS)/upset_gates.txt
+
+# The copies' distance on the final layout, and the floorplan check and the
+# utilization on the routed layout before fill
+$(ROUTE_CHECKS)/copies.txt: $(ROUTED)/6_final.def scripts/check_copies.py flow/copies.json
+	mkdir -p $(@D)
+	$(PYTHON) scripts/check_copies.py --def $< --lef $(word 2,$(TECH_LEFS)) --copies flow/copies.json \
+	  --spacing 20 > $@.part || { cat $@.part; exit 1; }
+	mv $@.part $@
+	tail -1 $@
+
+$(ROUTED)/5_2_route.def: $(ROUTED)/5_2_route.odb flow/write_def.tcl
+	DEF_DB=$< DEF_FILE=$@ $(OPENROAD_EXE) -no_init -exit flow/write_def.tcl
+
+$(ROUTE_CHECKS)/floorplan.txt: $(ROUTED)/5_2_route.def scripts/check_floorplan.py scripts/utilization.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/check_floorplan.py --def $< --floorplan $(LAYOUT_BUILD)/floorplan.json --config flow/config.mk \
+	  --lef $(LAYOUT_LEFS) > $@.part || { cat $@.part; exit 1; }
+	$(PYTHON) scripts/utilization.py --def $< --lef $(LAYOUT_LEFS) >> $@.part
+	mv $@.part $@
+	cat $@
+
+# The upset testbench on the final netlist (every copy of every hardened bit
+# flipped), and its negative checks on two faulty copies of that netlist
+$(ROUTE_CHECKS)/upset_gates.txt: $(ROUTED)/6_final.v tests/upset/run_upsets.py tests/upset/negative_netlists.py
+	mkdir -p $(@D)
+	$(MAKE) --no-print-directory upset-bench-gates NETLIST=$< > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
+	$(MAKE) --no-print-directory upset-bench-negative NETLIST=$< >> $@.part 2>&1 || { tail -20 $@.part; exit 1; }
+	mv $@.part $@
+	grep -e "^upsets:" -e "^upset-bench-negative:" $@
 
 $(ROUTE_CHECKS)/trunks.txt: $(ROUTED)/6_final.def scripts/trunk_report.py
 	mkdir -p $(@D)
@@ -214,8 +244,19 @@ $(ROUTE_CHECKS)/four_state.txt: $(HANDOFF)/fec_decoder.v scripts/four_state_sim.
 SIGNOFF_THREADS ?= 12
 # With nothing on the pending list the verdicts come from the release bars.
 SIGNOFF_FLAGS ?= $(if $(strip $(shell grep -v '^\s*\(#\|$$\)' signoff/pending 2>/dev/null)),,--release)
-signoff-1.0: gds handoff
+signoff: gds handoff
 	status=0; \
 	signoff run signoff/fec_decoder.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k layout-check route-checks handoff-check || status=1; \
 	exit $$status
+
+# Clock trunk slew and spine arrivals at ss on sign-off's own extraction, read
+# from the folder that make signoff leaves. A report for the run records, not
+# a check: sign-off times the clock's slew limit itself.
+.PHONY: trunk-slews
+trunk-slews:
+	mkdir -p build/trunk_slews
+	TRUNK_RUN=build/signoff/fec_decoder TRUNK_REPORT=build/trunk_slews/fec_decoder.txt TRUNK_SDC=constraints/func.sdc \
+	  CELL_LIB=$(CELL_LIB) SRAM_LIBERTY=$(SRAM_TIMING_LIB) LEF_FILES='$(TECH_LEFS)' FLOW_DIR=flow \
+	  $(OPENROAD_EXE) -no_init -exit -threads $(THREADS) flow/trunk_slews.tcl
+	head -14 build/trunk_slews/fec_decoder.txt
