@@ -21,6 +21,3 @@ GATE_SIMULATOR = poppy sim -nospecify --timescale 1ns/1ps -f {filelist} --top {t
 # flow/eco.tcl
 export ECO_ROUTE_HOOK = $(CURDIR)/tools/hooks/eco_route.tcl
 
-# The layer ranges of the upset ECO's routes, sourced by flow/upset_eco.tcl and,
-# in its repair sessions, by flow/eco.tcl in place of TRUNK_LAYER_HOOK
-export UPSET_LAYER_HOOK = $(CURDIR)/tools/hooks/upset_layers.tcl
