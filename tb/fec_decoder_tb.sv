@@ -17,7 +17,7 @@ module fec_decoder_tb;
   localparam logic [11:0] REG_ERROR            = 12'h030;
   localparam logic [11:0] REG_CONFIG           = 12'h034;
 
-  localparam logic [31:0] ID_VALUE      = 32'h4645_4301;
+  localparam logic [31:0] ID_VALUE      = 32'h4645_4312;
   localparam logic [31:0] CONTROL_RESET = 32'h0000_0001;
 
   // Limits
@@ -1208,7 +1208,7 @@ module fec_decoder_tb;
     join_none
 
     case (test_name)
-      "workload", "heavy", "lock", "nocorrect", "port0", "port0_deadline": run_model_test();
+      "workload", "heavy", "lock", "nocorrect", "port0", "port0_deadline", "port0_engines": run_model_test();
       "reset_line": run_reset_line_test();
       "reset_apb": run_reset_apb_test();
       "reset_both": run_reset_both_test();
