@@ -279,7 +279,9 @@ foreach iterm $line_loads {
 # balance only trims.
 set line_net [$line_port getNet]
 lassign [pin_centre $line_port] pin_x pin_y
-set root_x [expr {[$core xMin] + 4 * $dbu}]
+# The root stands 15 um in, so that the wire from the pin can rise to the
+# trunk's layers and width clear of the keep-out at the die's edge.
+set root_x [expr {[$core xMin] + 15 * $dbu}]
 set channel_count [llength $channel_x]
 set west_hub [expr {([lindex $channel_x 0] + [lindex $channel_x 1]) / 2}]
 set east_hub [lindex $channel_x [expr {$channel_count / 2}]]

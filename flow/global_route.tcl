@@ -103,23 +103,22 @@ puts "global_route: [llength $blocked] met5 tracks blocked beside the straps:\
 # Keep-out at the die's edge
 # A block that abuts others must keep its wires at least one spacing inside
 # the boundary, but for the wire that reaches a pin. A thin obstruction along
-# every edge on every routing layer, broken over each pin of that layer, keeps
+# every edge on every routing layer, broken over each pin, keeps
 # the router's spacing from the boundary; the supply straps are not routed
-# and still end at the edge.
+# and still end at the edge. The breaks are on every layer, twice a trunk
+# wire's width and spacing wide, so that the wire from a pin can rise to the
+# trunk's layers at its full width.
 set edge_bands 0
 foreach layer [[$block getTech] getLayers] {
   if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 1} {
     continue
   }
   set band [expr {max([$layer getWidth] / 2, 10)}]
-  set clear [expr {[$layer getSpacing] + [$layer getWidth]}]
+  set clear [expr {2 * ([$layer getSpacing] + [$layer getWidth])}]
   set gaps {west {} east {} south {} north {}}
   foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
-        if {[$box getTechLayer] ne $layer} {
-          continue
-        }
         if {[$box xMin] <= [$die xMin]} {
           dict lappend gaps west [list [expr {[$box yMin] - $clear}] [expr {[$box yMax] + $clear}]]
         }
