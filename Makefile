@@ -13,6 +13,7 @@ include Makefile.units.mk
 -include Makefile.signoff.mk
 include Makefile.eco.mk
 include Makefile.upset.mk
+include Makefile.correlation.mk
 
 # The layout names its inputs by absolute path
 $(CURDIR)/build/synth/fec_decoder.synth.v: build/synth/fec_decoder.synth.v ;
@@ -33,6 +34,7 @@ help:
 	@echo "make upset-signoff  the upset ECO on the routed 1.0 design, its sign-off and checks"
 	@echo "make upset-bench-gates NETLIST=F  the upset testbench on a netlist (upset-bench-negative: its negative checks)"
 	@echo "make trunk-slews    clock trunk slew and spine arrivals at ss on sign-off's extraction (after make signoff)"
+	@echo "make correlation LAYOUT=DEF SIGNOFF_SPEF=F  the flow's parasitics against sign-off's at ss, judged"
 
 # Reference model and its vectors
 model:
