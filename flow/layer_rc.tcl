@@ -44,19 +44,23 @@ if {$tech ne "NULL"} {
   }
 }
 
-# Trunk wires at the layer's minimum width
-# Sign-off's extraction reads the trunk rule's wide met4 and met5 wires at
-# the layer's minimum width, which gives the trunk nets twice the wire
-# resistance and about a quarter less capacitance than their drawn width.
-# The flow's extraction and estimates would price the drawn width, so once
-# this file is sourced both commands run with the rule's widths set to the
-# minimum, and put them back after.
-proc with_minimum_rule_widths {command arguments} {
+# Trunk wires on met5 at the layer's minimum width
+# Sign-off's extraction reads the trunk rule's wide met5 wires at the
+# layer's minimum width, which gives them twice the resistance and about a
+# quarter less capacitance than their drawn width. The flow's extraction and
+# estimates would price the drawn width, so once this file is sourced both
+# commands run with the rule's met5 width set to the minimum, and put it
+# back after. met4 keeps its drawn width: its short jogs connect only at that
+# width, and the extraction refuses a net whose metal then reaches no pin
+# (clk_line_rib_2_north_3 of 1.0).
+proc with_minimum_met5_width {command arguments} {
   set widths {}
   foreach rule [[ord::get_db_block] getNonDefaultRules] {
     foreach layer_rule [$rule getLayerRules] {
-      lappend widths $layer_rule [$layer_rule getWidth]
-      $layer_rule setWidth [[$layer_rule getLayer] getWidth]
+      if {[[$layer_rule getLayer] getName] eq "met5"} {
+        lappend widths $layer_rule [$layer_rule getWidth]
+        $layer_rule setWidth [[$layer_rule getLayer] getWidth]
+      }
     }
   }
   try {
@@ -71,6 +75,6 @@ proc with_minimum_rule_widths {command arguments} {
 foreach command {extract_parasitics estimate_parasitics} {
   if {[info commands ::${command}_drawn] eq ""} {
     rename ::$command ::${command}_drawn
-    proc ::$command {args} "with_minimum_rule_widths ::${command}_drawn \$args"
+    proc ::$command {args} "with_minimum_met5_width ::${command}_drawn \$args"
   }
 }
