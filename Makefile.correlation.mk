@@ -4,7 +4,6 @@
 # The kit's rules with the capacitance of met1, met2 and met4 scaled, so that
 # the router's extraction reads sign-off's capacitance on the same wires
 # (runs/correlation.rst). Written for every corner; only ss is correlated.
-CORRELATED_RC_RULES = $(CURDIR)/build/rc/rules.openrcx.sky130A
 RC_RULES_SCALE ?= met1:0.80 met2:0.96 met4:1.10
 
 define scaled_rules

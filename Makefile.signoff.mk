@@ -21,6 +21,7 @@ KIT = $(PDK_ROOT)/sky130A/libs.ref
 CELL_LIB = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
 SRAM_TIMING_LIB = $(GRADE_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+CORRELATED_RC_RULES = $(CURDIR)/build/rc/rules.openrcx.sky130A
 TECH_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
             $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
             $(GRADE_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
@@ -36,7 +37,7 @@ ROUTE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FINAL_FLOW = $(ROUTE_FLOW) FLOW_VARIANT=eco
 
 CLOCK_SCRIPTS = flow/clock_trunk.tcl flow/clock_nets.tcl flow/post_cts.tcl
-ROUTE_SETTINGS = flow/route.mk flow/config.mk flow/flow.sdc constraints/func.sdc \
+ROUTE_SETTINGS = flow/route.mk flow/config.mk flow/layer_rc.tcl flow/flow.sdc constraints/func.sdc \
                  constraints/common.sdc $(GRADE_DIR)/derates.sdc $(GRADE_DIR)/trunk_rule.tcl \
                  flow/propagated_constraints.tcl $(OPENROAD_EXE)
 
@@ -76,10 +77,10 @@ $(ROUTE_RESULTS)/5_2_route.odb: $(ROUTE_RESULTS)/3_place.odb $(ROUTE_SETTINGS) $
 # One session a mode, each writing its own database: hold and setup repair
 # on extracted wires, and trunk nets that the trunk report faults routed
 # again. The record of each round is in $(ROUTED)/eco.
-ECO_SETTINGS = flow/eco.tcl flow/clock_nets.tcl scripts/trunk_report.py $(TRUNK_LAYER_HOOK) $(ECO_ROUTE_HOOK) \
+ECO_SETTINGS = flow/eco.tcl flow/layer_rc.tcl $(foreach rc,min nom max,$(CORRELATED_RC_RULES).$(rc).calibre) flow/clock_nets.tcl scripts/trunk_report.py $(TRUNK_LAYER_HOOK) $(ECO_ROUTE_HOOK) \
                $(GRADE_DIR)/trunk_rule.tcl $(SRAM_TIMING_LIB) constraints/common.sdc $(GRADE_DIR)/derates.sdc
 ECO_HOLD_MARGIN ?= 0.05
-ECO_SETUP_MARGIN ?= 0.1
+ECO_SETUP_MARGIN ?= 0.15
 ECO_SLEW_MARGIN ?= 5
 ECO_ROUNDS ?= 5
 ECO_REACH ?= 0
@@ -87,7 +88,7 @@ export ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_ROUNDS ECO_REACH
 ECO_SESSION = ECO_DIR=$(ROUTED)/eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
               ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
               ECO_ROUNDS=$(ECO_ROUNDS) ECO_REACH=$(ECO_REACH) ECO_CELL_LIB=$(CELL_LIB) \
-              ECO_SRAM_LIBERTY=$(SRAM_TIMING_LIB) ECO_RC_RULES=$(RC_RULES) \
+              ECO_SRAM_LIBERTY=$(SRAM_TIMING_LIB) ECO_RC_RULES=$(CORRELATED_RC_RULES) \
               ECO_TRUNK_REPORT="$(PYTHON) $(CURDIR)/scripts/trunk_report.py --lef $(TECH_LEFS)" \
               FLOW_DIR=$(CURDIR)/flow TRUNK_RULE=$(GRADE_DIR)/trunk_rule.tcl \
               TRUNK_LAYER_HOOK=$(TRUNK_LAYER_HOOK) ECO_ROUTE_HOOK=$(ECO_ROUTE_HOOK)

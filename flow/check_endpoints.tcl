@@ -3,5 +3,4 @@ if {![check_setup -verbose -unconstrained_endpoints -no_clock]} {
   utl::error FLW 914 "unconstrained endpoints or unclocked registers, listed above"
 }
 
-source $::env(FLOW_DIR)/copies.tcl
 source $::env(FLOW_DIR)/save_stage.tcl

@@ -1,3 +1,8 @@
+# Copies apart once the design is legal, then the supply check
+if {$::env(FLOW_STAGE) eq "3_5_place_dp"} {
+  source $::env(FLOW_DIR)/copies.tcl
+}
+
 # Stop on a supply pin that no net or no grid reaches
 # Cells added since the grid was built take their supplies from the stored
 # rules first. Before placement only the macros and taps are judged.

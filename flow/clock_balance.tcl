@@ -2,23 +2,18 @@
 source $::env(FLOW_DIR)/clock_nets.tcl
 set block [ord::get_db_block]
 
-# Trunks priced as routed
-# The trunks are routed at plain width until detailed routing. At twice the
-# minimum width and spacing they carry about 0.2 fF/um on met4 and 0.23 on
-# met5 once extracted, against the kit's 0.15, so the balance prices met4
-# and met5 so; the kit's values come back at the end.
+# Trunks priced as routed, on the correlated layer RC of the flow
 global_route -allow_congestion
-set_layer_rc -layer met4 -capacitance 2.0e-4 -resistance 0.8e-4
-set_layer_rc -layer met5 -capacitance 2.3e-4 -resistance 0.9e-5
 estimate_parasitics -global_routing
 
 # Targets
 # Each tap and clock gate ends a branch of the trunk. A branch whose latest
 # register comes earlier than the target, the latest of all branches but at
 # most balance_cap, gets delay cells at its input until it comes within
-# balance_step of the target. The estimate runs about 0.25 ns under the
-# extracted layout at ss, so the cap of 3.15 ns stands for 3.4 ns there.
-set balance_cap 3.15
+# balance_step of the target. The correlated estimate reads the paths within
+# a few percent of sign-off's extraction, so the cap is the specification's
+# aim of 3.4 ns at ss less 0.05 ns.
+set balance_cap 3.35
 set balance_step 0.12
 set delays {
   0.85 sky130_fd_sc_hd__clkdlybuf4s50_1
@@ -154,5 +149,5 @@ puts "clock_balance: [llength $branches] branches, $over over [format %.3f $targ
   [format %.3f $apb_latest] ns, [llength $delay_cells] delay cells"
 
 detailed_placement
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 

@@ -28,6 +28,9 @@ export SLOW_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONA
 export FAST_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 export LIB_FILES = $(SLOW_LIB_FILES)
 
+# Layer RC, correlated with sign-off's extraction, in every stage
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # Layers
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5

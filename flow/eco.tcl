@@ -20,6 +20,7 @@ dict for {corner rc} $corners {
   read_liberty -corner $corner $::env(ECO_SRAM_LIBERTY)
 }
 read_db $::env(ECO_DB_IN)
+source $::env(FLOW_DIR)/layer_rc.tcl
 set block [ord::get_db_block]
 source $::env(FLOW_DIR)/clock_nets.tcl
 
