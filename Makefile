@@ -30,7 +30,8 @@ help:
 	@echo "make layout     floorplan to detailed placement, reports, check and picture"
 	@echo "make signoff    the whole flow to GDS and the whole sign-off run"
 	@echo "make derate-compare  which arcs of the hand-off timing views carry the grade's derates"
-	@echo "make upset-bench    the upset testbench on the release 1.1 RTL (upset-bench-1.0 on 1.0, which fails)"
+	@echo "make revision-ties  the eight revision tie cells of ID in the synthesized netlist"
+	@echo "make upset-bench    the upset testbench on the RTL (upset-bench-1.0 on release 1.0's, which fails)"
 	@echo "make upset-signoff  the upset ECO on the routed 1.0 design, its sign-off and checks"
 	@echo "make upset-bench-gates NETLIST=F  the upset testbench on a netlist (upset-bench-negative: its negative checks)"
 	@echo "make trunk-slews    clock trunk slew and spine arrivals at ss on sign-off's extraction (after make signoff)"
@@ -50,4 +51,4 @@ bench:
 early: layout-place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_PLACED_DEF) -j $(THREADS) --out build/signoff/early
 
-ci: model units unit-mutants bench synth layout-place layout-check equivalence early upset-sim-bench upset-bench
+ci: model units unit-mutants bench synth revision-ties layout-place layout-check equivalence early upset-bench

@@ -183,8 +183,8 @@ upset-checks: $(UPSET_CHECKS)/copies.txt $(UPSET_CHECKS)/floorplan.txt $(UPSET_C
 # bit flipped), and its negative checks on two faulty copies of that netlist
 $(UPSET_CHECKS)/upset_gates.txt: $(UPSET_LAYOUT)/6_final.v tests/upset/run_upsets.py tests/upset/negative_netlists.py
 	mkdir -p $(@D)
-	$(MAKE) --no-print-directory upset-bench-gates NETLIST=$< > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
-	$(MAKE) --no-print-directory upset-bench-negative NETLIST=$< >> $@.part 2>&1 || { tail -20 $@.part; exit 1; }
+	$(MAKE) --no-print-directory upset-bench-gates UPSET_RELEASE=1.1 NETLIST=$< > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
+	$(MAKE) --no-print-directory upset-bench-negative UPSET_RELEASE=1.1 NETLIST=$< >> $@.part 2>&1 || { tail -20 $@.part; exit 1; }
 	mv $@.part $@
 	grep -e "^upsets:" -e "^upset-bench-negative:" $@
 

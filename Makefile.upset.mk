@@ -1,23 +1,44 @@
-# Upset testbench: single-bit flips in one of two decoder instances, on the 1.0
-# RTL, on the patched 1.1 copy and on a netlist
+# Upset testbench: single-bit flips in one of two decoder instances, on the
+# RTL of release 1.2, on the RTL of release 1.0 and on a netlist
 
 UPSET_BENCH = build/upset_bench
 UPSET_JOBS ?= $(THREADS)
-UPSET_REGISTERS_1_0 = build/synth/fec_decoder.registers.tsv
-UPSET_REGISTERS_1_1 = build/upset/synth/fec_decoder.registers.tsv
-UPSET_RELEASE ?= 1.1
+UPSET_RELEASE ?= 1.2
+UPSET_REGISTERS = build/synth/fec_decoder.registers.tsv
 
 .PHONY: upset-targets upset-targets-check upset-bench-1.0 upset-bench upset-bench-gates upset-bench-negative
 
-$(UPSET_REGISTERS_1_0): build/synth/fec_decoder.synth.v ;
+$(UPSET_REGISTERS): build/synth/fec_decoder.synth.v ;
 
-# Flip targets of the 1.0 RTL, committed in tests/upset, from the register record of its synthesis
-upset-targets: $(UPSET_REGISTERS_1_0)
-	$(PYTHON) tests/upset/gen_flip_targets.py --release 1.0 --registers $(UPSET_REGISTERS_1_0) --out tests/upset
+# Release 1.2 on rtl/, with its flip targets from the synthesis of rtl/
+upset-bench: $(UPSET_REGISTERS)
+	$(PYTHON) tests/upset/gen_flip_targets.py --release 1.2 --registers $(UPSET_REGISTERS) \
+	    --out $(UPSET_BENCH)/rtl-1.2/targets --counts $(UPSET_BENCH)/groups-1.2.tsv
+	$(PYTHON) tests/upset/run_upsets.py --simulator '$(UPSET_SIMULATOR)' --release 1.2 \
+	    --targets $(UPSET_BENCH)/rtl-1.2/targets --out $(UPSET_BENCH)/rtl-1.2 -j $(UPSET_JOBS)
 
-upset-targets-check: $(UPSET_REGISTERS_1_0)
+# Release 1.0, from the RTL of its release commit. Its flip targets are
+# committed in tests/upset and are checked against the register record of a
+# synthesis of that RTL.
+RELEASE_1_0_RTL = build/release-1.0-rtl
+RELEASE_1_0_REGISTERS = $(RELEASE_1_0_RTL)/synth/fec_decoder.registers.tsv
+
+$(RELEASE_1_0_RTL)/design.json:
+	rm -rf $(RELEASE_1_0_RTL)
+	mkdir -p $(RELEASE_1_0_RTL)
+	git archive $(RELEASE_COMMIT_1.0) rtl design.json | tar -x -C $(RELEASE_1_0_RTL)
+	sed -i -e 's|"rtl/|"$(RELEASE_1_0_RTL)/rtl/|g' $@
+
+$(RELEASE_1_0_REGISTERS): $(RELEASE_1_0_RTL)/design.json build/grade/derates.sdc tools/synth.tcl
+	$(SYNTHESIZE) fec_decoder $(RELEASE_1_0_RTL)/synth $(THREADS) \
+	    $$(python3 -c 'import json; print(*json.load(open("$<"))["files"])')
+
+upset-targets: $(RELEASE_1_0_REGISTERS)
+	$(PYTHON) tests/upset/gen_flip_targets.py --release 1.0 --registers $< --out tests/upset
+
+upset-targets-check: $(RELEASE_1_0_REGISTERS)
 	rm -rf $(UPSET_BENCH)/targets-check
-	$(PYTHON) tests/upset/gen_flip_targets.py --release 1.0 --registers $(UPSET_REGISTERS_1_0) --out $(UPSET_BENCH)/targets-check \
+	$(PYTHON) tests/upset/gen_flip_targets.py --release 1.0 --registers $< --out $(UPSET_BENCH)/targets-check \
 	    --counts $(UPSET_BENCH)/groups-1.0.tsv
 	diff tests/upset/fec_upset_targets.svh $(UPSET_BENCH)/targets-check/fec_upset_targets.svh
 	diff tests/upset/fec_upset_targets.tsv $(UPSET_BENCH)/targets-check/fec_upset_targets.tsv
@@ -26,15 +47,7 @@ upset-targets-check: $(UPSET_REGISTERS_1_0)
 # input of the run record.
 upset-bench-1.0: upset-targets-check
 	$(PYTHON) tests/upset/run_upsets.py --simulator '$(UPSET_SIMULATOR)' --release 1.0 \
-	    --out $(UPSET_BENCH)/rtl-1.0 -j $(UPSET_JOBS)
-
-# Release 1.1 on the patched copy, with its targets from the synthesis of that copy
-upset-bench: upset-rtl upset-synth
-	$(PYTHON) tests/upset/gen_flip_targets.py --release 1.1 --registers $(UPSET_REGISTERS_1_1) \
-	    --out $(UPSET_BENCH)/rtl-1.1/targets --counts $(UPSET_BENCH)/groups-1.1.tsv
-	$(PYTHON) tests/upset/run_upsets.py --simulator '$(UPSET_SIMULATOR)' --release 1.1 \
-	    --design build/upset/src/design.json --targets $(UPSET_BENCH)/rtl-1.1/targets \
-	    --out $(UPSET_BENCH)/rtl-1.1 -j $(UPSET_JOBS)
+	    --design $(RELEASE_1_0_RTL)/design.json --out $(UPSET_BENCH)/rtl-1.0 -j $(UPSET_JOBS)
 
 # The hardened groups on a netlist, against the model: make upset-bench-gates NETLIST=FILE
 upset-bench-gates:

@@ -15,8 +15,10 @@ module fec_upset_tb;
   localparam logic [11:0] REG_ERROR            = 12'h030;
   localparam logic [11:0] REG_CONFIG           = 12'h034;
 
-  localparam logic [31:0] ID_VALUE      = 32'h4645_4301;
   localparam logic [31:0] CONTROL_RESET = 32'h0000_0001;
+
+  // ID of the release under test, 1.2 unless +id= gives another
+  logic [31:0] id_value = 32'h4645_4312;
 
   // Limits
   localparam int MAX_LINES       = 1 << 18;
@@ -899,7 +901,7 @@ module fec_upset_tb;
     rst_apb_n = 1'b1;
     wait (rst_line_n === 1'b1 && rst_apb_n === 1'b1);
     apb_idle(RELEASE_SEEN + 2);
-    apb_check(REG_ID, 1'b0, 32'h0, ID_VALUE, 32'hFFFF_FFFF);
+    apb_check(REG_ID, 1'b0, 32'h0, id_value, 32'hFFFF_FFFF);
     apb_check(REG_CONFIG, 1'b0, 32'h0, 32'(engines), 32'hFFFF_FFFF);
     apb_check(REG_ERROR, 1'b0, 32'h0, 32'h0, 32'hFFFF_FFFF);
     apb_check(REG_CONTROL, 1'b0, 32'h0, CONTROL_RESET, 32'hFFFF_FFFF);
@@ -1109,6 +1111,7 @@ module fec_upset_tb;
     string scenario_name;
 
     void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("id=%h", id_value));
     void'($value$plusargs("target=%d", target));
     void'($value$plusargs("sram=%d", sram));
     void'($value$plusargs("address=%d", sram_address));

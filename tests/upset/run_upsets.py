@@ -411,7 +411,7 @@ def main():
     parser.add_argument("--targets", default=os.path.join(ROOT, "tests", "upset"),
                         help="folder of fec_upset_targets.svh and .tsv for that design")
     parser.add_argument("--release", choices=groups_table.RELEASES, default="1.0",
-                        help="release of the design: its register groups, and for 1.1 every triplicated copy")
+                        help="release of the design: its register groups, and from 1.1 on every triplicated copy")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "upset_bench", "rtl"))
     parser.add_argument("-j", "--jobs", type=int, default=8)
     parser.add_argument("--seed", type=int, default=1)
@@ -456,12 +456,13 @@ def main():
     plain_ok = True
     windows = OrderedDict()
     plain_runs = [("workload", ["+case=workload"])] + ([] if netlist else [("upset", judge_args)])
+    id_args = [f"+id={groups_table.BLOCK_ID[arguments.release]:08x}"]
     for name, plusargs in plain_runs:
-        passed, _ = run_plain(arguments.simulator, filelist, out, name, plusargs)
+        passed, _ = run_plain(arguments.simulator, filelist, out, name, plusargs + id_args)
         plain_ok = plain_ok and passed
     for scenario in ([] if netlist else TRANSFER_SCENARIOS + IDLE_SCENARIOS):
         passed, output = run_plain(arguments.simulator, filelist, out, f"handshake_{scenario}",
-                                   judge_args + [f"+handshake={scenario}",
+                                   id_args + judge_args + [f"+handshake={scenario}",
                                                  f"+handshake_cycle={groups_table.HANDSHAKE_CYCLE}",
                                                  f"+idle_lead={groups_table.IDLE_LEAD}"])
         if scenario in IDLE_SCENARIOS:
@@ -479,7 +480,7 @@ def main():
         flips = plan_gates(targets, arguments.seed)
     else:
         flips = plan(targets, group_list, windows, arguments.release, arguments.seed, arguments.only)
-    extra = ["+assertions_on=1"] if arguments.assertions_on else []
+    extra = id_args + (["+assertions_on=1"] if arguments.assertions_on else [])
     print(f"{len(flips)} flips, {arguments.jobs} at a time")
 
     def run_flip(index_flip):

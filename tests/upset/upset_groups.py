@@ -3,7 +3,11 @@
 import re
 from dataclasses import dataclass
 
-RELEASES = ("1.0", "1.1")
+RELEASES = ("1.0", "1.1", "1.2")
+
+# What each release reads in ID. 1.2 has the hardening of 1.1 in its source and
+# differs from it only in the revision byte.
+BLOCK_ID = {"1.0": 0x46454301, "1.1": 0x46454301, "1.2": 0x46454312}
 
 # Bounds in clk_line cycles, from the flip to the last wrong output: B_line for
 # the stream and a loss of lock, B_control where the CONTROL refresh must also
@@ -158,10 +162,11 @@ HANDSHAKE_TARGETS = {
         r"u_registers\.u_acknowledge_sync" + STAGES,
     ],
 }
+HANDSHAKE_TARGETS["1.2"] = HANDSHAKE_TARGETS["1.1"]
 
-# Sets of copies that release 1.1 must have: the three copy variables, their
-# width, and the cycles within which the copies agree again after one is
-# flipped. A voted copy reloads the vote at the next edge. A synchronizer stage
+# Sets of copies that releases 1.1 and 1.2 must have: the three copy
+# variables, their width, and the cycles within which the copies agree again
+# after one is flipped. A voted copy reloads the vote at the next edge. A synchronizer stage
 # has no vote behind it, so a flipped stage shifts out, which takes as many
 # cycles as the synchronizer has stages.
 VOTED = ("copy_0", "copy_1", "copy_2")
@@ -184,6 +189,7 @@ HARDENED_COPIES = {
         "u_registers.u_acknowledge_sync": (SYNCHRONIZER, 3, 3),
     },
 }
+HARDENED_COPIES["1.2"] = HARDENED_COPIES["1.1"]
 
 # Flip-flops whose reset pin shows the reset of each domain, in both releases:
 # a variable and one of its bits
