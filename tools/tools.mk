@@ -55,3 +55,36 @@ equivalence-run: $(EQUIVALENCE_DIR)/in/reference.v $(EQUIVALENCE_DIR)/in/netlist
 	cd $(EQUIVALENCE_DIR) && eqcheck --config job.yaml
 
 .PHONY: equivalence-run
+
+# Release 1.2 against release 1.1 (sources from Makefile.releases.mk)
+# Two proofs, both from the same netlist of the 1.2 copy: the 1.1 RTL as the
+# reference (the claim), and the copy's own RTL as the reference, which ties
+# that netlist to the copy. The tie cells come from the kit's Liberty. Both
+# proofs run; the target passes only if both exit 0.
+RELEASE_EQUIVALENCE_JOBS = release_1.1 copy
+
+.PHONY: rtl-equivalence-1.1
+rtl-equivalence-1.1: release-1.2-copy-synth release-1.1-rtl tools/equivalence_release.yaml
+	set -e; \
+	for job in $(RELEASE_EQUIVALENCE_JOBS); do \
+	  dir=$(RELEASE_EQUIVALENCE_DIR)/$$job; rm -rf $$dir; mkdir -p $$dir/in; \
+	  cp $(RELEASE_EQUIVALENCE_DIR)/synth/fec_decoder.synth.v $$dir/in/netlist.v; \
+	  cp -r $(RELEASE_EQUIVALENCE_DIR)/synth/stages $$dir/in/stages; \
+	  sed -e 's|@SLOW_LIB@|$(SLOW_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' \
+	      -e 's|@BUDGET_S@|$(EQUIVALENCE_BUDGET_S)|' -e 's|@THREADS@|$(THREADS)|' \
+	      tools/equivalence_release.yaml > $$dir/job.yaml; \
+	done
+	gatesyn ref --top fec_decoder --lib $(SLOW_LIB) --lib $(SRAM_LIB) --threads $(THREADS) \
+	    --findings $(RELEASE_EQUIVALENCE_DIR)/release_1.1/in/findings.txt \
+	    -o $(RELEASE_EQUIVALENCE_DIR)/release_1.1/in/reference.v $(call design_files,$(RELEASE_1_1_RTL)/design.json)
+	gatesyn ref --top fec_decoder --lib $(SLOW_LIB) --lib $(SRAM_LIB) --threads $(THREADS) \
+	    --findings $(RELEASE_EQUIVALENCE_DIR)/copy/in/findings.txt \
+	    -o $(RELEASE_EQUIVALENCE_DIR)/copy/in/reference.v $(call design_files,$(RELEASE_1_2_COPY)/design.json)
+	status=0; \
+	for job in $(RELEASE_EQUIVALENCE_JOBS); do \
+	  code=0; (cd $(RELEASE_EQUIVALENCE_DIR)/$$job && eqcheck --config job.yaml > run.txt 2>&1) || code=$$?; \
+	  echo "rtl-equivalence-1.1: $$job, revision 0x$(EQUIVALENCE_REVISION): eqcheck exit $$code"; \
+	  tail -4 $(RELEASE_EQUIVALENCE_DIR)/$$job/run.txt; \
+	  test $$code = 0 || status=1; \
+	done; \
+	exit $$status
