@@ -45,30 +45,47 @@ reason = "test_mode bypasses the reset synchronizers in scan test, and the teste
 scheme = "reset"
 from = ["rst_line_n", "rst_apb_n"]
 modes = ["func"]
-reason = "asynchronous assertion, release through fec_reset_sync in each domain"
+reason = "asynchronous assertion, release through fec_reset_sync in each domain, which votes three synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_line_reset.stage", "u_apb_reset.stage"]
+from = ["u_line_reset.stage", "u_line_reset.stage_1", "u_line_reset.stage_2", "u_apb_reset.stage", "u_apb_reset.stage_1", "u_apb_reset.stage_2"]
 stages = 2
-reason = "each domain's synchronized reset reaches the other through fec_sync_2ff, which clears only its handshake registers"
+reason = "each of the three reset synchronizers of a domain reaches the other domain through a synchronizer of its own in fec_sync_2ff, voted there and used only to clear the handshake registers"
 
 # Handshake between the register blocks
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_registers.request", "u_line_registers.acknowledge"]
+from = ["u_registers.u_request_toggle.copy_0", "u_registers.u_request_toggle.copy_1", "u_registers.u_request_toggle.copy_2", "u_line_registers.u_acknowledge.copy_0", "u_line_registers.u_acknowledge.copy_1", "u_line_registers.u_acknowledge.copy_2"]
 stages = 3
-reason = "toggle request and acknowledge, each through fec_sync_3ff"
+reason = "toggle request and acknowledge, three copies of each, every copy through its own synchronizer in fec_sync_3ff and voted after them"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_registers.request_address", "u_registers.request_write", "u_registers.request_data", "u_line_registers.hold_data"]
-reason = "held from before the request toggles until the acknowledge is seen, and taken only on the synchronized toggle"
+from = ["u_registers.u_request_fields.copy_0", "u_registers.u_request_fields.copy_1", "u_registers.u_request_fields.copy_2", "u_line_registers.hold_data"]
+reason = "held from before the request toggles until the acknowledge is seen, and taken only on the synchronized toggle; the line side votes the three copies of the request fields"
 
 [[crossing]]
 scheme = "static"
 from = ["test_mode"]
 reason = "held low in functional use and high through scan test"
+
+# Redundancy
+[[mutants.keep]]
+module = "fec_voted_register"
+reason = "its function is redundancy that no port shows: the upset bench flips each copy and checks that all three agree again within one cycle"
+
+[[mutants.keep]]
+module = "fec_reset_sync"
+reason = "three synchronizers and their vote: a fault in one copy shows at no port, and the upset bench flips each stage of each copy and checks that the voted reset never moves"
+
+[[mutants.keep]]
+module = "fec_sync_3ff"
+reason = "three synchronizers of the copies of a handshake toggle and their vote: a fault in one copy shows at no port, and the upset bench flips each stage of each copy and checks that the vote never moves"
+
+[[mutants.keep]]
+module = "fec_sync_2ff"
+reason = "three synchronizers of one reset's copies and their vote: a fault in one copy shows at no port, and the upset bench flips each stage of each copy and checks that the vote never moves"
 
 # Inputs that the register map ignores
 [[allow]]
