@@ -31,6 +31,8 @@ help:
 	@echo "make signoff    the whole flow to GDS and the whole sign-off run"
 	@echo "make derate-compare  which arcs of the hand-off timing views carry the grade's derates"
 	@echo "make revision-ties  the eight revision tie cells of ID in the synthesized netlist"
+	@echo "make rtl-equivalence-1.1  proof that the RTL with 1.1's revision byte equals release 1.1's"
+	@echo "make mutant-proof  proof that survivor 10 of sign-off's mutant draw changes no output"
 	@echo "make upset-bench    the upset testbench on the RTL (upset-bench-1.0 on release 1.0's, which fails)"
 	@echo "make upset-signoff  the upset ECO on the routed 1.0 design, its sign-off and checks"
 	@echo "make upset-bench-gates NETLIST=F  the upset testbench on a netlist (upset-bench-negative: its negative checks)"

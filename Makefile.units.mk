@@ -31,3 +31,19 @@ unit-vectors:
 	$(PYTHON) tests/unit/gen_prbs_words.py
 
 .PHONY: units unit-mutants unit-vectors unit-vectors-check
+
+# Survivor 10 of the mutant draw changes no output, so no run can catch it.
+# make mutant-proof proves the register block with it equal to the unchanged
+# one (tools/tools.mk); with MUTANT=10v, an edit of the same branch that the
+# outputs do show, the proof must fail.
+MUTANT ?= 10
+MUTANT_UNIT = fec_apb_registers
+MUTANT_PROOF_DIR = $(realpath build)/mutant_proof
+MUTANT_UNIT_FILES = $(filter-out rtl/fec_decoder.sv,$(RTL_FILES))
+
+.PHONY: mutant-copy-synth
+mutant-copy-synth: build/grade/derates.sdc
+	$(PYTHON) tests/unit/run_mutants.py --write-copy $(MUTANT) --out $(MUTANT_PROOF_DIR)/rtl
+	$(SYNTHESIZE) $(MUTANT_UNIT) $(MUTANT_PROOF_DIR)/synth $(THREADS) ENGINES=$(ENGINES) \
+	    $(patsubst rtl/%,$(MUTANT_PROOF_DIR)/rtl/%,$(MUTANT_UNIT_FILES)) > $(MUTANT_PROOF_DIR)/synth.log 2>&1 || \
+	    { tail -20 $(MUTANT_PROOF_DIR)/synth.log; exit 1; }
