@@ -92,7 +92,7 @@ if {$top eq "fec_decoder"} {
     read_sdc -read_dir /opt/signoff -read_dir $grade_dir constraints/func.sdc
     synthesize -stages $out_dir/stages
 } else {
-    synthesize -period 12.8
+    synthesize -period 12.8 -stages $out_dir/stages/$top
 }
 
 # Results

@@ -88,3 +88,35 @@ rtl-equivalence-1.1: release-1.2-copy-synth release-1.1-rtl tools/equivalence_re
 	  test $$code = 0 || status=1; \
 	done; \
 	exit $$status
+
+# A mutant of the register block against the unchanged RTL (Makefile.units.mk
+# writes and synthesizes the copy). The mutant's netlist is proved against a
+# reference of the unchanged RTL, the claim, and against one of the mutated
+# copy, which shows that synthesis kept the mutant. Both must exit 0.
+MUTANT_PROOF_JOBS = unchanged mutant
+
+.PHONY: mutant-proof
+mutant-proof: mutant-copy-synth tools/equivalence_mutant.yaml
+	set -e; \
+	for job in $(MUTANT_PROOF_JOBS); do \
+	  dir=$(MUTANT_PROOF_DIR)/$$job; rm -rf $$dir; mkdir -p $$dir/in; \
+	  cp $(MUTANT_PROOF_DIR)/synth/$(MUTANT_UNIT).synth.v $$dir/in/netlist.v; \
+	  cp -r $(MUTANT_PROOF_DIR)/synth/stages/$(MUTANT_UNIT) $$dir/in/stages; \
+	  sed -e 's|@TOP@|$(MUTANT_UNIT)|' -e 's|@SLOW_LIB@|$(SLOW_LIB)|' \
+	      -e 's|@BUDGET_S@|$(EQUIVALENCE_BUDGET_S)|' -e 's|@THREADS@|$(THREADS)|' \
+	      tools/equivalence_mutant.yaml > $$dir/job.yaml; \
+	done
+	gatesyn ref --top $(MUTANT_UNIT) -G ENGINES=$(ENGINES) --lib $(SLOW_LIB) --threads $(THREADS) \
+	    --findings $(MUTANT_PROOF_DIR)/unchanged/in/findings.txt \
+	    -o $(MUTANT_PROOF_DIR)/unchanged/in/reference.v $(MUTANT_UNIT_FILES)
+	gatesyn ref --top $(MUTANT_UNIT) -G ENGINES=$(ENGINES) --lib $(SLOW_LIB) --threads $(THREADS) \
+	    --findings $(MUTANT_PROOF_DIR)/mutant/in/findings.txt \
+	    -o $(MUTANT_PROOF_DIR)/mutant/in/reference.v $(patsubst rtl/%,$(MUTANT_PROOF_DIR)/rtl/%,$(MUTANT_UNIT_FILES))
+	status=0; \
+	for job in $(MUTANT_PROOF_JOBS); do \
+	  code=0; (cd $(MUTANT_PROOF_DIR)/$$job && eqcheck --config job.yaml > run.txt 2>&1) || code=$$?; \
+	  echo "mutant-proof: mutant $(MUTANT) of $(MUTANT_UNIT) against the $$job RTL: eqcheck exit $$code"; \
+	  tail -2 $(MUTANT_PROOF_DIR)/$$job/run.txt; \
+	  test $$code = 0 || status=1; \
+	done; \
+	exit $$status
