@@ -70,6 +70,23 @@ scheme = "static"
 from = ["test_mode"]
 reason = "held low in functional use and high through scan test"
 
+# Redundancy
+[[mutants.keep]]
+module = "fec_voted_register"
+reason = "its function is redundancy that no port shows: the upset bench flips each copy and checks that all three agree again within one cycle"
+
+[[mutants.keep]]
+module = "fec_reset_sync"
+reason = "three synchronizers and their vote: a fault in one copy shows at no port, and the upset bench flips each stage of each copy and checks that the voted reset never moves"
+
+[[mutants.keep]]
+module = "fec_sync_3ff"
+reason = "three synchronizers of the copies of a handshake toggle and their vote: a fault in one copy shows at no port, and the upset bench flips each stage of each copy and checks that the vote never moves"
+
+[[mutants.keep]]
+module = "fec_sync_2ff"
+reason = "three synchronizers of one reset's copies and their vote: a fault in one copy shows at no port, and the upset bench flips each stage of each copy and checks that the vote never moves"
+
 # Inputs that the register map ignores
 [[allow]]
 what = "unread_input"
