@@ -8,7 +8,7 @@ LAYOUT_PLACED_DEF ?= build/flow/results/sky130hd/fec_decoder/base/3_place.def
 
 include tools/tools.mk
 
-.PHONY: grade synth synth-units equivalence
+.PHONY: grade synth synth-units equivalence revision-ties
 
 # Long-life grade
 grade: build/grade/derates.sdc
@@ -22,6 +22,13 @@ synth: build/synth/fec_decoder.synth.v
 build/synth/fec_decoder.synth.v: $(RTL_FILES) constraints/func.sdc constraints/common.sdc \
                                  build/grade/derates.sdc tools/synth.tcl
 	$(SYNTHESIZE) fec_decoder build/synth $(THREADS) $(RTL_FILES)
+
+# Revision ties of ID in the synthesized netlist: each of the eight cells is
+# there by name and its bit's output reaches that bit's read-data register.
+REVISION = 12
+
+revision-ties: build/synth/fec_decoder.synth.v scripts/check_revision_ties.py
+	$(PYTHON) scripts/check_revision_ties.py --netlist $< --liberty $(SLOW_LIB) --revision $(REVISION)
 
 # Units that take the number of engines get the top's.
 UNIT_PARAMETERS_fec_apb_registers = ENGINES=$(ENGINES)
