@@ -20,3 +20,7 @@ export ECO_ROUTE_HOOK = $(CURDIR)/tools/hooks/eco_route.tcl
 # The layer ranges of the upset ECO's routes, sourced by flow/upset_eco.tcl and,
 # in its repair sessions, by flow/eco.tcl in place of TRUNK_LAYER_HOOK
 export UPSET_LAYER_HOOK = $(CURDIR)/tools/hooks/upset_layers.tcl
+
+# The router's own options for the touched nets of a metal-only ECO, sourced
+# by flow/metal_eco_route.tcl
+export METAL_ECO_ROUTE_HOOK = $(CURDIR)/tools/hooks/metal_eco_route.tcl
