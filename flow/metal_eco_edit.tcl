@@ -9,6 +9,7 @@ file mkdir $out
 read_db $::env(METAL_ECO_DB_IN)
 set block [ord::get_db_block]
 set ::touched {}
+set ::lifted {}
 
 proc eco_pin {instance pin} {
   set inst [$::block findInst $instance]
@@ -23,6 +24,16 @@ proc eco_pin {instance pin} {
     utl::error FLW 982 "$instance/$pin is a supply pin"
   }
   return $iterm
+}
+
+# Revision ties and spares are dont_touch in the database, which refuses any
+# change to their connections: the mark is lifted for the edit and set again
+# after all edits.
+proc lift {object} {
+  if {$object ne "NULL" && [$object isDoNotTouch] && $object ni $::lifted} {
+    $object setDoNotTouch 0
+    lappend ::lifted $object
+  }
 }
 
 proc touch {net} {
@@ -43,6 +54,8 @@ proc move_pin {instance from to} {
   if {[$new getNet] ne "NULL"} {
     utl::error FLW 984 "$instance/$to is on [[$new getNet] getName], not open"
   }
+  lift [$old getInst]
+  lift $net
   $old disconnect
   $new connect $net
   touch $net
@@ -58,6 +71,9 @@ proc connect_pin {instance pin name} {
     utl::error FLW 985 "the database has no net $name"
   }
   set old [$iterm getNet]
+  lift [$iterm getInst]
+  lift $old
+  lift $net
   if {$old ne "NULL"} {
     $iterm disconnect
     touch $old
@@ -73,6 +89,8 @@ proc disconnect_pin {instance pin} {
   if {$net eq "NULL"} {
     utl::error FLW 986 "$instance/$pin is open already"
   }
+  lift [$iterm getInst]
+  lift $net
   $iterm disconnect
   touch $net
   puts "metal_eco: $instance/$pin off [$net getName]"
@@ -86,6 +104,10 @@ if {[llength $::touched] == 0} {
 }
 if {[llength [$block getInsts]] != $cells} {
   utl::error FLW 988 "the edits added or removed cells"
+}
+foreach object $::lifted {
+  $object setDoNotTouch 1
+  puts "metal_eco: dont_touch lifted for the edit and set again on [$object getName]"
 }
 
 # Each touched net keeps exactly one driver
