@@ -83,6 +83,15 @@ proc connect_pin {instance pin name} {
   puts "metal_eco: $instance/$pin to $name"
 }
 
+# A new net, for a spare's output say
+proc new_net {name} {
+  if {[$::block findNet $name] ne "NULL"} {
+    utl::error FLW 979 "net $name exists already"
+  }
+  touch [odb::dbNet_create $::block $name]
+  puts "metal_eco: new net $name"
+}
+
 proc disconnect_pin {instance pin} {
   set iterm [eco_pin $instance $pin]
   set net [$iterm getNet]

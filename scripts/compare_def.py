@@ -186,11 +186,11 @@ def main():
     vias = via_layers(args.lef, start.get("VIAS", (0, {}))[1])
     before = start["NETS"][1]
     after = final["NETS"][1]
-    missing = [name for name in args.nets if name not in before or name not in after]
+    missing = [name for name in args.nets if name not in after]
     if missing:
-        faults.append("NETS: named nets missing from a file: %s" % " ".join(missing))
+        faults.append("NETS: named nets missing from the final DEF: %s" % " ".join(missing))
     removed = [name for name in before if name not in after]
-    added = [name for name in after if name not in before]
+    added = [name for name in after if name not in before and name not in args.nets]
     if removed or added:
         faults.append("NETS: %d removed, %d added: %s" % (len(removed), len(added),
                                                             " ".join((removed + added)[:args.show])))
@@ -204,9 +204,11 @@ def main():
     for name in args.nets:
         if name in missing:
             continue
-        old_pins, old_wiring = split_net(before[name])
+        old_pins, old_wiring = split_net(before.get(name, []))
         new_pins, new_wiring = split_net(after[name])
-        if before[name] == after[name]:
+        if name not in before:
+            print("%s: new net" % name)
+        elif before[name] == after[name]:
             faults.append("%s: named, but unchanged" % name)
             continue
         gone = sorted(set(old_pins) - set(new_pins))
