@@ -56,11 +56,11 @@ REHEARSAL_LAYOUT = $(ROUTE_BUILD)/results/sky130hd/fec_decoder/$(REHEARSAL_VARIA
 REHEARSAL_WORK = $(REHEARSAL_BUILD)/work
 REHEARSAL_CHECKS = $(REHEARSAL_BUILD)/checks
 REHEARSAL_FLOW = $(ROUTE_FLOW) FLOW_VARIANT=$(REHEARSAL_VARIANT)
-# The revision ties' nets stay on met1 and met2 next to their cells; every
-# layer above them is frozen, met3 with the vias on each side of it.
+# The rewired nets are routed on met1 and met2 (with li1 and the vias
+# between them at the pins); every layer above is frozen, met3 with the vias
+# on each side of it. Change both together with the configuration's layers.
 REHEARSAL_LAYERS ?= met1-met2
 REHEARSAL_FROZEN_LAYERS ?= via2 met3 via3 met4 via4 met5
-export REHEARSAL_LAYERS
 
 METAL_ECO_SESSION = METAL_ECO_WORK=$(REHEARSAL_WORK) FLOW_DIR=$(CURDIR)/flow \
   METAL_ECO_LEFS='$(TECH_LEFS)' METAL_ECO_LAYERS=$(REHEARSAL_LAYERS) METAL_ECO_ROUTE_HOOK=$(METAL_ECO_ROUTE_HOOK)
@@ -85,7 +85,7 @@ $(REHEARSAL_LAYOUT)/6_1_fill.odb: $(REHEARSAL_START)/6_final.odb $(REHEARSAL_STA
 	rm -rf $(REHEARSAL_WORK)
 	mkdir -p $(REHEARSAL_WORK) $(REHEARSAL_LAYOUT)
 	cp $(REHEARSAL_START)/6_final.def $(REHEARSAL_WORK)/start.def
-	$(call metal_eco_session,edit,METAL_ECO_DB_IN=$(REHEARSAL_START)/6_final.odb METAL_ECO_EDITS=$(CURDIR)/$(REHEARSAL_EDITS))
+	$(call metal_eco_session,edit,METAL_ECO_DB_IN=$(REHEARSAL_START)/6_final.odb METAL_ECO_EDITS=$(abspath $(REHEARSAL_EDITS)))
 	$(call metal_eco_session,route)
 	$(call metal_eco_session,join,METAL_ECO_DB_OUT=$@)
 	grep -h "^metal_eco:" $(REHEARSAL_WORK)/edit.log $(REHEARSAL_WORK)/route.log $(REHEARSAL_WORK)/join.log
