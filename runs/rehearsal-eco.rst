@@ -60,8 +60,8 @@ The rehearsal on release 1.2
 ============================
 
 Not run yet. Release 1.2's routed database did not exist at the commit that added
-the rehearsal, so the rows below are empty until the lead's run of ``make
-rehearsal-signoff`` fills them, with its commit.
+the rehearsal, so the rows below stay empty until a run of ``make rehearsal-signoff``
+on it fills them, with its commit.
 
 =============================================  ==========
 figure                                         1.2 run
