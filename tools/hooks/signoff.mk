@@ -21,3 +21,6 @@ GATE_SIMULATOR = poppy sim -nospecify --timescale 1ns/1ps -f {filelist} --top {t
 # flow/eco.tcl
 export ECO_ROUTE_HOOK = $(CURDIR)/tools/hooks/eco_route.tcl
 
+# The router's own options for the touched nets of a metal-only ECO, sourced
+# by flow/metal_eco_route.tcl
+export METAL_ECO_ROUTE_HOOK = $(CURDIR)/tools/hooks/metal_eco_route.tcl
