@@ -14,6 +14,7 @@ include Makefile.units.mk
 include Makefile.upset.mk
 include Makefile.releases.mk
 include Makefile.correlation.mk
+include Makefile.rehearsal.mk
 
 # The layout names its inputs by absolute path
 $(CURDIR)/build/synth/fec_decoder.synth.v: build/synth/fec_decoder.synth.v ;
