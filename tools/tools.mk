@@ -83,7 +83,7 @@ rtl-equivalence-1.1: release-1.2-copy-synth release-1.1-rtl tools/equivalence_re
 	status=0; \
 	for job in $(RELEASE_EQUIVALENCE_JOBS); do \
 	  code=0; (cd $(RELEASE_EQUIVALENCE_DIR)/$$job && eqcheck --config job.yaml > run.txt 2>&1) || code=$$?; \
-	  echo "rtl-equivalence-1.1: $$job, revision 0x$(EQUIVALENCE_REVISION): eqcheck exit $$code"; \
+	  echo "rtl-equivalence-1.1: $$job, revision 0x$(EQUIVALENCE_REVISION): exit $$code"; \
 	  tail -4 $(RELEASE_EQUIVALENCE_DIR)/$$job/run.txt; \
 	  test $$code = 0 || status=1; \
 	done; \
@@ -115,7 +115,7 @@ mutant-proof: mutant-copy-synth tools/equivalence_mutant.yaml
 	status=0; \
 	for job in $(MUTANT_PROOF_JOBS); do \
 	  code=0; (cd $(MUTANT_PROOF_DIR)/$$job && eqcheck --config job.yaml > run.txt 2>&1) || code=$$?; \
-	  echo "mutant-proof: mutant $(MUTANT) of $(MUTANT_UNIT) against the $$job RTL: eqcheck exit $$code"; \
+	  echo "mutant-proof: mutant $(MUTANT) of $(MUTANT_UNIT) against the $$job RTL: exit $$code"; \
 	  tail -2 $(MUTANT_PROOF_DIR)/$$job/run.txt; \
 	  test $$code = 0 || status=1; \
 	done; \
