@@ -31,7 +31,7 @@ every use of the block in the decoder. The clock is ``clk`` and the reset ``rst_
 held for 4 ticks.
 
 ======  ===========  ==============  ================================
-mutant  reference    verdict         first difference
+mutant  reference    result          first difference
 ======  ===========  ==============  ================================
 10      unchanged    EQUIVALENT      none (58 output bits, 1.2 s)
 10      mutated      EQUIVALENT      none (58 output bits, 0.4 s)
@@ -39,20 +39,18 @@ mutant  reference    verdict         first difference
 10v     mutated      EQUIVALENT      none
 ======  ===========  ==============  ================================
 
-Lines from the runs::
+Lines from the runs (the checker's own closing lines are kept in
+``tools/logs/mutant-proof-10.txt``)::
 
-    mutant-proof: mutant 10 of fec_apb_registers against the unchanged RTL: eqcheck exit 0
-    [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of
-      mode replace, with registers free (not paired one to one), assuming the run starts
-      from a reset, 4 ticks of clk: rst_n=0; the golden powers up in whatever state serves;
-      coarse_cells: true (...); the control rule is a best-effort guard, no clock-crossing
-      sign-off
-    mutant-proof: mutant 10 of fec_apb_registers against the mutant RTL: eqcheck exit 0
+    mutant-proof: mutant 10 of fec_apb_registers against the unchanged RTL: exit 0
+    mutant-proof: mutant 10 of fec_apb_registers against the mutant RTL: exit 0
+    mutant-proof: mutant 10v of fec_apb_registers against the unchanged RTL: exit 1
+    mutant-proof: mutant 10v of fec_apb_registers against the mutant RTL: exit 0
 
-    mutant-proof: mutant 10v of fec_apb_registers against the unchanged RTL: eqcheck exit 1
-    [eqcheck] diagnosis: suspect: _339_ (sky130_fd_sc_hd__or2_2) net _159_, should be the
-      golden's next_line_wait; a change here can mend all
-    [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
+Exit 0 is a proof of equality from reset (every power-up of the netlist acts as one
+of the reference, with the clock ``clk`` and ``rst_n`` held low for 4 ticks), 1 a
+difference with a trace, 2 no answer. For 10v the difference is on ``apb_pready``, 16
+cycles from reset, and the checker points at the logic of ``next_line_wait``.
 
 Mutant 10v holds ``line_wait`` at 1 in the same branch, which the outputs do show. It
 is the bad input on which the proof must fail, and it fails.
