@@ -51,6 +51,36 @@ SCAN_TWIN = {
 }
 
 
+# Spare cells
+# Kinds of spare, their masters and the kit of each kind of cluster. Every
+# cluster also gets one conb_1 that ties its inputs and gives an ECO its
+# constants.
+SPARE_MASTER = {
+    "sdfrtp": "sky130_fd_sc_hd__sdfrtp_1", "sdfxtp": "sky130_fd_sc_hd__sdfxtp_1",
+    "sdfstp": "sky130_fd_sc_hd__sdfstp_1", "sdlclkp": "sky130_fd_sc_hd__sdlclkp_4",
+    "nand2": "sky130_fd_sc_hd__nand2_2", "nor2": "sky130_fd_sc_hd__nor2_2",
+    "inv": "sky130_fd_sc_hd__inv_2", "mux2": "sky130_fd_sc_hd__mux2_2",
+    "a21oi": "sky130_fd_sc_hd__a21oi_2", "o21ai": "sky130_fd_sc_hd__o21ai_2",
+    "xor2": "sky130_fd_sc_hd__xor2_1", "buf": "sky130_fd_sc_hd__buf_4",
+    "tie": "sky130_fd_sc_hd__conb_1",
+}
+LOGIC_KIT = [("sdfrtp", 2), ("sdfxtp", 1), ("nand2", 2), ("nor2", 2), ("inv", 2),
+             ("mux2", 1), ("a21oi", 1), ("o21ai", 1), ("xor2", 1), ("buf", 1)]
+SPARE_KITS = {
+    "logic": LOGIC_KIT,
+    "control": [("sdfrtp", 3), ("sdfstp", 1), ("sdfxtp", 1), ("sdlclkp", 1)] + LOGIC_KIT[2:],
+    # The APB side has no clock gates; a new register there takes a mux.
+    "register": [("sdfrtp", 3), ("sdfstp", 1), ("sdfxtp", 1), ("nand2", 2), ("nor2", 2),
+                 ("inv", 2), ("mux2", 2), ("a21oi", 1), ("o21ai", 1), ("xor2", 1), ("buf", 1)],
+    "face": [("sdfrtp", 1), ("sdfxtp", 1), ("nand2", 1), ("nor2", 1), ("inv", 1), ("mux2", 1)],
+}
+# Clusters in a channel stand beside its axis, off the clock taps there.
+CHANNEL_OFFSET = 30.0
+LINE_REGISTER_OFFSET = 60.0
+ENGINE_CLUSTERS = 6
+ENGINE_CONTROL = 2
+
+
 def snap(value, step):
     return round(round(value / step) * step, 3)
 
@@ -194,6 +224,80 @@ def tcl_value(value):
     return str(value)
 
 
+def spare_cluster(unit, index, kit, clock, x, y):
+    cells = []
+    for kind, count in SPARE_KITS[kit]:
+        for k in range(count):
+            cells.append(["spare_%s_%d_%s_%d" % (unit, index, kind, k), SPARE_MASTER[kind]])
+    cells.append(["spare_%s_%d_tie" % (unit, index), SPARE_MASTER["tie"]])
+    return {"name": "%s_%d" % (unit, index), "unit": unit, "kit": kit, "clock": clock,
+            "site": [round(x, 2), round(y, 2)], "cells": cells}
+
+
+def plan_spares(core, column_x, bank_y, macro_width, macro_height, die_width, engines):
+    """Spare clusters by unit, at sites taken from the floorplan plan.
+
+    Each engine owns the band from the middle of the channel west of its
+    column to the middle of the channel east of it; its control clusters
+    stand at the west end, beside port 0. The register block takes the
+    south half of the channel nearest the middle of the die, by the APB pins,
+    and each half channel has clusters for the logic along the SRAM faces.
+    """
+    channel_low = [core[0]] + [x + macro_width for x in column_x]
+    channel_high = column_x + [core[2]]
+    axis = [(low + high) / 2 for low, high in zip(channel_low, channel_high)]
+    nearest = min(abs(a - die_width / 2) for a in axis)
+    middle = min(c for c, a in enumerate(axis) if abs(a - die_width / 2) <= nearest + 5)
+    north_y, south_y = bank_y
+    band_low, band_high = south_y + macro_height, north_y
+
+    # Two rows in the band, a quarter of its height inside it, clear of the
+    # spine's lanes and rib buffers along its middle
+    quarter = (band_high - band_low) / 4
+    rows = [band_low + quarter, band_high - quarter]
+
+    counters = {}
+    clusters = []
+
+    def add(unit, kit, clock, x, y):
+        index = counters.get(unit, 0)
+        counters[unit] = index + 1
+        clusters.append(spare_cluster(unit, index, kit, clock, x, y))
+
+    add("input", "control", "clk_line", axis[0] - 60, rows[0])
+    add("input", "logic", "clk_line", axis[0] - 60, rows[1])
+    for engine in range(engines):
+        west, east = axis[engine] + 40, axis[engine + 1] - 100
+        step = (east - west) / (ENGINE_CLUSTERS - 1)
+        for j in range(ENGINE_CLUSTERS):
+            kit = "control" if j < ENGINE_CONTROL else "logic"
+            add("engine%d" % engine, kit, "clk_line", west + j * step, rows[j % 2])
+    west, east = axis[engines] + 40, axis[engines + 1] - 100
+    for j in range(3):
+        add("delay_lines", "logic", "clk_line", west + j * (east - west) / 2, rows[j % 2])
+    add("output", "logic", "clk_line", axis[engines + 1] + 40, rows[1])
+
+    # Register block: the APB side on the axis from the APB pins to the
+    # middle of the south half, the line side east of it and further north.
+    # The clusters stand further apart than the copies of a triplicated bit
+    # must.
+    for fraction in (1 / 6, 1 / 3, 1 / 2):
+        add("registers", "register", "clk_apb", axis[middle],
+            core[1] + fraction * (band_low - core[1]))
+    for fraction in (1 / 3, 2 / 3):
+        add("line_registers", "control", "clk_line", axis[middle] + LINE_REGISTER_OFFSET,
+            core[1] + fraction * (band_low - core[1]))
+
+    # SRAM faces: three clusters up each half channel, either side of the
+    # axis in turn, named after the column whose port 0 the channel faces
+    for channel, x in enumerate(axis):
+        unit = "engine%d" % channel if channel < engines else "delay_lines"
+        for bank in bank_y:
+            for side, fraction in ((-1, 1 / 6), (1, 1 / 2), (-1, 5 / 6)):
+                add(unit, "face", "clk_line", x + side * CHANNEL_OFFSET, bank + fraction * macro_height)
+    return clusters
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
@@ -230,6 +334,16 @@ def main():
     column_x, channel = place_columns(plan["core"], columns, macro_width)
     bank_y, met5_offset, met5_gap = place_banks(plan["core"], macro_height)
 
+    spares = plan_spares(plan["core"], column_x, bank_y, macro_width, macro_height,
+                         plan["die"][2], engines)
+    spare_cells = [cell for cluster in spares for cell in cluster["cells"]]
+    missing = sorted({master for _, master in spare_cells} - set(sizes))
+    if missing:
+        sys.exit("floorplan: no LEF size for spare %s" % ", ".join(missing))
+    spare_area = sum(sizes[master][0] * sizes[master][1] for _, master in spare_cells)
+    core = plan["core"]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+
     plan.update({
         "engines": engines,
         "macro_count": len(macros),
@@ -239,6 +353,10 @@ def main():
         "cell_area_um2": round(cell_area, 1),
         "scan_flops": flops,
         "macro_area_um2": round(macro_area, 1),
+        "netlist_cells": sum(count for master, count in counts.items() if master != SRAM),
+        "spare_cells": len(spare_cells),
+        "spare_area_um2": round(spare_area, 1),
+        "utilization_with_spares": round((cell_area + macro_area + spare_area) / core_area, 4),
         "column_x": column_x,
         "channel_um": channel,
         "bank_y": bank_y,
@@ -249,6 +367,7 @@ def main():
         "met4": {"width": MET4_WIDTH, "pitch": MET4_PITCH, "offset": MET4_PITCH / 4},
         "met5": {"width": MET5_WIDTH, "pitch": MET5_PITCH, "offset": met5_offset,
                  "bar_clearance": round(met5_gap, 3)},
+        "spares": spares,
     })
     with open(args.json, "w") as out:
         json.dump(plan, out, indent=2)
@@ -265,6 +384,9 @@ def main():
         out.write("export CORE_AREA = %s\n" % " ".join("%.3f" % v for v in core))
     print("floorplan: %d engines, die %.2f x %.2f um, core utilization %.1f%%, channels %.1f um"
           % (engines, die[2], die[3], 100 * plan["utilization"], channel))
+    print("floorplan: %d spare cells in %d clusters (%.2f%% of %d cells), %.1f%% with spares"
+          % (len(spare_cells), len(spares), 100 * len(spare_cells) / plan["netlist_cells"],
+             plan["netlist_cells"], 100 * plan["utilization_with_spares"]))
 
 
 if __name__ == "__main__":
