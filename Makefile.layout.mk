@@ -59,7 +59,7 @@ layout-floorplan: $(LAYOUT_BUILD)/floorplan.json $(SRAM_VIEWS) $(LAYOUT_SDC)
 	$(call layout_stage,2_2_floorplan_macro,$(LAYOUT_RESULTS)/2_1_floorplan.odb $(LAYOUT_BUILD)/floorplan.tcl \
 	  flow/macros.tcl flow/check_macros.tcl flow/pins_and_regions.tcl,do-2_2_floorplan_macro)
 	$(call layout_stage,2_3_floorplan_tapcell,$(LAYOUT_RESULTS)/2_2_floorplan_macro.odb $(LAYOUT_BUILD)/floorplan.tcl \
-	  flow/tapcell.tcl flow/place_sram_drivers.tcl,do-2_3_floorplan_tapcell)
+	  flow/tapcell.tcl flow/post_tapcell.tcl flow/place_sram_drivers.tcl flow/spares.tcl,do-2_3_floorplan_tapcell)
 	$(call layout_stage,2_4_floorplan_pdn,$(LAYOUT_RESULTS)/2_3_floorplan_tapcell.odb $(LAYOUT_BUILD)/floorplan.tcl \
 	  flow/pdn.tcl flow/check_supplies.tcl,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
 

@@ -48,7 +48,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins_and_regions.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
-export POST_TAPCELL_TCL = $(FLOW_DIR)/place_sram_drivers.tcl
+export POST_TAPCELL_TCL = $(FLOW_DIR)/post_tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/check_supplies.tcl
 

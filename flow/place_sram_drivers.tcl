@@ -124,5 +124,3 @@ foreach group [$block getGroups] {
   }
 }
 puts "place_sram_drivers: $placed inverters fixed beside their pins"
-
-source $::env(FLOW_DIR)/save_stage.tcl
