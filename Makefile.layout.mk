@@ -55,7 +55,7 @@ layout-floorplan: $(LAYOUT_BUILD)/floorplan.json $(SRAM_VIEWS) $(LAYOUT_SDC)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_constraints.tcl
 	$(call layout_stage,1_synth,$(SYNTH_NETLIST),do-1_synth)
 	$(call layout_stage,2_1_floorplan,$(LAYOUT_RESULTS)/1_synth.odb \
-	  flow/post_floorplan.tcl flow/scan_swap.tcl flow/sram_drivers.tcl,do-2_1_floorplan)
+	  flow/revision_ties.tcl flow/post_floorplan.tcl flow/scan_swap.tcl flow/sram_drivers.tcl,do-2_1_floorplan)
 	$(call layout_stage,2_2_floorplan_macro,$(LAYOUT_RESULTS)/2_1_floorplan.odb $(LAYOUT_BUILD)/floorplan.tcl \
 	  flow/macros.tcl flow/check_macros.tcl flow/pins_and_regions.tcl,do-2_2_floorplan_macro)
 	$(call layout_stage,2_3_floorplan_tapcell,$(LAYOUT_RESULTS)/2_2_floorplan_macro.odb $(LAYOUT_BUILD)/floorplan.tcl \

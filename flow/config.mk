@@ -43,6 +43,7 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/read_constraints.tcl
 # Floorplan
 include $(LAYOUT_BUILD)/floorplan.mk
 export FLOORPLAN_TCL = $(LAYOUT_BUILD)/floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/revision_ties.tcl
 export POST_SYNTH_TCL = $(FLOW_DIR)/save_stage.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
