@@ -36,7 +36,11 @@ $(PYTHON) flow/stage.py --name $(1) --stamps $(LAYOUT_BUILD)/stamps \
   -- $(ORFS) $(3)
 endef
 
-.PHONY: layout layout-floorplan layout-place layout-reports layout-check layout-picture
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --floorplan $(LAYOUT_BUILD)/floorplan.json \
+                  --config flow/config.mk --lef $(LAYOUT_LEFS)
+NEGATIVE = $(LAYOUT_BUILD)/negative
+
+.PHONY: layout layout-floorplan layout-place layout-reports layout-check layout-check-negative layout-picture
 
 layout: layout-place layout-reports layout-check layout-picture
 
@@ -78,8 +82,23 @@ layout-reports: layout-place
 	cat $(LAYOUT_REPORTS)/utilization.rpt
 
 layout-check: layout-place
-	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_PLACED_DEF) \
-	  --floorplan $(LAYOUT_BUILD)/floorplan.json --config flow/config.mk --lef $(LAYOUT_LEFS)
+	$(FLOORPLAN_CHECK) --def $(LAYOUT_PLACED_DEF)
+
+# The floorplan check must fail on the placed DEF with a revision tie replaced,
+# as the tie repair would replace it, and with one spare gone and another's
+# input untied, where it passes both on the DEF itself.
+layout-check-negative: layout-place
+	mkdir -p $(NEGATIVE)
+	$(FLOORPLAN_CHECK) --def $(LAYOUT_PLACED_DEF) > $(NEGATIVE)/placed.txt || true
+	grep -q '^PASS revision' $(NEGATIVE)/placed.txt && grep -q '^PASS spares' $(NEGATIVE)/placed.txt
+	sed -e 's/u_registers\.u_revision_tie_3 /u_registers.revision_tie_3_replaced /' \
+	  $(LAYOUT_PLACED_DEF) > $(NEGATIVE)/revision.def
+	! $(FLOORPLAN_CHECK) --def $(NEGATIVE)/revision.def > $(NEGATIVE)/revision.txt
+	grep -A2 '^FAIL revision' $(NEGATIVE)/revision.txt
+	sed -e '/^ *- spare_registers_0_mux2_0 /d' -e 's/ ( spare_engine1_0_nand2_0 A )//' \
+	  $(LAYOUT_PLACED_DEF) > $(NEGATIVE)/spares.def
+	! $(FLOORPLAN_CHECK) --def $(NEGATIVE)/spares.def > $(NEGATIVE)/spares.txt
+	grep -A3 '^FAIL spares' $(NEGATIVE)/spares.txt
 
 layout-picture: layout-place
 	$(PYTHON) scripts/layout_picture.py --def $(LAYOUT_PLACED_DEF) \

@@ -178,7 +178,15 @@ $(foreach corner,$(CORNER_NAMES),$(eval $(call derate_compare,$(corner))))
 
 # Own checks of the layout
 route-checks: $(ROUTE_CHECKS)/trunks.txt $(ROUTE_CHECKS)/clocks.txt $(ROUTE_CHECKS)/scan_shift.txt \
-              $(ROUTE_CHECKS)/four_state.txt
+              $(ROUTE_CHECKS)/four_state.txt $(ROUTE_CHECKS)/floorplan.txt
+
+# Spares and revision ties on the final layout, utilization before fill
+REVISION ?=
+$(ROUTE_CHECKS)/floorplan.txt: $(ROUTED)/6_final.def scripts/check_floorplan.py
+	mkdir -p $(@D)
+	$(FLOORPLAN_CHECK) --final --def $< $(if $(REVISION),--revision $(REVISION)) > $@.part || (cat $@.part; false)
+	mv $@.part $@
+	cat $@
 
 $(ROUTE_CHECKS)/trunks.txt: $(ROUTED)/6_final.def scripts/trunk_report.py
 	mkdir -p $(@D)

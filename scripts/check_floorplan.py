@@ -34,8 +34,16 @@ PLAIN_FLOP = re.compile(r"^sky130_fd_sc_hd__(e)?df\w+_\d+$")
 CLOCK_GATE = re.compile(r"^sky130_fd_sc_hd__s?dlclkp_\d+$")
 # Delay cells pass a signal on too: hold repair and clock balancing add them
 # after placement, and the routed design is checked with the same rules.
-BUFFER = re.compile(r"^sky130_fd_sc_hd__((clk)?buf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$")
+BUFFER = re.compile(r"^sky130_fd_sc_hd__((clk)?buf|bufbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$")
 INVERTER = re.compile(r"^sky130_fd_sc_hd__(clkinv|inv|bufinv)_\d+$")
+FILL = re.compile(r"^sky130_fd_sc_hd__(fill|decap|fakediode)_\d+$")
+TIE = "sky130_fd_sc_hd__conb_1"
+# A spare cluster may stand this far from its planned site, and every
+# register must have flip-flops of its own clock this near.
+SPARE_DRIFT = 40.0
+SPARE_REACH = 250.0
+REVISION_TIE = "u_registers.u_revision_tie_%d"
+REVISION_BITS = 8
 
 
 class Lef:
@@ -212,6 +220,11 @@ def main():
     parser.add_argument("--floorplan", required=True, help="floorplan.json of the flow")
     parser.add_argument("--config", required=True, help="flow/config.mk")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--final", action="store_true",
+                        help="the routed DEF: no ceiling on the utilization after placement")
+    parser.add_argument("--revision", type=lambda text: int(text, 0),
+                        help="the value that the revision ties must give")
+    parser.add_argument("--used", help="spares that an ECO has put to use, one name a line")
     args = parser.parse_args()
 
     lef = Lef(args.lef)
@@ -257,12 +270,19 @@ def main():
     planned = (plan["cell_area_um2"] + plan["macro_area_um2"]) / core_area
     if abs(planned - UTILIZATION) > 0.005:
         faults.append("netlist with scan fills %.2f%% of the core, not %.0f%%" % (100 * planned, 100 * UTILIZATION))
-    placed_area = sum(master_area(lef, c["master"]) for c in design.components.values())
+    spare_names = {cell[0] for cluster in plan.get("spares", []) for cell in cluster["cells"]}
+    counted = {n: c for n, c in design.components.items()
+               if not FILL.match(c["master"]) and "SPACER" not in lef.masters[c["master"]]["class"]}
+    placed_area = sum(master_area(lef, c["master"]) for c in counted.values())
+    spare_area = sum(master_area(lef, c["master"]) for n, c in counted.items() if n in spare_names)
     placed = placed_area / core_area
-    if placed > PLACED_UTILIZATION_CEILING:
+    without_spares = (placed_area - spare_area) / core_area
+    if placed > PLACED_UTILIZATION_CEILING and not args.final:
         faults.append("placed design fills %.2f%% of the core, over %.0f%%" % (100 * placed, 100 * PLACED_UTILIZATION_CEILING))
-    check.report("utilization", faults, "die %.1f x %.1f um, netlist with scan %.2f%%, placed %.2f%% (taps included)"
-                 % (die_width, die_height, 100 * planned, 100 * placed))
+    check.report("utilization", faults, "die %.1f x %.1f um, netlist with scan %.2f%% (%.2f%% with spares),"
+                 " %s %.2f%% with spares and %.2f%% without (taps included, fill left out)"
+                 % (die_width, die_height, 100 * planned, 100 * (planned + plan.get("spare_area_um2", 0) / core_area),
+                    "final" if args.final else "placed", 100 * placed, 100 * without_spares))
 
     # Macros: count, orientation, columns, banks, gcell rule, port faces
     faults = []
@@ -596,6 +616,117 @@ def main():
             faults.append("%s: %.0f%% of its %d named cells lie between %.0f and %.0f um"
                           % (unit, 100 * share, len(members), west, east))
     check.report("units", faults, ", ".join(shares))
+
+    # Spare cells: every planned one in place, inputs tied, outputs unloaded
+    # A spare flip-flop is on a scan chain, so its output may feed the next
+    # scan input. Its clock and scan enable are those of any register.
+    faults = []
+    used = set(open(args.used).read().split()) if args.used else set()
+    unknown = sorted(used - spare_names)
+    if unknown:
+        faults.append("%s is used but no planned spare" % unknown[0])
+    centres = []
+    kinds = defaultdict(int)
+    worst_drift = 0.0
+    for cluster in plan.get("spares", []):
+        tie_name = "spare_%s_tie" % cluster["name"]
+        members = {name for name, _ in cluster["cells"]}
+        xs, ys = [], []
+        for name, master in cluster["cells"]:
+            component = design.components.get(name)
+            if component is None:
+                faults.append("%s is missing" % name)
+                continue
+            if component["master"] != master:
+                faults.append("%s is a %s, not a %s" % (name, component["master"], master))
+                continue
+            kinds[master.replace("sky130_fd_sc_hd__", "")] += 1
+            if not component["placed"]:
+                faults.append("%s is not placed" % name)
+                continue
+            x0, y0, x1, y1 = box(component)
+            xs.append((x0 + x1) / 2)
+            ys.append((y0 + y1) / 2)
+            pins = lef.masters[master]["pins"]
+            if name in used:
+                continue
+            if name == tie_name:
+                for pin in ("HI", "LO"):
+                    strangers = sorted({i for i, p in loads.get(pin_net.get((name, pin)), []) if i not in members | used})
+                    if strangers:
+                        faults.append("%s/%s drives %s outside its cluster" % (name, pin, strangers[0]))
+                continue
+            for pin, shape in pins.items():
+                if shape["use"] in ("POWER", "GROUND"):
+                    continue
+                net = pin_net.get((name, pin))
+                if shape["direction"] == "OUTPUT":
+                    reached = fanout(net) if net else []
+                    extra = [(i, p) for i, p, _ in reached
+                             if not (p == "SCD" and i in flops) and not (i == "PIN" and p.startswith("scan_out["))]
+                    if extra or (reached and not SCAN_TWIN.match(master)):
+                        faults.append("%s/%s drives %s/%s" % (name, pin, *(extra or [(reached[0][0], reached[0][1])])[0]))
+                elif pin in ("CLK", "SCD"):
+                    continue
+                elif pin == "SCE":
+                    if source(net) != ("PIN", "scan_en", False) if net else True:
+                        faults.append("%s/SCE does not come from scan_en" % name)
+                elif driver.get(net) != (tie_name, "HI" if pin in ("RESET_B", "SET_B") else "LO"):
+                    faults.append("%s/%s is not tied %s by %s" % (name, pin, "high" if pin in ("RESET_B", "SET_B") else "low", tie_name))
+            if "CLK" in pins and clock_root(name) != cluster["clock"]:
+                faults.append("%s is clocked by %s, not %s" % (name, clock_root(name), cluster["clock"]))
+        if xs:
+            cx, cy = sum(xs) / len(xs), sum(ys) / len(ys)
+            drift = abs(cx - cluster["site"][0]) + abs(cy - cluster["site"][1])
+            worst_drift = max(worst_drift, drift)
+            if drift > SPARE_DRIFT:
+                faults.append("cluster %s stands %.0f um from its site" % (cluster["name"], drift))
+            if any("sdf" in master for _, master in cluster["cells"]):
+                centres.append((cluster["name"], cluster["clock"], cx, cy))
+    if not plan.get("spares"):
+        faults.append("the floorplan plans no spare cells")
+
+    # Reach: flip-flops of the same clock near every register
+    reach = defaultdict(float)
+    farthest = {}
+    for name in sorted(flops - spare_names):
+        root = clock_root(name)
+        x0, y0, x1, y1 = box(cells[name])
+        near = [abs(cx - (x0 + x1) / 2) + abs(cy - (y0 + y1) / 2) for _, clock, cx, cy in centres if clock == root]
+        distance = min(near) if near else float("inf")
+        unit = name.split(".")[0]
+        if distance > reach[unit]:
+            reach[unit] = distance
+            farthest[unit] = name
+        if distance > SPARE_REACH:
+            faults.append("%s (%s) is %.0f um from spare flip-flops of its clock" % (name, root, distance))
+    check.report("spares", faults, "%d of %d planned in %d clusters (%s), %d in use, within %.0f um of their sites;"
+                 " farthest register from spare flip-flops of its clock %.0f um (%s)"
+                 % (sum(kinds.values()), len(spare_names), len(plan.get("spares", [])),
+                    ", ".join("%d %s" % (n, k) for k, n in sorted(kinds.items())), len(used), worst_drift,
+                    max(reach.values() or [0]), max(farthest.items(), key=lambda item: reach[item[0]])[1] if farthest else "none"))
+
+    # Revision ties: each named tie in place, driving one net of its own
+    faults = []
+    value = 0
+    for bit in range(REVISION_BITS):
+        name = REVISION_TIE % bit
+        component = design.components.get(name)
+        if component is None:
+            faults.append("%s is missing" % name)
+            continue
+        if component["master"] != TIE:
+            faults.append("%s is a %s, not a %s" % (name, component["master"], TIE))
+            continue
+        driven = [pin for pin in ("HI", "LO") if loads.get(pin_net.get((name, pin)))]
+        if len(driven) != 1:
+            faults.append("%s drives %d nets" % (name, len(driven)))
+            continue
+        value |= (driven[0] == "HI") << bit
+    if not faults and args.revision is not None and value != args.revision:
+        faults.append("the ties give revision 0x%02x, not 0x%02x" % (value, args.revision))
+    check.report("revision", faults, "%d named ties, one net each, revision 0x%02x" % (REVISION_BITS, value)
+                 if not faults else "%d named ties expected" % REVISION_BITS)
 
     if check.failures:
         print("check_floorplan: %d checks failed" % check.failures)
