@@ -6,6 +6,7 @@
     "rtl/fec_sync_2ff.sv",
     "rtl/fec_sync_3ff.sv",
     "rtl/fec_reset_sync.sv",
+    "rtl/fec_voted_register.sv",
     "rtl/fec_sram_2p.sv",
     "rtl/fec_pipe_delay.sv",
     "rtl/fec_syndrome.sv",
@@ -45,6 +46,7 @@
       "+test=nocorrect +test_mode=1",
       "+test=port0",
       "+test=port0_deadline",
+      "+test=port0_engines",
       "+test=reset_line +verilator+rand+reset+2 +verilator+seed+61",
       "+test=reset_apb +verilator+rand+reset+2 +verilator+seed+62",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+63",

@@ -1,14 +1,15 @@
 // APB3 slave and the APB end of the handshake to the line registers. APB
 // registers answer with no wait state. A line access holds the bus until the
 // acknowledge comes back, the line domain is seen in reset, or 256 cycles pass.
-// After any reset the CONTROL value is sent to the line domain again before a
-// line access may start.
+// After any reset, and every 256 cycles, the CONTROL value is sent to the line
+// domain again before a line access may start. The handshake state and the bus
+// answer are triplicated, and the request goes out as three copies.
 module fec_apb_registers #(
   parameter int ENGINES = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        line_reset_n,
+  input  logic [2:0]  line_reset_copy_n,
   /* verilator lint_off UNUSEDSIGNAL */
   // Address bits 1:0 and data bits above the register fields are ignored.
   input  logic [11:0] apb_paddr,
@@ -20,11 +21,9 @@ module fec_apb_registers #(
   output logic [31:0] apb_prdata,
   output logic        apb_pready,
   output logic        apb_pslverr,
-  output logic        request,
-  output logic [3:0]  request_address,
-  output logic        request_write,
-  output logic [1:0]  request_data,
-  input  logic        acknowledge,
+  output logic [2:0]  request,
+  output logic [20:0] request_fields,
+  input  logic [2:0]  acknowledge,
   input  logic [31:0] hold_data
 );
 
@@ -38,6 +37,7 @@ module fec_apb_registers #(
   localparam logic [9:0]  ADDRESS_ERROR = 10'd12;
   localparam logic [9:0]  ADDRESS_CONFIG = 10'd13;
   localparam logic [7:0]  TIMEOUT_CYCLES = 8'd255;
+  localparam logic [7:0]  REFRESH_CYCLES = 8'd255;
 
   // Synchronizers
   logic acknowledge_sync;
@@ -57,7 +57,7 @@ module fec_apb_registers #(
   ) u_line_reset_sync (
     .clk      (clk),
     .rst_n    (rst_n),
-    .in_async (line_reset_n),
+    .in_async (line_reset_copy_n),
     .out_sync (line_active)
   );
 
@@ -130,11 +130,18 @@ module fec_apb_registers #(
   end
 
   // Handshake state
+  // One upset of this state could otherwise lose or repeat a CLEAR, or answer
+  // a transfer that the line side never served, so each register is
+  // triplicated and every copy reloads from the voted state.
+  logic       request_toggle;
+  logic [3:0] request_address;
+  logic       request_write;
+  logic [1:0] request_data;
   logic       busy;
+  logic [7:0] wait_cycles;
   logic       user_in_flight;
   logic       resend_pending;
   logic       abandoned;
-  logic [7:0] wait_cycles;
   logic [1:0] control_copy;
 
   logic       launch_resend;
@@ -142,64 +149,125 @@ module fec_apb_registers #(
   logic       user_done;
   logic       timeout;
   logic       line_lost;
+  logic       refresh;
 
-  assign busy = request != acknowledge_sync;
+  assign busy = request_toggle != acknowledge_sync;
   assign line_lost = line_wait && !line_active;
   assign user_done = line_wait && line_active && user_in_flight && !busy;
   assign timeout = line_wait && line_active && !user_done && wait_cycles == TIMEOUT_CYCLES;
-  assign launch_resend = line_active && resend_pending && !busy;
   assign launch_user = line_wait && line_active && !user_in_flight && !resend_pending && !busy && !timeout;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      request <= 1'b0;
-      request_address <= 4'd0;
-      request_write <= 1'b0;
-      request_data <= 2'b00;
-    end else if (!line_active) begin
-      request <= 1'b0;
+  // A resend waits for the answer of a user transfer, which loads the APB copy
+  // of a CONTROL write in that cycle.
+  assign launch_resend = line_active && resend_pending && !busy && !user_in_flight && !apb_pready;
+
+  // Request
+  logic       next_request;
+  logic [6:0] next_fields;
+
+  always_comb begin
+    next_request = request_toggle;
+    next_fields = {request_address, request_write, request_data};
+    if (!line_active) begin
+      next_request = 1'b0;
     end else if (launch_resend) begin
-      request <= !request;
-      request_address <= ADDRESS_CONTROL[3:0];
-      request_write <= 1'b1;
-      request_data <= control_copy;
+      next_request = !request_toggle;
+      next_fields = {ADDRESS_CONTROL[3:0], 1'b1, control_copy};
     end else if (launch_user) begin
-      request <= !request;
-      request_address <= apb_paddr[5:2];
-      request_write <= apb_pwrite;
-      request_data <= apb_pwdata[1:0];
+      next_request = !request_toggle;
+      next_fields = {apb_paddr[5:2], apb_pwrite, apb_pwdata[1:0]};
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      user_in_flight <= 1'b0;
-      resend_pending <= 1'b1;
-      abandoned <= 1'b0;
-    end else if (!line_active) begin
-      user_in_flight <= 1'b0;
-      resend_pending <= 1'b1;
-      abandoned <= 1'b0;
+  fec_voted_register #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_request_toggle (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .load       (1'b1),
+    .load_value (next_request),
+    .value      (request_toggle),
+    .copies     (request)
+  );
+
+  fec_voted_register #(
+    .WIDTH       (7),
+    .RESET_VALUE (7'd0)
+  ) u_request_fields (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .load       (1'b1),
+    .load_value (next_fields),
+    .value      ({request_address, request_write, request_data}),
+    .copies     (request_fields)
+  );
+
+  // Transfer state
+  logic       next_line_wait;
+  logic [7:0] next_wait_cycles;
+  logic       next_user_in_flight;
+  logic       next_resend_pending;
+  logic       next_abandoned;
+
+  always_comb begin
+    next_user_in_flight = user_in_flight;
+    next_resend_pending = resend_pending;
+    next_abandoned = abandoned;
+    if (!line_active) begin
+      next_user_in_flight = 1'b0;
+      next_resend_pending = 1'b1;
+      next_abandoned = 1'b0;
     end else begin
       if (launch_user) begin
-        user_in_flight <= 1'b1;
+        next_user_in_flight = 1'b1;
       end else if (user_done || timeout) begin
-        user_in_flight <= 1'b0;
+        next_user_in_flight = 1'b0;
       end
       // A late acknowledge may have applied a write that timed out, so the line
-      // domain gets this side's copy of CONTROL again.
+      // domain gets this side's copy of CONTROL again. The periodic refresh
+      // mends a line copy that an upset or a line reset that this side did not
+      // see has left behind.
       if (launch_resend) begin
-        resend_pending <= 1'b0;
-      end else if (abandoned && !busy) begin
-        resend_pending <= 1'b1;
+        next_resend_pending = 1'b0;
+      end else if ((abandoned && !busy) || refresh) begin
+        next_resend_pending = 1'b1;
       end
       if (timeout) begin
-        abandoned <= 1'b1;
+        next_abandoned = 1'b1;
       end else if (!busy) begin
-        abandoned <= 1'b0;
+        next_abandoned = 1'b0;
       end
     end
   end
+
+  // Line access wait and its timeout, counted from the setup phase
+  always_comb begin
+    next_line_wait = line_wait;
+    next_wait_cycles = wait_cycles;
+    if (decode && line_access && line_active && !abandoned) begin
+      next_line_wait = 1'b1;
+      next_wait_cycles = setup_phase ? 8'd1 : 8'd2;
+    end else if (line_lost || timeout || user_done) begin
+      next_line_wait = 1'b0;
+    end else if (line_wait) begin
+      next_wait_cycles = wait_cycles + 8'd1;
+    end
+  end
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  fec_voted_register #(
+    .WIDTH       (12),
+    .RESET_VALUE (12'b0_0000_0000_0_1_0)
+  ) u_transfer_state (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .load       (1'b1),
+    .load_value ({next_line_wait, next_wait_cycles, next_user_in_flight, next_resend_pending, next_abandoned}),
+    .value      ({line_wait, wait_cycles, user_in_flight, resend_pending, abandoned}),
+    .copies     ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Transfer and its answer
   logic        next_pready;
@@ -229,41 +297,58 @@ module fec_apb_registers #(
     end
   end
 
+  /* verilator lint_off PINCONNECTEMPTY */
+  fec_voted_register #(
+    .WIDTH       (2),
+    .RESET_VALUE (2'b00)
+  ) u_answer (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .load       (1'b1),
+    .load_value ({next_pready, next_pslverr}),
+    .value      ({apb_pready, apb_pslverr}),
+    .copies     ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      apb_pready <= 1'b0;
-      apb_pslverr <= 1'b0;
       apb_prdata <= 32'd0;
     end else begin
-      apb_pready <= next_pready;
-      apb_pslverr <= next_pslverr;
       apb_prdata <= next_prdata;
     end
   end
 
-  // Line access wait and its timeout, counted from the setup phase
+  // Refresh period
+  logic [7:0] refresh_count;
+
+  assign refresh = refresh_count == REFRESH_CYCLES;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      line_wait <= 1'b0;
-      wait_cycles <= 8'd0;
-    end else if (decode && line_access && line_active && !abandoned) begin
-      line_wait <= 1'b1;
-      wait_cycles <= setup_phase ? 8'd1 : 8'd2;
-    end else if (line_lost || timeout || user_done) begin
-      line_wait <= 1'b0;
-    end else if (line_wait) begin
-      wait_cycles <= wait_cycles + 8'd1;
+      refresh_count <= 8'd0;
+    end else begin
+      refresh_count <= refresh_count + 8'd1;
     end
   end
 
   // APB registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      control_copy <= 2'b01;
-    end else if (user_done && request_write && request_address == ADDRESS_CONTROL[3:0]) begin
-      control_copy <= request_data;
-    end
-  end
+  // The copy of CONTROL is triplicated and takes the value that the bus
+  // completes with OKAY, which is what software was told, whatever an upset
+  // of the request registers did on the way.
+  /* verilator lint_off PINCONNECTEMPTY */
+  fec_voted_register #(
+    .WIDTH       (2),
+    .RESET_VALUE (2'b01)
+  ) u_control_copy (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .load       (apb_pready && !apb_pslverr && access_phase && apb_pwrite && is_control),
+    .load_value (apb_pwdata[1:0]),
+    .value      (control_copy),
+    .copies     ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

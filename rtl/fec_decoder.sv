@@ -34,25 +34,30 @@ module fec_decoder #(
   output logic [15:0] scan_out
 );
 
-  // Resets. Each synchronized reset also reaches the other domain's register
-  // block, which synchronizes it again and uses it only as a synchronous clear.
+  // Resets. The three synchronizer outputs of each domain also reach the other
+  // domain's register block, which synchronizes each again, votes, and uses the
+  // result only as a synchronous clear.
   /* verilator lint_off SYNCASYNCNET */
   logic line_reset_n;
   logic apb_reset_n;
   /* verilator lint_on SYNCASYNCNET */
+  logic [2:0] line_reset_copy_n;
+  logic [2:0] apb_reset_copy_n;
 
   fec_reset_sync u_line_reset (
     .clk         (clk_line),
     .rst_async_n (rst_line_n),
     .test_mode   (test_mode),
-    .rst_sync_n  (line_reset_n)
+    .rst_sync_n  (line_reset_n),
+    .rst_copy_n  (line_reset_copy_n)
   );
 
   fec_reset_sync u_apb_reset (
     .clk         (clk_apb),
     .rst_async_n (rst_apb_n),
     .test_mode   (test_mode),
-    .rst_sync_n  (apb_reset_n)
+    .rst_sync_n  (apb_reset_n),
+    .rst_copy_n  (apb_reset_copy_n)
   );
 
   // Stream: index 0 from the input stage, index k + 1 from engine k
@@ -153,11 +158,9 @@ module fec_decoder #(
   );
 
   // Register blocks and their handshake
-  logic        request;
-  logic [3:0]  request_address;
-  logic        request_write;
-  logic [1:0]  request_data;
-  logic        acknowledge;
+  logic [2:0]  request;
+  logic [20:0] request_fields;
+  logic [2:0]  acknowledge;
   logic [31:0] hold_data;
 
   fec_line_registers #(
@@ -166,11 +169,9 @@ module fec_decoder #(
     .clk                       (clk_line),
     .rst_n                     (line_reset_n),
     .scan_enable               (scan_en),
-    .apb_reset_n               (apb_reset_n),
+    .apb_reset_copy_n          (apb_reset_copy_n),
     .request                   (request),
-    .request_address           (request_address),
-    .request_write             (request_write),
-    .request_data              (request_data),
+    .request_fields            (request_fields),
     .acknowledge               (acknowledge),
     .hold_data                 (hold_data),
     .correct_enable            (correct_enable),
@@ -190,23 +191,21 @@ module fec_decoder #(
   fec_apb_registers #(
     .ENGINES (ENGINES)
   ) u_registers (
-    .clk             (clk_apb),
-    .rst_n           (apb_reset_n),
-    .line_reset_n    (line_reset_n),
-    .apb_paddr       (apb_paddr),
-    .apb_psel        (apb_psel),
-    .apb_penable     (apb_penable),
-    .apb_pwrite      (apb_pwrite),
-    .apb_pwdata      (apb_pwdata),
-    .apb_prdata      (apb_prdata),
-    .apb_pready      (apb_pready),
-    .apb_pslverr     (apb_pslverr),
-    .request         (request),
-    .request_address (request_address),
-    .request_write   (request_write),
-    .request_data    (request_data),
-    .acknowledge     (acknowledge),
-    .hold_data       (hold_data)
+    .clk               (clk_apb),
+    .rst_n             (apb_reset_n),
+    .line_reset_copy_n (line_reset_copy_n),
+    .apb_paddr         (apb_paddr),
+    .apb_psel          (apb_psel),
+    .apb_penable       (apb_penable),
+    .apb_pwrite        (apb_pwrite),
+    .apb_pwdata        (apb_pwdata),
+    .apb_prdata        (apb_prdata),
+    .apb_pready        (apb_pready),
+    .apb_pslverr       (apb_pslverr),
+    .request           (request),
+    .request_fields    (request_fields),
+    .acknowledge       (acknowledge),
+    .hold_data         (hold_data)
   );
 
   assign scan_out = 16'h0000;

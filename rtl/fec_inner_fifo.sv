@@ -17,13 +17,19 @@ module fec_inner_fifo (
 
   // One word in every cycle. The entry read in cycle t was written at the end
   // of cycle t - 19, and is overwritten one cycle after it is read.
+  // The read pointer follows the write pointer in every cycle, so an upset of
+  // either changes the delay only until the entries written since have been read.
+  logic [4:0] next_write_pointer;
+
+  assign next_write_pointer = (write_pointer == 5'(DEPTH - 1)) ? 5'd0 : write_pointer + 5'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= 5'd0;
       read_pointer <= 5'd1;
     end else begin
-      write_pointer <= (write_pointer == 5'(DEPTH - 1)) ? 5'd0 : write_pointer + 5'd1;
-      read_pointer <= (read_pointer == 5'(DEPTH - 1)) ? 5'd0 : read_pointer + 5'd1;
+      write_pointer <= next_write_pointer;
+      read_pointer <= (next_write_pointer == 5'(DEPTH - 1)) ? 5'd0 : next_write_pointer + 5'd1;
     end
   end
 

@@ -11,12 +11,10 @@ module fec_line_registers #(
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    scan_enable,
-  input  logic                    apb_reset_n,
-  input  logic                    request,
-  input  logic [3:0]              request_address,
-  input  logic                    request_write,
-  input  logic [1:0]              request_data,
-  output logic                    acknowledge,
+  input  logic [2:0]              apb_reset_copy_n,
+  input  logic [2:0]              request,
+  input  logic [20:0]             request_fields,
+  output logic [2:0]              acknowledge,
   output logic [31:0]             hold_data,
   output logic                    correct_enable,
   output logic                    hunt_request,
@@ -39,9 +37,21 @@ module fec_line_registers #(
   localparam int COUNTERS = 4 + ENGINES;
 
   // Handshake
-  logic request_sync;
-  logic apb_active;
-  logic access;
+  // The request and its fields come as three copies, and the acknowledge goes
+  // back as three, each voted on the receiving side.
+  logic       request_sync;
+  logic       apb_active;
+  logic       access;
+  logic       acknowledge_state;
+  logic [6:0] voted_fields;
+  logic [3:0] request_address;
+  logic       request_write;
+  logic [1:0] request_data;
+
+  assign voted_fields = (request_fields[6:0] & request_fields[13:7])
+                      | (request_fields[6:0] & request_fields[20:14])
+                      | (request_fields[13:7] & request_fields[20:14]);
+  assign {request_address, request_write, request_data} = voted_fields;
 
   fec_sync_3ff u_request_sync (
     .clk      (clk),
@@ -57,21 +67,23 @@ module fec_line_registers #(
   ) u_apb_reset_sync (
     .clk      (clk),
     .rst_n    (rst_n),
-    .in_async (apb_reset_n),
+    .in_async (apb_reset_copy_n),
     .out_sync (apb_active)
   );
 
-  assign access = apb_active && request_sync != acknowledge;
+  assign access = apb_active && request_sync != acknowledge_state;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      acknowledge <= 1'b0;
-    end else if (!apb_active) begin
-      acknowledge <= 1'b0;
-    end else if (access) begin
-      acknowledge <= request_sync;
-    end
-  end
+  fec_voted_register #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_acknowledge (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .load       (!apb_active || access),
+    .load_value (apb_active && request_sync),
+    .value      (acknowledge_state),
+    .copies     (acknowledge)
+  );
 
   // CONTROL and COMMAND
   logic [1:0] control;
@@ -81,13 +93,21 @@ module fec_line_registers #(
   assign clear = access && request_write && request_address == ADDRESS_COMMAND && request_data[0];
   assign snapshot = access && !request_write;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      control <= 2'b01;
-    end else if (access && request_write && request_address == ADDRESS_CONTROL) begin
-      control <= request_data;
-    end
-  end
+  // CONTROL is triplicated, since one upset of it would hold until software
+  // writes it again.
+  /* verilator lint_off PINCONNECTEMPTY */
+  fec_voted_register #(
+    .WIDTH       (2),
+    .RESET_VALUE (2'b01)
+  ) u_control (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .load       (access && request_write && request_address == ADDRESS_CONTROL),
+    .load_value (request_data),
+    .value      (control),
+    .copies     ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   assign correct_enable = control[0];
   assign hunt_request = control[1];

@@ -1208,7 +1208,7 @@ module fec_decoder_tb;
     join_none
 
     case (test_name)
-      "workload", "heavy", "lock", "nocorrect", "port0", "port0_deadline": run_model_test();
+      "workload", "heavy", "lock", "nocorrect", "port0", "port0_deadline", "port0_engines": run_model_test();
       "reset_line": run_reset_line_test();
       "reset_apb": run_reset_apb_test();
       "reset_both": run_reset_both_test();

@@ -33,19 +33,23 @@ module fec_registers_tb;
   logic rst_apb_n = 1'b0;
   logic line_reset_n;
   logic apb_reset_n;
+  logic [2:0] line_reset_copy_n;
+  logic [2:0] apb_reset_copy_n;
 
   fec_reset_sync u_line_reset (
     .clk         (clk_line),
     .rst_async_n (rst_line_n),
     .test_mode   (1'b0),
-    .rst_sync_n  (line_reset_n)
+    .rst_sync_n  (line_reset_n),
+    .rst_copy_n  (line_reset_copy_n)
   );
 
   fec_reset_sync u_apb_reset (
     .clk         (clk_apb),
     .rst_async_n (rst_apb_n),
     .test_mode   (1'b0),
-    .rst_sync_n  (apb_reset_n)
+    .rst_sync_n  (apb_reset_n),
+    .rst_copy_n  (apb_reset_copy_n)
   );
 
   // APB and line-side signals
@@ -61,11 +65,9 @@ module fec_registers_tb;
   bit          reset_seen;
   bit          done_after_reset;
 
-  logic        request;
-  logic [3:0]  request_address;
-  logic        request_write;
-  logic [1:0]  request_data;
-  logic        acknowledge;
+  logic [2:0]  request;
+  logic [20:0] request_fields;
+  logic [2:0]  acknowledge;
   logic [31:0] hold_data;
   logic        correct_enable;
   logic        hunt_request;
@@ -83,11 +85,9 @@ module fec_registers_tb;
     .clk                       (clk_line),
     .rst_n                     (line_reset_n),
     .scan_enable               (1'b0),
-    .apb_reset_n               (apb_reset_n),
+    .apb_reset_copy_n          (apb_reset_copy_n),
     .request                   (request),
-    .request_address           (request_address),
-    .request_write             (request_write),
-    .request_data              (request_data),
+    .request_fields            (request_fields),
     .acknowledge               (acknowledge),
     .hold_data                 (hold_data),
     .correct_enable            (correct_enable),
@@ -107,23 +107,21 @@ module fec_registers_tb;
   fec_apb_registers #(
     .ENGINES (ENGINES)
   ) u_registers (
-    .clk             (clk_apb),
-    .rst_n           (apb_reset_n),
-    .line_reset_n    (line_reset_n),
-    .apb_paddr       (paddr),
-    .apb_psel        (psel),
-    .apb_penable     (penable),
-    .apb_pwrite      (pwrite),
-    .apb_pwdata      (pwdata),
-    .apb_prdata      (prdata),
-    .apb_pready      (pready),
-    .apb_pslverr     (pslverr),
-    .request         (request),
-    .request_address (request_address),
-    .request_write   (request_write),
-    .request_data    (request_data),
-    .acknowledge     (acknowledge),
-    .hold_data       (hold_data)
+    .clk               (clk_apb),
+    .rst_n             (apb_reset_n),
+    .line_reset_copy_n (line_reset_copy_n),
+    .apb_paddr         (paddr),
+    .apb_psel          (psel),
+    .apb_penable       (penable),
+    .apb_pwrite        (pwrite),
+    .apb_pwdata        (pwdata),
+    .apb_prdata        (prdata),
+    .apb_pready        (pready),
+    .apb_pslverr       (pslverr),
+    .request           (request),
+    .request_fields    (request_fields),
+    .acknowledge       (acknowledge),
+    .hold_data         (hold_data)
   );
 
   // Bookkeeping

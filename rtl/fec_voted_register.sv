@@ -1,0 +1,50 @@
+// Triplicated register: three copies, a bitwise majority vote, and every copy
+// reloads the voted value in each cycle that does not load a new one, so one
+// flipped copy is outvoted at once and corrected at the next edge.
+module fec_voted_register #(
+  parameter int               WIDTH = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             load,
+  input  logic [WIDTH-1:0] load_value,
+  output logic [WIDTH-1:0] value,
+  output logic [3*WIDTH-1:0] copies
+);
+
+  logic [WIDTH-1:0] copy_0;
+  logic [WIDTH-1:0] copy_1;
+  logic [WIDTH-1:0] copy_2;
+  logic [WIDTH-1:0] next_value;
+
+  assign value = (copy_0 & copy_1) | (copy_0 & copy_2) | (copy_1 & copy_2);
+  assign copies = {copy_2, copy_1, copy_0};
+  assign next_value = load ? load_value : value;
+
+  // Copies
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_0 <= RESET_VALUE;
+    end else begin
+      copy_0 <= next_value;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_1 <= RESET_VALUE;
+    end else begin
+      copy_1 <= next_value;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_2 <= RESET_VALUE;
+    end else begin
+      copy_2 <= next_value;
+    end
+  end
+
+endmodule
