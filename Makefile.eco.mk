@@ -209,7 +209,7 @@ $(UPSET_CHECKS)/scan_shift.txt: $(UPSET_HANDOFF)/fec_decoder.v scripts/scan_shif
 
 $(UPSET_CHECKS)/four_state.txt: $(UPSET_HANDOFF)/fec_decoder.v scripts/four_state_sim.py
 	mkdir -p $(@D)
-	$(PYTHON) scripts/four_state_sim.py --netlist $< --work $(UPSET_CHECKS)/four_state \
+	$(PYTHON) scripts/four_state_sim.py --netlist $< --id 46454301 --work $(UPSET_CHECKS)/four_state \
 	  --simulator '$(GATE_SIMULATOR)' --out $@.part
 	mv $@.part $@
 

@@ -54,7 +54,7 @@ clk_apb cycles), as described under Handshakes.
 =======  ================  ======  ======  ==========  ======================================
 offset   name              access  domain  reset       content
 =======  ================  ======  ======  ==========  ======================================
-0x000    ID                RO      APB     0x46454301  block identifier
+0x000    ID                RO      APB     0x46454312  block name and revision (see ID)
 0x004    CONTROL           RW      line    0x00000001  bit 0 CORRECT, bit 1 HUNT
 0x008    COMMAND           WO      line    0           bit 0 CLEAR: clear every counter
 0x00C    STATUS            RO      line    0           bits 1:0 state (0 HUNT, 1 VERIFY,
@@ -73,6 +73,33 @@ Unused bits read as zero and ignore writes. A transfer to any other offset, incl
 DROPPED_COMMITS of an engine that is not built, completes at once with PSLVERR, reads
 zero and has no effect. A write to a read-only register completes at once with no
 error and no effect, and a read of COMMAND returns zero with no error.
+
+ID
+--
+
+ID holds the block name "FEC" in ASCII in bits 31:8 (0x464543) and the revision in
+bits 7:0, with the major release number in bits 7:4 and the minor one in bits 3:0.
+Release 1.2 reads 0x46454312. Releases 1.0 and 1.1 had a constant in place of the
+revision and read 0x46454301 as built.
+
+=======  ==========  ==============
+release  ID          revision byte
+=======  ==========  ==============
+1.0      0x46454301  0x01
+1.1      0x46454301  0x01
+1.2      0x46454312  0x12
+=======  ==========  ==============
+
+Software reads ID once after reset and checks bits 31:8 for the block. A revision byte
+of 0x12 or above names the release exactly. A byte of 0x01 means release 1.0 or 1.1,
+which no register tells apart, so software that must know takes it from outside the
+block. The two differ only under upsets and in the wait for a CONTROL refresh (see
+Handshakes).
+
+Each revision bit is driven by a tie cell of its own (``u_registers.u_revision_tie_0``
+to ``_7``), whose high or low output carries the bit to the read logic. A later release
+made by a metal-only change moves a bit's net to the cell's other output, so its ID
+reads its own revision with no new cells.
 
 CONTROL
 -------
@@ -118,7 +145,7 @@ register waits while that transfer is in progress.
 From release 1.1 the APB side also sends its CONTROL value every 256 clk_apb cycles,
 never while a line access is in flight or its answer is on the bus, so that an upset
 of the line copy is mended (specification, Single-event upsets). A line access that
-meets such a transfer waits for it, about 12 clk_apb cycles more. In release 1.1 the
+meets such a transfer waits for it, about 12 clk_apb cycles more. From release 1.1 the
 request, its fields and the acknowledge cross as three copies, each through its own
 synchronizer and voted on the receiving side; the other domain's reset crosses the
 same way. None of this changes what is seen at the ports.

@@ -27,7 +27,7 @@ module fec_apb_registers #(
   input  logic [31:0] hold_data
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h4645_4301;
+  localparam logic [23:0] BLOCK_NAME = 24'h46_4543;
   localparam logic [9:0]  ADDRESS_ID = 10'd0;
   localparam logic [9:0]  ADDRESS_CONTROL = 10'd1;
   localparam logic [9:0]  ADDRESS_COMMAND = 10'd2;
@@ -38,6 +38,23 @@ module fec_apb_registers #(
   localparam logic [9:0]  ADDRESS_CONFIG = 10'd13;
   localparam logic [7:0]  TIMEOUT_CYCLES = 8'd255;
   localparam logic [7:0]  REFRESH_CYCLES = 8'd255;
+
+  // Revision ties
+  // Each bit of the revision (major in bits 7:4, minor in 3:0, 0x12 for 1.2)
+  // is driven by a tie cell of its own, kept through synthesis and layout, so
+  // that a metal-only change can move a bit's net to the cell's other output.
+  logic [7:0] revision;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  sky130_fd_sc_hd__conb_1 u_revision_tie_0 (.HI (),            .LO (revision[0]));
+  sky130_fd_sc_hd__conb_1 u_revision_tie_1 (.HI (revision[1]), .LO ());
+  sky130_fd_sc_hd__conb_1 u_revision_tie_2 (.HI (),            .LO (revision[2]));
+  sky130_fd_sc_hd__conb_1 u_revision_tie_3 (.HI (),            .LO (revision[3]));
+  sky130_fd_sc_hd__conb_1 u_revision_tie_4 (.HI (revision[4]), .LO ());
+  sky130_fd_sc_hd__conb_1 u_revision_tie_5 (.HI (),            .LO (revision[5]));
+  sky130_fd_sc_hd__conb_1 u_revision_tie_6 (.HI (),            .LO (revision[6]));
+  sky130_fd_sc_hd__conb_1 u_revision_tie_7 (.HI (),            .LO (revision[7]));
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Synchronizers
   logic acknowledge_sync;
@@ -120,7 +137,7 @@ module fec_apb_registers #(
     local_read_data = 32'd0;
     if (!apb_pwrite) begin
       if (word_address == ADDRESS_ID) begin
-        local_read_data = BLOCK_ID;
+        local_read_data = {BLOCK_NAME, revision};
       end else if (word_address == ADDRESS_ERROR) begin
         local_read_data = {31'd0, error_timeout};
       end else if (word_address == ADDRESS_CONFIG) begin

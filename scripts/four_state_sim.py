@@ -12,7 +12,7 @@ LINE_CONTROLS = ["rx_slip", "rx_lock", "dec_valid", "dec_sof"]
 APB_CONTROLS = ["apb_pready", "apb_pslverr"]
 RESET_LINE_CYCLES = 20
 RUN_LINE_CYCLES = 3000
-ID_VALUE = 0x46454301
+ID_VALUE = 0x46454312
 CONTROL_RESET = 0x1
 
 BENCH = """`timescale 1ns/1ps
@@ -144,6 +144,8 @@ def main():
     parser.add_argument("--work", required=True, help="work folder")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", help="report file")
+    parser.add_argument("--id", type=lambda text: int(text, 16), default=ID_VALUE,
+                        help="ID that the netlist reads, in hex (release 1.1 netlists read 46454301)")
     args = parser.parse_args()
 
     try:
@@ -161,7 +163,7 @@ def main():
         line_format=" ".join("%s %%b" % name for name in LINE_CONTROLS),
         apb_format=" ".join("%s %%b" % name for name in APB_CONTROLS),
         seed=random.Random(args.seed).randrange(1, 1 << 30), reset_cycles=RESET_LINE_CYCLES,
-        run_cycles=RUN_LINE_CYCLES, id_value=ID_VALUE, control_reset=CONTROL_RESET)
+        run_cycles=RUN_LINE_CYCLES, id_value=args.id, control_reset=CONTROL_RESET)
     os.makedirs(args.work, exist_ok=True)
     bench_path = os.path.join(args.work, "four_state_tb.sv")
     with open(bench_path, "w") as out:

@@ -6,7 +6,7 @@
 module fec_registers_tb;
 
   localparam int ENGINES = 2;
-  localparam logic [31:0] BLOCK_ID = 32'h4645_4301;
+  localparam logic [31:0] BLOCK_ID = 32'h4645_4312;
   localparam logic [11:0] ID = 12'h000;
   localparam logic [11:0] CONTROL = 12'h004;
   localparam logic [11:0] COMMAND = 12'h008;
