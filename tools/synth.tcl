@@ -69,6 +69,22 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
+# Revision ties
+# The eight tie cells of ID's revision byte stay by name, and so do their used
+# nets, so that the read logic takes each bit as a signal and a metal-only
+# change can move a net to the cell's other output. Releases 1.0 and 1.1 have
+# no ties and are still synthesized for their upset runs and equivalence.
+set revision_ties [get_cells -hierarchical -quiet *u_revision_tie_*]
+set revision_nets [get_nets -hierarchical -quiet *revision\[*\]]
+if {[llength $revision_ties] || [llength $revision_nets]} {
+    if {[llength $revision_ties] != 8 || [llength $revision_nets] != 8} {
+        puts stderr "synth: $top has [llength $revision_ties] revision tie cells and [llength $revision_nets] revision nets, not 8"
+        exit 1
+    }
+    set_dont_touch $revision_ties
+    set_dont_touch $revision_nets
+}
+
 # Constraints
 # A unit alone gets the line period on every clock in place of the SDC.
 set scan_stitched 0
