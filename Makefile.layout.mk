@@ -70,7 +70,8 @@ layout-floorplan: $(LAYOUT_BUILD)/floorplan.json $(SRAM_VIEWS) $(LAYOUT_SDC)
 layout-place: layout-floorplan
 	$(call layout_stage,3_1_place_gp_skip_io,$(LAYOUT_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl,do-3_1_place_gp_skip_io)
 	$(call layout_stage,3_2_place_iop,$(LAYOUT_RESULTS)/3_1_place_gp_skip_io.odb,do-3_2_place_iop)
-	$(call layout_stage,3_3_place_gp,$(LAYOUT_RESULTS)/3_2_place_iop.odb flow/check_endpoints.tcl,do-3_3_place_gp)
+	$(call layout_stage,3_3_place_gp,$(LAYOUT_RESULTS)/3_2_place_iop.odb flow/post_global_place.tcl \
+	  flow/spare_chains.tcl flow/check_endpoints.tcl,do-3_3_place_gp)
 	$(call layout_stage,3_4_place_resized,$(LAYOUT_RESULTS)/3_3_place_gp.odb,do-3_4_place_resized)
 	$(call layout_stage,3_5_place_dp,$(LAYOUT_RESULTS)/3_4_place_resized.odb flow/check_supplies.tcl,do-3_5_place_dp do-3_place do-3_place.sdc)
 	cp $(LAYOUT_RESULTS)/3_5_place_dp.def $(LAYOUT_PLACED_DEF)

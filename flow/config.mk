@@ -60,6 +60,6 @@ export POST_PDN_TCL = $(FLOW_DIR)/check_supplies.tcl
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_IO_PLACEMENT_TCL = $(FLOW_DIR)/save_stage.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/check_endpoints.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/save_stage.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_supplies.tcl

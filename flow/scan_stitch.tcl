@@ -18,9 +18,10 @@ set anchor_x [expr {([$region xMin] + [$region xMax]) / 2.0}]
 set anchor_y [expr {([$region yMin] + [$region yMax]) / 2.0}]
 
 # Flops by clock
+# Spare flip-flops join the chains after the last global placement.
 set domains {}
 foreach inst [$block getInsts] {
-  if {![regexp {^sky130_fd_sc_hd__s(e)?df} [[$inst getMaster] getName]]} {
+  if {![regexp {^sky130_fd_sc_hd__s(e)?df} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set clock_pin [$inst findITerm CLK]
