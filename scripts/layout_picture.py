@@ -27,6 +27,8 @@ NAMED_UNITS = {
     "u_registers": "registers",
 }
 TRUNK_COLOUR = (255, 214, 10)
+SPARE_COLOUR = (255, 60, 220)
+SPARE_CLUSTER = re.compile(r"^(spare_.+_\d+)_(\w+?_\d+|tie)$")
 BACKGROUND = (16, 18, 22)
 DIE_FILL = (28, 31, 38)
 DIE_EDGE = (150, 156, 166)
@@ -455,6 +457,7 @@ def main():
     # Sort the components
     logic = []
     srams = []
+    spares = {}
     for name, master, x, y, orientation in layout.components:
         if master not in masters:
             sys.exit("layout_picture: no LEF size for %s" % master)
@@ -464,6 +467,8 @@ def main():
         box = (x / units, y / units, x / units + width, y / units + height)
         if kind.startswith("BLOCK"):
             srams.append((name, box))
+        elif SPARE_CLUSTER.match(name):
+            spares.setdefault(SPARE_CLUSTER.match(name).group(1), []).append(box)
         elif kind not in PHYSICAL_CLASSES and not PHYSICAL_MASTER.search(master):
             logic.append((name, box))
     engines = sorted({unit_of(name) for name, _ in logic} - set(UNIT_STYLE) - set(NAMED_UNITS.values()) - {None})
@@ -490,6 +495,8 @@ def main():
     legend_entries.append(("SRAM", SRAM_FILL, "block"))
     if any(TRUNK_CELL.match(name.replace("\\", "")) for name, _ in logic):
         legend_entries.append(("clock trunk", TRUNK_COLOUR, "wire"))
+    if spares:
+        legend_entries.append(("spare cluster", SPARE_COLOUR, "wire"))
     scale_bar = 250
     legend_entries.append(("%d um" % scale_bar, TEXT, "scale"))
     legend_columns = 4
@@ -577,6 +584,12 @@ def main():
         if TRUNK_MAIN_CELL.match(name.replace("\\", "")):
             x, y = to_x((left + right) / 2), to_y((bottom + top) / 2)
             canvas.rectangle(x - marker / 2, y - marker / 2, x + marker / 2, y + marker / 2, TRUNK_COLOUR)
+
+    # Spare clusters, each a square frame about its cells
+    for boxes in spares.values():
+        x = to_x(sum((box[0] + box[2]) / 2 for box in boxes) / len(boxes))
+        y = to_y(sum((box[1] + box[3]) / 2 for box in boxes) / len(boxes))
+        canvas.frame(x - marker, y - marker, x + marker, y + marker, SPARE_COLOUR, thin)
 
     # Pins and die outline
     tick = max(2, int(round(6 * scale)))
