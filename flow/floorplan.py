@@ -76,7 +76,7 @@ SPARE_KITS = {
 }
 # Clusters in a channel stand beside its axis, off the clock taps there.
 CHANNEL_OFFSET = 30.0
-LINE_REGISTER_OFFSET = 60.0
+REGISTER_PITCH = 160.0
 ENGINE_CLUSTERS = 6
 ENGINE_CONTROL = 2
 
@@ -240,8 +240,9 @@ def plan_spares(core, column_x, bank_y, macro_width, macro_height, die_width, en
     Each engine owns the band from the middle of the channel west of its
     column to the middle of the channel east of it; its control clusters
     stand at the west end, beside port 0. The register block takes the
-    south half of the channel nearest the middle of the die, by the APB pins,
-    and each half channel has clusters for the logic along the SRAM faces.
+    south margin about the channel nearest the middle of the die, by the APB
+    pins, and each half channel has clusters for the logic along the SRAM
+    faces.
     """
     channel_low = [core[0]] + [x + macro_width for x in column_x]
     channel_high = column_x + [core[2]]
@@ -277,16 +278,23 @@ def plan_spares(core, column_x, bank_y, macro_width, macro_height, die_width, en
         add("delay_lines", "logic", "clk_line", west + j * (east - west) / 2, rows[j % 2])
     add("output", "logic", "clk_line", axis[engines + 1] + 40, rows[1])
 
-    # Register block: the APB side on the axis from the APB pins to the
-    # middle of the south half, the line side east of it and further north.
-    # The clusters stand further apart than the copies of a triplicated bit
-    # must.
-    for fraction in (1 / 6, 1 / 3, 1 / 2):
-        add("registers", "register", "clk_apb", axis[middle],
-            core[1] + fraction * (band_low - core[1]))
-    for fraction in (1 / 3, 2 / 3):
-        add("line_registers", "control", "clk_line", axis[middle] + LINE_REGISTER_OFFSET,
-            core[1] + fraction * (band_low - core[1]))
+    # South margin, between the south banks and the edge: a cluster under
+    # every channel and every column. The register block and its counters
+    # lie here about the APB pins, so the APB side takes the place under the
+    # middle channel, with two more clusters up that channel, and the line
+    # side the four places beside it.
+    margin_y = (core[1] + south_y) / 2
+    places = sorted([(x, "channel", c) for c, x in enumerate(axis)] +
+                    [(x + macro_width / 2, "column", c) for c, x in enumerate(column_x)])
+    centre = places.index((axis[middle], "channel", middle))
+    for order, (x, kind, index) in enumerate(places):
+        if order == centre:
+            for step in range(3):
+                add("registers", "register", "clk_apb", x, margin_y + step * REGISTER_PITCH)
+        elif abs(order - centre) <= 2:
+            add("line_registers", "control", "clk_line", x, margin_y)
+        else:
+            add("engine%d" % index if index < engines else "delay_lines", "face", "clk_line", x, margin_y)
 
     # SRAM faces: three clusters up each half channel, either side of the
     # axis in turn, named after the column whose port 0 the channel faces
