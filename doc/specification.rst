@@ -630,3 +630,199 @@ outline. We assume that one particle can upset cells within a few micrometres of
 track, and 20 um puts at least one full flip-flop width and several rows between any
 two copies. The copy check of the layout (``check_copies.py``) measures the closest
 pair on the final placement and fails below 20 um.
+
+Spare cells and metal-only ECOs
+===============================
+
+Release 1.2 is the base of the next tape-outs. Once its base layers are made, a
+functional fix that needs new cells would cost a full mask set, so the block carries
+spare cells that a fix can wire up in metal only. The spares are part of the
+floorplan: the floorplan script plans them, the flow creates them after the well taps
+and fixes them at their sites before any placement, and the placer fills the rest of
+the rows around them.
+
+The mix
+-------
+
+We worked the mix from the fixes that this block could need after tape-out. Each row
+below gives the spares that the fix takes and how far they may stand from the logic
+that it changes.
+
+=================================  ==========================================  ===============
+fix                                spares                                      from
+=================================  ==========================================  ===============
+new sticky status bit, readable    1 reset flip-flop, 2 nor2 for set and       line-side
+over the line-side read path       clear, 1 a21oi and 1 inverter as a new      register
+(an engine event held until        term of the read data bit; the event        clusters,
+CLEAR)                             crosses the die on the engine cluster's     250 um; event
+                                   buf_4                                       up to 1.3 mm
+enable, or a new term, in a read   1 mux2 per bit, or a nand2 pair per bit     APB or line
+path (APB read data, SRAM read     (an AND-OR as NAND-NAND)                    cluster, or
+data capture)                                                                  face cluster,
+                                                                               250 um
+new clear condition of a counter   1 nor2 and 1 inverter into the counter's    line-side
+                                   existing clear, or 1 o21ai where it is      register
+                                   active low                                  clusters
+changed threshold (lock loss on    1 to 3 gates (xor2, nand2, inverter) on     input stage
+the third miss, a marker hit at    the compare, constants from the cluster's   clusters
+1 bit); a wider count takes 1      tie
+reset flip-flop, 1 xor2 and 1
+nand2 more
+synchronizer for a new crossing    2 or 3 reset flip-flops of the receiving    one control or
+                                   clock, all from one cluster                 register
+                                                                               cluster
+new register with an enable        the clock gate of a control cluster and     same cluster
+(line domain)                      its flip-flops, or a mux2 on each D
+=================================  ==========================================  ===============
+
+The netlist's flip-flops are ``dfxtp`` (4,954 in the 1.2 netlist), ``dfrtp``
+(2,281) and ``dfstp`` (39), all swapped for their scan twins, so the spare
+flip-flops are ``sdfrtp_1``, ``sdfxtp_1`` and, where set registers live (the input
+stage and the register blocks), ``sdfstp_1``. The logic gates are at drive 2 where
+that costs little area, so that a spare drives 250 um of met1 to met3 wire (about
+50 fF) within the 0.9 ns data slew limit at ss. The nor2, a21oi and o21ai reach
+about that far, the xor2_1 about half of it, and a longer leg takes the cluster's
+``buf_4`` (about 200 fF, or 1 mm). Every cluster has one ``conb_1`` that ties its
+inputs and gives a fix its constants.
+
+=============  ===========================  =====  =======  ========  ====
+kind           cell                         logic  control  register  face
+=============  ===========================  =====  =======  ========  ====
+sdfrtp         sky130_fd_sc_hd__sdfrtp_1    2      3        3         1
+sdfxtp         sky130_fd_sc_hd__sdfxtp_1    1      1        1         1
+sdfstp         sky130_fd_sc_hd__sdfstp_1    \-     1        1         \-
+sdlclkp        sky130_fd_sc_hd__sdlclkp_4   \-     1        \-        \-
+nand2          sky130_fd_sc_hd__nand2_2     2      2        2         1
+nor2           sky130_fd_sc_hd__nor2_2      2      2        2         1
+inv            sky130_fd_sc_hd__inv_2       2      2        2         1
+mux2           sky130_fd_sc_hd__mux2_2      1      1        2         1
+a21oi          sky130_fd_sc_hd__a21oi_2     1      1        1         \-
+o21ai          sky130_fd_sc_hd__o21ai_2     1      1        1         \-
+xor2           sky130_fd_sc_hd__xor2_1      1      1        1         \-
+buf            sky130_fd_sc_hd__buf_4       1      1        1         \-
+tie            sky130_fd_sc_hd__conb_1      1      1        1         1
+cells                                       15     18       18        7
+=============  ===========================  =====  =======  ========  ====
+
+The register cluster is the APB side's (``clk_apb``). That side has no clock gate,
+so a new APB register takes a mux on its D, and the cluster has a second mux for read
+data terms.
+
+Count and sites
+---------------
+
+The block has 745 spare cells in 65 clusters, 1.96% of the 37,987 cells of the
+synthesized 1.2 netlist, and 9,488 um2, which raises the utilization of the frozen
+core from 46.04% to 46.21%. The sites come from the macro columns, the channels and
+the band between the banks, so they follow the floorplan as it is found by query:
+
+========================================  ========================  ========  ========
+place                                     unit                      kit       clusters
+========================================  ========================  ========  ========
+band, west channel                        input stage               control,  2
+                                                                    logic
+band, from the middle of the channel      each engine               control   2 x 3
+west of the engine's column, beside
+port 0, eastwards
+band, further east, on two rows           each engine               logic     4 x 3
+staggered about 100 um apart
+band, channel and column of the delay     delay lines, output       logic     4
+lines
+each half channel, 1/6, 1/2 and 5/6 up    the column whose port 0   face      30
+the SRAM faces, 30 um either side of      faces the channel
+the axis
+south margin, under the middle channel,   register block, APB side  register  3
+and twice 160 um up it
+south margin, under the columns and       register block, line      control   4
+channels either side of the middle one    side
+south margin, under the other columns     the column above          face      4
+and channels
+========================================  ========================  ========  ========
+
+The two rows of the band stand a quarter of its height inside it, clear of the clock
+spine's lanes and rib buffers along its middle, and the channel clusters stand off
+the axis, where the clock taps are. A cluster is named after its unit and number,
+and each cell after its cluster, kind and number, for example
+``spare_engine1_0_sdlclkp_0`` or ``spare_registers_2_tie``. The floorplan script
+writes the full list with each cluster's site and clock, and the flow reports where
+each cluster was placed.
+
+Every register of the block has spare flip-flops of its own clock within 250 um
+(Manhattan, centre to cluster centre); the floorplan check measures this on the
+placed design and fails beyond it. On the placed 1.2 netlist (commit 8ac9655) the
+farthest register was 245 um away, a bit of the line-side register block's hold
+register.
+
+Clocking, scan and protection
+-----------------------------
+
+A spare flip-flop is connected to its clock's port net when it is created, so the
+trunk builder groups it with the registers near it under a tap, and the tree builder
+puts it on a leaf. Its D is tied low and its reset or set tied inactive. The tree's
+loads are then those that a fix will have, and a fix that uses the flip-flop adds no
+clock sink. The spare clock gates hang on the clock trunk's ribs like every other
+gate, with GATE tied low and GCLK open, because joining a trunk net after tape-out
+would change met4 and met5, which a metal-only fix keeps.
+
+Spare flip-flops and gates take ``scan_en`` on their test input like every other,
+and the flip-flops are on the scan chains, so the tester checks them and a spare that
+a fix puts to use stays scanned. They join the chains only after the last global
+placement, each cluster as one run after the nearest register of its clock. Stitched
+with the registers before it, their links to fixed sites pulled whole units along:
+the register blocks left their channel (59% of their named cells within it, against
+100% without spares).
+
+The ties, their nets and the combinational spares are dont_touch in the database, so
+that repair, buffer removal and the tie repair leave them alone. The flip-flops and
+clock gates stay free, because the tree builder moves their clock pins and stops on a
+dont_touch cell. Nothing else changes a flip-flop whose D is tied and whose output
+only feeds a scan input. The floorplan check finds every planned spare in the placed
+and in the final DEF, with its planned cell, its inputs tied by its own cluster's tie,
+its output unloaded (a flip-flop's may feed the next scan input), its clock and its
+scan enable.
+
+The spares need no entry in sign-off's structure check. Their outputs drive no net,
+or only a scan input, and their tie nets load only their own cluster, so the block's
+outputs, inputs and nets are as they were. The spare flip-flops are registers that
+reach no output, which the equivalence checks do not pair.
+
+Revision ties
+-------------
+
+The revision byte of ID comes from eight tie cells,
+``u_registers.u_revision_tie_0`` to ``_7``, so that a metal-only ECO can change the
+revision by moving each tie's load between its HI and LO pins. The floorplan step
+replaces every tie cell that is not dont_touch in the database by new ties beside
+its loads, and a dont_touch from synthesis does not reach the database, so the flow
+marks these eight dont_touch before that step. The floorplan check confirms that
+each of them is in the placed and the final DEF, drives exactly one net, and gives
+the revision that the release states.
+
+Metal-only ECO
+--------------
+
+A metal-only ECO runs on the routed database of the released base. Its RTL change
+stands as a patch in ``eco/`` with its own synthesized netlist, and its sign-off
+configuration includes the locked limits. The steps are:
+
+1. Map the change onto spares by name: for each new gate or register, the nearest
+   cluster with the kind and clock it needs, within the reach given above. A new
+   revision value needs no spare, only the revision ties' loads moved.
+2. In the database, clear dont_touch on the spares and tie nets used, disconnect
+   their inputs from the tie nets and connect them, and their outputs, to the
+   functional nets. No cell is added, removed, moved or resized, and taps and fill
+   stay. A spare flip-flop keeps its place in its scan chain, and a new crossing's
+   first stage must not end a chain.
+3. Route incrementally only the nets whose pins changed, on met1 to met3: their old
+   wires are destroyed, every other net is held as it is (the trunk nets
+   above all), and met4, met5 and their vias stay untouched. Antenna faults are
+   mended by routing alone, since a diode is a new cell.
+4. Write the DEF, GDS, netlist and the hand-off views.
+5. Sign off the ECO on its own configuration, with a [frozen] table that keeps
+   ``base_layers``, ``clock_tree``, ``pins``, ``pin_order``, ``outline`` and the
+   layers ``met4``, ``met5``, ``via3`` and ``via4``, and goals of 0 cells added,
+   removed and moved and no more nets rerouted than the fix rewires. The floorplan
+   check runs on the final DEF with the list of spares put to use and the new
+   revision. A fix that moves spare flip-flops onto a spare clock gate changes the
+   tree's sinks, which ``clock_tree`` must then list as an exception with its
+   reason.
