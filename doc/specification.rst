@@ -675,6 +675,13 @@ new register with an enable        the clock gate of a control cluster and     s
 (line domain)                      its flip-flops, or a mux2 on each D
 =================================  ==========================================  ===============
 
+The spares cannot make a wide or deep change: a new 32-bit register or counter, a
+new term on every bit of a 32-bit read path, or a new control value that the upset
+rules require triplicated with synchronizers of its own, which takes nine flip-flops
+and a vote in the receiving domain and three in the sending one for each bit, so that
+the register block's clusters hold two such bits at most. Such a change needs a new
+base.
+
 The netlist's flip-flops are ``dfxtp`` (4,954 in the 1.2 netlist), ``dfrtp``
 (2,281) and ``dfstp`` (39), all swapped for their scan twins, so the spare
 flip-flops are ``sdfrtp_1``, ``sdfxtp_1`` and, where set registers live (the input
