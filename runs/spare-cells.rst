@@ -1,0 +1,98 @@
+Spare cells in the placed 1.2 design
+====================================
+
+We ran the layout to detailed placement with the spare clusters and the revision
+ties, first on the 1.0 netlist and then on the 1.2 RTL. The figures below are those of
+the 1.2 RTL at commit 8ac9655 (``make synth``, then ``make layout-place layout-check
+layout-check-negative layout-picture`` on 4 threads, one minute from an empty build
+folder). Routing and sign-off were not run. The clock tree stage alone was run once on the placed 1.2 design, outside
+``make``, to see what the trunk builder and the tree builder do with the spares.
+
+Where the clusters landed
+-------------------------
+
+Every cluster stands within 2 um of its planned site. The band clusters sit on their
+two rows inside the engines' logic, and the engines' control clusters at the west
+end of each engine, beside port 0. Along the SRAM faces the channel clusters lie
+among the read and write registers, which are sparse there. East of engine 2 most
+clusters stand in empty rows, since the delay lines and the output stage are small.
+The APB side of the register block was placed in the middle channel between about
+130 and 310 um from the south edge, beside its clusters at 87, 247 and 407 um. Of the
+line side's 326 registers, 276 were placed in the south half of the channel west of
+engine 1's column and 50 in the middle channel; engine 1's channel clusters and the
+margin cluster under that channel serve the first group. The farthest register from
+spare flip-flops of its clock is 245 um away (``u_line_registers.hold_data[5]``).
+
+Scan links pulled the register blocks
+-------------------------------------
+
+At first the spare flip-flops were stitched into the chains with the registers,
+before global placement. The floorplan check then failed its units rule::
+
+    FAIL units   ... u_registers 59%
+         u_registers: 59% of its 138 named cells lie between 1319 and 1559 um
+
+Without spares the same netlist gave 100%. The chain of ``clk_apb`` began at a spare
+(``spare_registers_2_sdfrtp_2``) instead of at a register, and the chain links to the
+fixed spares drew both register blocks out of the channel to the south margin, where
+they spread west under engine 1's column. The spare flip-flops now join the chains
+after the last global placement, each cluster as one run after the nearest register
+of its clock (``flow/spare_chains.tcl``), and the placement comes out as without
+spares.
+
+=============================================  ===========  ================  ================
+figure (1.2 netlist)                           no spares    spares stitched   spares joined
+                                                            first             after placing
+=============================================  ===========  ================  ================
+register block in its channel (units rule)     100%         59%               100%
+spare cells / clusters                         \-           681 / 59          745 / 65
+scan flip-flops on the chains                  7,274        7,445             7,463
+farthest register from spares of its clock     \-           365 um            245 um
+utilization, placed, with / without spares     47.89%       48.05% / 47.90%   48.08% / 47.91%
+=============================================  ===========  ================  ================
+
+The middle column also reflects a plan without the south margin clusters, which the
+1.2 register blocks showed to be needed: their counters lay up to 365 um from the
+nearest spare flip-flops of ``clk_line``.
+
+Revision ties through the tie repair
+------------------------------------
+
+With ``FOOTPRINT_TCL`` emptied on the command line, the floorplan step's tie repair
+inserted 70 ties in place of 62, none of the eight named revision ties was left, and
+the floorplan check failed with ``u_registers.u_revision_tie_0 is missing`` and the
+seven others. With the hook all eight are in the placed DEF, each drives one net, and
+they give revision 0x12.
+
+The register blocks have no fence
+---------------------------------
+
+That run without the hook also showed how loosely the register blocks are held. Its
+eight changed cells were enough for the placer to put the APB side up the middle
+channel as far as 664 um, and 85 of its registers were then more than 250 um from
+its spare flip-flops (353 um at worst). A plan with a fourth APB cluster 220 um
+further up the channel passed that run (222 um), but in the run with the hook part
+of the APB side's request fields went west, next to the line side in the channel
+west of engine 1, and both the units rule (82%) and the reach (660 um) failed. That
+plan was not kept. Neither rule can hold for every run while the placer alone decides
+where the register blocks go; a fence for them, as the 1.1 ECO had for the APB side,
+would settle both.
+
+After the clock tree
+--------------------
+
+After the trunk builder and the tree builder, and after filler placement in a scratch
+session, the check still found all 745 spares with their planned cells, tied, and
+with their clocks: the spare flip-flops on tap nets or the tree builder's leaf nets
+like the registers near them (``clk_line_tap_1_south_15``,
+``clknet_leaf_3_clk_apb_tap``), the spare clock gates on the ribs
+(``clk_line_rib_1_south_1``), and utilization before fill unchanged by the fill.
+Equivalence of the placed netlist with the RTL (``make equivalence``) and the early
+sign-off run (``make early``, 5 checks) passed with the spares in.
+
+Not checked
+-----------
+
+Routing, the repairs after it and the final DEF were not run here; the floorplan
+check runs on the final DEF in ``route-checks``. That sign-off's structure, equiv and
+gatesim checks need no entry for the spares rests on the tool notes, not on a run.
