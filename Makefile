@@ -27,6 +27,7 @@ help:
 	@echo "make bench      sign-off's lock, design, bench, coverage and mutant checks"
 	@echo "make synth      synthesized netlist in build/synth"
 	@echo "make layout     floorplan to detailed placement, reports, check and picture"
+	@echo "make layout-check-negative  the floorplan check on a DEF with a revision tie replaced and a spare gone or untied, which must fail"
 	@echo "make signoff    the whole flow to GDS and the whole sign-off run"
 	@echo "make derate-compare  which arcs of the hand-off timing views carry the grade's derates"
 	@echo "make upset-bench    the upset testbench on the release 1.1 RTL (upset-bench-1.0 on 1.0, which fails)"
@@ -49,4 +50,4 @@ bench:
 early: layout-place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_PLACED_DEF) -j $(THREADS) --out build/signoff/early
 
-ci: model units unit-mutants bench synth layout-place layout-check equivalence early upset-sim-bench upset-bench
+ci: model units unit-mutants bench synth layout-place layout-check layout-check-negative equivalence early upset-sim-bench upset-bench

@@ -756,7 +756,8 @@ each cluster was placed.
 
 Every register of the block has spare flip-flops of its own clock within 250 um
 (Manhattan, centre to cluster centre); the floorplan check measures this on the
-placed design and fails beyond it. On the placed 1.2 netlist (commit 8ac9655) the
+placed design and fails beyond it. The rule holds only while the register blocks lie
+where the plan puts them, in the middle channel and the south margin below it. On the placed 1.2 netlist (commit 8ac9655) the
 farthest register was 245 um away, a bit of the line-side register block's hold
 register.
 
