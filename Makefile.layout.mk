@@ -36,7 +36,11 @@ $(PYTHON) flow/stage.py --name $(1) --stamps $(LAYOUT_BUILD)/stamps \
   -- $(ORFS) $(3)
 endef
 
-.PHONY: layout layout-floorplan layout-place layout-reports layout-check layout-picture
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --floorplan $(LAYOUT_BUILD)/floorplan.json \
+                  --config flow/config.mk --lef $(LAYOUT_LEFS)
+NEGATIVE = $(LAYOUT_BUILD)/negative
+
+.PHONY: layout layout-floorplan layout-place layout-reports layout-check layout-check-negative layout-picture
 
 layout: layout-place layout-reports layout-check layout-picture
 
@@ -55,18 +59,19 @@ layout-floorplan: $(LAYOUT_BUILD)/floorplan.json $(SRAM_VIEWS) $(LAYOUT_SDC)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_constraints.tcl
 	$(call layout_stage,1_synth,$(SYNTH_NETLIST),do-1_synth)
 	$(call layout_stage,2_1_floorplan,$(LAYOUT_RESULTS)/1_synth.odb \
-	  flow/post_floorplan.tcl flow/scan_swap.tcl flow/sram_drivers.tcl,do-2_1_floorplan)
+	  flow/revision_ties.tcl flow/post_floorplan.tcl flow/scan_swap.tcl flow/sram_drivers.tcl,do-2_1_floorplan)
 	$(call layout_stage,2_2_floorplan_macro,$(LAYOUT_RESULTS)/2_1_floorplan.odb $(LAYOUT_BUILD)/floorplan.tcl \
 	  flow/macros.tcl flow/check_macros.tcl flow/pins_and_regions.tcl,do-2_2_floorplan_macro)
 	$(call layout_stage,2_3_floorplan_tapcell,$(LAYOUT_RESULTS)/2_2_floorplan_macro.odb $(LAYOUT_BUILD)/floorplan.tcl \
-	  flow/tapcell.tcl flow/place_sram_drivers.tcl,do-2_3_floorplan_tapcell)
+	  flow/tapcell.tcl flow/post_tapcell.tcl flow/place_sram_drivers.tcl flow/spares.tcl,do-2_3_floorplan_tapcell)
 	$(call layout_stage,2_4_floorplan_pdn,$(LAYOUT_RESULTS)/2_3_floorplan_tapcell.odb $(LAYOUT_BUILD)/floorplan.tcl \
 	  flow/pdn.tcl flow/check_supplies.tcl,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
 
 layout-place: layout-floorplan
 	$(call layout_stage,3_1_place_gp_skip_io,$(LAYOUT_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl,do-3_1_place_gp_skip_io)
 	$(call layout_stage,3_2_place_iop,$(LAYOUT_RESULTS)/3_1_place_gp_skip_io.odb,do-3_2_place_iop)
-	$(call layout_stage,3_3_place_gp,$(LAYOUT_RESULTS)/3_2_place_iop.odb flow/check_endpoints.tcl,do-3_3_place_gp)
+	$(call layout_stage,3_3_place_gp,$(LAYOUT_RESULTS)/3_2_place_iop.odb flow/post_global_place.tcl \
+	  flow/spare_chains.tcl flow/check_endpoints.tcl,do-3_3_place_gp)
 	$(call layout_stage,3_4_place_resized,$(LAYOUT_RESULTS)/3_3_place_gp.odb,do-3_4_place_resized)
 	$(call layout_stage,3_5_place_dp,$(LAYOUT_RESULTS)/3_4_place_resized.odb flow/check_supplies.tcl \
 	  flow/copies.tcl flow/copies.json,do-3_5_place_dp do-3_place do-3_place.sdc)
@@ -79,10 +84,25 @@ layout-reports: layout-place
 	cat $(LAYOUT_REPORTS)/utilization.rpt
 
 layout-check: layout-place
-	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_PLACED_DEF) \
-	  --floorplan $(LAYOUT_BUILD)/floorplan.json --config flow/config.mk --lef $(LAYOUT_LEFS)
+	$(FLOORPLAN_CHECK) --def $(LAYOUT_PLACED_DEF)
 	$(PYTHON) scripts/check_copies.py --def $(LAYOUT_PLACED_DEF) --lef $(LAYOUT_LEFS) \
 	  --copies flow/copies.json --spacing 20
+
+# The floorplan check must fail on the placed DEF with a revision tie replaced,
+# as the tie repair would replace it, and with one spare gone and another's
+# input untied, where it passes both on the DEF itself.
+layout-check-negative: layout-place
+	mkdir -p $(NEGATIVE)
+	$(FLOORPLAN_CHECK) --def $(LAYOUT_PLACED_DEF) > $(NEGATIVE)/placed.txt || true
+	grep -q '^PASS revision' $(NEGATIVE)/placed.txt && grep -q '^PASS spares' $(NEGATIVE)/placed.txt
+	sed -e 's/u_registers\.u_revision_tie_3 /u_registers.revision_tie_3_replaced /' \
+	  $(LAYOUT_PLACED_DEF) > $(NEGATIVE)/revision.def
+	! $(FLOORPLAN_CHECK) --def $(NEGATIVE)/revision.def > $(NEGATIVE)/revision.txt
+	grep -A2 '^FAIL revision' $(NEGATIVE)/revision.txt
+	sed -e '/^ *- spare_registers_0_mux2_0 /d' -e 's/ ( spare_engine1_0_nand2_0 A )//' \
+	  $(LAYOUT_PLACED_DEF) > $(NEGATIVE)/spares.def
+	! $(FLOORPLAN_CHECK) --def $(NEGATIVE)/spares.def > $(NEGATIVE)/spares.txt
+	grep -A3 '^FAIL spares' $(NEGATIVE)/spares.txt
 
 layout-picture: layout-place
 	$(PYTHON) scripts/layout_picture.py --def $(LAYOUT_PLACED_DEF) \

@@ -184,25 +184,13 @@ route-checks: $(ROUTE_CHECKS)/trunks.txt $(ROUTE_CHECKS)/clocks.txt $(ROUTE_CHEC
               $(ROUTE_CHECKS)/four_state.txt $(ROUTE_CHECKS)/copies.txt $(ROUTE_CHECKS)/floorplan.txt \
               $(ROUTE_CHECKS)/upset_gates.txt
 
-# The copies' distance on the final layout, and the floorplan check and the
-# utilization on the routed layout before fill
+# The copies' distance on the final layout
 $(ROUTE_CHECKS)/copies.txt: $(ROUTED)/6_final.def scripts/check_copies.py flow/copies.json
 	mkdir -p $(@D)
 	$(PYTHON) scripts/check_copies.py --def $< --lef $(word 2,$(TECH_LEFS)) --copies flow/copies.json \
 	  --spacing 20 > $@.part || { cat $@.part; exit 1; }
 	mv $@.part $@
 	tail -1 $@
-
-$(ROUTED)/5_2_route.def: $(ROUTED)/5_2_route.odb flow/write_def.tcl
-	DEF_DB=$< DEF_FILE=$@ $(OPENROAD_EXE) -no_init -exit flow/write_def.tcl
-
-$(ROUTE_CHECKS)/floorplan.txt: $(ROUTED)/5_2_route.def scripts/check_floorplan.py scripts/utilization.py
-	mkdir -p $(@D)
-	$(PYTHON) scripts/check_floorplan.py --def $< --floorplan $(LAYOUT_BUILD)/floorplan.json --config flow/config.mk \
-	  --lef $(LAYOUT_LEFS) > $@.part || { cat $@.part; exit 1; }
-	$(PYTHON) scripts/utilization.py --def $< --lef $(LAYOUT_LEFS) >> $@.part
-	mv $@.part $@
-	cat $@
 
 # The upset testbench on the final netlist (every copy of every hardened bit
 # flipped), and its negative checks on two faulty copies of that netlist
@@ -212,6 +200,14 @@ $(ROUTE_CHECKS)/upset_gates.txt: $(ROUTED)/6_final.v tests/upset/run_upsets.py t
 	$(MAKE) --no-print-directory upset-bench-negative NETLIST=$< >> $@.part 2>&1 || { tail -20 $@.part; exit 1; }
 	mv $@.part $@
 	grep -e "^upsets:" -e "^upset-bench-negative:" $@
+
+# Spares and revision ties on the final layout, utilization before fill
+REVISION ?= 0x12
+$(ROUTE_CHECKS)/floorplan.txt: $(ROUTED)/6_final.def scripts/check_floorplan.py
+	mkdir -p $(@D)
+	$(FLOORPLAN_CHECK) --final --def $< $(if $(REVISION),--revision $(REVISION)) > $@.part || (cat $@.part; false)
+	mv $@.part $@
+	cat $@
 
 $(ROUTE_CHECKS)/trunks.txt: $(ROUTED)/6_final.def scripts/trunk_report.py
 	mkdir -p $(@D)

@@ -46,12 +46,13 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/read_constraints.tcl
 # Floorplan
 include $(LAYOUT_BUILD)/floorplan.mk
 export FLOORPLAN_TCL = $(LAYOUT_BUILD)/floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/revision_ties.tcl
 export POST_SYNTH_TCL = $(FLOW_DIR)/save_stage.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins_and_regions.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
-export POST_TAPCELL_TCL = $(FLOW_DIR)/place_sram_drivers.tcl
+export POST_TAPCELL_TCL = $(FLOW_DIR)/post_tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/check_supplies.tcl
 
@@ -62,7 +63,7 @@ export POST_PDN_TCL = $(FLOW_DIR)/check_supplies.tcl
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_IO_PLACEMENT_TCL = $(FLOW_DIR)/save_stage.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/check_endpoints.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export COPIES_FILE = $(FLOW_DIR)/copies.json
 export POST_RESIZE_TCL = $(FLOW_DIR)/save_stage.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_supplies.tcl
