@@ -27,20 +27,20 @@ Changes made:
 * shift session: no slew, hold or setup repair needed; the 2 trunk nets still faulted
   routed again.
 
-=====================  ======  ==============  =====  =====  ========  ========
-state                  trunk   below met4      setup  hold   hold tt   hold ff
-                       faults  away from pins  ss     ss     (ns)      (ns)
-                               (um)            (ns)   (ns)
-=====================  ======  ==============  =====  =====  ========  ========
-detailed route         20      152.7           0.724  0.331  0.135     0.060
-functional, round 1    4       12.4            0.729  0.336  0.137     0.065
-functional, round 2    12      0.0 (71 narrow) 0.713  0.336  0.137     0.064
-functional, round 3    16      7.4 (58 narrow) 0.697  0.332  0.137     0.064
-functional, round 4    9       60.2            0.685  0.406  0.148     0.066
-functional, round 5    7       43.2            0.684  0.396  0.155     0.071
-kept: round 1          4       12.4            0.729  0.336  0.137     0.065
-shift, round 1, kept   0       0.0             0.729  0.336  0.137     0.065
-=====================  ======  ==============  =====  =====  ========  ========
+=====================  ======  ===============  =====  =====  ========  ========
+state                  trunk   below met4       setup  hold   hold tt   hold ff
+                       faults  away from pins   ss     ss     (ns)      (ns)
+                               (um)             (ns)   (ns)
+=====================  ======  ===============  =====  =====  ========  ========
+detailed route         20      152.7            0.724  0.331  0.135     0.060
+functional, round 1    4       12.4             0.729  0.336  0.137     0.065
+functional, round 2    12      0.0 (71 narrow)  0.713  0.336  0.137     0.064
+functional, round 3    16      7.4 (58 narrow)  0.697  0.332  0.137     0.064
+functional, round 4    9       60.2             0.685  0.406  0.148     0.066
+functional, round 5    7       43.2             0.684  0.396  0.155     0.071
+kept: round 1          4       12.4             0.729  0.336  0.137     0.065
+shift, round 1, kept   0       0.0              0.729  0.336  0.137     0.065
+=====================  ======  ===============  =====  =====  ========  ========
 
 Slacks are the ECO session's functional figures, timed with every corner in one
 session and the aging derate on every corner's late cells, which is more pessimistic

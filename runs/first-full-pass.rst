@@ -16,21 +16,18 @@ supply pin on its net), macros, placement, electrical (every SRAM address pin un
 its 0.04 ns limit, worst 0.037 ns), the clock tree, and setup and hold in the
 functional mode:
 
-==============================  ======================  =========================
-figure                          value                   target
-==============================  ======================  =========================
-setup slack, func, ss           +1.586 ns               0 or more
-hold slack, func, ff / tt / ss  +0.064 / +0.144 /       0 or more
-                                +0.373 ns
-clock arrival, clk_line, ss     3.09 ns                 at most 3.5 ns
-clock skew                      0.49 ns                 within 0.6 ns
-clock pin slew, typical         125 ps                  at most 150 ps
-DRC, router violations          0, 0
-utilization (cells, taps and    48.3%
-SRAMs over the core)
-wire length                     2.22 m, of which 0.05 m
-                                on met5
-==============================  ======================  =========================
+=================================================  ===============================  ==============
+figure                                             value                            target
+=================================================  ===============================  ==============
+setup slack, func, ss                              +1.586 ns                        0 or more
+hold slack, func, ff / tt / ss                     +0.064 / +0.144 / +0.373 ns      0 or more
+clock arrival, clk_line, ss                        3.09 ns                          at most 3.5 ns
+clock skew                                         0.49 ns                          within 0.6 ns
+clock pin slew, typical                            125 ps                           at most 150 ps
+DRC, router violations                             0, 0
+utilization (cells, taps and SRAMs over the core)  48.3%
+wire length                                        2.22 m, of which 0.05 m on met5
+=================================================  ===============================  ==============
 
 What failed, and why
 --------------------
