@@ -2,15 +2,20 @@
 Design review
 ==============
 
-The plan was reviewed before design work by reviewers who had no part in it and were
-given only the statement of work and the plan. They worked concrete cases through it
-and reported only faults they could show. A second reading of the plan added the cases
-R14 to R16. Each row gives the failing case, how serious it is, what the design now
-does about it, and the test or run that covers it. The status column gives the state at the fourth
-whole sign-off run (RTL of 3fac225, layout scripts of cc049dd).
+The plan, and later the job of each release, was given with the statement of work to
+reviewers who had no part in it. They worked concrete cases through it and reported
+only faults they could show. Each release has its own section and table below, which
+also holds the findings that came up while the work was done. Each row gives the
+failing case, how serious it is, what the design now does about it, and the test or
+run that covers it. The status is that of the run that the section names.
 
-Findings
-========
+Release 1.0: the plan
+=====================
+
+The plan was reviewed before design work by reviewers who were given only the
+statement of work and the plan. A second reading of the plan added the cases R14 to
+R16. The status column gives the state at the fourth whole sign-off run (RTL of
+3fac225, layout scripts of cc049dd).
 
 .. list-table::
    :header-rows: 1
