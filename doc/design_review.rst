@@ -322,6 +322,361 @@ to V9). The status is that of the release 1.1 run.
      - Upset bench bounds.
      - taken
 
+Release 1.2: the next base
+==========================
+
+Release 1.2 is the base of the next tape-out, laid out anew from its own RTL. It
+changes the RTL after the freeze, and the reasons are rows F1 to F3, which came up when
+release 1.1 was read as the base of a new tape-out. The RTL change is limited to them
+and is proved to change nothing else (W6). The job of release 1.2 was read once before
+work started, in the review of the release 1.2 job (rows W1 to W6). Rows S1 to S7, C1
+to C5 and E1 to E5 were found while the spare cells, the correlation of the flow's
+parasitics with sign-off's extraction and the metal-only ECO stage were built. Each
+status is that of the record the row names, and "open: awaits the 1.2 sign-off run"
+marks what the first whole run of release 1.2 has to show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 28 21 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - F1
+     - ID reads 0x46454301 in release 1.1, as in 1.0. Software and the chip's test
+       program cannot tell the two apart, although a line access of 1.1 may wait for
+       one CONTROL refresh (about 12 APB cycles) and upsets recover differently.
+     - serious
+     - ID keeps "FEC" in bits 31:8 and gives the revision in bits 7:0 (major in 7:4,
+       minor in 3:0), so 1.2 reads 0x46454312. Each revision bit comes from a tie cell
+       of its own (``u_registers.u_revision_tie_0`` to ``_7``), kept through
+       synthesis with its net, so that a metal-only ECO can set a new value by
+       rewiring alone. The interface description tabulates ID for 1.0, 1.1 (both
+       0x46454301) and 1.2.
+     - Sign-off bench, where every ID read expects 0x46454312 and a copy reading 0x01
+       fails; the registers unit testbench; ``make revision-ties`` on the synthesized
+       netlist (``runs/bench-1.2.txt``, ``runs/revision-ties.txt``).
+     - closed for the RTL and synthesis; the ties in the layout under W2
+   * - F2
+     - The block has no spare cells, so once the base layers of a tape-out are made,
+       any functional fix needs a full mask set.
+     - serious
+     - 745 spare cells in 65 clusters, planned by the floorplan script and placed by
+       the flow from the start (specification, Spare cells and metal-only ECOs), the
+       revision ties of F1, and a scripted metal-only ECO stage rehearsed on 1.2.
+     - The floorplan check's spares rule (``make layout-check``, ``make
+       layout-check-negative``, ``runs/spare-cells.rst``); rows S1 to S7, W3 and W4.
+     - placed design passes (8ac9655); routed design open: awaits the 1.2 sign-off
+       run
+   * - F3
+     - The 1.1 RTL exists only as ``eco/upset.patch`` applied to a copy, so the RTL
+       that chip integration receives is not the source of the released block.
+     - serious
+     - The 1.1 hardening is written into ``rtl/``, ``tb/`` and ``design.json``
+       (``fec_voted_register.sv`` is a source file). The model, sign-off bench,
+       coverage, mutants, unit benches and the upset bench all run on ``rtl/``, and
+       the sign-off configuration carries the 1.1 crossings and [[mutants.keep]]
+       reasoning. Release 1.1 stays rebuildable from eb717ce (W1).
+     - ``make bench`` (16 of 16, coverage 99.8% of lines and 99.7% of branches,
+       mutants 27 of 30 and 20 of 20 in control logic), ``make upset-bench`` on
+       ``rtl/`` (1,510 flips pass), ``make units`` and ``make unit-mutants``
+       (``runs/bench-1.2.txt``, ``runs/upset-bench-1.2.txt``,
+       ``runs/unit-mutants.txt``).
+     - closed
+   * - F4
+     - Survivor 10 of the mutant draw (bit 0 of the wait count inverted in the branch
+       that clears ``line_wait``) was unobservable by reasoning only.
+     - minor
+     - ``make mutant-proof`` proves the register block with the mutant equal to the
+       unchanged one from reset, with every input free and all 58 output bits
+       compared. An edit of the same branch that the outputs show (10v) fails it.
+     - ``runs/survivor-10.rst``
+     - closed by proof; sign-off still counts it as a survivor (27 of 30)
+   * - W1
+     - An older release rebuilt in a work tree under build/ finds no lock beside the
+       project's root, and a limits file that changed after the release no longer
+       equals the lock, so a sign-off run of the rebuild cannot pass the lock check
+       as it did at the release.
+     - serious
+     - A release counts as reproduced when its final DEF, GDS and netlist come out
+       byte for byte as recorded for its release run. ``make rebuild-1.0`` and ``make
+       rebuild-1.1`` check out the release commit under build/, run that commit's own
+       flow to the final layout and compare SHA-256 digests (a GDS with its write
+       dates zeroed). No sign-off run of a rebuild is made, and one made by hand must
+       state which lock it was judged against.
+     - ``make rebuild-1.0`` and ``make rebuild-1.1`` (``Makefile.releases.mk``,
+       ``runs/release-digests.txt``).
+     - 1.1 rebuilds as recorded from its release run. The 1.0 release run's files
+       were not kept, so 1.0's digests come from ``make rebuild-1.0`` and equal the
+       1.0 layout that the clean runs of 8779cd7 and eb717ce built.
+   * - W2
+     - The named revision ties do not survive the floorplan step. Its tie repair
+       replaces every tie cell that is not dont_touch in the database by new ties
+       named after their loads, and a dont_touch from synthesis does not reach the
+       database. With the hook emptied (``make layout-place FOOTPRINT_TCL=``) the
+       repair put 70 ties in place of 62, and none of ``u_registers.u_revision_tie_0``
+       to ``_7`` was left.
+     - serious
+     - ``flow/revision_ties.tcl``, run as ``FOOTPRINT_TCL``, marks the eight ties
+       dont_touch before the repair (b8f65bd). Their nets stay free, because the scan
+       swap remakes every flip-flop that they drive. The floorplan check confirms that
+       each named tie is in the DEF, drives exactly one net, and gives the stated
+       revision (``--revision``).
+     - ``make revision-ties`` on the synthesized netlist; the floorplan check of the
+       placed design (``make layout-check``) and of the final DEF (``make signoff``,
+       ``--final``); ``make layout-check-negative``, where a tie renamed as the repair
+       would replace it must fail.
+     - placed design: PASS revision, 8 ties, 0x12 (8ac9655), and the negative run
+       fails with ``u_registers.u_revision_tie_3 is missing``; final DEF open: awaits
+       the 1.2 sign-off run
+   * - W3
+     - A rehearsal judged with 1.2's RTL and bench fails gate simulation, rtl and
+       equiv, since ID reads differently after the rewire. Judged on frozen and goals
+       alone, nothing shows that the new value is read or that timing, DRC and LVS
+       hold.
+     - serious
+     - The rehearsal has its own patch (``eco/revision.patch``: tie 0 on HI in an RTL
+       copy, and the bench expecting 0x46454313), its own design file and synthesized
+       netlist (``make rehearsal-rtl``, ``make rehearsal-synth``) and its own
+       configuration (``signoff/fec_decoder_rehearsal.toml``, which includes the
+       locked limits), and it is judged by the whole command.
+     - ``make rehearsal-bench`` on the patched copy, with 1.2's bench on that copy as
+       the failing case; ``make rehearsal-ties`` on the rehearsal's netlist; ``make
+       rehearsal-signoff`` on 1.2 (``Makefile.rehearsal.mk``,
+       ``runs/rehearsal-eco.rst``).
+     - design and bench pass (16 of 16); 1.2's bench fails all 12 runs with ``read
+       46454313, expected 46454312``; the ties read 0x13; the whole command open:
+       awaits the 1.2 sign-off run
+   * - W4
+     - Holding ``base_layers`` alone does not hold the metal that a metal-only fix
+       must leave alone: an incremental route can move neighbours and trunk nets on
+       met4 and met5 and still pass with 0 cells added.
+     - serious
+     - The rehearsal's [frozen] table keeps ``base_layers``, ``clock_tree``,
+       ``pins``, ``pin_order`` and ``outline``, and the layers via2, met3, via3, met4,
+       via4 and met5. Its goals allow 0 cells added, removed, resized and moved and 1
+       net rerouted. The stage routes the touched nets in a scratch session with every
+       other net held as special wiring, which the router never moves.
+     - ``make rehearsal-config-check``; sign-off's frozen and goal checks in ``make
+       rehearsal-signoff``; ``make rehearsal-compare`` (every other net byte for
+       byte) and ``make rehearsal-compare-negative``.
+     - on the 1.1 layout: frozen 11 of 11 items, 1 net rerouted, no cell changed,
+       47,970 other nets the same, and the negative check fails on all three damages;
+       on 1.2 open: awaits the 1.2 sign-off run
+   * - W5
+     - Matching stages on every spine stretch pushes insertion to its bound: 1.1's
+       two repeaters made spine 0's registers 0.14 to 0.18 ns later, and as many
+       stages on the short stretches would move the latest branch from 3.253 ns to
+       about 3.4 ns at ss before any balancing cell. Routing the trunk first is what
+       1.0 and 1.1 already did, and it left 13 and 19 trunk faults after the first
+       detailed route.
+     - serious
+     - The trunk splits at a west hub between channels 0 and 1: a short feed drives
+       the western spine inverters there, and a long feed reaches an east hub on the
+       middle channel. Every path keeps the same stages (root, feed, spine, rib, tap),
+       and each inverter is sized so that its load per unit of drive matches a
+       clkinv_16 on the longest stretch, which gives equal stage delays (about 0.3 ns
+       at ss), so the balance only trims (``flow/clock_trunk.tcl``). The trunk is routed alone and then held as special
+       wiring, with its met4 and met5 shapes blocked one spacing wider for other nets,
+       while every other net routes (``flow/detail_route.tcl``).
+     - The trunk report after the first detailed route (the ECO stage's reading
+       before its first round), which must show 0 faults; ``make trunk-slews``
+       (every trunk net under 0.40 ns at ss); the own clock report (clk_line
+       insertion within 3.4 ns and skew within 0.5 ns at ss).
+     - open: awaits the 1.2 sign-off run
+   * - W6
+     - Comparing 1.2 with 1.1 with ID's read data left out leaves every register
+       read out, since ID reaches the pins only through the 32 read-data registers.
+     - minor
+     - ``make rtl-equivalence-1.1`` sets the revision ties of a copy of the 1.2 RTL
+       to 1.1's value (0x01) and proves one netlist of that copy against the 1.1 RTL
+       (eb717ce with its patch) and against the copy's own RTL, on all 86 output bits
+       with no input held.
+     - ``runs/rtl-equivalence-1.2.txt``
+     - closed: both proofs pass; with the copy left at 0x12 the proof against 1.1
+       fails on ``apb_prdata[0]``
+   * - S1
+     - Spare flip-flops stitched into the scan chains before global placement pull
+       whole units towards their fixed sites through the chain links. The register
+       blocks left the middle channel for the south margin (units rule 59% on the 1.2
+       netlist, against 100% without spares).
+     - serious
+     - Spares join the chains only after the last global placement, each cluster as
+       one run after the nearest register of its clock (``flow/spare_chains.tcl``,
+       21e5d6e).
+     - ``make layout-check``: chains pass with 7,463 scan flip-flops, units 100%
+       (``runs/spare-cells.rst``).
+     - closed
+   * - S2
+     - A spare that cannot be reached. The reach rule (spare flip-flops of the
+       register's clock within 250 um) depends on where the placer puts the unfenced
+       register blocks. A run that differed only in eight tie cells put the APB side
+       up the middle channel to 664 um (85 registers beyond 250 um, 353 um at worst).
+       A plan with one more APB cluster passed that run, but in the real flow part of
+       the APB request fields went west next to the line side (units 82%, reach
+       660 um).
+     - serious
+     - Fence the register blocks (the APB side in the middle channel, as the 1.1 ECO
+       did, and the line side where the plan wants it), so that the spare sites lie
+       inside the fences. Until then the floorplan check measures every run and fails
+       it beyond 250 um.
+     - The floorplan check's spares rule (``runs/spare-cells.rst``).
+     - open: the 1.2 floorplan has no fence for the register blocks
+   * - S3
+     - A fix that the spares cannot make: a new 32-bit register or counter, a term on
+       every bit of a 32-bit read path, or more than two bits of new control state
+       that the upset rules require triplicated with synchronizers of their own (nine
+       flip-flops and a vote per bit in the receiving domain, where the APB side has
+       15 spare flip-flops and the line side of the register block 20).
+     - minor
+     - Accepted and stated in the specification (Spare cells and metal-only ECOs, The
+       mix): such a change needs a new base.
+     - None; a limit of the mix.
+     - written down
+   * - S4
+     - The weakest spares cannot drive the full reach: xor2_1 drives about 130 um of
+       met1 to met3 within the 0.9 ns slew limit at ss, and nor2_2, a21oi_2 and
+       o21ai_2 about 250 um.
+     - minor
+     - Every logic, control and register cluster has a buf_4 (about 1 mm), and the
+       specification says which spares need it.
+     - The ECO's own sign-off (electrical check).
+     - written down
+   * - S5
+     - The north margin (above the north banks, 170 um) has no cluster, so a register
+       placed at its edge would be about 300 um from the nearest face cluster. None
+       was placed there in the runs.
+     - minor
+     - None yet: the reach rule catches it on the run where it happens.
+     - The floorplan check's spares rule.
+     - open
+   * - S6
+     - A fix that moves spare flip-flops onto a spare clock gate changes the clock
+       tree's sinks, and the gate drives them without the leaf buffer that a built
+       gate has, so they are clocked earlier than their neighbours.
+     - minor
+     - The ECO lists the sinks under ``clock_tree``'s exception with its reason and
+       checks hold and skew of the moved registers, as the specification's ECO
+       procedure states.
+     - The ECO's sign-off.
+     - written down
+   * - S7
+     - That sign-off's structure, equiv and gatesim checks need no entry for spares
+       (outputs without a net or feeding only a scan input, tie nets loaded only by
+       their own cluster, spare registers reaching no output) rests on the tools'
+       documentation. No whole run has judged a layout with spares yet.
+     - minor
+     - None until the first routed run.
+     - The first whole ``make signoff`` of 1.2.
+     - open: awaits the 1.2 sign-off run
+   * - C1
+     - The ECO and repair sessions extracted the trunk rule's 3.2 um met5 wires at
+       their drawn width, where sign-off reads them at the 1.6 um minimum: 29 to 52%
+       more capacitance on the long stretches. ``clk_line_feed`` read 0.448 ns
+       against sign-off's 0.380 ns, ``clk_line_spine_4`` 0.412 against 0.301, and the
+       worst of the 100 worst setup paths had 0.169 ns of slack against 0.508 (1.1
+       layout).
+     - serious
+     - ``flow/layer_rc.tcl`` runs every extraction and estimate with the rule's met5
+       width set to the minimum and restores it after.
+     - ``make correlation`` on the 1.1 layout: every trunk net within 10% or
+       0.04 ns of sign-off (10 outside before), worst-path slack 0.618 ns
+       (``runs/correlation.rst``).
+     - closed at ss on the 1.1 layout; the 1.2 reading open: awaits the 1.2 sign-off
+       run
+   * - C2
+     - The technology LEF has no cut resistance, and the router's extraction guesses
+       it. The platform's RC settings give via3 and via4 0.38 and 0.006 ohm against
+       the kit's 3.41 and 0.38 ohm.
+     - minor
+     - The kit's cut resistance (from its Magic technology file) on the via layers
+       and in the via resistance of the layer settings.
+     - Fit of the router's extraction to sign-off's SPEF: via resistance within
+       0.1 ohm of sign-off's on every cut layer (``runs/correlation.rst``, Causes).
+     - closed
+   * - C3
+     - Shrinking the trunk rule's met4 to its minimum width, as sign-off reads it,
+       opens the short met4 jogs of the 1.0 trunk, and the router's extraction
+       refuses the layout (``clk_line_rib_2_north_3``, metal that reaches no pin).
+     - serious
+     - Only met5 is shrunk. The trunk's met4 is read at its drawn width (11% more
+       capacitance and half the resistance of sign-off's reading).
+     - ``make correlation`` on the 1.0 layout: the extraction runs and passes.
+     - closed
+   * - C4
+     - The estimate from a global route cannot hold every trunk net within 10%. The
+       long met5 stretches read high (``clk_line_spine_4`` +0.089 ns) and the
+       met4-heavy taps low, and one 1.0 path (``scan_out[12]``, 2.05 ns) reads 17%
+       long.
+     - minor
+     - None in the RC. The estimate is judged on its average over the long trunk
+       nets and on every path, and trunk decisions taken on the estimate (the clock
+       balance) are to be checked on the extraction.
+     - ``make correlation``: 1.1 passes (long trunk nets 1.004 on average, paths
+       0.942 to 1.028); 1.0 fails on the one path.
+     - open, a listed miss
+   * - C5
+     - On the correlated extraction the worst setup path reads 0.11 ns (1.1) and
+       0.16 ns (1.0) more slack than on sign-off's, mostly from a later capture clock.
+     - minor
+     - The repair sessions keep a setup margin of 0.15 ns (``ECO_SETUP_MARGIN``,
+       0.10 ns before).
+     - ``make correlation`` tables (slack change column).
+     - margin set; the 1.2 reading open: awaits the 1.2 sign-off run
+   * - E1
+     - The revision ties are dont_touch in the database, which refuses any change to
+       the connections of a dont_touch cell, so the rewire stops.
+     - serious
+     - The edit session lifts dont_touch on each edited cell and net for the edit,
+       and sets it again after all edits.
+     - The stage on the 1.1 layout with the tie and its net marked.
+     - closed: rewire done, both marks set again, the same final DEF as unmarked
+   * - E2
+     - The router's own antenna cure may insert a diode, which is a cell added by a
+       metal-only ECO.
+     - minor
+     - The touched nets route without the router's cure
+       (``tools/hooks/metal_eco_route.tcl``), and the route session fails on any
+       antenna violation of a touched net.
+     - The route session's check; sign-off's antenna check and the
+       ``cells_added`` goal.
+     - 0 violations, and antenna passes on the 1.1 layout
+   * - E3
+     - The rehearsal's configuration is a second file beside 1.2's. A setting
+       changed in one (a crossing, an allowance, a mutant reason) and not in the other
+       makes the rehearsal judge something other than the release.
+     - minor
+     - ``make rehearsal-config-check`` (``scripts/check_config_pair.py``) fails on
+       any top-level key that differs, except design, vars, frozen and goal.
+     - ``make rehearsal-config-check``, run against 1.2's configuration and, as the
+       failing case, against 1.0's.
+     - passes against 1.2's configuration (0 keys differ, c3e5b0e); fails against
+       1.0's on crossing and mutants
+   * - E4
+     - The rewire is held to met1 and met2 beside the tie. A 1.2 tie placed far from
+       its load could need met3, and the frozen layers would then have to give up
+       met3 and via2.
+     - minor
+     - The route session fails on a net that it cannot route or that leaves a
+       violation, and the comparison fails on any change on a frozen layer, so the
+       case shows at once. ``REHEARSAL_LAYERS`` and ``REHEARSAL_FROZEN_LAYERS``
+       change together with the configuration's layers.
+     - ``make rehearsal-eco`` and ``make rehearsal-compare`` on 1.2.
+     - open: awaits the 1.2 sign-off run
+   * - E5
+     - A spare gate is wired in through a net that does not exist in the released
+       design (its output to the moved loads).
+     - minor
+     - The edits file can create nets (``new_net``) besides moving and connecting
+       pins, and the comparison allows a named new net.
+     - On the 1.1 layout, a tie's open HI took one of its LO net's two loads on a
+       new net.
+     - both nets routed on met1 and met2 and only those two changed; not judged by
+       sign-off
+
 Considered and not adopted
 ==========================
 
