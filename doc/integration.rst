@@ -98,22 +98,27 @@ Port timing
 Budgets count from the mean clock arrival at the block's registers, and give the part
 of the period that lies outside the block.
 
-=====================  ======  =========  ===================================================
-interface              edge    clock      budget outside the block
-=====================  ======  =========  ===================================================
-rx_data                west    clk_line   8.3 ns input delay (the deserializer sits across
-                                          the die)
-rx_slip, rx_lock       west    clk_line   8.3 ns output delay
-dec_data, dec_valid,   east    clk_line   5.8 ns output delay
-dec_sof
-APB inputs and         south   clk_apb    8 ns input and output delay
-outputs
-rst_line_n, rst_apb_n  west,   clk_line   6.4 ns input delay, bounded to 12.8 ns; no hold
-                       south              check, since both are asynchronous
-test_mode, scan_en,    north   clk_line   half the period in function, 20 ns in scan shift
-scan_in, scan_out              (chain 0:  (40 ns period)
-                               clk_apb)
-=====================  ======  =========  ===================================================
++-----------------------+-------+-----------+--------------------------------------------------+
+| interface             | edge  | clock     | budget outside the block                         |
++=======================+=======+===========+==================================================+
+| rx_data               | west  | clk_line  | 8.3 ns input delay (the deserializer sits across |
+|                       |       |           | the die)                                         |
++-----------------------+-------+-----------+--------------------------------------------------+
+| rx_slip, rx_lock      | west  | clk_line  | 8.3 ns output delay                              |
++-----------------------+-------+-----------+--------------------------------------------------+
+| dec_data, dec_valid,  | east  | clk_line  | 5.8 ns output delay                              |
+| dec_sof               |       |           |                                                  |
++-----------------------+-------+-----------+--------------------------------------------------+
+| APB inputs and        | south | clk_apb   | 8 ns input and output delay                      |
+| outputs               |       |           |                                                  |
++-----------------------+-------+-----------+--------------------------------------------------+
+| rst_line_n, rst_apb_n | west, | clk_line  | 6.4 ns input delay, bounded to 12.8 ns; no hold  |
+|                       | south |           | check, since both are asynchronous               |
++-----------------------+-------+-----------+--------------------------------------------------+
+| test_mode, scan_en,   | north | clk_line  | half the period in function, 20 ns in scan shift |
+| scan_in, scan_out     |       | (chain 0: | (40 ns period)                                   |
+|                       |       | clk_apb)  |                                                  |
++-----------------------+-------+-----------+--------------------------------------------------+
 
 Inputs are assumed to be driven by sky130_fd_sc_hd__buf_2 (the clocks by clkbuf_8), and
 outputs to see 10 fF. Minimum input and output delays are 0 ns. Every input goes to a
@@ -209,19 +214,24 @@ Views
 ``make handoff`` writes the views from the routed block into ``build/handoff``, and
 ``make signoff`` writes them as part of the whole sign-off build.
 
-=================================  =====================================================
-file                               content
-=================================  =====================================================
-fec_decoder.gds                    layout with the pins copied to the drawing layers
-fec_decoder.lef                    abstract: pins, met4 and met5 supply pins,
-                                   obstructions over the whole die on met1 to met5
-fec_decoder.v                      final netlist
-fec_decoder_func.sdc,              constraints of each mode, with the port drivers and
-fec_decoder_shift.sdc              without the grade's derates
-fec_decoder_CORNER.lib             timing view of each corner in the functional mode
-fec_decoder_CORNER.spef            parasitics of each corner (max, nominal and min RC
-                                   for ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95)
-=================================  =====================================================
++-------------------------+-----------------------------------------------------+
+| file                    | content                                             |
++=========================+=====================================================+
+| fec_decoder.gds         | layout with the pins copied to the drawing layers   |
++-------------------------+-----------------------------------------------------+
+| fec_decoder.lef         | abstract: pins, met4 and met5 supply pins,          |
+|                         | obstructions over the whole die on met1 to met5     |
++-------------------------+-----------------------------------------------------+
+| fec_decoder.v           | final netlist                                       |
++-------------------------+-----------------------------------------------------+
+| fec_decoder_func.sdc,   | constraints of each mode, with the port drivers and |
+| fec_decoder_shift.sdc   | without the grade's derates                         |
++-------------------------+-----------------------------------------------------+
+| fec_decoder_CORNER.lib  | timing view of each corner in the functional mode   |
++-------------------------+-----------------------------------------------------+
+| fec_decoder_CORNER.spef | parasitics of each corner (max, nominal and min RC  |
+|                         | for ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95)    |
++-------------------------+-----------------------------------------------------+
 
 The written constraints leave out the derates because they change with the corner. The
 chip takes them for each corner from the grade step (``build/grade/derates.sdc``,

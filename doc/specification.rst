@@ -487,13 +487,13 @@ Classes
 One upset falls into one of four classes:
 
 ====  =======================================================================
-(a)   transient: wrong output words, codewords, counts or one bus answer for a
+\(a)  transient: wrong output words, codewords, counts or one bus answer for a
       bounded time, then correct operation by itself
-(b)   a counter or a sticky status bit is off until it is read and cleared: the
+\(b)  a counter or a sticky status bit is off until it is read and cleared: the
       value differs from the fault-free one by the flipped bit's weight (or in the
       one status bit) until CLEAR or the bit's own clear, and is right after it
-(c)   persistent until software writes a register
-(d)   persistent until a reset
+\(c)  persistent until software writes a register
+\(d)  persistent until a reset
 ====  =======================================================================
 
 A flipped segment flag of a counter (``full_below``) passes or holds one carry into
@@ -531,36 +531,60 @@ Flip-flop counts are those of the synthesized 1.0 netlist, for three engines (pe
 engine figures times three). The class is the one the 1.0 RTL shows, and the one it
 shows in 1.1 after the changes below.
 
-================================================  =====  ======  ======================
-group                                             flops  1.0     1.1
-================================================  =====  ======  ======================
-input pins, window, alignment and marker search   203    (a)     (a), B_line
-lock state machine and visible state              24     (a)     (a), B_line
-frame position and row count                      10     (a)     (a), B_line
-descrambler                                       15     (a)     (a), B_line
-input stage stream registers                      43     (a)     (a), B_line
-engines: decoders, delays, arbiter, row tags,     4,299  (a)     (a), B_line
-stream and port registers
-engines: inner FIFO entries                       1,920  (a)     (a), B_line
-engines: inner FIFO pointers                      30     (d)     (a), B_line
-delay-line control and read pipe                  196    (a)     (a), B_line
-output stage and output syndrome                  66     (a)     (a), B_line
-counters and segment flags                        265    (b)     (b)
-counter increment sum                             5      (b)     (b)
-line copy of CONTROL                              2      (c)     triplicated, 6 flops
-APB copy of CONTROL                               2      (c)     triplicated, 6 flops
-request toggle and held request                   8      (c)     triplicated, 24 flops
-line acknowledge                                  1      (c)     triplicated, 3 flops
-request synchronizer (line side)                  3      (a)     triplicated, 9 flops
-APB handshake state and timeout count             12     (c)     triplicated, 36 flops
-acknowledge synchronizer (APB side)               3      (a)     triplicated, 9 flops
-other domain's reset, synchronized, both sides    4      (a)     triplicated, 12 flops
-PREADY and PSLVERR                                2      (c)     triplicated, 6 flops
-read data, hold register, setup records           66     (a)     (a), one transfer
-ERROR.timeout                                     1      (b)     (b)
-reset synchronizers, two per domain               4      (d)     triplicated, 12 flops
-CONTROL refresh count (new in 1.1)                \-     \-      (a), no effect
-================================================  =====  ======  ======================
++-------------------------------------------------+-------+------+-----------------------+
+| group                                           | flops | 1.0  | 1.1                   |
++=================================================+=======+======+=======================+
+| input pins, window, alignment and marker search | 203   | \(a) | (a), B_line           |
++-------------------------------------------------+-------+------+-----------------------+
+| lock state machine and visible state            | 24    | \(a) | (a), B_line           |
++-------------------------------------------------+-------+------+-----------------------+
+| frame position and row count                    | 10    | \(a) | (a), B_line           |
++-------------------------------------------------+-------+------+-----------------------+
+| descrambler                                     | 15    | \(a) | (a), B_line           |
++-------------------------------------------------+-------+------+-----------------------+
+| input stage stream registers                    | 43    | \(a) | (a), B_line           |
++-------------------------------------------------+-------+------+-----------------------+
+| engines: decoders, delays, arbiter, row tags,   | 4,299 | \(a) | (a), B_line           |
+| stream and port registers                       |       |      |                       |
++-------------------------------------------------+-------+------+-----------------------+
+| engines: inner FIFO entries                     | 1,920 | \(a) | (a), B_line           |
++-------------------------------------------------+-------+------+-----------------------+
+| engines: inner FIFO pointers                    | 30    | \(d) | (a), B_line           |
++-------------------------------------------------+-------+------+-----------------------+
+| delay-line control and read pipe                | 196   | \(a) | (a), B_line           |
++-------------------------------------------------+-------+------+-----------------------+
+| output stage and output syndrome                | 66    | \(a) | (a), B_line           |
++-------------------------------------------------+-------+------+-----------------------+
+| counters and segment flags                      | 265   | \(b) | \(b)                  |
++-------------------------------------------------+-------+------+-----------------------+
+| counter increment sum                           | 5     | \(b) | \(b)                  |
++-------------------------------------------------+-------+------+-----------------------+
+| line copy of CONTROL                            | 2     | \(c) | triplicated, 6 flops  |
++-------------------------------------------------+-------+------+-----------------------+
+| APB copy of CONTROL                             | 2     | \(c) | triplicated, 6 flops  |
++-------------------------------------------------+-------+------+-----------------------+
+| request toggle and held request                 | 8     | \(c) | triplicated, 24 flops |
++-------------------------------------------------+-------+------+-----------------------+
+| line acknowledge                                | 1     | \(c) | triplicated, 3 flops  |
++-------------------------------------------------+-------+------+-----------------------+
+| request synchronizer (line side)                | 3     | \(a) | triplicated, 9 flops  |
++-------------------------------------------------+-------+------+-----------------------+
+| APB handshake state and timeout count           | 12    | \(c) | triplicated, 36 flops |
++-------------------------------------------------+-------+------+-----------------------+
+| acknowledge synchronizer (APB side)             | 3     | \(a) | triplicated, 9 flops  |
++-------------------------------------------------+-------+------+-----------------------+
+| other domain's reset, synchronized, both sides  | 4     | \(a) | triplicated, 12 flops |
++-------------------------------------------------+-------+------+-----------------------+
+| PREADY and PSLVERR                              | 2     | \(c) | triplicated, 6 flops  |
++-------------------------------------------------+-------+------+-----------------------+
+| read data, hold register, setup records         | 66    | \(a) | (a), one transfer     |
++-------------------------------------------------+-------+------+-----------------------+
+| ERROR.timeout                                   | 1     | \(b) | \(b)                  |
++-------------------------------------------------+-------+------+-----------------------+
+| reset synchronizers, two per domain             | 4     | \(d) | triplicated, 12 flops |
++-------------------------------------------------+-------+------+-----------------------+
+| CONTROL refresh count (new in 1.1)              | \-    | \-   | (a), no effect        |
++-------------------------------------------------+-------+------+-----------------------+
 
 The groups add up to the 7,184 flip-flops of 1.0. Release 1.1 has 7,274: 27
 registers are replaced by 81 copies, 28 synchronizer copies and the 8 refresh count
@@ -648,32 +672,37 @@ We worked the mix from the fixes that this block could need after tape-out. Each
 below gives the spares that the fix takes and how far they may stand from the logic
 that it changes.
 
-=================================  ==========================================  ===============
-fix                                spares                                      from
-=================================  ==========================================  ===============
-new sticky status bit, readable    1 reset flip-flop, 2 nor2 for set and       line-side
-over the line-side read path       clear, 1 a21oi and 1 inverter as a new      register
-(an engine event held until        term of the read data bit; the event        clusters,
-CLEAR)                             crosses the die on the engine cluster's     250 um; event
-                                   buf_4                                       up to 1.3 mm
-enable, or a new term, in a read   1 mux2 per bit, or a nand2 pair per bit     APB or line
-path (APB read data, SRAM read     (an AND-OR as NAND-NAND)                    cluster, or
-data capture)                                                                  face cluster,
-                                                                               250 um
-new clear condition of a counter   1 nor2 and 1 inverter into the counter's    line-side
-                                   existing clear, or 1 o21ai where it is      register
-                                   active low                                  clusters
-changed threshold (lock loss on    1 to 3 gates (xor2, nand2, inverter) on     input stage
-the third miss, a marker hit at    the compare, constants from the cluster's   clusters
-1 bit); a wider count takes 1      tie
-reset flip-flop, 1 xor2 and 1
-nand2 more
-synchronizer for a new crossing    2 or 3 reset flip-flops of the receiving    one control or
-                                   clock, all from one cluster                 register
-                                                                               cluster
-new register with an enable        the clock gate of a control cluster and     same cluster
-(line domain)                      its flip-flops, or a mux2 on each D
-=================================  ==========================================  ===============
++----------------------------------+-------------------------------------------+----------------+
+| fix                              | spares                                    | from           |
++==================================+===========================================+================+
+| new sticky status bit, readable  | 1 reset flip-flop, 2 nor2 for set and     | line-side      |
+| over the line-side read path     | clear, 1 a21oi and 1 inverter as a new    | register       |
+| (an engine event held until      | term of the read data bit; the event      | clusters,      |
+| CLEAR)                           | crosses the die on the engine cluster's   | 250 um; event  |
+|                                  | buf_4                                     | up to 1.3 mm   |
++----------------------------------+-------------------------------------------+----------------+
+| enable, or a new term, in a read | 1 mux2 per bit, or a nand2 pair per bit   | APB or line    |
+| path (APB read data, SRAM read   | (an AND-OR as NAND-NAND)                  | cluster, or    |
+| data capture)                    |                                           | face cluster,  |
+|                                  |                                           | 250 um         |
++----------------------------------+-------------------------------------------+----------------+
+| new clear condition of a counter | 1 nor2 and 1 inverter into the counter's  | line-side      |
+|                                  | existing clear, or 1 o21ai where it is    | register       |
+|                                  | active low                                | clusters       |
++----------------------------------+-------------------------------------------+----------------+
+| changed threshold (lock loss on  | 1 to 3 gates (xor2, nand2, inverter) on   | input stage    |
+| the third miss, a marker hit at  | the compare, constants from the cluster's | clusters       |
+| 1 bit); a wider count takes 1    | tie                                       |                |
+| reset flip-flop, 1 xor2 and 1    |                                           |                |
+| nand2 more                       |                                           |                |
++----------------------------------+-------------------------------------------+----------------+
+| synchronizer for a new crossing  | 2 or 3 reset flip-flops of the receiving  | one control or |
+|                                  | clock, all from one cluster               | register       |
+|                                  |                                           | cluster        |
++----------------------------------+-------------------------------------------+----------------+
+| new register with an enable      | the clock gate of a control cluster and   | same cluster   |
+| (line domain)                    | its flip-flops, or a mux2 on each D       |                |
++----------------------------------+-------------------------------------------+----------------+
 
 The spares cannot make a wide or deep change: a new 32-bit register or counter, a
 new term on every bit of a 32-bit read path, or a new control value that the upset
@@ -723,28 +752,35 @@ synthesized 1.2 netlist, and 9,488 um2, which raises the utilization of the froz
 core from 46.04% to 46.21%. The sites come from the macro columns, the channels and
 the band between the banks, so they follow the floorplan as it is found by query:
 
-========================================  ========================  ========  ========
-place                                     unit                      kit       clusters
-========================================  ========================  ========  ========
-band, west channel                        input stage               control,  2
-                                                                    logic
-band, from the middle of the channel      each engine               control   2 x 3
-west of the engine's column, beside
-port 0, eastwards
-band, further east, on two rows           each engine               logic     4 x 3
-staggered about 100 um apart
-band, channel and column of the delay     delay lines, output       logic     4
-lines
-each half channel, 1/6, 1/2 and 5/6 up    the column whose port 0   face      30
-the SRAM faces, 30 um either side of      faces the channel
-the axis
-south margin, under the middle channel,   register block, APB side  register  3
-and twice 160 um up it
-south margin, under the columns and       register block, line      control   4
-channels either side of the middle one    side
-south margin, under the other columns     the column above          face      4
-and channels
-========================================  ========================  ========  ========
++-----------------------------------------+--------------------------+----------+----------+
+| place                                   | unit                     | kit      | clusters |
++=========================================+==========================+==========+==========+
+| band, west channel                      | input stage              | control, | 2        |
+|                                         |                          | logic    |          |
++-----------------------------------------+--------------------------+----------+----------+
+| band, from the middle of the channel    | each engine              | control  | 2 x 3    |
+| west of the engine's column, beside     |                          |          |          |
+| port 0, eastwards                       |                          |          |          |
++-----------------------------------------+--------------------------+----------+----------+
+| band, further east, on two rows         | each engine              | logic    | 4 x 3    |
+| staggered about 100 um apart            |                          |          |          |
++-----------------------------------------+--------------------------+----------+----------+
+| band, channel and column of the delay   | delay lines, output      | logic    | 4        |
+| lines                                   |                          |          |          |
++-----------------------------------------+--------------------------+----------+----------+
+| each half channel, 1/6, 1/2 and 5/6 up  | the column whose port 0  | face     | 30       |
+| the SRAM faces, 30 um either side of    | faces the channel        |          |          |
+| the axis                                |                          |          |          |
++-----------------------------------------+--------------------------+----------+----------+
+| south margin, under the middle channel, | register block, APB side | register | 3        |
+| and twice 160 um up it                  |                          |          |          |
++-----------------------------------------+--------------------------+----------+----------+
+| south margin, under the columns and     | register block, line     | control  | 4        |
+| channels either side of the middle one  | side                     |          |          |
++-----------------------------------------+--------------------------+----------+----------+
+| south margin, under the other columns   | the column above         | face     | 4        |
+| and channels                            |                          |          |          |
++-----------------------------------------+--------------------------+----------+----------+
 
 The two rows of the band stand a quarter of its height inside it, clear of the clock
 spine's lanes and rib buffers along its middle, and the channel clusters stand off
