@@ -80,15 +80,40 @@ foreach inst [$block getInsts] {
 }
 
 set latest {}
+set spare_gates {}
+set gate_depths {}
 foreach inst $branches {
-  dict set latest $inst [latest_arrival [branch_sinks $inst]]
+  set sinks [branch_sinks $inst]
+  if {[llength $sinks] == 0} {
+    lappend spare_gates $inst
+    continue
+  }
+  dict set latest $inst [latest_arrival $sinks]
+  if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+    set input [clock_input $inst]
+    set input_pin [sta::find_pin [$inst getName]/[[$input getMTerm] getName]]
+    lappend gate_depths [expr {[dict get $latest $inst] - [get_property $input_pin arrival_max_rise]}]
+  }
 }
+
 set target [tcl::mathfunc::min $balance_cap [tcl::mathfunc::max {*}[dict values $latest]]]
 set over 0
 foreach arrival [dict values $latest] {
   if {$arrival > $target} {
     incr over
   }
+}
+
+# Spare clock gates drive no register. Each is balanced as if it drove a
+# gated branch of median depth from the gate's input to its registers, so
+# that registers an ECO hangs on it arrive near the target without a delay
+# cell added then. Counted as arriving at 0 ns, each got 3.25 ns of delay.
+set gate_depths [lsort -real $gate_depths]
+set median_depth [lindex $gate_depths [expr {[llength $gate_depths] / 2}]]
+foreach inst $spare_gates {
+  set input [clock_input $inst]
+  set input_pin [sta::find_pin [$inst getName]/[[$input getMTerm] getName]]
+  dict set latest $inst [expr {[get_property $input_pin arrival_max_rise] + $median_depth}]
 }
 
 # Delay cells in front of a branch's input, named from index on; returns the
@@ -145,7 +170,8 @@ if {$missing >= $balance_step} {
 foreach delay $delay_cells {
   $delay setDoNotTouch 1
 }
-puts "clock_balance: [llength $branches] branches, $over over [format %.3f $target] ns, clk_apb from\
+puts "clock_balance: [llength $branches] branches ([llength $spare_gates] spare gates at a median depth of\
+  [format %.3f $median_depth] ns), $over over [format %.3f $target] ns, clk_apb from\
   [format %.3f $apb_latest] ns, [llength $delay_cells] delay cells"
 
 detailed_placement

@@ -303,9 +303,11 @@ set input_load {
   sky130_fd_sc_hd__clkinv_16 38.3 sky130_fd_sc_hd__clkbuf_16 7.5
 }
 # Each inverter takes the size whose load per unit of drive comes nearest
-# to load_per_size, the ratio of a clkinv_16 on the longest stretch; equal
-# ratios give equal delays and slews (about 0.3 ns at ss).
-set ::load_per_size 16.0
+# to load_per_size. Equal ratios give equal delays and slews; at 16 fF the
+# slowest stretch came within 0.02 ns of the 0.40 ns slew aim at ss on
+# sign-off's extraction, so the ratio is 12 fF (about 0.25 ns). The longest
+# stretch is above it on a clkinv_16, the largest size.
+set ::load_per_size 12.0
 proc sized_inverter {load} {
   set best 16
   foreach size {2 4 8 16} {
@@ -316,10 +318,18 @@ proc sized_inverter {load} {
   return [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_$best]
 }
 
-# Rib buffers a channel will carry, counted ahead of the ribs
+# Rib buffers a channel will carry, counted ahead of the ribs, and the
+# spine's wire to them: up or down from its lane to each rib row and along
+# the row. Left out, spine 2 (no stretch, nine ribs) got a clkinv_4 and 0.42 ns
+# of slew at ss.
 set rib_counts {}
+set rib_wires {}
+set north_row [expr {[tcl::mathfunc::max {*}$lanes] + 2 * $lane_step}]
+set south_row [expr {[tcl::mathfunc::min {*}$lanes] - 2 * $lane_step}]
 for {set channel 0} {$channel < $channel_count} {incr channel} {
   set count 0
+  set lane [lindex $lanes [expr {$channel + 1}]]
+  set wire 0.0
   foreach side {north south} {
     if {[dict exists $ribs ${channel}_$side]} {
       set sinks 0
@@ -332,10 +342,14 @@ for {set channel 0} {$channel < $channel_count} {incr channel} {
         }
       }
       set taps [expr {($sinks + $tap_sinks - 1) / $tap_sinks}]
-      incr count [expr {($taps + $gates + $rib_loads - 1) / $rib_loads}]
+      set buffers [expr {($taps + $gates + $rib_loads - 1) / $rib_loads}]
+      incr count $buffers
+      set row [expr {$side eq "north" ? $north_row : $south_row}]
+      set wire [expr {$wire + (abs($row - $lane) + ($buffers - 1) * $rib_pitch) / double($dbu)}]
     }
   }
   lappend rib_counts $count
+  lappend rib_wires $wire
 }
 
 # Spine stretches, west hub first
@@ -348,7 +362,8 @@ for {set channel 0} {$channel < $channel_count} {incr channel} {
   set hub [expr {[lindex $channel_x $channel] < ($west_hub + $east_hub) / 2 ? $west_hub : $east_hub}]
   set reach [expr {abs([lindex $channel_x $channel] - $hub) / double($dbu)}]
   set lane [lindex $lanes [expr {$channel + 1}]]
-  set load [expr {$reach * $wire_load + [lindex $rib_counts $channel] * ([dict get $input_load sky130_fd_sc_hd__clkbuf_16] + 2.0)}]
+  set load [expr {($reach + [lindex $rib_wires $channel]) * $wire_load \
+                   + [lindex $rib_counts $channel] * ([dict get $input_load sky130_fd_sc_hd__clkbuf_16] + 2.0)}]
   set master [sized_inverter $load]
   set driver [place_cell $master clk_line_spine_$channel $hub $lane]
   lappend spine_nets [drive $driver clk_line_spine_$channel]
@@ -359,8 +374,8 @@ for {set channel 0} {$channel < $channel_count} {incr channel} {
     lappend east_inputs [input_of $driver]
     set east_input_load [expr {$east_input_load + [dict get $input_load [$master getName]]}]
   }
-  puts [format "clock_trunk: spine %d from x %.0f um, %.0f um long, %.0f fF, %s" $channel \
-    [expr {$hub / double($dbu)}] $reach $load [$master getName]]
+  puts [format "clock_trunk: spine %d from x %.0f um, %.0f um long, %.0f um to its ribs, %.0f fF, %s" $channel \
+    [expr {$hub / double($dbu)}] $reach [lindex $rib_wires $channel] $load [$master getName]]
 }
 
 # Feeds
@@ -430,7 +445,7 @@ dict for {rib members} [lsort -stride 2 -dictionary $ribs] {
   set buffers [expr {([llength $loads] + $rib_loads - 1) / $rib_loads}]
   for {set k 0} {$k < $buffers} {incr k} {
     set x [expr {$axis_x + ($k - ($buffers - 1) / 2.0) * $rib_pitch}]
-    set y [expr {$side eq "north" ? [tcl::mathfunc::max {*}$lanes] + 2 * $lane_step : [tcl::mathfunc::min {*}$lanes] - 2 * $lane_step}]
+    set y [expr {$side eq "north" ? $north_row : $south_row}]
     set rib_buffer [place_cell $rib_master clk_line_rib_${rib}_$k $x $y]
     [input_of $rib_buffer] connect [lindex $spine_nets $channel]
     set rib_net [drive $rib_buffer clk_line_rib_${rib}_$k]
