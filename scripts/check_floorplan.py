@@ -37,6 +37,7 @@ CLOCK_GATE = re.compile(r"^sky130_fd_sc_hd__s?dlclkp_\d+$")
 BUFFER = re.compile(r"^sky130_fd_sc_hd__((clk)?buf|bufbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$")
 INVERTER = re.compile(r"^sky130_fd_sc_hd__(clkinv|inv|bufinv)_\d+$")
 FILL = re.compile(r"^sky130_fd_sc_hd__(fill|decap|fakediode)_\d+$")
+DIODE = re.compile(r"^sky130_fd_sc_hd__diode_\d+$")
 TIE = "sky130_fd_sc_hd__conb_1"
 # A spare cluster may stand this far from its planned site, and every
 # register must have flip-flops of its own clock this near.
@@ -662,6 +663,9 @@ def main():
                 net = pin_net.get((name, pin))
                 if shape["direction"] == "OUTPUT":
                     reached = fanout(net) if net else []
+                    # An antenna diode that the router put on a scan link is no load.
+                    reached = [(i, p, inverted) for i, p, inverted in reached
+                               if i == "PIN" or not DIODE.match(design.components[i]["master"])]
                     extra = [(i, p) for i, p, _ in reached
                              if not (p == "SCD" and i in flops) and not (i == "PIN" and p.startswith("scan_out["))]
                     if extra or (reached and not SCAN_TWIN.match(master)):
