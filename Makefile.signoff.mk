@@ -202,10 +202,10 @@ $(ROUTE_CHECKS)/upset_gates.txt: $(ROUTED)/6_final.v tests/upset/run_upsets.py t
 	grep -e "^upsets:" -e "^upset-bench-negative:" $@
 
 # Spares and revision ties on the final layout, utilization before fill
-REVISION ?= 0x12
+# REVISION, the revision byte in hex, is set with the ties' netlist check.
 $(ROUTE_CHECKS)/floorplan.txt: $(ROUTED)/6_final.def scripts/check_floorplan.py
 	mkdir -p $(@D)
-	$(FLOORPLAN_CHECK) --final --def $< $(if $(REVISION),--revision $(REVISION)) > $@.part || (cat $@.part; false)
+	$(FLOORPLAN_CHECK) --final --def $< --revision 0x$(REVISION) > $@.part || (cat $@.part; false)
 	mv $@.part $@
 	cat $@
 
