@@ -57,18 +57,20 @@ upset-bench-gates:
 
 # Negative checks of the gate-level run: on two faulty copies of NETLIST (a
 # copy renamed as if merged, a copy that never reloads the vote) the run must
-# fail, with the missing copy or the disagreeing copies named. The target
-# fails if either run passes or fails for another reason.
+# fail, with the missing copy or the disagreeing copies named, after a flip
+# or, where the stuck copy already parts from the others in the run without
+# flips, at its end. The target fails if either run passes or fails for
+# another reason.
 UPSET_NEGATIVE = $(UPSET_BENCH)/negative-gates
 upset-bench-negative:
 	@test -n "$(NETLIST)" || { echo "upset-bench-negative needs NETLIST=FILE"; exit 1; }
 	$(PYTHON) tests/upset/negative_netlists.py --netlist $(NETLIST) --out $(UPSET_NEGATIVE)
-	for case in missing_copy:'u_registers.u_answer' stuck_copy:'copies of u_line_registers.u_control.copy_1\[0\] disagree'; do \
+	for case in missing_copy:'u_registers.u_answer' stuck_copy:'u_line_registers\.u_control\.copy_1\[0\].* disagree'; do \
 	  name=$${case%%:*}; expect=$${case#*:}; \
 	  if $(PYTHON) tests/upset/run_upsets.py --simulator '$(UPSET_GATE_SIMULATOR)' --release $(UPSET_RELEASE) \
 	      --netlist $(UPSET_NEGATIVE)/$$name.v --out $(UPSET_NEGATIVE)/$$name -j $(UPSET_JOBS) > $(UPSET_NEGATIVE)/$$name.log 2>&1; then \
 	    echo "upset-bench-negative: $$name passed, and must fail"; exit 1; \
 	  fi; \
-	  grep -m 3 -e "$$expect" $(UPSET_NEGATIVE)/$$name.log || { echo "upset-bench-negative: $$name failed without naming the fault"; exit 1; }; \
+	  grep -h -m 3 -r -e "$$expect" $(UPSET_NEGATIVE)/$$name.log $(UPSET_NEGATIVE)/$$name || { echo "upset-bench-negative: $$name failed without naming the fault"; exit 1; }; \
 	  echo "upset-bench-negative: $$name fails as it must"; \
 	done

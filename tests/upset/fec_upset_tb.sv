@@ -1041,8 +1041,15 @@ module fec_upset_tb;
     end
     for (int s = 0; s < COPY_SETS; s++) begin
       if (!copies_agree(s)) begin
+        string members;
+        members = "";
+        for (int t = 0; t < TARGETS; t++) begin
+          if (target_copy_set(t) == s) begin
+            members = {members, members == "" ? "" : " ", target_name(t)};
+          end
+        end
         copies_failed = 1'b1;
-        fail($sformatf("copy set %0d disagrees at the end of the run", s));
+        fail($sformatf("copy set %0d (%s) disagrees at the end of the run", s, members));
       end
     end
     $display("LATENT %0d %s", count, names == "" ? "-" : names);
