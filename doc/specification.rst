@@ -391,36 +391,144 @@ Clocks
 ------
 
 clk_line enters at the middle of the west edge. Its trunk is a spine on met5 along
-the middle band, with ribs on met4 up and down each channel, and buffers placed by
-script. Every trunk net, meaning every clock net above the leaf nets of both clocks,
-is routed on met4 and met5 at twice the minimum width and spacing. The targets are an
-insertion delay of at most 3.5 ns and a skew within 0.6 ns at every corner, and we aim
-for 0.1 ns of margin on both, since every later change moves them. clk_apb gets a
-small local tree over the register block, delayed to end with clk_line's so that the
-paths between the two register blocks hold in scan shift.
+the middle band, with ribs on met4 up and down each channel, and every cell of it is
+placed by script before the tree builder runs. Every trunk net, meaning every clock
+net above the leaf nets of both clocks, is routed on met4 and met5 at twice the
+minimum width and spacing. The targets are an insertion delay of at most 3.5 ns and a
+skew within 0.6 ns at every corner, and we aim for 0.1 ns of margin on both, since
+every later change moves them. Every trunk net should also stay under 0.40 ns of slew
+at ss on sign-off's extraction. clk_apb gets a small local tree over the register
+block, delayed to end with clk_line's so that the paths between the two register
+blocks hold in scan shift.
 
-From the pin, a root buffer and an inverter feed one met5 stretch of the spine for
-each channel, each in a lane of its own 16 um from the next. In release 1.1 the
-1,300 um stretch to channel 0 is cut in three by two clkinv_16 in a row, so that no
-trunk net keeps more than 0.40 ns of slew at ss on sign-off's extraction (1.0 had
-0.448 ns on that stretch). At the end of a stretch,
-rib buffers stand in a row across the channel axis just outside the lanes, one for
-every eight taps and clock gates of that half channel. A tap is a clkbuf_16 on the
-axis for a group of at most 96 registers within 300 um, and the tree builder adds the
-last level below it. A clock gate sits in the middle of its registers, and drives
-one clkbuf_16 beside it for every group of at most 20 of them, which drives the
-registers. A gate whose registers spread wider gets a copy for every compact group.
-The tree builder adds nothing below a gate. Branches that come out early on the first
-global route get delay cells at their input, up to a cap of 3.15 ns on that route
-(about 3.4 ns once extracted).
+Trunk structure
+~~~~~~~~~~~~~~~
+
+The root buffer, a clkbuf_16, stands 15 um inside the core's west edge, level with
+the pin, so that the wire from the pin can rise to the trunk's layers and width clear
+of the keep-out at the die's edge. The root net runs along the band to the west hub,
+halfway between channels 0 and 1, where it drives two feed inverters. The short west
+feed drives the spine inverters of channels 0 and 1, which stand at the hub as well.
+The long east feed carries the clock to the east hub on the middle channel, where
+the spine inverters of channels 2 to 4 stand. Each spine inverter drives one met5
+stretch to its channel. From the channel pitch of 656.8 um, the root net is about
+430 um long, the east feed about 985 um, and the stretches about 330 um to channels
+0 and 1, none to channel 2, 660 um to channel 3 and 1,310 um to channel 4.
+
+Releases 1.0 and 1.1 had one feed to spine inverters at the middle, so the 1,300 um
+stretch to channel 0 hung on a single inverter (0.448 ns of slew at ss in 1.0). Release
+1.1 cut it in three with two clkinv_16, which made spine 0's registers 0.14 to
+0.18 ns later than the rest. Adding as many stages to the short stretches would have
+moved the latest branch to about 3.4 ns before any balancing cell (the design review,
+section Release 1.2: the next base, row W5). The west hub instead takes channels 0
+and 1 off the longest reach, and every branch passes the same stages.
+
+The spine uses one met5 lane for the east feed and one for each stretch, centred on
+the band and 16 um apart. At the end of a stretch, rib buffers (clkbuf_16) stand in
+a row across the channel axis, two lanes outside the outermost lane to the north and
+to the south, one for every eight taps and clock gates of that half channel. A tap is
+a clkbuf_16 on the axis for a group of at most 96 registers within 300 um, and the
+tree builder adds the last level below it. A clock gate sits in the middle of its
+registers, and drives one clkbuf_16 beside it for every group of at most 20 of them,
+which drives the registers. A gate whose registers spread wider gets a copy for every
+compact group. The tree builder adds nothing below a gate.
+
+Every feed and spine inverter is a clkinv_2, _4, _8 or _16, whichever brings its load
+nearest to 12 fF per unit of drive. The load counts met5 wire at 0.185 fF/um, the
+capacitance that sign-off's extraction gives a trunk wire, and for a spine inverter
+the wire from its lane to both rib rows and along them as well as its stretch, and
+the input pins that the inverter drives. Equal load per unit of drive gives equal
+delay and slew, about 0.25 ns at ss, and 12 fF leaves the slowest stretch a margin
+under the 0.40 ns slew aim that 16 fF did not. By the geometry above, a clkinv_16,
+the largest size, still sees well over 12 fF per unit of drive on the east feed and
+on the stretch to channel 4, so these two stages are expected to be the slowest of
+their kind. [1.2 figure: size and load of each feed
+and spine inverter, from the trunk builder's lines in the layout log]
+
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+Every register's clock passes six stages, and the aim of 3.4 ns at ss is shared among
+them so that the branches come out alike before any delay cell:
+
+* root: the root buffer and its net to the west hub, common to every branch;
+* feed: the west or the east feed inverter and its net, which is where the eastern
+  channels' branches take longer than the western ones;
+* spine: the spine inverter and its stretch, sized to its load so that a long
+  stretch costs about as much as a short one;
+* rib: the rib buffer and its met4 wire up or down the channel, which differ with
+  the place of the tap or gate in the half channel;
+* tap: the tap on the axis, or the clock gate beside its registers;
+* leaf: the tree builder's level below a tap, or the buffer beside a gate, which
+  drives the registers' clock pins.
+
+The balance then adds delay cells at the input of the early branches only, as a trim
+within the cap below. [1.2 figure: delay of each stage at ss on the latest and the
+earliest branch, and the delay cells added, from the own clock report of the 1.2
+sign-off run]
+
+Balance
+~~~~~~~
+
+After the tree builder, a first global route prices the trunk on the flow's
+correlated parasitics (below). Every tap and every clock gate on a rib ends a branch.
+The target is the latest register's arrival over all branches, but at most 3.35 ns,
+the aim of 3.4 ns less 0.05 ns, since the correlated estimate reads these paths within
+a few percent of sign-off's extraction. A branch that arrives earlier gets delay
+cells at its input (clkdlybuf4s50_1, clkdlybuf4s15_1 and clkbuf_2, of about 0.85,
+0.45 and 0.25 ns) until it lies within 0.12 ns of the target. A spare clock gate
+drives no register, and is balanced as if it drove a gated branch of median depth
+from the gate's input to its registers, so that registers that an ECO puts on it
+arrive near the target without a new delay cell. Counted as arriving at 0 ns, a
+spare gate would get delay cells for nearly the whole insertion delay. The clk_apb root gets delay cells in the same
+way, to end with the same target.
+
+Trunk routing
+~~~~~~~~~~~~~
 
 The met5 tracks are every second track, in step with the straps, so that a trunk wire
 at twice the width keeps twice the spacing from a strap. The straps over the SRAM
 supply bars lie off that pitch, so the track just beside each pair is blocked for
-every net. A trunk segment below met4 counts as pin access when it lies within 5 um
-of the cell whose pin it reaches: that is how far the router may have to move a via
-stack from the pin to the next free met4 track, past a 1.6 um strap and one more
-trunk wire, each with the trunk's spacing.
+every net. In the global route each trunk net has a layer range of its own, met4 and
+met5, because the router takes a rib net that feeds clock gates for a leaf net, and
+trunk wires keep to the tracks.
+
+In the detailed route the trunk is routed first and alone, with met4 as its lowest
+routing layer, while every other net waits. Routing the trunk first was not enough in
+releases 1.0 and 1.1, where signal nets then pushed trunk wire off its tracks and
+down to met3 (13 and 19 faults after the first detailed route). So the trunk's wiring
+is held while every other net routes: the trunk nets become special nets, which the
+router leaves alone, and an obstruction covers each of their shapes, grown by one
+spacing on met4 and met5, so that no other net comes nearer than the trunk's own
+double spacing. Once every net is routed, the obstructions are removed, the trunk nets
+become plain nets again, and the router's check counts the violations of the whole
+design. The trunk report must find no fault on this first detailed route. The ECO
+stage's trunk repair stays as a guard and should have nothing to do.
+
+A trunk segment below met4 counts as pin access when it lies within 5 um of the cell
+whose pin it reaches: that is how far the router may have to move a via stack from
+the pin to the next free met4 track, past a 1.6 um strap and one more trunk wire, each
+with the trunk's spacing.
+
+Every wire except a pin's own keeps at least one spacing of its layer inside the
+die's boundary, so that the block can abut others. The global route puts a thin
+obstruction along every edge on every routing layer, broken over each pin with a
+trunk wire's width and spacing left free on either side, so that the wire from a pin
+can rise to the trunk's layers at full width. The router counts metal nearer the edge as a violation in every
+detailed route of the flow, the ECO stage's included. The supply straps are not
+routed and end at the edge, where the chip joins them.
+
+Parasitics
+~~~~~~~~~~
+
+The flow's estimates and its own extraction use layer resistance and capacitance
+correlated with sign-off's extraction at ss: resistance from the kit's max rules at
+each layer's minimum width, capacitance fitted to sign-off's SPEF of the 1.1 layout,
+the kit's via resistance, and trunk met5 priced at the layer's minimum width, as
+sign-off reads it. On the 1.1 layout the correlated reading holds every trunk net's
+slew and every one of the 100 worst setup paths within about 10% of sign-off's (the
+run record Parasitic correlation with sign-off, in ``runs/``). The trunk's sizes, the
+balance and the repairs of release 1.2 are decided on this reading.
 
 Timing budgets
 --------------
