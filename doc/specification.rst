@@ -338,14 +338,6 @@ rectangle is about 2,860 x 2,040 um. On the site and row grid this gives a die o
 2,878.85 x 2,056.32 um, 5,919,837 um2 (5.92 mm2), with a core of 2,867.64 x 2,040 um.
 This outline was fixed at RTL freeze and no longer follows the netlist.
 
-RTL freeze
-==========
-
-The RTL was frozen at commit 3fac225, after the first full sign-off pass: the
-reports and the review table called for no further RTL change, and the runs reach
-99.8% of the lines and 99.4% of the branches. From then on an RTL change needs a
-reason from a report, a review or a failing test, and says which in its commit.
-
 Macros
 ------
 
@@ -554,6 +546,20 @@ SRAM read data to its register  half a cycle (6.4 ns) less the access time
 APB in, APB out                 20 - 8 - 0.4 = 11.6 ns
 one solver stage                at most three GF(2^9) multipliers in series
 ==============================  ==============================================
+
+RTL freeze
+==========
+
+The RTL was frozen at commit 3fac225, after the first full sign-off pass: the
+reports and the review table called for no further RTL change, and the runs reach
+99.8% of the lines and 99.4% of the branches. From then on an RTL change needs a
+reason from a report, a review or a failing test, and says which in its commit.
+
+Release 1.2 changes the RTL after the freeze for findings F1 to F3 of the design
+review (section Release 1.2: the next base): the revision field of ID with its tie
+cells, and the 1.1 hardening written into the source in place of a patch. With its
+revision ties set to 1.1's value, the 1.2 RTL is proved equal to the 1.1 RTL on every
+output.
 
 Single-event upsets
 ===================
