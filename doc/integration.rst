@@ -276,9 +276,17 @@ Nothing changes at the pins: the same ports in the same order and places, the sa
 outline, the same port timing budgets and the same register map. Every 1.0 cell
 keeps its place, except the removed cells that the ECO's sign-off configuration lists,
 one clock spine inverter made larger and three cells that the ECO's repairs resize;
-the clock spine of channel 0 gains two inverters. The
-chip takes the 1.1 views from ``build/upset/handoff`` (GDS, LEF, netlist, SDC of each
-mode, Liberty and SPEF of each corner), written as for 1.0.
+the clock spine of channel 0 gains two inverters.
+
+Release 1.1 is rebuilt from its release commit, eb717ce, by ``make rebuild-1.1``. It
+checks that commit out in a work tree at ``build/release-1.1``, runs the commit's own
+flow to the final layout and compares the final DEF, GDS and netlist with the
+digests recorded for the release run. These three files then lie in
+``build/release-1.1/build/route/results/sky130hd/fec_decoder/upset`` as
+``6_final.def``, ``6_final.gds`` and ``6_final.v``. The other views of 1.1 (LEF, SDC
+of each mode, Liberty and SPEF of each corner) are written as at the release by the
+commit's own ``make upset-handoff`` in that work tree, into
+``build/release-1.1/build/upset/handoff``.
 
 The clock figures move a little (own clock report of the 1.1 views, extracted wires
 without OCV; ``runs/signoff-upset.txt``): clk_line insertion 3.240 ns and skew
