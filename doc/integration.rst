@@ -313,3 +313,112 @@ functional mode (specification, Single-event upsets):
 Transients on the clock and reset nets, the SRAM periphery, scan mode and upsets of
 more than one bit are outside this; the copies of a triplicated bit are at least 20
 um apart, outline to outline.
+
+Release 1.2
+===========
+
+Release 1.2 is a new layout of the block from its own RTL, which holds the 1.1 upset
+hardening in the source and a revision field in ID. It is the base of the next
+tape-out, and later changes to it are to be metal-only ECOs where the spare cells
+allow. For the chip it behaves as 1.1 does, under upsets too (the list in Release 1.1
+holds for 1.2), and keeps the outline, the pins with their edges and order, the port
+timing budgets and the register map. Only the value of ID changes. The pin placer
+sets the positions again, so the chip takes them from the 1.2 LEF.
+
+ID
+--
+
+ID reads 0x46454312 in release 1.2: "FEC" in bits 31:8 and the revision in bits 7:0,
+the major number in bits 7:4 and the minor one in bits 3:0. The chip's test program
+can check it after reset.
+
+=======  ==========  ==============
+release  ID          revision byte
+=======  ==========  ==============
+1.0      0x46454301  0x01
+1.1      0x46454301  0x01
+1.2      0x46454312  0x12
+=======  ==========  ==============
+
+Releases 1.0 and 1.1 read the same value, so a chip that must tell them apart needs
+to know it from outside the block (interface description, ID). Each revision bit of
+1.2 comes from a tie cell of its own, ``u_registers.u_revision_tie_0`` to ``_7``, so
+that a later metal-only ECO can give a new revision by rewiring alone.
+
+Spare cells
+-----------
+
+The block carries 745 spare cells in 65 clusters, about 2% of its cells, spread over
+every unit with more at the register blocks and the engines' control. By its kind,
+a cluster holds scan flip-flops with reset and without (and with set in the control
+and register clusters), a clock gate in the control clusters, small logic gates
+(nand2, nor2, inverter, mux2, and in most clusters a21oi, o21ai and xor2), a buf_4
+for long legs, and always one conb_1 tie cell.
+Every spare is named ``spare_`` followed by its unit, cluster number, kind and index
+(for example ``spare_engine1_0_sdlclkp_0``, or ``spare_registers_2_tie`` for a
+cluster's tie), so it is found by name in the netlist and the layout.
+
+A spare's inputs are tied by its own cluster's tie cell and its output is unloaded,
+except that a spare flip-flop's output may feed the next scan input. Spare
+flip-flops sit on the clock tree's leaves of their clock and on the scan chains, so
+the tester checks them and the tree's loads already include them. Spare clock gates
+hang on the clock trunk's ribs with their enable tied low and their output open. For
+the chip the spares are ordinary cells of the netlist: they add no port, no arc and
+no load on a port. The plan, with the mix worked from the fixes it serves, the cell
+of each kind, the sites and the reach, is in the specification, section Spare cells
+and metal-only ECOs.
+
+Metal-only ECOs
+---------------
+
+A metal-only ECO starts from the released routed database. Its RTL change is a patch
+in ``eco/`` that makes its own RTL copy and netlist, and its sign-off configuration
+includes the locked limits. The edits rewire spares and tie cells by name on the
+database, the rewired nets alone are routed again on met1 to met3 while every other
+net is held as it is, and fill stays. No cell is added, removed, moved or
+resized. The base layers, the clock tree, the pins and their order, the outline,
+met4, met5 and their vias stay frozen (the release 1.2 rehearsal also froze met3 and
+via2 and routed on met1 and met2). The ECO then writes the GDS and every view again,
+and the whole sign-off command judges it on its own configuration, with a [frozen]
+table and goals of 0 cells changed and no more nets rerouted than the fix rewires.
+
+The stage is scripted in ``Makefile.rehearsal.mk``. ``make rehearsal-eco`` runs the
+three sessions of ``flow/metal_eco_edit.tcl`` (the edits), ``flow/metal_eco_route.tcl``
+(the route of the touched nets) and ``flow/metal_eco_join.tcl`` (their wiring joined
+into the edited database). ``make rehearsal-gds`` and ``make rehearsal-handoff`` write
+the GDS and the views, and ``make rehearsal-signoff`` runs the whole command with the
+configuration and tie checks and a comparison that every other net's wiring is byte
+for byte that of the start. The three sessions serve any metal-only ECO, given its
+own edits and start (``REHEARSAL_EDITS``, ``REHEARSAL_START``). The rehearsal on 1.2
+changes the revision to 0x13 by moving one tie's load and is kept as a record, not as
+a release.
+
+For the chip, an ECO of 1.2 keeps the LEF's pins, outline and obstructions and
+changes only wiring inside the block, so the chip takes its new GDS, netlist,
+parasitics and timing views and keeps its floorplan.
+
+Die edge
+--------
+
+Every wire of the block, except the wire that reaches a pin, keeps at least one
+spacing of its layer inside the die's boundary. The router counts metal nearer the
+edge as a violation in every detailed route of the flow, those of its ECO
+stage included, and the flow keeps a thin obstruction along every edge on every routing layer, broken
+only over the pins. The chip therefore needs to leave no halo around the block beyond
+its usual abutment rules. The supply straps end at the edge, where the chip joins
+them (see Power). [1.2 figure: violations counted by the router after the held
+trunk was released, first detailed route of the 1.2 sign-off run]
+
+Clocks and views
+----------------
+
+The 1.2 clock tree is built anew (specification, Clocks). The chip balances against
+the insertion delays in the 1.2 timing views, as for 1.0. [1.2 figure: clk_line
+insertion and skew at ss, tt and ff, and clk_apb's arrivals at ss, from the own clock
+report of the 1.2 sign-off run]
+
+The 1.2 views are those of 1.0 and 1.1 (see Views), written by ``make handoff`` into
+``build/handoff`` and by ``make signoff`` as part of the whole build: the GDS, the
+final netlist, the LEF, the constraints of each mode, and the Liberty and SPEF of
+each corner, each corner's timing view written in a session of its own. ``make
+handoff-check`` reads them back.
