@@ -402,12 +402,13 @@ Die edge
 
 Every wire of the block, except the wire that reaches a pin, keeps at least one
 spacing of its layer inside the die's boundary. The router counts metal nearer the
-edge as a violation in every detailed route of the flow, those of its ECO
-stage included, and the flow keeps a thin obstruction along every edge on every routing layer, broken
-only over the pins. The chip therefore needs to leave no halo around the block beyond
-its usual abutment rules. The supply straps end at the edge, where the chip joins
-them (see Power). [1.2 figure: violations counted by the router after the held
-trunk was released, first detailed route of the 1.2 sign-off run]
+edge as a violation in every detailed route of the flow, those of its ECO stage
+included, and the flow keeps a thin obstruction along every edge on every routing
+layer, broken only over the pins. The chip therefore needs to leave no halo around
+the block beyond its usual abutment rules. The supply straps end at the edge, where
+the chip joins them (see Power). After the first detailed route of the 1.2 sign-off
+run the router counted [1.2 figure: violations in all and at the die's edge, once the
+held trunk was released].
 
 Clocks and views
 ----------------
