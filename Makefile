@@ -31,15 +31,17 @@ help:
 	@echo "make layout     floorplan to detailed placement, reports, check and picture"
 	@echo "make layout-check-negative  the floorplan check on a DEF with a revision tie replaced and a spare gone or untied, which must fail"
 	@echo "make signoff    the whole flow to GDS and the whole sign-off run"
+	@echo "make handoff-check  the hand-off views read back, each in a fresh session"
 	@echo "make derate-compare  which arcs of the hand-off timing views carry the grade's derates"
 	@echo "make revision-ties  the eight revision tie cells of ID in the synthesized netlist"
 	@echo "make rtl-equivalence-1.1  proof that the RTL with 1.1's revision byte equals release 1.1's"
 	@echo "make mutant-proof  proof that survivor 10 of sign-off's mutant draw changes no output"
 	@echo "make upset-bench    the upset testbench on the RTL (upset-bench-1.0 on release 1.0's, which fails)"
-	@echo "make upset-signoff  the upset ECO on the routed 1.0 design, its sign-off and checks"
 	@echo "make upset-bench-gates NETLIST=F  the upset testbench on a netlist (upset-bench-negative: its negative checks)"
 	@echo "make trunk-slews    clock trunk slew and spine arrivals at ss on sign-off's extraction (after make signoff)"
 	@echo "make correlation LAYOUT=DEF SIGNOFF_SPEF=F  the flow's parasitics against sign-off's at ss, judged"
+	@echo "make rehearsal-signoff  the metal-only ECO rehearsal (revision 0x13) on the routed design, its sign-off and comparison"
+	@echo "make rebuild-1.0, rebuild-1.1  an older release rebuilt from its commit under build/ and compared with its recorded digests"
 
 # Reference model and its vectors
 model:
