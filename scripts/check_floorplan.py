@@ -39,9 +39,13 @@ INVERTER = re.compile(r"^sky130_fd_sc_hd__(clkinv|inv|bufinv)_\d+$")
 FILL = re.compile(r"^sky130_fd_sc_hd__(fill|decap|fakediode)_\d+$")
 TIE = "sky130_fd_sc_hd__conb_1"
 # A spare cluster may stand this far from its planned site, and every
-# register must have flip-flops of its own clock this near.
+# register must have flip-flops of its own clock and reset kind this near.
+# Spare clock gates are reported against their own, longer reach.
 SPARE_DRIFT = 40.0
 SPARE_REACH = 250.0
+SPARE_GATE_REACH = 400.0
+# Reset kind of a flip-flop, from the letter after "df" in its master
+RESET_KIND = {"x": "plain", "r": "reset", "s": "set", "b": "set and reset"}
 REVISION_TIE = "u_registers.u_revision_tie_%d"
 REVISION_BITS = 8
 
@@ -207,6 +211,11 @@ class Checker:
                 print("     ... and %d more" % (len(faults) - 10))
         else:
             print("PASS %-12s %s" % (check, summary))
+
+
+def reset_kind(master):
+    match = re.search(r"__s?e?df([xrsb])", master)
+    return RESET_KIND[match.group(1)] if match else None
 
 
 def master_area(lef, master):
@@ -632,6 +641,7 @@ def main():
         tie_name = "spare_%s_tie" % cluster["name"]
         members = {name for name, _ in cluster["cells"]}
         xs, ys = [], []
+        offers = set()
         for name, master in cluster["cells"]:
             component = design.components.get(name)
             if component is None:
@@ -650,6 +660,10 @@ def main():
             pins = lef.masters[master]["pins"]
             if name in used:
                 continue
+            if SCAN_TWIN.match(master):
+                offers.add(reset_kind(master))
+            elif CLOCK_GATE.match(master):
+                offers.add("gate")
             if name == tie_name:
                 for pin in ("HI", "LO"):
                     strangers = sorted({i for i, p in loads.get(pin_net.get((name, pin)), []) if i not in members | used})
@@ -681,30 +695,42 @@ def main():
             worst_drift = max(worst_drift, drift)
             if drift > SPARE_DRIFT:
                 faults.append("cluster %s stands %.0f um from its site" % (cluster["name"], drift))
-            if any("sdf" in master for _, master in cluster["cells"]):
-                centres.append((cluster["name"], cluster["clock"], cx, cy))
+            centres.append((cluster["name"], cluster["clock"], cx, cy, offers))
     if not plan.get("spares"):
         faults.append("the floorplan plans no spare cells")
 
-    # Reach: flip-flops of the same clock near every register
-    reach = defaultdict(float)
-    farthest = {}
+    # Reach by kind: a spare flip-flop of the register's clock and reset kind
+    # near every register, and the nearest spare clock gate of its clock
+    reach = {}
+    gated = {clock for _, clock, _, _, offers in centres if "gate" in offers}
+    gate_reach = (0.0, None)
+    beyond_gate = 0
+    gate_sinks = 0
     for name in sorted(flops - spare_names):
         root = clock_root(name)
+        kind = reset_kind(cells[name]["master"])
         x0, y0, x1, y1 = box(cells[name])
-        near = [abs(cx - (x0 + x1) / 2) + abs(cy - (y0 + y1) / 2) for _, clock, cx, cy in centres if clock == root]
+        x, y = (x0 + x1) / 2, (y0 + y1) / 2
+        near = [abs(cx - x) + abs(cy - y) for _, clock, cx, cy, offers in centres if clock == root and kind in offers]
         distance = min(near) if near else float("inf")
-        unit = name.split(".")[0]
-        if distance > reach[unit]:
-            reach[unit] = distance
-            farthest[unit] = name
+        if distance > reach.get(kind, (0.0, None))[0]:
+            reach[kind] = (distance, name)
         if distance > SPARE_REACH:
-            faults.append("%s (%s) is %.0f um from spare flip-flops of its clock" % (name, root, distance))
+            faults.append("%s (%s, %s) is %.0f um from a spare flip-flop of its clock and kind"
+                          % (name, root, kind, distance))
+        if root in gated:
+            gate_sinks += 1
+            distance = min(abs(cx - x) + abs(cy - y) for _, clock, cx, cy, offers in centres
+                           if clock == root and "gate" in offers)
+            gate_reach = max(gate_reach, (distance, name))
+            beyond_gate += distance > SPARE_GATE_REACH
     check.report("spares", faults, "%d of %d planned in %d clusters (%s), %d in use, within %.0f um of their sites;"
-                 " farthest register from spare flip-flops of its clock %.0f um (%s)"
+                 " farthest register from a spare flip-flop of its clock and kind: %s;"
+                 " from a spare clock gate %.0f um (%s), %d of %d registers of gated clocks beyond %.0f um"
                  % (sum(kinds.values()), len(spare_names), len(plan.get("spares", [])),
                     ", ".join("%d %s" % (n, k) for k, n in sorted(kinds.items())), len(used), worst_drift,
-                    max(reach.values() or [0]), max(farthest.items(), key=lambda item: reach[item[0]])[1] if farthest else "none"))
+                    ", ".join("%s %.0f um (%s)" % (kind, distance, name) for kind, (distance, name) in sorted(reach.items())),
+                    gate_reach[0], gate_reach[1], beyond_gate, gate_sinks, SPARE_GATE_REACH))
 
     # Revision ties: each named tie in place, driving one net of its own
     faults = []
