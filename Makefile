@@ -29,7 +29,7 @@ help:
 	@echo "make bench      sign-off's lock, design, bench, coverage and mutant checks"
 	@echo "make synth      synthesized netlist in build/synth"
 	@echo "make layout     floorplan to detailed placement, reports, check and picture"
-	@echo "make layout-check-negative  the floorplan check on a DEF with a revision tie replaced and a spare gone or untied, which must fail"
+	@echo "make layout-check-negative  the floorplan check on a DEF with a revision tie replaced, a spare gone or untied, or the set-type spares gone, which must fail"
 	@echo "make signoff    the whole flow to GDS and the whole sign-off run"
 	@echo "make derate-compare  which arcs of the hand-off timing views carry the grade's derates"
 	@echo "make revision-ties  the eight revision tie cells of ID in the synthesized netlist"

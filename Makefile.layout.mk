@@ -89,8 +89,9 @@ layout-check: layout-place
 	  --copies flow/copies.json --spacing 20
 
 # The floorplan check must fail on the placed DEF with a revision tie replaced,
-# as the tie repair would replace it, and with one spare gone and another's
-# input untied, where it passes both on the DEF itself.
+# as the tie repair would replace it, with one spare gone and another's input
+# untied, and with the set-type spare flip-flops gone, which leaves every set
+# register without a spare of its kind. It passes both on the DEF itself.
 layout-check-negative: layout-place
 	mkdir -p $(NEGATIVE)
 	$(FLOORPLAN_CHECK) --def $(LAYOUT_PLACED_DEF) > $(NEGATIVE)/placed.txt || true
@@ -103,6 +104,9 @@ layout-check-negative: layout-place
 	  $(LAYOUT_PLACED_DEF) > $(NEGATIVE)/spares.def
 	! $(FLOORPLAN_CHECK) --def $(NEGATIVE)/spares.def > $(NEGATIVE)/spares.txt
 	grep -A3 '^FAIL spares' $(NEGATIVE)/spares.txt
+	sed -e '/^ *- spare_[a-z0-9_]*_sdfstp_[0-9]* /d' $(LAYOUT_PLACED_DEF) > $(NEGATIVE)/set_spares.def
+	! $(FLOORPLAN_CHECK) --def $(NEGATIVE)/set_spares.def > $(NEGATIVE)/set_spares.txt
+	grep -o 'set inf um ([^)]*)' $(NEGATIVE)/set_spares.txt
 
 layout-picture: layout-place
 	$(PYTHON) scripts/layout_picture.py --def $(LAYOUT_PLACED_DEF) \

@@ -73,6 +73,8 @@ SPARE_KITS = {
     "register": [("sdfrtp", 3), ("sdfstp", 1), ("sdfxtp", 1), ("nand2", 2), ("nor2", 2),
                  ("inv", 2), ("mux2", 2), ("a21oi", 1), ("o21ai", 1), ("xor2", 1), ("buf", 1)],
     "face": [("sdfrtp", 1), ("sdfxtp", 1), ("nand2", 1), ("nor2", 1), ("inv", 1), ("mux2", 1)],
+    "face_set": [("sdfrtp", 1), ("sdfstp", 1), ("sdfxtp", 1), ("nand2", 1), ("nor2", 1), ("inv", 1),
+                 ("mux2", 1)],
 }
 # Clusters in a channel stand beside its axis, off the clock taps there.
 CHANNEL_OFFSET = 30.0
@@ -276,7 +278,9 @@ def plan_spares(core, column_x, bank_y, macro_width, macro_height, die_width, en
     west, east = axis[engines] + 40, axis[engines + 1] - 100
     for j in range(3):
         add("delay_lines", "logic", "clk_line", west + j * (east - west) / 2, rows[j % 2])
-    add("output", "logic", "clk_line", axis[engines + 1] + 40, rows[1])
+    # The output stage has a clock gate of its own: the engines' control
+    # clusters stand 1.3 mm and more west of it.
+    add("output", "control", "clk_line", axis[engines + 1] + 40, rows[1])
 
     # South margin, between the south banks and the edge: a cluster under
     # every channel and every column. The register block and its counters
@@ -297,12 +301,19 @@ def plan_spares(core, column_x, bank_y, macro_width, macro_height, die_width, en
             add("engine%d" % index if index < engines else "delay_lines", "face", "clk_line", x, margin_y)
 
     # SRAM faces: three clusters up each half channel, either side of the
-    # axis in turn, named after the column whose port 0 the channel faces
+    # axis in turn, named after the column whose port 0 the channel faces.
+    # Set registers lie far from the control clusters in two places: the
+    # inner FIFO's read pointer, by port 0 just above the band, and the line
+    # side's reset synchronizer and control copies, low in the two channels
+    # of the register block. The lowest cluster there takes a set flip-flop.
+    line_channels = {middle - 1, middle}
     for channel, x in enumerate(axis):
         unit = "engine%d" % channel if channel < engines else "delay_lines"
         for bank in bank_y:
+            set_type = channel < engines if bank == north_y else channel in line_channels
             for side, fraction in ((-1, 1 / 6), (1, 1 / 2), (-1, 5 / 6)):
-                add(unit, "face", "clk_line", x + side * CHANNEL_OFFSET, bank + fraction * macro_height)
+                kit = "face_set" if set_type and fraction < 1 / 3 else "face"
+                add(unit, kit, "clk_line", x + side * CHANNEL_OFFSET, bank + fraction * macro_height)
     return clusters
 
 
