@@ -700,8 +700,9 @@ that it changes.
 |                                  | clock, all from one cluster               | register       |
 |                                  |                                           | cluster        |
 +----------------------------------+-------------------------------------------+----------------+
-| new register with an enable      | the clock gate of a control cluster and   | same cluster   |
-| (line domain)                    | its flip-flops, or a mux2 on each D       |                |
+| new register with an enable      | a control cluster's clock gate and a      | gate 400 um,   |
+| (line domain)                    | flip-flop per bit, or a mux2 and a        | flip-flops and |
+|                                  | flip-flop per bit                         | mux2 250 um    |
 +----------------------------------+-------------------------------------------+----------------+
 
 The spares cannot make a wide or deep change: a new 32-bit register or counter, a
@@ -711,34 +712,56 @@ and a vote in the receiving domain and three in the sending one for each bit, so
 the register block's clusters hold two such bits at most. Such a change needs a new
 base.
 
+An enabled register is limited by where the gates are. A 4-bit register with an
+enable in the output stage (a held status nibble, say) takes four reset flip-flops and
+either one clock gate or four mux2. While the output stage had a logic cluster, the
+clusters within 250 um of its registers held 8 flip-flops and only 3 mux2, and the
+nearest spare clock gate was 1,351 um away at engine 2's west end (placed run of
+commit 22ef170), so that fix could not be made. The output cluster now has the
+control kit. Elsewhere, a line-side register more than 400 um from a control
+cluster (649 of the 7,138 in the placed run of commit b31865d) can take an enable
+only from the mux2 of the clusters within 250 um, which is one to three bits.
+
 The netlist's flip-flops are ``dfxtp`` (4,954 in the 1.2 netlist), ``dfrtp``
 (2,281) and ``dfstp`` (39), all swapped for their scan twins, so the spare
-flip-flops are ``sdfrtp_1``, ``sdfxtp_1`` and, where set registers live (the input
-stage and the register blocks), ``sdfstp_1``. The logic gates are at drive 2 where
+flip-flops are ``sdfrtp_1``, ``sdfxtp_1`` and, where set registers live, ``sdfstp_1``.
+The set registers are the input stage's descrambler state, each inner FIFO's read
+pointer (by port 0, just above the band), and the register blocks' reset
+synchronizers and control copies. A fix to a register with an asynchronous set or
+reset must use a spare of the same kind, so the reach rule below is kept for each
+kind. A reset flip-flop with inverters on D and Q would also serve, but the plan
+does not count on it, and the check does not count a reset spare as a set one. The logic gates are at drive 2 where
 that costs little area, so that a spare drives 250 um of met1 to met3 wire (about
 50 fF) within the 0.9 ns data slew limit at ss. The nor2, a21oi and o21ai reach
 about that far, the xor2_1 about half of it, and a longer leg takes the cluster's
 ``buf_4`` (about 200 fF, or 1 mm). Every cluster has one ``conb_1`` that ties its
 inputs and gives a fix its constants.
 
-=============  ===========================  =====  =======  ========  ====
-kind           cell                         logic  control  register  face
-=============  ===========================  =====  =======  ========  ====
-sdfrtp         sky130_fd_sc_hd__sdfrtp_1    2      3        3         1
-sdfxtp         sky130_fd_sc_hd__sdfxtp_1    1      1        1         1
-sdfstp         sky130_fd_sc_hd__sdfstp_1    \-     1        1         \-
-sdlclkp        sky130_fd_sc_hd__sdlclkp_4   \-     1        \-        \-
-nand2          sky130_fd_sc_hd__nand2_2     2      2        2         1
-nor2           sky130_fd_sc_hd__nor2_2      2      2        2         1
-inv            sky130_fd_sc_hd__inv_2       2      2        2         1
-mux2           sky130_fd_sc_hd__mux2_2      1      1        2         1
-a21oi          sky130_fd_sc_hd__a21oi_2     1      1        1         \-
-o21ai          sky130_fd_sc_hd__o21ai_2     1      1        1         \-
-xor2           sky130_fd_sc_hd__xor2_1      1      1        1         \-
-buf            sky130_fd_sc_hd__buf_4       1      1        1         \-
-tie            sky130_fd_sc_hd__conb_1      1      1        1         1
-cells                                       15     18       18        7
-=============  ===========================  =====  =======  ========  ====
+A spare clock gate reaches farther than a flip-flop, because one gate drives a group
+of flip-flops over a single GCLK wire, where each flip-flop needs its own D and Q
+wires to the logic. The ``sdlclkp_4`` holds the 0.45 ns clock slew limit at ss up to
+about 95 fF of load (0.413 ns at 86 fF in the ss library), which is four flip-flops
+and about 400 um of clock wire at the flow's 0.204 fF/um. A gate therefore serves
+registers within 400 um, and a flip-flop or a logic gate within 250 um.
+
+=============  ===========================  =====  =======  ========  ====  ========
+kind           cell                         logic  control  register  face  face_set
+=============  ===========================  =====  =======  ========  ====  ========
+sdfrtp         sky130_fd_sc_hd__sdfrtp_1    2      3        3         1     1
+sdfxtp         sky130_fd_sc_hd__sdfxtp_1    1      1        1         1     1
+sdfstp         sky130_fd_sc_hd__sdfstp_1    \-     1        1         \-    1
+sdlclkp        sky130_fd_sc_hd__sdlclkp_4   \-     1        \-        \-    \-
+nand2          sky130_fd_sc_hd__nand2_2     2      2        2         1     1
+nor2           sky130_fd_sc_hd__nor2_2      2      2        2         1     1
+inv            sky130_fd_sc_hd__inv_2       2      2        2         1     1
+mux2           sky130_fd_sc_hd__mux2_2      1      1        2         1     1
+a21oi          sky130_fd_sc_hd__a21oi_2     1      1        1         \-    \-
+o21ai          sky130_fd_sc_hd__o21ai_2     1      1        1         \-    \-
+xor2           sky130_fd_sc_hd__xor2_1      1      1        1         \-    \-
+buf            sky130_fd_sc_hd__buf_4       1      1        1         \-    \-
+tie            sky130_fd_sc_hd__conb_1      1      1        1         1     1
+cells                                       15     18       18        7     8
+=============  ===========================  =====  =======  ========  ====  ========
 
 The register cluster is the APB side's (``clk_apb``). That side has no clock gate,
 so a new APB register takes a mux on its D, and the cluster has a second mux for read
@@ -747,8 +770,8 @@ data terms.
 Count and sites
 ---------------
 
-The block has 745 spare cells in 65 clusters, 1.96% of the 37,987 cells of the
-synthesized 1.2 netlist, and 9,488 um2, which raises the utilization of the frozen
+The block has 753 spare cells in 65 clusters, 1.98% of the 37,987 cells of the
+synthesized 1.2 netlist, and 9,744 um2, which raises the utilization of the frozen
 core from 46.04% to 46.21%. The sites come from the macro columns, the channels and
 the band between the banks, so they follow the floorplan as it is found by query:
 
@@ -765,12 +788,18 @@ the band between the banks, so they follow the floorplan as it is found by query
 | band, further east, on two rows         | each engine              | logic    | 4 x 3    |
 | staggered about 100 um apart            |                          |          |          |
 +-----------------------------------------+--------------------------+----------+----------+
-| band, channel and column of the delay   | delay lines, output      | logic    | 4        |
+| band, channel and column of the delay   | delay lines              | logic    | 3        |
 | lines                                   |                          |          |          |
 +-----------------------------------------+--------------------------+----------+----------+
-| each half channel, 1/6, 1/2 and 5/6 up  | the column whose port 0  | face     | 30       |
+| band, east channel                      | output stage             | control  | 1        |
++-----------------------------------------+--------------------------+----------+----------+
+| each half channel, 1/6, 1/2 and 5/6 up  | the column whose port 0  | face     | 25       |
 | the SRAM faces, 30 um either side of    | faces the channel        |          |          |
 | the axis                                |                          |          |          |
++-----------------------------------------+--------------------------+----------+----------+
+| 1/6 up the north bank in the engines'   | the column whose port 0  | face_set | 5        |
+| channels, and 1/6 up the south bank in  | faces the channel        |          |          |
+| the register block's two channels       |                          |          |          |
 +-----------------------------------------+--------------------------+----------+----------+
 | south margin, under the middle channel, | register block, APB side | register | 3        |
 | and twice 160 um up it                  |                          |          |          |
@@ -790,12 +819,16 @@ and each cell after its cluster, kind and number, for example
 writes the full list with each cluster's site and clock, and the flow reports where
 each cluster was placed.
 
-Every register of the block has spare flip-flops of its own clock within 250 um
-(Manhattan, centre to cluster centre); the floorplan check measures this on the
-placed design and fails beyond it. The rule holds only while the register blocks lie
-where the plan puts them, in the middle channel and the south margin below it. On the placed 1.2 netlist (commit 8ac9655) the
-farthest register was 245 um away, a bit of the line-side register block's hold
-register.
+Every register of the block has a spare flip-flop of its own clock and its own reset
+kind (plain, asynchronous reset or asynchronous set) within 250 um, Manhattan, centre
+to cluster centre. The floorplan check measures this on the placed design and fails
+beyond it. It also reports the nearest spare clock gate of each line-side register
+against the 400 um reach of a gate, but does not fail on it, since the plan gives
+gates only to the control clusters. The rule holds only while the register blocks
+lie where the plan puts them, in the middle channel and the south margin below it.
+The placer alone decides that, and small changes of the spares moved both blocks up
+their channels or into the channel west of engine 1 (the record of the spare cells
+in the placed design gives the runs), so the blocks need a fence.
 
 Clocking, scan and protection
 -----------------------------
