@@ -90,9 +90,71 @@ like the registers near them (``clk_line_tap_1_south_15``,
 Equivalence of the placed netlist with the RTL (``make equivalence``) and the early
 sign-off run (``make early``, 5 checks) passed with the spares in.
 
+Reach by reset kind
+-------------------
+
+The first reach rule counted any spare flip-flop of the register's clock. A fix to
+a register with an asynchronous set needs a set-type spare, and on the placed design
+of commit 22ef170 (``make synth layout-place layout-check``, 4 threads) the six set
+flip-flops of ``u_line_registers.u_apb_reset_sync`` were 478 to 537 um from the
+nearest ``sdfstp_1`` of ``clk_line`` while the check reported 237 um. With the rule
+kept by kind the same DEF fails (commit cd12753)::
+
+    FAIL spares       745 of 745 planned in 65 clusters ... farthest register from a spare
+         flip-flop of its clock and kind: plain 237 um (...), reset 214 um (...),
+         set 537 um (u_line_registers.u_apb_reset_sync.stage[0]$_DFF_PP1_); from a
+         spare clock gate 1351 um (u_output.dec_data[6]$_DFF_PP0_), 1074 of 7138
+         registers of gated clocks beyond 400 um
+         gen_engine[2].u_engine.u_inner_fifo.read_pointer[0]$_DFF_PP1_ (clk_line, set)
+         is 349 um from a spare flip-flop of its clock and kind
+
+Ten set registers failed: the reset synchronizer, the three control copies of the
+line-side block (302 to 362 um) and engine 2's read pointer (349 um). Commit b31865d
+gives an ``sdfstp_1`` to the lowest face cluster of each engine channel's north bank
+and of the register block's two channels, and the control kit to the output
+stage's cluster, which had no spare clock gate within 1,351 um.
+
+============================================  ==================  ==================
+figure                                        22ef170             b31865d
+============================================  ==================  ==================
+spare cells, share of the 37,987 cells        745, 1.96%          753, 1.98%
+spare area, utilization planned with spares   9,488 um2, 46.21%   9,744 um2, 46.21%
+placed utilization, with / without spares     48.19% / 48.03%     48.13% / 47.96%
+farthest plain / reset / set register         237 / 214 / 537 um  283 / 395 / 336 um
+line-side registers beyond 400 um of a gate   1,074 of 7,138      649 of 7,138
+farthest line-side register from a gate       1,351 um            743 um
+floorplan check, spares                       FAIL (10 set)       FAIL (113)
+============================================  ==================  ==================
+
+The second column is the placed run of b31865d (same command). It fails, but not on
+the new sites: the placer moved both register blocks. The APB side now lies 566 to
+702 um from the south edge instead of 141 to 340 um, and the line side 653 to 854 um
+instead of 155 to 539 um, far from the register and line-register clusters in the
+south margin. Measured against the registers of the 22ef170 placement, the new sites
+give 236 um (plain), 214 um (reset) and 199 um (set), and 743 um to the farthest
+gate.
+
+We checked that the move is the placer's and not the plan's. The same flow on the
+old plan gives the 22ef170 placement again, so placement is repeatable. The face
+clusters with a set flip-flop alone moved the APB side into the channel west of
+engine 1 (units rule 0%, reset reach 758 um), and the output stage's control kit
+alone moved it to 82 to 245 um but left a third of it outside the middle channel
+(units rule 66%). A change of a few spare cells anywhere on the die moves the
+register blocks, so their reach cannot be settled by the spare sites alone. A fence
+for the two register blocks in the middle channel and the south margin would settle
+it, together with the units rule.
+
+With every ``sdfstp`` spare removed from the placed DEF, the check reports
+``set inf um (gen_engine[0].u_engine.u_inner_fifo.read_pointer[0]$_DFF_PP1_)``
+and fails, which is the new negative case of ``make layout-check-negative``.
+That target still stops at its first step on b31865d, since the placed DEF itself
+fails the spares check.
+
 Not checked
 -----------
 
 Routing, the repairs after it and the final DEF were not run here; the floorplan
-check runs on the final DEF in ``route-checks``. That sign-off's structure, equiv and
+check runs on the final DEF in ``route-checks``. The reach of a spare clock gate is
+reported, not checked, and a gate put to use still has the clock balance's delay
+cells ahead of it, which no run here has looked at. That sign-off's structure, equiv and
 gatesim checks need no entry for the spares rests on the tool notes, not on a run.
