@@ -82,6 +82,18 @@ REGISTER_PITCH = 160.0
 ENGINE_CLUSTERS = 6
 ENGINE_CONTROL = 2
 
+# Register blocks
+# Each register block is held to boxes in the south margin by an inclusive
+# region, so that its registers stay by its spare clusters whatever the placer
+# makes of the rest. Only named cells join a group: the block's own logic and
+# the clock and repair buffers may sit in the boxes too, so the named cells
+# fill only half of them.
+REGISTER_BLOCKS = {"registers": "u_registers.", "line_registers": "u_line_registers."}
+REGION_DENSITY = 0.5
+# A spare flip-flop of every kind stands within this of each point of a
+# region, which leaves 50 um of the 250 um reach to the cluster's spread.
+REGION_REACH = 200.0
+
 
 def snap(value, step):
     return round(round(value / step) * step, 3)
@@ -107,14 +119,19 @@ def read_lef_sizes(paths):
 def read_instances(netlist):
     counts = Counter()
     macros = []
+    blocks = {unit: Counter() for unit in REGISTER_BLOCKS}
     pattern = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|\w+)\s*\(")
     for line in open(netlist):
         match = pattern.match(line)
         if match:
             counts[match.group(1)] += 1
+            name = match.group(2).lstrip("\\")
             if match.group(1) == SRAM:
-                macros.append(match.group(2).lstrip("\\"))
-    return counts, macros
+                macros.append(name)
+            for unit, prefix in REGISTER_BLOCKS.items():
+                if name.startswith(prefix):
+                    blocks[unit][match.group(1)] += 1
+    return counts, macros, blocks
 
 
 def scan_master(master):
@@ -317,6 +334,68 @@ def plan_spares(core, column_x, bank_y, macro_width, macro_height, die_width, en
     return clusters
 
 
+def plan_regions(core, column_x, bank_y, macro_width, die_width, spares, block_areas):
+    """Boxes of the register blocks' regions in the south margin.
+
+    The APB side takes a box under the middle channel, the line side one box
+    from each pair of its clusters either side of it, so that every point of
+    a box lies within REGION_REACH of a cluster of its block.
+    """
+    channel_low = [core[0]] + [x + macro_width for x in column_x]
+    channel_high = column_x + [core[2]]
+    axis = [(low + high) / 2 for low, high in zip(channel_low, channel_high)]
+    nearest = min(abs(a - die_width / 2) for a in axis)
+    middle = min(c for c, a in enumerate(axis) if abs(a - die_width / 2) <= nearest + 5)
+    margin_y = (core[1] + bank_y[1]) / 2
+    margin_top = bank_y[1] - HALO[1]
+
+    def rows_about(centre, area, width):
+        rows = math.ceil(area / width / ROW_HEIGHT)
+        low = core[1] + round((centre - rows * ROW_HEIGHT / 2 - core[1]) / ROW_HEIGHT) * ROW_HEIGHT
+        low = max(core[1], min(low, margin_top - rows * ROW_HEIGHT))
+        return round(low, 3), round(low + rows * ROW_HEIGHT, 3)
+
+    def on_sites(x, rounding=round):
+        return round(core[0] + rounding(round((x - core[0]) / SITE_WIDTH, 6)) * SITE_WIDTH, 3)
+
+    regions = []
+    area = block_areas["registers"] / REGION_DENSITY
+    x0 = on_sites(channel_low[middle] + HALO[0], math.ceil)
+    x1 = on_sites(channel_high[middle] - HALO[0], math.floor)
+    y0, y1 = rows_about(margin_y, area, x1 - x0)
+    regions.append({"name": "registers", "prefix": REGISTER_BLOCKS["registers"],
+                    "boxes": [[x0, y0, x1, y1]]})
+
+    sites = sorted(c["site"][0] for c in spares if c["unit"] == "line_registers")
+    pairs = [[x for x in sites if x < axis[middle]], [x for x in sites if x > axis[middle]]]
+    boxes = []
+    for pair in pairs:
+        x0, x1 = on_sites(min(pair)), on_sites(max(pair))
+        y0, y1 = rows_about(margin_y, block_areas["line_registers"] / REGION_DENSITY / len(pairs), x1 - x0)
+        boxes.append([x0, y0, x1, y1])
+    regions.append({"name": "line_registers", "prefix": REGISTER_BLOCKS["line_registers"], "boxes": boxes})
+
+    # Reach from a box to the clusters of its block, and each cluster's gap
+    # to its box (0 inside)
+    for region in regions:
+        sites = [c["site"] for c in spares if c["unit"] == region["name"]]
+        worst = 0.0
+        for x0, y0, x1, y1 in region["boxes"]:
+            for i in range(21):
+                for j in range(5):
+                    x, y = x0 + (x1 - x0) * i / 20, y0 + (y1 - y0) * j / 4
+                    worst = max(worst, min(abs(x - sx) + abs(y - sy) for sx, sy in sites))
+        if worst > REGION_REACH:
+            sys.exit("floorplan: region %s reaches %.0f um from its spares" % (region["name"], worst))
+        region["reach_um"] = round(worst, 1)
+        region["cluster_gaps_um"] = [
+            round(min(max(x0 - sx, 0, sx - x1) + max(y0 - sy, 0, sy - y1)
+                      for x0, y0, x1, y1 in region["boxes"]), 1) for sx, sy in sites]
+        region["area_um2"] = round(sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in region["boxes"]), 1)
+        region["named_area_um2"] = round(block_areas[region["name"]], 1)
+    return regions
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
@@ -327,7 +406,7 @@ def main():
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
-    counts, macros = read_instances(args.netlist)
+    counts, macros, blocks = read_instances(args.netlist)
     if not macros:
         sys.exit("floorplan: no %s in %s" % (SRAM, args.netlist))
     missing = [m for m in counts if scan_master(m) not in sizes]
@@ -355,6 +434,10 @@ def main():
 
     spares = plan_spares(plan["core"], column_x, bank_y, macro_width, macro_height,
                          plan["die"][2], engines)
+    block_areas = {unit: sum(count * sizes[scan_master(master)][0] * sizes[scan_master(master)][1]
+                             for master, count in cells.items())
+                   for unit, cells in blocks.items()}
+    regions = plan_regions(plan["core"], column_x, bank_y, macro_width, plan["die"][2], spares, block_areas)
     spare_cells = [cell for cluster in spares for cell in cluster["cells"]]
     missing = sorted({master for _, master in spare_cells} - set(sizes))
     if missing:
@@ -387,6 +470,7 @@ def main():
         "met5": {"width": MET5_WIDTH, "pitch": MET5_PITCH, "offset": met5_offset,
                  "bar_clearance": round(met5_gap, 3)},
         "spares": spares,
+        "regions": regions,
     })
     with open(args.json, "w") as out:
         json.dump(plan, out, indent=2)
@@ -406,6 +490,11 @@ def main():
     print("floorplan: %d spare cells in %d clusters (%.2f%% of %d cells), %.1f%% with spares"
           % (len(spare_cells), len(spares), 100 * len(spare_cells) / plan["netlist_cells"],
              plan["netlist_cells"], 100 * plan["utilization_with_spares"]))
+    for region in regions:
+        print("floorplan: region %s, %d box(es), %.0f um2 for %.0f um2 of named cells, within %.0f um of its spares,"
+              " clusters %s um outside" % (region["name"], len(region["boxes"]), region["area_um2"],
+                                          region["named_area_um2"], region["reach_um"],
+                                          "/".join("%.0f" % gap for gap in region["cluster_gaps_um"])))
 
 
 if __name__ == "__main__":

@@ -207,4 +207,29 @@ foreach sram [$block getInsts] {
 }
 puts "regions: $regions fences for the SRAM driver chains"
 
+# Regions for the register blocks
+# Inclusive, so that the blocks' own logic and the clock and repair buffers,
+# which join no group, may still be placed among their registers.
+foreach plan [dict get $floorplan regions] {
+  set name [dict get $plan name]
+  set prefix [dict get $plan prefix]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach rect [dict get $plan boxes] {
+    odb::dbBox_create $region {*}[lmap value $rect {expr {round($value * $dbu)}}]
+  }
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string first $prefix [$inst getName]] == 0} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    utl::error FLW 916 "no cell of $prefix for the region $name"
+  }
+  puts "regions: $name holds $members cells in [llength [dict get $plan boxes]] box(es)"
+}
+
 source $::env(FLOW_DIR)/save_stage.tcl

@@ -93,6 +93,9 @@ proc place_nearest {block fence inst goal_x goal_y} {
 
 set placed 0
 foreach group [$block getGroups] {
+  if {![string match sram_drivers_* [$group getName]]} {
+    continue
+  }
   set fence [lindex [[$group getRegion] getBoundaries] 0]
   set members [$group getInsts]
 
