@@ -323,13 +323,15 @@ def plan_spares(core, column_x, bank_y, macro_width, macro_height, die_width, en
     # inner FIFO's read pointer, by port 0 just above the band, and the line
     # side's reset synchronizer and control copies, low in the two channels
     # of the register block. The lowest cluster there takes a set flip-flop.
+    # The input stage's descrambler (15 set registers) may land anywhere up
+    # the west channel, so every cluster there takes one.
     line_channels = {middle - 1, middle}
     for channel, x in enumerate(axis):
         unit = "engine%d" % channel if channel < engines else "delay_lines"
         for bank in bank_y:
             set_type = channel < engines if bank == north_y else channel in line_channels
             for side, fraction in ((-1, 1 / 6), (1, 1 / 2), (-1, 5 / 6)):
-                kit = "face_set" if set_type and fraction < 1 / 3 else "face"
+                kit = "face_set" if (set_type and fraction < 1 / 3) or channel == 0 else "face"
                 add(unit, kit, "clk_line", x + side * CHANNEL_OFFSET, bank + fraction * macro_height)
     return clusters
 
