@@ -376,6 +376,36 @@ clk_apb and rst_apb_n sit on the south edge over the channel nearest its middle,
 the test pins on the north edge over the channel nearest its middle (with three
 engines both fall on the channel between engines 1 and 2, from 1,319 to 1,559 um).
 
+Register blocks
+---------------
+
+The register blocks are held in the south margin by inclusive regions, which the
+floorplan step creates before the first placement. Each register of a block needs a
+spare flip-flop of its clock and reset kind within 250 um, and the blocks' spares
+stand in the south margin by the APB pins. Without regions the placer decided where
+the blocks went, and a change of a few spare cells elsewhere on the die moved them
+up to 700 um up their channels, out of reach of their spares. The regions make their
+place part of the floorplan.
+
+==============  ===========================  =======================  ===========  =========
+region          place                        boxes (x, y in um)       named cells  area
+==============  ===========================  =======================  ===========  =========
+registers       under the middle channel,    1,325.3 to 1,553.0,      4,116 um2    8,671 um2
+(APB side)      inside its halos             68.0 to 106.1
+line_registers  on either side, from the     782.5 to 1,110.9 and     10,210 um2   21,441 um2
+(line side)     next channel's axis to the   1,767.8 to 2,096.2,
+                middle of the column         70.7 to 103.4
+                between
+==============  ===========================  =======================  ===========  =========
+
+The floorplan script sizes each region for the block's named cells (its registers
+and ties, counted as scan flip-flops) at half density. Only named cells join a group.
+The block's own logic and the clock and repair buffers join none, and an inclusive
+region lets them sit beside the registers. The boxes are 14 rows (APB side) and 12
+rows (line side) tall about the row of the margin clusters, and every point of a box
+lies within 200 um of a cluster of its block, which leaves 50 um for the spread of a
+cluster. The script stops if a box reaches farther.
+
 Power
 -----
 
@@ -770,8 +800,8 @@ data terms.
 Count and sites
 ---------------
 
-The block has 753 spare cells in 65 clusters, 1.98% of the 37,987 cells of the
-synthesized 1.2 netlist, and 9,744 um2, which raises the utilization of the frozen
+The block has 758 spare cells in 65 clusters, 2.00% of the 37,987 cells of the
+synthesized 1.2 netlist, and 9,913 um2, which raises the utilization of the frozen
 core from 46.04% to 46.21%. The sites come from the macro columns, the channels and
 the band between the banks, so they follow the floorplan as it is found by query:
 
@@ -793,13 +823,14 @@ the band between the banks, so they follow the floorplan as it is found by query
 +-----------------------------------------+--------------------------+----------+----------+
 | band, east channel                      | output stage             | control  | 1        |
 +-----------------------------------------+--------------------------+----------+----------+
-| each half channel, 1/6, 1/2 and 5/6 up  | the column whose port 0  | face     | 25       |
+| each half channel, 1/6, 1/2 and 5/6 up  | the column whose port 0  | face     | 20       |
 | the SRAM faces, 30 um either side of    | faces the channel        |          |          |
 | the axis                                |                          |          |          |
 +-----------------------------------------+--------------------------+----------+----------+
-| 1/6 up the north bank in the engines'   | the column whose port 0  | face_set | 5        |
-| channels, and 1/6 up the south bank in  | faces the channel        |          |          |
-| the register block's two channels       |                          |          |          |
+| 1/6 up the north bank in the engines'   | the column whose port 0  | face_set | 10       |
+| channels, 1/6 up the south bank in the  | faces the channel        |          |          |
+| register block's two channels, and      |                          |          |          |
+| every place in the west channel         |                          |          |          |
 +-----------------------------------------+--------------------------+----------+----------+
 | south margin, under the middle channel, | register block, APB side | register | 3        |
 | and twice 160 um up it                  |                          |          |          |
@@ -824,11 +855,11 @@ kind (plain, asynchronous reset or asynchronous set) within 250 um, Manhattan, c
 to cluster centre. The floorplan check measures this on the placed design and fails
 beyond it. It also reports the nearest spare clock gate of each line-side register
 against the 400 um reach of a gate, but does not fail on it, since the plan gives
-gates only to the control clusters. The rule holds only while the register blocks
-lie where the plan puts them, in the middle channel and the south margin below it.
-The placer alone decides that, and small changes of the spares moved both blocks up
-their channels or into the channel west of engine 1 (the record of the spare cells
-in the placed design gives the runs), so the blocks need a fence.
+gates only to the control clusters. For the register blocks the rule rests on their
+regions in the south margin (see Register blocks under Floorplan and clocking). The
+other units are held only by their macros, and the west channel has a set flip-flop
+in every cluster because the input stage's descrambler, with 15 set registers, can
+be placed anywhere up that channel.
 
 Clocking, scan and protection
 -----------------------------
