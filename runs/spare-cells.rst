@@ -150,11 +150,64 @@ and fails, which is the new negative case of ``make layout-check-negative``.
 That target still stops at its first step on b31865d, since the placed DEF itself
 fails the spares check.
 
+Regions for the register blocks
+-------------------------------
+
+Commit ebfdda6 holds each register block in the south margin by an inclusive region,
+created with the SRAM driver fences before the first placement. The APB side's box
+lies under the middle channel and the line side's two boxes run from the axis of the
+channels either side to the middle of the columns between, each sized for the
+block's named cells at half density. With the regions the units rule passed, but two
+set registers of the input stage's descrambler, which now stood at 707 to 760 um up
+the west channel, were 261 and 262 um from the nearest set-type spare::
+
+    FAIL spares       753 of 753 planned in 65 clusters ... set 262 um
+         (u_input.u_descrambler.sequence_state[6]$_DFF_PP1_)
+
+Commit df71ae1 gives every face cluster of the west channel an ``sdfstp_1``. Its
+placed run (``make synth layout-place layout-check layout-check-negative THREADS=4
+LAYOUT_THREADS=4``, about 90 seconds with the netlist already built) passes::
+
+    PASS units        gen_engine[0] 100%, gen_engine[1] 100%, gen_engine[2] 100%,
+                      u_delay_lines 100%, u_input 96%, u_output 98%, u_registers 100%
+    PASS spares       758 of 758 planned in 65 clusters ... farthest register from a
+                      spare flip-flop of its clock and kind: plain 220 um, reset 237 um
+                      (u_line_reset.stage_1[1]$_DFF_PN0_), set 146 um; from a spare
+                      clock gate 755 um, 615 of 7138 registers of gated clocks beyond 400 um
+
+The APB side's registers now lie 68 to 103 um above the south edge (5 to 95% of them)
+between 1,345 and 1,525 um, and the line side's 71 to 101 um between 833 and 2,048 um.
+The three negative cases of ``make layout-check-negative`` fail as they must, the
+last with ``set inf um (gen_engine[0].u_engine.u_inner_fifo.read_pointer[0]$_DFF_PP1_)``.
+
+============================================  ==============  ==============  ==============
+figure                                        b31865d         ebfdda6         df71ae1
+============================================  ==============  ==============  ==============
+spare cells, share of the 37,987 cells        753, 1.98%      753, 1.98%      758, 2.00%
+APB side's registers above the south edge     566 to 702 um   68 to 103 um    68 to 103 um
+line side's registers above the south edge    653 to 854 um   71 to 101 um    71 to 101 um
+farthest plain / reset / set register         283 / 395 /     221 / 190 /     220 / 237 /
+                                              336 um          262 um          146 um
+units rule, u_registers                       100%            100%            100%
+placed utilization, with / without spares     48.13% /        48.18% /        48.25% /
+                                              47.96%          48.02%          48.08%
+worst setup slack, timing-driven placement    +0.804 ns       +0.638 ns       +0.830 ns
+floorplan check, spares                       FAIL (113)      FAIL (2 set)    PASS
+============================================  ==============  ==============  ==============
+
+The slack is the global placer's own (``GPL-0106 Timing-driven: worst slack``) before
+the clock tree, with estimated wires, and not sign-off's. The 22ef170 placement had
++1.061 ns on the same reading.
+The farthest reset register is no longer in a register block but the line reset
+synchronizer at the top level, 13 um inside the reach, and it is held by nothing but
+its connections.
+
 Not checked
 -----------
 
 Routing, the repairs after it and the final DEF were not run here; the floorplan
-check runs on the final DEF in ``route-checks``. The reach of a spare clock gate is
+check runs on the final DEF in ``route-checks``, so the regions' effect on the clock
+tree and on the repair buffers is not yet seen. The reach of a spare clock gate is
 reported, not checked, and a gate put to use still has the clock balance's delay
 cells ahead of it, which no run here has looked at. That sign-off's structure, equiv and
 gatesim checks need no entry for the spares rests on the tool notes, not on a run.
