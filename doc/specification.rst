@@ -368,6 +368,36 @@ clk_apb and rst_apb_n sit on the south edge over the channel nearest its middle,
 the test pins on the north edge over the channel nearest its middle (with three
 engines both fall on the channel between engines 1 and 2, from 1,319 to 1,559 um).
 
+Register blocks
+---------------
+
+The register blocks are held in the south margin by inclusive regions, which the
+floorplan step creates before the first placement. Each register of a block needs a
+spare flip-flop of its clock and reset kind within 250 um, and the blocks' spares
+stand in the south margin by the APB pins. Without regions the placer decided where
+the blocks went, and a change of a few spare cells elsewhere on the die moved them
+up to 700 um up their channels, out of reach of their spares. The regions make their
+place part of the floorplan.
+
+==============  ===========================  =======================  ===========  =========
+region          place                        boxes (x, y in um)       named cells  area
+==============  ===========================  =======================  ===========  =========
+registers       under the middle channel,    1,325.3 to 1,553.0,      4,116 um2    8,671 um2
+(APB side)      inside its halos             68.0 to 106.1
+line_registers  on either side, from the     782.5 to 1,110.9 and     10,210 um2   21,441 um2
+(line side)     next channel's axis to the   1,767.8 to 2,096.2,
+                middle of the column         70.7 to 103.4
+                between
+==============  ===========================  =======================  ===========  =========
+
+The floorplan script sizes each region for the block's named cells (its registers
+and ties, counted as scan flip-flops) at half density. Only named cells join a group.
+The block's own logic and the clock and repair buffers join none, and an inclusive
+region lets them sit beside the registers. The boxes are 14 rows (APB side) and 12
+rows (line side) tall about the row of the margin clusters, and every point of a box
+lies within 200 um of a cluster of its block, which leaves 50 um for the spread of a
+cluster. The script stops if a box reaches farther.
+
 Power
 -----
 
@@ -814,8 +844,9 @@ that it changes.
 |                                  | clock, all from one cluster               | register       |
 |                                  |                                           | cluster        |
 +----------------------------------+-------------------------------------------+----------------+
-| new register with an enable      | the clock gate of a control cluster and   | same cluster   |
-| (line domain)                    | its flip-flops, or a mux2 on each D       |                |
+| new register with an enable      | a control cluster's clock gate and a      | gate 400 um,   |
+| (line domain)                    | flip-flop per bit, or a mux2 and a        | flip-flops and |
+|                                  | flip-flop per bit                         | mux2 250 um    |
 +----------------------------------+-------------------------------------------+----------------+
 
 The spares cannot make a wide or deep change: a new 32-bit register or counter, a
@@ -825,34 +856,56 @@ and a vote in the receiving domain and three in the sending one for each bit, so
 the register block's clusters hold two such bits at most. Such a change needs a new
 base.
 
+An enabled register is limited by where the gates are. A 4-bit register with an
+enable in the output stage (a held status nibble, say) takes four reset flip-flops and
+either one clock gate or four mux2. While the output stage had a logic cluster, the
+clusters within 250 um of its registers held 8 flip-flops and only 3 mux2, and the
+nearest spare clock gate was 1,351 um away at engine 2's west end (placed run of
+commit 22ef170), so that fix could not be made. The output cluster now has the
+control kit. Elsewhere, a line-side register more than 400 um from a control
+cluster (649 of the 7,138 in the placed run of commit b31865d) can take an enable
+only from the mux2 of the clusters within 250 um, which is one to three bits.
+
 The netlist's flip-flops are ``dfxtp`` (4,954 in the 1.2 netlist), ``dfrtp``
 (2,281) and ``dfstp`` (39), all swapped for their scan twins, so the spare
-flip-flops are ``sdfrtp_1``, ``sdfxtp_1`` and, where set registers live (the input
-stage and the register blocks), ``sdfstp_1``. The logic gates are at drive 2 where
+flip-flops are ``sdfrtp_1``, ``sdfxtp_1`` and, where set registers live, ``sdfstp_1``.
+The set registers are the input stage's descrambler state, each inner FIFO's read
+pointer (by port 0, just above the band), and the register blocks' reset
+synchronizers and control copies. A fix to a register with an asynchronous set or
+reset must use a spare of the same kind, so the reach rule below is kept for each
+kind. A reset flip-flop with inverters on D and Q would also serve, but the plan
+does not count on it, and the check does not count a reset spare as a set one. The logic gates are at drive 2 where
 that costs little area, so that a spare drives 250 um of met1 to met3 wire (about
 50 fF) within the 0.9 ns data slew limit at ss. The nor2, a21oi and o21ai reach
 about that far, the xor2_1 about half of it, and a longer leg takes the cluster's
 ``buf_4`` (about 200 fF, or 1 mm). Every cluster has one ``conb_1`` that ties its
 inputs and gives a fix its constants.
 
-=============  ===========================  =====  =======  ========  ====
-kind           cell                         logic  control  register  face
-=============  ===========================  =====  =======  ========  ====
-sdfrtp         sky130_fd_sc_hd__sdfrtp_1    2      3        3         1
-sdfxtp         sky130_fd_sc_hd__sdfxtp_1    1      1        1         1
-sdfstp         sky130_fd_sc_hd__sdfstp_1    \-     1        1         \-
-sdlclkp        sky130_fd_sc_hd__sdlclkp_4   \-     1        \-        \-
-nand2          sky130_fd_sc_hd__nand2_2     2      2        2         1
-nor2           sky130_fd_sc_hd__nor2_2      2      2        2         1
-inv            sky130_fd_sc_hd__inv_2       2      2        2         1
-mux2           sky130_fd_sc_hd__mux2_2      1      1        2         1
-a21oi          sky130_fd_sc_hd__a21oi_2     1      1        1         \-
-o21ai          sky130_fd_sc_hd__o21ai_2     1      1        1         \-
-xor2           sky130_fd_sc_hd__xor2_1      1      1        1         \-
-buf            sky130_fd_sc_hd__buf_4       1      1        1         \-
-tie            sky130_fd_sc_hd__conb_1      1      1        1         1
-cells                                       15     18       18        7
-=============  ===========================  =====  =======  ========  ====
+A spare clock gate reaches farther than a flip-flop, because one gate drives a group
+of flip-flops over a single GCLK wire, where each flip-flop needs its own D and Q
+wires to the logic. The ``sdlclkp_4`` holds the 0.45 ns clock slew limit at ss up to
+about 95 fF of load (0.413 ns at 86 fF in the ss library), which is four flip-flops
+and about 400 um of clock wire at the flow's 0.204 fF/um. A gate therefore serves
+registers within 400 um, and a flip-flop or a logic gate within 250 um.
+
+=============  ===========================  =====  =======  ========  ====  ========
+kind           cell                         logic  control  register  face  face_set
+=============  ===========================  =====  =======  ========  ====  ========
+sdfrtp         sky130_fd_sc_hd__sdfrtp_1    2      3        3         1     1
+sdfxtp         sky130_fd_sc_hd__sdfxtp_1    1      1        1         1     1
+sdfstp         sky130_fd_sc_hd__sdfstp_1    \-     1        1         \-    1
+sdlclkp        sky130_fd_sc_hd__sdlclkp_4   \-     1        \-        \-    \-
+nand2          sky130_fd_sc_hd__nand2_2     2      2        2         1     1
+nor2           sky130_fd_sc_hd__nor2_2      2      2        2         1     1
+inv            sky130_fd_sc_hd__inv_2       2      2        2         1     1
+mux2           sky130_fd_sc_hd__mux2_2      1      1        2         1     1
+a21oi          sky130_fd_sc_hd__a21oi_2     1      1        1         \-    \-
+o21ai          sky130_fd_sc_hd__o21ai_2     1      1        1         \-    \-
+xor2           sky130_fd_sc_hd__xor2_1      1      1        1         \-    \-
+buf            sky130_fd_sc_hd__buf_4       1      1        1         \-    \-
+tie            sky130_fd_sc_hd__conb_1      1      1        1         1     1
+cells                                       15     18       18        7     8
+=============  ===========================  =====  =======  ========  ====  ========
 
 The register cluster is the APB side's (``clk_apb``). That side has no clock gate,
 so a new APB register takes a mux on its D, and the cluster has a second mux for read
@@ -861,8 +914,8 @@ data terms.
 Count and sites
 ---------------
 
-The block has 745 spare cells in 65 clusters, 1.96% of the 37,987 cells of the
-synthesized 1.2 netlist, and 9,488 um2, which raises the utilization of the frozen
+The block has 758 spare cells in 65 clusters, 2.00% of the 37,987 cells of the
+synthesized 1.2 netlist, and 9,913 um2, which raises the utilization of the frozen
 core from 46.04% to 46.21%. The sites come from the macro columns, the channels and
 the band between the banks, so they follow the floorplan as it is found by query:
 
@@ -879,12 +932,19 @@ the band between the banks, so they follow the floorplan as it is found by query
 | band, further east, on two rows         | each engine              | logic    | 4 x 3    |
 | staggered about 100 um apart            |                          |          |          |
 +-----------------------------------------+--------------------------+----------+----------+
-| band, channel and column of the delay   | delay lines, output      | logic    | 4        |
+| band, channel and column of the delay   | delay lines              | logic    | 3        |
 | lines                                   |                          |          |          |
 +-----------------------------------------+--------------------------+----------+----------+
-| each half channel, 1/6, 1/2 and 5/6 up  | the column whose port 0  | face     | 30       |
+| band, east channel                      | output stage             | control  | 1        |
++-----------------------------------------+--------------------------+----------+----------+
+| each half channel, 1/6, 1/2 and 5/6 up  | the column whose port 0  | face     | 20       |
 | the SRAM faces, 30 um either side of    | faces the channel        |          |          |
 | the axis                                |                          |          |          |
++-----------------------------------------+--------------------------+----------+----------+
+| 1/6 up the north bank in the engines'   | the column whose port 0  | face_set | 10       |
+| channels, 1/6 up the south bank in the  | faces the channel        |          |          |
+| register block's two channels, and      |                          |          |          |
+| every place in the west channel         |                          |          |          |
 +-----------------------------------------+--------------------------+----------+----------+
 | south margin, under the middle channel, | register block, APB side | register | 3        |
 | and twice 160 um up it                  |                          |          |          |
@@ -904,12 +964,16 @@ and each cell after its cluster, kind and number, for example
 writes the full list with each cluster's site and clock, and the flow reports where
 each cluster was placed.
 
-Every register of the block has spare flip-flops of its own clock within 250 um
-(Manhattan, centre to cluster centre); the floorplan check measures this on the
-placed design and fails beyond it. The rule holds only while the register blocks lie
-where the plan puts them, in the middle channel and the south margin below it. On the placed 1.2 netlist (commit 8ac9655) the
-farthest register was 245 um away, a bit of the line-side register block's hold
-register.
+Every register of the block has a spare flip-flop of its own clock and its own reset
+kind (plain, asynchronous reset or asynchronous set) within 250 um, Manhattan, centre
+to cluster centre. The floorplan check measures this on the placed design and fails
+beyond it. It also reports the nearest spare clock gate of each line-side register
+against the 400 um reach of a gate, but does not fail on it, since the plan gives
+gates only to the control clusters. For the register blocks the rule rests on their
+regions in the south margin (see Register blocks under Floorplan and clocking). The
+other units are held only by their macros, and the west channel has a set flip-flop
+in every cluster because the input stage's descrambler, with 15 set registers, can
+be placed anywhere up that channel.
 
 Clocking, scan and protection
 -----------------------------
