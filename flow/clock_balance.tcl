@@ -147,9 +147,44 @@ proc delay_branch {inst missing index step delays} {
   return $cells
 }
 
-set delay_cells {}
+# Delay shared by a rib's branches
+# The delay that every branch of a rib lacks goes once in front of the rib
+# buffer, and each branch gets only the rest. With a chain in front of every
+# branch, the clusters of clock gates at the inner FIFOs held one or two
+# delay cells and their trunk nets each, where met5 at the trunk's width
+# and spacing has room for few.
+set rib_branches {}
 dict for {inst arrival} $latest {
-  set missing [expr {$target - $arrival}]
+  set rib [[clock_input $inst] getNet]
+  dict lappend rib_branches $rib $inst
+}
+set delay_cells {}
+set shared {}
+set rib_delays 0
+dict for {rib insts} $rib_branches {
+  set least [tcl::mathfunc::min {*}[lmap inst $insts {expr {$target - [dict get $latest $inst]}}]]
+  set rib_buffer ""
+  foreach iterm [$rib getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set rib_buffer [$iterm getInst]
+    }
+  }
+  if {$least < $balance_step || ![string match clk_line_rib_*_buffer [$rib_buffer getName]]} {
+    continue
+  }
+  set cells [delay_branch $rib_buffer $least [llength $delay_cells] $balance_step $delays]
+  set added 0.0
+  foreach cell $cells {
+    set added [expr {$added + [lindex $delays [expr {[lsearch -exact $delays [[$cell getMaster] getName]] - 1}]]}]
+  }
+  foreach inst $insts {
+    dict set shared $inst $added
+  }
+  lappend delay_cells {*}$cells
+  incr rib_delays [llength $cells]
+}
+dict for {inst arrival} $latest {
+  set missing [expr {$target - $arrival - ([dict exists $shared $inst] ? [dict get $shared $inst] : 0.0)}]
   if {$missing >= $balance_step && $arrival <= $target} {
     lappend delay_cells {*}[delay_branch $inst $missing [llength $delay_cells] $balance_step $delays]
   }
@@ -172,7 +207,7 @@ foreach delay $delay_cells {
 }
 puts "clock_balance: [llength $branches] branches ([llength $spare_gates] spare gates at a median depth of\
   [format %.3f $median_depth] ns), $over over [format %.3f $target] ns, clk_apb from\
-  [format %.3f $apb_latest] ns, [llength $delay_cells] delay cells"
+  [format %.3f $apb_latest] ns, [llength $delay_cells] delay cells ($rib_delays shared at rib buffers)"
 
 detailed_placement
 source $::env(LAYER_PARASITICS_FILE)
