@@ -530,6 +530,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Clock gates and the buffers beside them keep three sites free on each
+# side. The inner FIFOs' gates, each at the middle of its registers, stood
+# packed into a few rows, and their trunk nets had no room for the trunk's
+# spacing on met4.
+# Spares stand fixed at their sites and keep no padding.
+set gate_cells {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
+  if {[string match *dlclkp* [[$inst getMaster] getName]] || [string match clk_line_leaf_*_buffer [$inst getName]]} {
+    lappend gate_cells $inst
+  }
+}
+set_placement_padding -instances [lmap inst $gate_cells {$inst getName}] -left 3 -right 3
 detailed_placement
 check_placement -verbose
 
