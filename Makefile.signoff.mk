@@ -65,19 +65,19 @@ $(ROUTE_RESULTS)/3_place.odb: $(PLACED)/3_place.odb $(PLACED)/3_place.sdc
 
 $(ROUTE_RESULTS)/5_2_route.odb: $(ROUTE_RESULTS)/3_place.odb $(ROUTE_SETTINGS) $(CLOCK_SCRIPTS) \
                                 flow/global_route.tcl flow/clock_balance.tcl flow/post_global_route.tcl \
-                                $(TRUNK_LAYER_HOOK) flow/detail_route.tcl $(TRUNK_ROUTE_HOOK) \
+                                $(TRUNK_LAYER_HOOK) flow/detail_route.tcl flow/trunk_hold.tcl $(TRUNK_ROUTE_HOOK) \
                                 flow/detail_route_end.tcl $(TRUNK_CHECK_HOOK)
 	$(call route_stage,4_1_cts,$(ROUTE_RESULTS)/3_place.odb $(CLOCK_SCRIPTS),do-4_1_cts do-4_cts)
 	$(call route_stage,5_1_grt,$(ROUTE_RESULTS)/4_1_cts.odb flow/global_route.tcl \
 	  flow/clock_balance.tcl flow/post_global_route.tcl $(TRUNK_LAYER_HOOK),do-5_1_grt)
-	$(call route_stage,5_2_route,$(ROUTE_RESULTS)/5_1_grt.odb flow/detail_route.tcl $(TRUNK_ROUTE_HOOK) \
+	$(call route_stage,5_2_route,$(ROUTE_RESULTS)/5_1_grt.odb flow/detail_route.tcl flow/trunk_hold.tcl $(TRUNK_ROUTE_HOOK) \
 	  flow/detail_route_end.tcl $(TRUNK_CHECK_HOOK),do-5_2_route)
 
 # ECO on the routed design
 # One session a mode, each writing its own database: hold and setup repair
 # on extracted wires, and trunk nets that the trunk report faults routed
 # again. The record of each round is in $(ROUTED)/eco.
-ECO_SETTINGS = flow/eco.tcl flow/layer_rc.tcl $(foreach rc,min nom max,$(CORRELATED_RC_RULES).$(rc).calibre) flow/clock_nets.tcl scripts/trunk_report.py $(TRUNK_LAYER_HOOK) $(ECO_ROUTE_HOOK) \
+ECO_SETTINGS = flow/eco.tcl flow/trunk_hold.tcl flow/layer_rc.tcl $(foreach rc,min nom max,$(CORRELATED_RC_RULES).$(rc).calibre) flow/clock_nets.tcl scripts/trunk_report.py $(TRUNK_LAYER_HOOK) $(ECO_ROUTE_HOOK) \
                $(GRADE_DIR)/trunk_rule.tcl $(SRAM_TIMING_LIB) constraints/common.sdc $(GRADE_DIR)/derates.sdc
 ECO_HOLD_MARGIN ?= 0.05
 ECO_SETUP_MARGIN ?= 0.15

@@ -1,8 +1,3 @@
 # The trunk back to plain nets once every other net is routed
-foreach obstruction $::trunk_holds {
-  odb::dbObstruction_destroy $obstruction
-}
-foreach net $::held_trunks {
-  $net clearSpecial
-}
+release_nets $::held_trunks $::trunk_holds
 source $::env(TRUNK_CHECK_HOOK)

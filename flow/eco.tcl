@@ -4,7 +4,7 @@
 # between the two clocks untimed and scan shift times it. Cells that a repair
 # adds or resizes are placed, the nets on them lose their wires, and the
 # router joins them again, together with the trunk nets that the trunk report
-# faults, which go first.
+# faults, which go first and alone.
 
 set out $::env(ECO_DIR)
 set mode $::env(ECO_MODE)
@@ -23,6 +23,7 @@ read_db $::env(ECO_DB_IN)
 source $::env(FLOW_DIR)/layer_rc.tcl
 set block [ord::get_db_block]
 source $::env(FLOW_DIR)/clock_nets.tcl
+source $::env(FLOW_DIR)/trunk_hold.tcl
 
 set rule_file [open $::env(TRUNK_RULE)]
 foreach line [split [read $rule_file] \n] {
@@ -56,6 +57,30 @@ proc record {tag} {
 }
 
 # Trunk nets that the trunk report faults
+proc trunk_nets_near {faults reach} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set reach [expr {round($reach * $dbu)}]
+  set nets {}
+  foreach net [trunk_nets] {
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      foreach fault $faults {
+        set x [expr {round([lindex $fault 1] * $dbu)}]
+        set y [expr {round([lindex $fault 2] * $dbu)}]
+        if {[$box xMin] - $reach <= $x && $x <= [$box xMax] + $reach &&
+            [$box yMin] - $reach <= $y && $y <= [$box yMax] + $reach} {
+          lappend nets $net
+          break
+        }
+      }
+      if {[lindex $nets end] eq $net} {
+        break
+      }
+    }
+  }
+  return $nets
+}
+
 proc trunk_faults {tag} {
   set def $::out/${::mode}_$tag.def
   set report $::out/trunks_${::mode}_$tag.txt
@@ -195,7 +220,6 @@ set ::trunk_layers $trunk_layers
 set ::trunk_net_names [lmap net [trunk_nets] {$net getName}]
 set ::env(GLOBAL_ROUTE_ARGS) ""
 source $::env(TRUNK_LAYER_HOOK)
-set ::eco_first_nets $::trunk_net_names
 
 set touched [changed_nets $before]
 set best ""
@@ -208,7 +232,11 @@ if {$best eq "0"} {
   global_route -end_incremental
 }
 for {set round 1} {$best ne "0" && $round <= $::env(ECO_ROUNDS)} {incr round} {
-  foreach net [concat [lmap name [fault_nets $faults] {$block findNet $name}] [nets_near $faults $::env(ECO_REACH)]] {
+  # Trunk nets with a pin within 30 um of a fault go again too: held as they
+  # were, they left a faulted rib net among the inner FIFO's gates no room,
+  # and it kept its faults through five rounds.
+  foreach net [concat [lmap name [fault_nets $faults] {$block findNet $name}] [nets_near $faults $::env(ECO_REACH)] \
+                 [trunk_nets_near $faults 30]] {
     if {$net ne "NULL" && [lsearch -exact $touched $net] < 0} {
       lappend touched $net
     }
@@ -220,7 +248,25 @@ for {set round 1} {$best ne "0" && $round <= $::env(ECO_ROUNDS)} {incr round} {
   }
   puts "eco: round $round routes [llength $touched] nets again"
   global_route -end_incremental
+
+  # The trunk nets that keep their wire are held, as in the first detailed
+  # route; the router otherwise moves them to make way for the new nets, and
+  # a hold repair that touched no trunk net left a new trunk fault. Trunk
+  # nets to route again go first among the touched nets, which they may push
+  # aside: routed alone among wired nets, a faulted rib net came back with
+  # the same faults in every round.
+  set ::eco_first_nets {}
+  set held_trunks {}
+  foreach net [trunk_nets] {
+    if {[lsearch -exact $touched $net] >= 0} {
+      lappend ::eco_first_nets [$net getName]
+    } else {
+      lappend held_trunks $net
+    }
+  }
+  set holds [hold_nets $held_trunks $trunk_layers]
   source $::env(ECO_ROUTE_HOOK)
+  release_nets $held_trunks $holds
 
   # The round with the fewest trunk faults is kept, or the design as it came
   # in (round 0) if the repairs changed no cell and no round did better.
