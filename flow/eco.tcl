@@ -57,30 +57,6 @@ proc record {tag} {
 }
 
 # Trunk nets that the trunk report faults
-proc trunk_nets_near {faults reach} {
-  set dbu [$::block getDbUnitsPerMicron]
-  set reach [expr {round($reach * $dbu)}]
-  set nets {}
-  foreach net [trunk_nets] {
-    foreach iterm [$net getITerms] {
-      set box [[$iterm getInst] getBBox]
-      foreach fault $faults {
-        set x [expr {round([lindex $fault 1] * $dbu)}]
-        set y [expr {round([lindex $fault 2] * $dbu)}]
-        if {[$box xMin] - $reach <= $x && $x <= [$box xMax] + $reach &&
-            [$box yMin] - $reach <= $y && $y <= [$box yMax] + $reach} {
-          lappend nets $net
-          break
-        }
-      }
-      if {[lindex $nets end] eq $net} {
-        break
-      }
-    }
-  }
-  return $nets
-}
-
 proc trunk_faults {tag} {
   set def $::out/${::mode}_$tag.def
   set report $::out/trunks_${::mode}_$tag.txt
@@ -232,11 +208,7 @@ if {$best eq "0"} {
   global_route -end_incremental
 }
 for {set round 1} {$best ne "0" && $round <= $::env(ECO_ROUNDS)} {incr round} {
-  # Trunk nets with a pin within 30 um of a fault go again too: held as they
-  # were, they left a faulted rib net among the inner FIFO's gates no room,
-  # and it kept its faults through five rounds.
-  foreach net [concat [lmap name [fault_nets $faults] {$block findNet $name}] [nets_near $faults $::env(ECO_REACH)] \
-                 [trunk_nets_near $faults 30]] {
+  foreach net [concat [lmap name [fault_nets $faults] {$block findNet $name}] [nets_near $faults $::env(ECO_REACH)]] {
     if {$net ne "NULL" && [lsearch -exact $touched $net] < 0} {
       lappend touched $net
     }
@@ -249,16 +221,17 @@ for {set round 1} {$best ne "0" && $round <= $::env(ECO_ROUNDS)} {incr round} {
   puts "eco: round $round routes [llength $touched] nets again"
   global_route -end_incremental
 
-  # The trunk nets that keep their wire are held, as in the first detailed
-  # route; the router otherwise moves them to make way for the new nets, and
-  # a hold repair that touched no trunk net left a new trunk fault. Trunk
-  # nets to route again go first among the touched nets, which they may push
-  # aside: routed alone among wired nets, a faulted rib net came back with
-  # the same faults in every round.
+  # With no trunk fault to mend, the trunk nets that keep their wire are
+  # held, as in the first detailed route: the router otherwise moves them to
+  # make way for the repairs' nets, and a hold repair that touched no trunk
+  # net left a new trunk fault. A round that mends faults holds nothing and
+  # lets every trunk net go first, which the faulted nets need: held
+  # neighbours left a faulted rib net among the inner FIFO's gates its faults
+  # through five rounds.
   set ::eco_first_nets {}
   set held_trunks {}
   foreach net [trunk_nets] {
-    if {[lsearch -exact $touched $net] >= 0} {
+    if {[llength $faults] || [lsearch -exact $touched $net] >= 0} {
       lappend ::eco_first_nets [$net getName]
     } else {
       lappend held_trunks $net
