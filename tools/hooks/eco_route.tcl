@@ -1,4 +1,4 @@
-# The router's own options for an ECO round: the faulted trunk nets in
+# The router's own options for an ECO round: the trunk nets in
 # ::eco_first_nets go first among the touched nets, and the call runs without
 # timing so that the trunk rule's spacing holds, as in the first detailed
 # route. Metal nearer the die's edge than the router's edge spacing counts as
