@@ -19,7 +19,10 @@ set gate_master [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
 set tap_sinks 96
 set tap_span [expr {300 * $dbu}]
 set rib_loads 8
-set rib_pitch [expr {14 * $dbu}]
+# Rib buffers in a row stand 20 um apart. At 14 um the spine's drop to one
+# buffer's input and the next buffer's rib net left the router no room for
+# the trunk's spacing on met4, and it narrowed both beyond the pin reach.
+set rib_pitch [expr {20 * $dbu}]
 
 # Geometry of the SRAM columns and rows
 set column_spans {}
@@ -425,9 +428,20 @@ dict for {rib members} [lsort -stride 2 -dictionary $ribs] {
 
   set index 0
   if {[llength $sinks]} {
+    # No tap stands between the rib rows. There the axis carries the spine's
+    # lanes, the hub's inverters and the drops to the rib buffers, and taps
+    # among them had their nets narrowed (channel 2's north taps under the
+    # east hub). A tap whose registers centre there goes just outside its rib
+    # row, the next one a lane further out.
+    set outside [expr {$side eq "north" ? $north_row + $lane_step : $south_row - $lane_step}]
+    set step [expr {$side eq "north" ? $lane_step : -$lane_step}]
     foreach group [split_sinks $sinks $tap_sinks $tap_span] {
       set ys [lmap sink $group {lindex $sink 2}]
       set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+      if {$y > $south_row - $lane_step && $y < $north_row + $lane_step} {
+        set y $outside
+        set outside [expr {$outside + $step}]
+      }
       set name clk_line_tap_${rib}_$index
       set tap [place_cell $tap_master $name $axis_x $y]
       set tap_net [drive $tap $name]
