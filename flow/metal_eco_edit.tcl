@@ -51,8 +51,18 @@ proc move_pin {instance from to} {
   if {$net eq "NULL"} {
     utl::error FLW 983 "$instance/$from is open"
   }
-  if {[$new getNet] ne "NULL"} {
-    utl::error FLW 984 "$instance/$to is on [[$new getNet] getName], not open"
+  # Synthesis may leave a tie's unused output on a net of its own, which
+  # reaches no other pin and has no wire; that counts as open, and the net
+  # is left empty.
+  set idle [$new getNet]
+  if {$idle ne "NULL"} {
+    if {[llength [$idle getITerms]] != 1 || [llength [$idle getBTerms]] || [$idle getWire] ne "NULL"} {
+      utl::error FLW 984 "$instance/$to is on [$idle getName], not open"
+    }
+    lift [$new getInst]
+    lift $idle
+    $new disconnect
+    touch $idle
   }
   lift [$old getInst]
   lift $net

@@ -150,7 +150,8 @@ def main():
     args = parser.parse_args()
 
     try:
-        args.nets = [line.strip() for line in open(args.nets) if line.strip()]
+        # The database names escape brackets, which the DEF reader drops.
+        args.nets = [line.strip().replace("\\", "") for line in open(args.nets) if line.strip()]
         start_header, start, start_digest = read_def(args.start)
         final_header, final, final_digest = read_def(args.final)
     except (OSError, UnicodeDecodeError, DefError) as error:

@@ -19,7 +19,7 @@ def main():
     parser.add_argument("--nets", required=True, help="file of the touched nets, one a line")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
-    touched = {line.strip() for line in open(args.nets) if line.strip()}
+    touched = {line.strip().replace("\\", "") for line in open(args.nets) if line.strip()}
 
     lines = open(args.def_file).read().split("\n")
     section = None
