@@ -33,7 +33,8 @@ CORNER_NAMES = $(foreach pair,$(CORNER_RC),$(firstword $(subst :, ,$(pair))))
 ROUTE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(CURDIR)/flow/route.mk NUM_CORES=$(ROUTE_THREADS) \
              OPENROAD_EXE=$(OPENROAD_EXE) LAYOUT_BUILD=$(LAYOUT_BUILD) \
-             ROUTE_BUILD=$(ROUTE_BUILD) GRADE_DIR=$(GRADE_DIR)
+             ROUTE_BUILD=$(ROUTE_BUILD) GRADE_DIR=$(GRADE_DIR) \
+             HOLE_FINDER="$(PYTHON_EXE) $(CURDIR)/scripts/find_holes.py --lef $(TECH_LEFS)"
 FINAL_FLOW = $(ROUTE_FLOW) FLOW_VARIANT=eco
 
 CLOCK_SCRIPTS = flow/clock_trunk.tcl flow/clock_nets.tcl flow/post_cts.tcl
@@ -115,9 +116,9 @@ $(ROUTED)/5_2_route.odb: $(ROUTE_RESULTS)/5_2_route.odb $(ECO_SETTINGS) constrai
 # them to the drawing layers, where the DRC deck and the chip's router look.
 gds: $(ROUTED)/6_final.gds
 
-$(ROUTED)/6_final.def $(ROUTED)/6_final.v &: $(ROUTED)/5_2_route.odb flow/finish.tcl
+$(ROUTED)/6_final.def $(ROUTED)/6_final.v &: $(ROUTED)/5_2_route.odb flow/finish.tcl scripts/find_holes.py
 	$(PYTHON) flow/stage.py --name 6_final --stamps $(ROUTE_BUILD)/stamps \
-	  --inputs $(ROUTE_SETTINGS) $(ROUTED)/5_2_route.odb flow/finish.tcl --outputs $(ROUTED)/6_final.odb -- \
+	  --inputs $(ROUTE_SETTINGS) $(ROUTED)/5_2_route.odb flow/finish.tcl scripts/find_holes.py --outputs $(ROUTED)/6_final.odb -- \
 	  $(FINAL_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	test -f $(ROUTED)/6_final.def
 
