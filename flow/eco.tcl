@@ -176,6 +176,42 @@ set faults [trunk_faults before]
 puts "eco: [llength [fault_nets $faults]] trunk nets with faults: [fault_nets $faults]"
 set before [cell_state]
 
+# Input port buffers
+# The tree stage's repair took the buffer behind rst_apb_n out and put its
+# loads on the port's net. An input port whose net reaches a pin of any
+# cell but a buffer gets a buffer beside its pin again, and the port's net
+# is kept so.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  set logic 0
+  foreach iterm $loads {
+    if {![regexp {__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$} [[[$iterm getInst] getMaster] getName]]} {
+      incr logic
+    }
+  }
+  if {$logic == 0} {
+    continue
+  }
+  set name [$bterm getName]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_6] port_buffer_$name]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [expr {max([$pin_box xMin], [[$block getCoreArea] xMin])}] [expr {max([$pin_box yMin], [[$block getCoreArea] yMin])}]
+  $buffer setPlacementStatus PLACED
+  set buffered [odb::dbNet_create $block ${name}_buffered]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  $net setDoNotTouch 1
+  puts "eco: input port $name buffered again ([llength $loads] loads)"
+}
+
 # Repairs
 # Slew and load first, on the extracted wires, then hold and setup.
 set_routing_layers -signal met1-met5 -clock [join $trunk_layers -]
