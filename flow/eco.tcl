@@ -179,8 +179,8 @@ set before [cell_state]
 # Input port buffers
 # The tree stage's repair took the buffer behind rst_apb_n out and put its
 # loads on the port's net. An input port whose net reaches a pin of any
-# cell but a buffer gets a buffer beside its pin again, and the port's net
-# is kept so.
+# cell but a buffer, an inverter or a diode gets a buffer beside its pin
+# again.
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -189,7 +189,7 @@ foreach bterm [$block getBTerms] {
   set loads [$net getITerms]
   set logic 0
   foreach iterm $loads {
-    if {![regexp {__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$} [[[$iterm getInst] getMaster] getName]]} {
+    if {![regexp {__(buf|clkbuf|inv|clkinv|bufinv|dlygate\w*|dlymetal\w*|clkdlybuf\w*|diode)_\d+$} [[[$iterm getInst] getMaster] getName]]} {
       incr logic
     }
   }
@@ -197,18 +197,18 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set name [$bterm getName]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_6] port_buffer_$name]
+  set label [regsub -all {[][]} $name _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_6] port_buffer_${label}_$mode]
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
   $buffer setLocation [expr {max([$pin_box xMin], [[$block getCoreArea] xMin])}] [expr {max([$pin_box yMin], [[$block getCoreArea] yMin])}]
   $buffer setPlacementStatus PLACED
-  set buffered [odb::dbNet_create $block ${name}_buffered]
+  set buffered [odb::dbNet_create $block port_buffered_${label}_$mode]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $buffered
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $buffered
-  $net setDoNotTouch 1
   puts "eco: input port $name buffered again ([llength $loads] loads)"
 }
 
