@@ -331,7 +331,10 @@ release 1.1 was read as the base of a new tape-out. The RTL change is limited to
 and is proved to change nothing else (W6). The job of release 1.2 was read once before
 work started, in the review of the release 1.2 job (rows W1 to W6). Rows S1 to S7, C1
 to C5 and E1 to E5 were found while the spare cells, the correlation of the flow's
-parasitics with sign-off's extraction and the metal-only ECO stage were built. Each
+parasitics with sign-off's extraction and the metal-only ECO stage were built. Rows
+X1 to X8 come from a review of the spare-cell and clock-trunk plans by an engineer
+who had no part in them and worked concrete cases; X9 and X10 were found while
+fixing X8 and X2. Each
 status is that of the record the row names, and "open: awaits the 1.2 sign-off run"
 marks what the first whole run of release 1.2 has to show.
 
@@ -369,8 +372,8 @@ marks what the first whole run of release 1.2 has to show.
        revision ties of F1, and a scripted metal-only ECO stage rehearsed on 1.2.
      - The floorplan check's spares rule (``make layout-check``, ``make
        layout-check-negative``, ``runs/spare-cells.rst``); rows S1 to S7, W3 and W4.
-     - placed design passes (8ac9655); routed design open: awaits the 1.2 sign-off
-       run
+     - placed and final design pass: 758 spares in 65 clusters on the final DEF of
+       f68ae12, reach by kind 220, 237 and 146 um
    * - F3
      - The 1.1 RTL exists only as ``eco/upset.patch`` applied to a copy, so the RTL
        that chip integration receives is not the source of the released block.
@@ -476,12 +479,16 @@ marks what the first whole run of release 1.2 has to show.
      - serious
      - The trunk splits at a west hub between channels 0 and 1: a short feed drives
        the western spine inverters there, and a long feed reaches an east hub on the
-       middle channel. Every path keeps the same stages (root, feed, spine, rib, tap),
-       and each inverter is sized so that its load per unit of drive matches a
-       clkinv_16 on the longest stretch, which gives equal stage delays (about 0.3 ns
-       at ss), so the balance only trims (``flow/clock_trunk.tcl``). The trunk is routed alone and then held as special
-       wiring, with its met4 and met5 shapes blocked one spacing wider for other nets,
-       while every other net routes (``flow/detail_route.tcl``).
+       middle channel. Every path keeps the same stages (root, feed, spine, rib, tap
+       or gate), and each inverter is sized to its load, counting the stretch and the
+       wire to the rib rows, at 12 fF per unit of drive, so that the balance only
+       trims (``flow/clock_trunk.tcl``). The delay that all branches of a rib lack
+       goes once at the rib buffer (``flow/clock_balance.tcl``). The trunk is routed
+       alone with met4 as its lowest layer and then held as special wiring, with its
+       met4 and met5 shapes blocked one spacing wider for other nets, while every
+       other net routes (``flow/detail_route.tcl``, ``flow/trunk_hold.tcl``). Clock
+       gates and their buffers keep three sites free on each side, rib buffers stand
+       20 um apart, and no tap stands between the rib rows (X2).
      - The trunk report after the first detailed route (the ECO stage's reading
        before its first round), which must show 0 faults; ``make trunk-slews``
        (every trunk net under 0.40 ns at ss); the own clock report (clk_line
@@ -571,7 +578,8 @@ marks what the first whole run of release 1.2 has to show.
      - minor
      - None until the first routed run.
      - The first whole ``make signoff`` of 1.2.
-     - open: awaits the 1.2 sign-off run
+     - closed: the sign-off run of f68ae12 passes structure, equiv and gatesim with
+       the spares in, no entry needed
    * - C1
      - The ECO and repair sessions extracted the trunk rule's 3.2 um met5 wires at
        their drawn width, where sign-off reads them at the 1.6 um minimum: 29 to 52%
@@ -585,8 +593,7 @@ marks what the first whole run of release 1.2 has to show.
      - ``make correlation`` on the 1.1 layout: every trunk net within 10% or
        0.04 ns of sign-off (10 outside before), worst-path slack 0.618 ns
        (``runs/correlation.rst``).
-     - closed at ss on the 1.1 layout; the 1.2 reading open: awaits the 1.2 sign-off
-       run
+     - closed at ss on the 1.1 layout; ``make correlation`` was not run on 1.2
    * - C2
      - The technology LEF has no cut resistance, and the router's extraction guesses
        it. The platform's RC settings give via3 and via4 0.38 and 0.006 ohm against
@@ -625,7 +632,7 @@ marks what the first whole run of release 1.2 has to show.
      - The repair sessions keep a setup margin of 0.15 ns (``ECO_SETUP_MARGIN``,
        0.10 ns before).
      - ``make correlation`` tables (slack change column).
-     - margin set; the 1.2 reading open: awaits the 1.2 sign-off run
+     - margin set; not read again on 1.2
    * - E1
      - The revision ties are dont_touch in the database, which refuses any change to
        the connections of a dont_touch cell, so the rewire stops.
@@ -676,6 +683,128 @@ marks what the first whole run of release 1.2 has to show.
        new net.
      - both nets routed on met1 and met2 and only those two changed; not judged by
        sign-off
+   * - X1
+     - A spare clock gate drives no register, so the clock balance priced its branch
+       at 0 ns and topped it up to the target: each of the 11 spare gates stood
+       behind five delay cells (about 3.25 ns, 55 cells in all). Registers that a
+       fix hangs on a spare gate would have been clocked about 3.25 ns after their
+       neighbours, and a metal-only ECO cannot take the cells out.
+     - serious
+     - A spare gate is balanced as a gated branch of median depth from its input
+       (``flow/clock_balance.tcl``), so it gets the delay a real gate there gets.
+     - The balance's line in the layout log (spare gates and their median depth)
+       and the delay cells in front of each spare gate on the final DEF.
+     - closed: the 12 spare gates are priced at a median depth of 0.755 ns (layout of 09c7c7e)
+   * - X2
+     - The trunk did not close on the first detailed route. With spares in, the
+       merged flow left 14 faults on 11 nets before the ECO's first round (for
+       example ``_00549_`` 8.28 um on met1 between a FIFO clock gate and its leaf
+       buffer, ``clk_line_spine_2`` 11.04 um of met5 at minimum width), and the
+       shift session kept one fault through five rounds.
+     - serious
+     - Found by cause in trials on that layout: the trunk's own route keeps to met4
+       and met5 between pins (no wire below met4 since); the delay that every branch
+       of a rib lacks goes once at the rib buffer (286 delay cells to 127, and few
+       trunk nets left among the inner FIFOs' gates); clock gates and their leaf
+       buffers keep three sites free on each side; rib buffers stand 20 um apart,
+       and no tap stands between the rib rows (the east hub's taps were among the
+       lanes). See ``runs/trunk-closure.rst``.
+     - The trunk report after the first detailed route (the ECO's reading before
+       its first round).
+     - open: 1 fault on 1 net after the first detailed route of 09c7c7e (``clk_line_rib_0_north_3``, 25.5 um of met5 at 1.6 um where the macro grid's straps meet channel 0); the ECO's guard mended it in its fourth round
+   * - X3
+     - ``clk_line_spine_2`` had 0.424 ns of slew at ss on sign-off's extraction of
+       the last layout without spares, over the 0.40 ns aim. Its stretch is 0 um
+       long, so the sizing counted only its nine rib buffers' pins (66 fF) and chose
+       a clkinv_4, leaving out the wire from the lanes to the rib rows.
+     - serious
+     - The spine's load counts its wire to the rib rows and along them, and every
+       inverter is sized at 12 fF per unit of drive (spine 2 now a clkinv_8, the
+       others clkinv_16).
+     - ``make trunk-slews`` on the 1.2 sign-off run.
+     - STATUS_X3
+   * - X4
+     - The router warns that the trunk rule's double spacing is not kept at several
+       thousand places beside fixed wires (DRT-9933: 3,103 without spares, 3,711
+       with). Neither the trunk report nor sign-off's DRC, which checks minimum
+       spacing, looks at the rule's spacing.
+     - minor
+     - The hold now grows its obstructions over the trunk's via pads on met4 and
+       met5 as over its wire. The count did not fall (5,613 places on the 1.2
+       layout), so the places are not those. They were not located one by one.
+     - The count in the route log.
+     - open: the places are not known; a spacing column in the trunk report
+       would show them
+   * - X5
+     - The check after the held route printed no number, since ``detailed_route
+       -check_only`` returns nothing, so it could never fail. While the trunk is
+       held the router also reports every obstruction over a trunk shape as a
+       short (about 29,000 "violations" and "this layout does not close").
+     - minor
+     - The check reads its count from the router's report and fails when there is
+       no report (``tools/hooks/trunk_check.tcl``); the held route's count is
+       explained in ``flow/trunk_hold.tcl``. A count above zero is left to the
+       ECO's routes and to sign-off's routing and DRC checks.
+     - The route log's line "violations with the trunk held and released".
+     - closed: "0 violations with the trunk held and released" on 09c7c7e
+   * - X6
+     - ``clk_line`` had met5 0.35 um from the west edge on a layout without spares,
+       and that is not its pin's own wire (the pin is on met3). The router had
+       stopped counting edge metal, and the integration notes stated no halo.
+     - minor
+     - Every detailed route of the flow, its ECO and the metal-only ECO counts
+       metal nearer the die's edge than the router's edge spacing as a violation
+       again. Opening the keep-out on the pin's own layer only was tried and put
+       back: ``clk_line`` then rose to met5 at minimum width beside the edge, a
+       trunk fault that no repair round mended.
+     - The route logs (no edge warning, 0 violations after the trunk's release) and
+       the die-edge section of the integration notes.
+     - closed: no edge warning in any route of 09c7c7e, 0 violations after the release
+   * - X7
+     - A 4-bit register with an enable in the output stage needs 4 flip-flops and a
+       clock gate or 4 mux2. The clusters within 250 um of the output registers had
+       8 flip-flops and 3 mux2, and the nearest spare clock gate was 1,351 um away.
+     - minor
+     - The output stage's cluster takes a clock gate, and the specification gives a
+       gate a reach of 400 um and lists the registers beyond it as a change the
+       spares cannot make.
+     - Floorplan check (gate reach reported, not enforced).
+     - closed in the plan: a spare gate about 210 um from the output registers' centre; 615 of 7,138 gated registers lie beyond 400 um of a spare gate (09c7c7e)
+   * - X8
+     - The reach rule counted any spare flip-flop of the clock. The set flip-flops
+       of ``u_line_registers.u_apb_reset_sync`` were 478 to 537 um from the nearest
+       clk_line set-type spare while the check reported 237 um.
+     - minor
+     - The check measures reach by reset kind (plain, reset, set) from the spares
+       found in the DEF, and set-type spares were added to the face clusters that
+       needed them.
+     - ``make layout-check`` and its new negative case (every set-type spare
+       removed fails).
+     - closed: farthest register from a spare of its kind plain 220, reset 237, set 146 um on the placed and final DEF of 09c7c7e
+   * - X9
+     - The register blocks' reach depended on placement: a change of a few spares
+       elsewhere let the placer move both blocks up their channels, 113 registers
+       beyond 250 um of a spare of their kind.
+     - serious
+     - Inclusive regions hold both register blocks in the south margin by their
+       clusters (the specification's register blocks subsection).
+     - ``make layout-check`` on the placed DEF, and the floorplan check on the
+       final DEF in ``route-checks``.
+     - closed for the reach; the regions raised clk_line skew at ss to 0.627 ns (X10)
+   * - X10
+     - The register blocks' regions (X9) moved the line side's gated branches to the
+       south margin, and clk_line skew at ss rose to 0.627 ns, over the
+       specification's 0.6 ns (0.484 ns with the same scripts and no regions). The
+       balance prices branches on the global route's estimate, which against the
+       extraction reads taps 0.14 ns and gates 0.23 ns early on average, scattered
+       by 0.09 ns, and channels 0 to 2 about 0.23 ns earlier than channels 3 and 4.
+     - serious
+     - Not found within this release. Pricing gates later, a trim on the extraction
+       in the ECO and a trim after the trunk's own route were tried and not kept
+       (``runs/trunk-closure.rst``, Clock skew of the 1.2 layout).
+     - The own clock report in ``route-checks``.
+     - open: fails at ss (0.627 ns); tt 0.384 and ff 0.263 ns pass
+
 
 Considered and not adopted
 ==========================

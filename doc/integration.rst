@@ -406,9 +406,9 @@ edge as a violation in every detailed route of the flow, those of its ECO stage
 included, and the flow keeps a thin obstruction along every edge on every routing
 layer, broken only over the pins. The chip therefore needs to leave no halo around
 the block beyond its usual abutment rules. The supply straps end at the edge, where
-the chip joins them (see Power). After the first detailed route of the 1.2 sign-off
-run the router counted [1.2 figure: violations in all and at the die's edge, once the
-held trunk was released].
+the chip joins them (see Power). In the 1.2 sign-off run (f68ae12) the router
+counted 0 violations once the held trunk was released, and no route of the flow or
+its ECO warned of metal at the edge.
 
 Clocks and views
 ----------------

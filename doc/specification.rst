@@ -464,8 +464,20 @@ delay and slew, about 0.25 ns at ss, and 12 fF leaves the slowest stretch a marg
 under the 0.40 ns slew aim that 16 fF did not. By the geometry above, a clkinv_16,
 the largest size, still sees well over 12 fF per unit of drive on the east feed and
 on the stretch to channel 4, so these two stages are expected to be the slowest of
-their kind. [1.2 figure: size and load of each feed
-and spine inverter, from the trunk builder's lines in the layout log]
+their kind. The trunk builder chose these in the layout of f68ae12:
+
+=============  ===========  =============  ========  ===========
+stage          stretch, um  to ribs, um    load, fF  inverter
+=============  ===========  =============  ========  ===========
+west feed      32           (hub)          83        clkinv_8
+east feed      985          (hub)          279       clkinv_16
+spine 0        328          304            212       clkinv_16
+spine 1        328          284            199       clkinv_16
+spine 2        0            244            112       clkinv_8
+spine 3        657          164            180       clkinv_16
+spine 4        1,314        144            289       clkinv_16
+=============  ===========  =============  ========  ===========
+
 
 Insertion budget
 ~~~~~~~~~~~~~~~~
@@ -485,9 +497,28 @@ them so that the branches come out alike before any delay cell:
   drives the registers' clock pins.
 
 The balance then adds delay cells at the input of the early branches only, as a trim
-within the cap below. [1.2 figure: delay of each stage at ss on the latest and the
-earliest branch, and the delay cells added, from the own clock report of the 1.2
-sign-off run]
+within the cap below. On the extraction of the 1.2 sign-off run (f68ae12), at ss
+without the derates, the latest and the earliest register took these stages (delay
+of each stage, arrival after it), with the inverters' outputs counted from the
+falling edge that they pass on:
+
+===========  =======================================  =======================================
+stage        latest: engine 0's FIFO gate, channel 0  earliest: tap 3 south 4, channel 3
+===========  =======================================  =======================================
+root         0.471, 0.471                             0.471, 0.471
+feed         west 0.195, 0.666                        east 0.355, 0.826
+spine        spine 0 0.348, 1.014                     spine 3 0.526, 1.352
+delay cells  clkdlybuf4s50_1 0.939, 1.953             clkbuf_2 0.310, 1.662
+rib          0.402, 2.355                             0.281, 1.943
+tap or gate  gate 0.464, 2.819                        tap 0.313, 2.256
+leaf         0.344, 3.163                             0.281, 2.537
+===========  =======================================  =======================================
+
+The stages before the delay cells came out alike within 0.34 ns, the east feed and
+spine slower as expected. The balance, priced on the global route's estimate, then
+gave the western branch 0.63 ns more delay than the eastern one, more than the two
+needed, and left clk_line skew at 0.627 ns at ss, over the 0.6 ns target (see the
+record of the trunk's closure).
 
 Balance
 ~~~~~~~

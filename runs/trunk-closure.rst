@@ -89,3 +89,105 @@ What limits further margin: the dense area of engine 1's inner FIFO in channel 1
 where the router still narrows or drops a few trunk wires on the first detailed
 route, and the balancing step's delay cells, which are coarse against the 0.25 ns
 of insertion margin and set the latest branch.
+
+Release 1.2
+===========
+
+Release 1.2 is laid out anew with spare cells, and the trunk has to close on the
+first detailed route, with the ECO's trunk repair left as a guard that finds nothing.
+The trunk report below is read after the first detailed route, before the ECO's first
+round. Each trial ran from placement through the clock tree, the first detailed route
+and the ECO at 8 threads (about 4 minutes); trials A to E ran on the spare plan of
+c3e5b0e, F to H on the integrated plan with the register blocks' regions.
+
+=====  ===============================================  ==========  ================
+trial  change                                           faults      ECO rounds to 0
+                                                        (nets)      (func, shift)
+=====  ===============================================  ==========  ================
+ .     merged flow with spares (c3e5b0e)                14 (11)     3, never
+A      trunk's own route keeps to met4 and met5;        19 (6)      1, 0
+       spine load counts its wire to the rib rows;
+       spare gates balanced at median depth
+B      A with sizing at 12 fF a unit of drive, edge     37 (12)     never (clk_line)
+       keep-out open on the pin's layer only, edge
+       metal counted
+C      B with the keep-out opened on every layer again  59 (17)     2, 1
+       (5a94e31)
+D      C with the rib's shared delay at the rib buffer  3 (1)       2, 3
+       (e87c182; 286 delay cells to 127)
+E      D with three free sites beside clock gates and   0           nothing to mend
+       their leaf buffers (07e9945)
+F      E on the integrated plan (ac3b2aa)               14 (4)      stopped
+G      F with rib buffers 20 um apart                   11 (5)      4, 0
+H      G with no tap between the rib rows (09c7c7e)     1 (1)       4, 0
+=====  ===============================================  ==========  ================
+
+The faults of the merged flow had three causes. Short trunk nets between
+neighbouring clock cells (a FIFO entry's gate and its leaf buffers, a chain of
+balancing cells) ran on met1 to met3 between their pins, since nothing but the
+guides kept them up; the trunk's own route now has met4 as its lowest layer, and no
+trial since has had wire below met4 away from pins. The inner FIFOs' 18 clock gates an
+engine stood packed at the middle of their registers, each with two clkbuf_16 beside
+it and one or two balancing cells in front, so a few rows held some 70 trunk nets at
+twice the width and spacing; the shared delay at the rib buffer (D) and the padding
+(E) cleared that. In the integrated plan the register blocks' regions and the extra
+spares moved the engines' logic, and the faults moved to the rib rows (spine drops
+beside the next rib buffer's net at 14 um) and to channel 2's north taps, which stood
+among the east hub's lanes (G, H).
+
+Trial H is the layout of the 1.2 sign-off run. Its one fault is
+``clk_line_rib_0_north_3``, 25.5 um of met5 at 1.6 um between a VDD strap at
+y 1,183.3 um, a VSS strap at 1,195.9 um and the blocked track above it, where the
+macro grid's straps over the SRAM supply bars meet the regular straps at the face of
+engine 0's north bank. The rib net crosses there to the FIFO gates' copies at the
+die's west edge. The ECO's guard took four rounds to mend it, with every trunk net
+free to move; a round with no fault to mend holds the trunk as the first route did.
+
+Tried and not kept in 1.2
+-------------------------
+
+* The edge keep-out open on the pin's own layer only (B): ``clk_line`` then rose to
+  met5 at minimum width 2.4 um from the edge, a fault that no ECO round mended. With
+  the keep-out open on every layer and edge metal counted, the router keeps every
+  wire at least its layer's spacing from the edge.
+* The long upper trunk (root, feeds, spines, ribs) as the router's first nets in the
+  trunk's own route: the same result as without.
+* In the ECO, holding every trunk net that keeps its wire while the faulted ones
+  route: a faulted rib net among engine 0's FIFO gates kept its faults through five
+  rounds. Rerouting as well the trunk nets within 30 um of a fault took one fault
+  to 26 on 11 nets in the first round.
+
+Clock skew of the 1.2 layout
+----------------------------
+
+The own clock report of trial H fails at ss: clk_line arrives between 2.537 and
+3.164 ns, a skew of 0.627 ns against the specification's 0.6 ns (tt 0.384 ns and ff
+0.263 ns pass). Inside a branch the registers lie within 0.03 ns of each other, so
+the skew is between branches: the east channels' branches come out early and engine
+0's inner-FIFO gates late. Against the extraction of the routed layout, the global
+route's estimate on which the balance prices the branches reads each branch's latest
+register too early by 0.14 ns on average for taps and 0.23 ns for gates, scattered by
+0.09 ns, and by about 0.23 ns more in channels 0 to 2 than in channels 3 and 4 (both
+read with the derates). The balance trims to 0.12 ns on that reading, so the scatter
+and the channel bias reach the layout.
+
+The register blocks' regions of the integrated plan set this off. The same scripts
+with the regions taken out gave 0.484 ns at ss (insertion 2.934 ns), but the
+placement then failed the units rule and the spares' reach, which is why the
+regions are there. Three attempts within the flow did not close it and were not
+kept:
+
+* Gate branches priced 0.085 ns later in the balance (the mean difference above):
+  0.634 ns.
+* Every branch more than 0.3 ns early delayed again in the ECO's functional session
+  on its extraction: delay cells on 161 of 260 branches (the latest branch is 0.3 ns
+  past most), rib nets rerouted, 19 to 37 trunk faults left after five rounds.
+* The same trim right after the trunk's own route, on its extraction, before any
+  signal is routed: delay cells on 156 branches; locked neighbours pushed them up to
+  18 um from their branch onto short trunk nets at minimum width (13 faults the ECO
+  did not mend), and with only trunk cells locked the signal route did not converge.
+
+A balance on the extraction needs the delay cells placed before the trunk is routed,
+so the next step is a second placement of the balance cells from the trunk's
+extraction, or a trunk whose branches reach the margin's register blocks through a
+rib of their own.
