@@ -335,8 +335,7 @@ parasitics with sign-off's extraction and the metal-only ECO stage were built. R
 X1 to X8 come from a review of the spare-cell and clock-trunk plans by an engineer
 who had no part in them and worked concrete cases; X9 and X10 were found while
 fixing X8 and X2. Each
-status is that of the record the row names, and "open: awaits the 1.2 sign-off run"
-marks what the first whole run of release 1.2 has to show.
+status is that of the record the row names.
 
 .. list-table::
    :header-rows: 1
@@ -414,7 +413,8 @@ marks what the first whole run of release 1.2 has to show.
        ``runs/release-digests.txt``).
      - 1.1 rebuilds as recorded from its release run. The 1.0 release run's files
        were not kept, so 1.0's digests come from ``make rebuild-1.0`` and equal the
-       1.0 layout that the clean runs of 8779cd7 and eb717ce built.
+       1.0 layout that the clean runs of 8779cd7 and eb717ce built
+       (``runs/release-rebuilds.txt``).
    * - W2
      - The named revision ties do not survive the floorplan step. Its tie repair
        replaces every tie cell that is not dont_touch in the database by new ties
@@ -433,8 +433,8 @@ marks what the first whole run of release 1.2 has to show.
        ``--final``); ``make layout-check-negative``, where a tie renamed as the repair
        would replace it must fail.
      - placed design: PASS revision, 8 ties, 0x12 (8ac9655), and the negative run
-       fails with ``u_registers.u_revision_tie_3 is missing``; final DEF open: awaits
-       the 1.2 sign-off run
+       fails with ``u_registers.u_revision_tie_3 is missing``; final DEF of 0659477:
+       PASS revision, 8 ties, 0x12 (``runs/signoff-1.2.txt``)
    * - W3
      - A rehearsal judged with 1.2's RTL and bench fails gate simulation, rtl and
        equiv, since ID reads differently after the rewire. Judged on frozen and goals
@@ -451,8 +451,8 @@ marks what the first whole run of release 1.2 has to show.
        rehearsal-signoff`` on 1.2 (``Makefile.rehearsal.mk``,
        ``runs/rehearsal-eco.rst``).
      - design and bench pass (16 of 16); 1.2's bench fails all 12 runs with ``read
-       46454313, expected 46454312``; the ties read 0x13; the whole command open:
-       awaits the 1.2 sign-off run
+       46454313, expected 46454312``; the ties read 0x13; on 0659477 the whole
+       command passes (SIGNOFF PASS, 30 checks, ``runs/rehearsal-eco.rst``)
    * - W4
      - Holding ``base_layers`` alone does not hold the metal that a metal-only fix
        must leave alone: an incremental route can move neighbours and trunk nets on
@@ -468,7 +468,8 @@ marks what the first whole run of release 1.2 has to show.
        byte) and ``make rehearsal-compare-negative``.
      - on the 1.1 layout: frozen 11 of 11 items, 1 net rerouted, no cell changed,
        47,970 other nets the same, and the negative check fails on all three damages;
-       on 1.2 open: awaits the 1.2 sign-off run
+       on 1.2 (0659477) frozen 11 of 11, 1 net rerouted, no cell changed, and the
+       negative check fails on all three damages
    * - W5
      - Matching stages on every spine stretch pushes insertion to its bound: 1.1's
        two repeaters made spine 0's registers 0.14 to 0.18 ns later, and as many
@@ -493,7 +494,9 @@ marks what the first whole run of release 1.2 has to show.
        before its first round), which must show 0 faults; ``make trunk-slews``
        (every trunk net under 0.40 ns at ss); the own clock report (clk_line
        insertion within 3.4 ns and skew within 0.5 ns at ss).
-     - open: awaits the 1.2 sign-off run
+     - open: on 0659477 the trunk report has 1 fault after the first detailed route
+       (X2), every trunk net is under 0.40 ns at ss (worst 0.394 ns), insertion is
+       3.164 ns at ss and skew 0.627 ns, over the 0.6 ns target (X10)
    * - W6
      - Comparing 1.2 with 1.1 with ID's read data left out leaves every register
        read out, since ID reaches the pins only through the 32 read-data registers.
@@ -672,7 +675,7 @@ marks what the first whole run of release 1.2 has to show.
        case shows at once. ``REHEARSAL_LAYERS`` and ``REHEARSAL_FROZEN_LAYERS``
        change together with the configuration's layers.
      - ``make rehearsal-eco`` and ``make rehearsal-compare`` on 1.2.
-     - open: awaits the 1.2 sign-off run
+     - closed on 1.2: the rewire routed on met1 and met2
    * - E5
      - A spare gate is wired in through a net that does not exist in the released
        design (its output to the moved loads).
@@ -722,7 +725,7 @@ marks what the first whole run of release 1.2 has to show.
        inverter is sized at 12 fF per unit of drive (spine 2 now a clkinv_8, the
        others clkinv_16).
      - ``make trunk-slews`` on the 1.2 sign-off run.
-     - STATUS_X3
+     - closed: every trunk net under 0.40 ns at ss on sign-off's extraction of 0659477, spine 2 at 0.213 ns, the worst a rib at 0.394 ns (``runs/trunk-slews-1.2.txt``)
    * - X4
      - The router warns that the trunk rule's double spacing is not kept at several
        thousand places beside fixed wires (DRT-9933: 3,103 without spares, 3,711

@@ -414,9 +414,12 @@ Clocks and views
 ----------------
 
 The 1.2 clock tree is built anew (specification, Clocks). The chip balances against
-the insertion delays in the 1.2 timing views, as for 1.0. [1.2 figure: clk_line
-insertion and skew at ss, tt and ff, and clk_apb's arrivals at ss, from the own clock
-report of the 1.2 sign-off run]
+the insertion delays in the 1.2 timing views, as for 1.0. On the 1.2 sign-off run
+(0659477, own clock report, extracted wires without the derates) clk_line arrives
+between 2.537 and 3.164 ns at ss, 1.380 and 1.765 ns at tt and 0.924 and 1.187 ns at
+ff; its skew of 0.627 ns at ss is over the specification's 0.6 ns, which the chip
+sees as a block-internal margin on the paths inside it, not at its ports. clk_apb
+arrives between 3.116 and 3.156 ns at ss.
 
 The 1.2 views are those of 1.0 and 1.1 (see Views), written by ``make handoff`` into
 ``build/handoff`` and by ``make signoff`` as part of the whole build: the GDS, the

@@ -59,20 +59,34 @@ net or cell.
 The rehearsal on release 1.2
 ============================
 
-Not run yet. Release 1.2's routed database did not exist at the commit that added
-the rehearsal, so the rows below stay empty until a run of ``make rehearsal-signoff``
-on it fills them, with its commit.
+``make rehearsal-signoff THREADS=4 SIGNOFF_THREADS=4 REHEARSAL_SIGNOFF_FLAGS=--record`` on
+the routed 1.2 design of 0659477 (the layout that ``make signoff`` builds), after
+two fixes to the stage found there (630d2f4): synthesis had left revision tie 0's
+unused HI on a net of its own, which the edit now takes as open and leaves empty,
+and the comparison read the database's escaped net names
+(``u_registers.revision\[0\]``) where the DEF has none.
 
-=============================================  ==========
+=============================================  ========================================
 figure                                         1.2 run
-=============================================  ==========
-edit, route and join sessions (s)              not run
-nets rerouted, cells added, removed, moved     not run
-other nets byte for byte the same              not run
-sign-off verdict                               not run
-setup at ss with aging, hold (ns)              not run
-DRC and LVS                                    not run
-=============================================  ==========
+=============================================  ========================================
+edit, route and join sessions (s)              1.1, 4.3, 0.5
+nets rewired                                   ``u_registers.revision[0]`` from tie 0's
+                                               LO to its HI; HI's empty net
+nets rerouted, cells added, removed, moved     1, 0, 0, 0 (sign-off's goals, 8 of 8)
+frozen                                         11 of 11: base layers, clock tree, pins,
+                                               pin order, outline, via2 to met5
+other nets byte for byte the same              50,584 of 50,586 (own comparison; its
+                                               three damaged copies fail as they must)
+sign-off verdict                               SIGNOFF PASS, 30 checks, with
+                                               ``--record`` (record not compared)
+setup at ss with aging, hold (ns)              +0.568, +0.088 (as the release)
+DRC and LVS                                    pass, pass
+=============================================  ========================================
+
+The revision ties of the rehearsal's own netlist read 0x13, its configuration
+differs from 1.2's only in design, frozen and goals (``make
+rehearsal-config-check``), and its bench reads ID 0x46454313. The rewired net
+stays on met1 and met2 beside the tie.
 
 Mechanics on the 1.1 layout
 ===========================
