@@ -157,9 +157,17 @@ $(REHEARSAL_HANDOFF)/fec_decoder.gds: $(REHEARSAL_LAYOUT)/6_final.gds
 $(REHEARSAL_HANDOFF)/fec_decoder.v $(REHEARSAL_HANDOFF)/fec_decoder.lef $(foreach mode,$(MODES),$(REHEARSAL_HANDOFF)/fec_decoder_$(mode).sdc) &: $(REHEARSAL_VIEW_INPUTS)
 	VIEW_LIBERTY=$(CELL_LIB)ss_100C_1v60.lib $(REHEARSAL_VIEW_SESSION)
 
+REHEARSAL_RCX = $(REHEARSAL_BUILD)/rcx
 define rehearsal_corner_view
-$(REHEARSAL_HANDOFF)/fec_decoder_$(1).lib $(REHEARSAL_HANDOFF)/fec_decoder_$(1).spef &: $(REHEARSAL_VIEW_INPUTS)
-	VIEW_CORNER=$(1) VIEW_LIBERTY=$(CELL_LIB)$(1).lib VIEW_RC_RULES=$(RC_RULES).$(2).calibre $$(REHEARSAL_VIEW_SESSION)
+$(REHEARSAL_RCX)/fec_decoder_$(1).spef: $(REHEARSAL_LAYOUT)/6_final.def scripts/clock_branches.tcl
+	mkdir -p $(REHEARSAL_RCX)
+	$(RCX_SESSION) BRANCH_DEF=$$< BRANCH_LIBERTY=$(CELL_LIB)$(1).lib BRANCH_RULES=$(RC_RULES).$(2).calibre \
+	  BRANCH_SPEF=$$@.part $(EXTRACT_EXE) -no_splash -no_init -threads 1 -exit scripts/clock_branches.tcl \
+	  > $(REHEARSAL_RCX)/$(1).log 2>&1 || (tail -20 $(REHEARSAL_RCX)/$(1).log; false)
+	mv $$@.part $$@
+
+$(REHEARSAL_HANDOFF)/fec_decoder_$(1).lib $(REHEARSAL_HANDOFF)/fec_decoder_$(1).spef &: $(REHEARSAL_VIEW_INPUTS) $(REHEARSAL_RCX)/fec_decoder_$(1).spef
+	VIEW_CORNER=$(1) VIEW_LIBERTY=$(CELL_LIB)$(1).lib VIEW_SPEF=$(REHEARSAL_RCX)/fec_decoder_$(1).spef $$(REHEARSAL_VIEW_SESSION)
 endef
 $(foreach pair,$(CORNER_RC),$(eval $(call rehearsal_corner_view,$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair))))))
 

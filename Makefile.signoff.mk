@@ -38,6 +38,7 @@ ROUTE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FINAL_FLOW = $(ROUTE_FLOW) FLOW_VARIANT=eco
 
 CLOCK_SCRIPTS = flow/clock_trunk.tcl flow/clock_nets.tcl flow/post_cts.tcl
+BALANCE_CORRECTIONS = $(wildcard flow/balance_corrections.txt)
 ROUTE_SETTINGS = flow/route.mk flow/config.mk flow/layer_rc.tcl flow/flow.sdc constraints/func.sdc \
                  constraints/common.sdc $(GRADE_DIR)/derates.sdc $(GRADE_DIR)/trunk_rule.tcl \
                  flow/propagated_constraints.tcl $(OPENROAD_EXE)
@@ -65,12 +66,12 @@ $(ROUTE_RESULTS)/3_place.odb: $(PLACED)/3_place.odb $(PLACED)/3_place.sdc
 	cp $< $@
 
 $(ROUTE_RESULTS)/5_2_route.odb: $(ROUTE_RESULTS)/3_place.odb $(ROUTE_SETTINGS) $(CLOCK_SCRIPTS) \
-                                flow/global_route.tcl flow/clock_balance.tcl flow/post_global_route.tcl \
+                                flow/global_route.tcl flow/clock_balance.tcl flow/post_global_route.tcl $(BALANCE_CORRECTIONS) \
                                 $(TRUNK_LAYER_HOOK) flow/detail_route.tcl flow/trunk_hold.tcl $(TRUNK_ROUTE_HOOK) \
                                 flow/detail_route_end.tcl $(TRUNK_CHECK_HOOK)
 	$(call route_stage,4_1_cts,$(ROUTE_RESULTS)/3_place.odb $(CLOCK_SCRIPTS),do-4_1_cts do-4_cts)
 	$(call route_stage,5_1_grt,$(ROUTE_RESULTS)/4_1_cts.odb flow/global_route.tcl \
-	  flow/clock_balance.tcl flow/post_global_route.tcl $(TRUNK_LAYER_HOOK),do-5_1_grt)
+	  flow/clock_balance.tcl flow/post_global_route.tcl $(TRUNK_LAYER_HOOK) $(BALANCE_CORRECTIONS),do-5_1_grt)
 	$(call route_stage,5_2_route,$(ROUTE_RESULTS)/5_1_grt.odb flow/detail_route.tcl flow/trunk_hold.tcl $(TRUNK_ROUTE_HOOK) \
 	  flow/detail_route_end.tcl $(TRUNK_CHECK_HOOK),do-5_2_route)
 
@@ -126,6 +127,41 @@ $(ROUTED)/6_final.gds: $(ROUTED)/6_final.def flow/gds_pins.py
 	$(FINAL_FLOW) do-klayout_tech do-klayout do-klayout_wrap do-gds-merged
 	$(PYTHON_EXE) flow/gds_pins.py --in $(ROUTED)/6_1_merged.gds --out $@
 
+# Parasitics on the open extractor that sign-off runs
+# The router's own extraction read the 1.2 layout's clock 0.09 to 0.32 ns
+# later than sign-off's, branch by branch (runs/trunk-closure.rst). The hand-off
+# parasitics, and so the timing views and the clock report, come from the
+# open extractor with the kit's rules of each corner, as sign-off's do.
+EXTRACT_EXE ?= openroad
+RCX_DIR = $(ROUTED)/rcx
+RCX_SESSION = BRANCH_LEFS='$(TECH_LEFS)' BRANCH_SRAM_LIBERTY=$(SRAM_TIMING_LIB) FLOW_DIR=flow \
+              BRANCH_SDC=constraints/func.sdc
+define rcx_corner
+$(RCX_DIR)/fec_decoder_$(1).spef: $(ROUTED)/6_final.def scripts/clock_branches.tcl
+	mkdir -p $(RCX_DIR)
+	$(RCX_SESSION) BRANCH_DEF=$$< BRANCH_LIBERTY=$(CELL_LIB)$(1).lib BRANCH_RULES=$(RC_RULES).$(2).calibre \
+	  BRANCH_SPEF=$$@.part $(EXTRACT_EXE) -no_splash -no_init -threads 1 -exit scripts/clock_branches.tcl \
+	  > $(RCX_DIR)/$(1).log 2>&1 || (tail -20 $(RCX_DIR)/$(1).log; false)
+	mv $$@.part $$@
+endef
+$(foreach pair,$(CORNER_RC),$(eval $(call rcx_corner,$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair))))))
+
+# Corrections of the clock balance from the final layout at ss: its branch
+# arrivals on the open extractor less the balance's estimates. Run by hand
+# after a layout; copied to flow/balance_corrections.txt, they are an input
+# of the next.
+BALANCE_RECORD = $(ROUTE_BUILD)/reports/sky130hd/fec_decoder/base/clock_balance.txt
+.PHONY: balance-corrections
+balance-corrections: $(ROUTED)/6_final.def $(BALANCE_RECORD)
+	mkdir -p $(RCX_DIR)
+	$(RCX_SESSION) BRANCH_DEF=$< BRANCH_LIBERTY=$(CELL_LIB)ss_100C_1v60.lib BRANCH_RULES=$(RC_RULES).max.calibre \
+	  BRANCH_SPEF=$(RCX_DIR)/branches_ss.spef BRANCH_OUT=$(RCX_DIR)/branches_ss.txt \
+	  $(EXTRACT_EXE) -no_splash -no_init -threads 1 -exit scripts/clock_branches.tcl > $(RCX_DIR)/branches.log 2>&1 \
+	  || (tail -20 $(RCX_DIR)/branches.log; false)
+	$(PYTHON) scripts/balance_corrections.py --balance $(BALANCE_RECORD) --arrivals $(RCX_DIR)/branches_ss.txt \
+	  --source "balance record and extracted arrivals of the layout with 6_final.def $$(sha256sum $< | cut -c1-12)" \
+	  --out $(RCX_DIR)/balance_corrections.txt
+
 # Hand-off views: one session for the abstract and the constraints of each
 # mode, one a corner for parasitics and timing
 MODES = func shift
@@ -149,8 +185,8 @@ $(HANDOFF)/fec_decoder.v $(HANDOFF)/fec_decoder.lef $(foreach mode,$(MODES),$(HA
 	VIEW_LIBERTY=$(CELL_LIB)ss_100C_1v60.lib $(VIEW_SESSION)
 
 define corner_view
-$(HANDOFF)/fec_decoder_$(1).lib $(HANDOFF)/fec_decoder_$(1).spef &: $(VIEW_INPUTS)
-	VIEW_CORNER=$(1) VIEW_LIBERTY=$(CELL_LIB)$(1).lib VIEW_RC_RULES=$(RC_RULES).$(2).calibre $$(VIEW_SESSION)
+$(HANDOFF)/fec_decoder_$(1).lib $(HANDOFF)/fec_decoder_$(1).spef &: $(VIEW_INPUTS) $(RCX_DIR)/fec_decoder_$(1).spef
+	VIEW_CORNER=$(1) VIEW_LIBERTY=$(CELL_LIB)$(1).lib VIEW_SPEF=$(RCX_DIR)/fec_decoder_$(1).spef $$(VIEW_SESSION)
 endef
 $(foreach pair,$(CORNER_RC),$(eval $(call corner_view,$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair))))))
 

@@ -38,3 +38,38 @@ proc trunk_nets {} {
   }
   return $trunks
 }
+
+# Register and SRAM clock pins below a clock cell, as the timer's pins
+proc branch_sinks {inst} {
+  set sinks {}
+  set pending [list $inst]
+  while {[llength $pending]} {
+    set cell [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach output [$cell getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[passes_clock [$iterm getInst]]} {
+          lappend pending [$iterm getInst]
+        } else {
+          lappend sinks [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+# The clock input of a buffer or clock gate
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+      return $iterm
+    }
+  }
+}

@@ -15,6 +15,8 @@ export SETUP_SLACK_MARGIN = 0.0
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+# The clock balance's corrections from the extraction (runs/trunk-closure.rst)
+export BALANCE_CORRECTIONS = $(wildcard $(FLOW_DIR)/balance_corrections.txt)
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 
 # Detailed route

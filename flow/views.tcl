@@ -71,9 +71,8 @@ foreach command {::set_driving_cell ::sta::set_driving_cell} {
   rename ${command}_kept $command
 }
 
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $::env(VIEW_RC_RULES)
-write_spef $out/${name}_$corner.spef
+# Parasitics from the open extractor that sign-off runs (VIEW_SPEF)
+file copy -force $::env(VIEW_SPEF) $out/${name}_$corner.spef
 read_spef $out/${name}_$corner.spef
 
 write_timing_model -library_name ${name}_$corner $out/${name}_$corner.lib
