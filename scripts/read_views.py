@@ -106,7 +106,17 @@ foreach line [split $annotation \\n] {{
   if {{$name eq "" || [string match Found* $name]}} {{
     continue
   }}
-  set net [get_nets -quiet -of_objects [get_pins $name]]
+  # A port with nothing inside the block but its pin has no net in the
+  # parasitics, and the report names the port.
+  set net ""
+  if {{[llength [get_ports -quiet $name]]}} {{
+    set net [get_nets -quiet $name]
+  }} elseif {{[llength [get_pins -quiet $name]]}} {{
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  }} else {{
+    puts "unannotated unknown $name"
+    continue
+  }}
   set loads {{}}
   if {{$net ne "" && $net ne "NULL"}} {{
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
@@ -261,11 +271,13 @@ def main():
         counts = re.findall(r"^Found (\d+) (unannotated|partially unannotated) drivers", text, re.M)
         loaded = re.findall(r"^unannotated with loads (\S+)", text, re.M)
         floating = re.findall(r"^unannotated without loads (\S+)", text, re.M)
+        unknown = re.findall(r"^unannotated unknown (\S+)", text, re.M)
         partial = sum(int(count) for count, kind in counts if kind.startswith("partially"))
-        summary.item(len(counts) == 2 and not loaded and partial == 0,
-                     "%s: %d unannotated drivers with loads, %d partly annotated, %d without loads%s"
-                     % (label, len(loaded), partial, len(floating),
-                        (" (first: %s)" % loaded[0]) if loaded else ""))
+        summary.item(len(counts) == 2 and not loaded and not unknown and partial == 0,
+                     "%s: %d unannotated drivers with loads, %d partly annotated, %d without loads, "
+                     "%d neither pin nor port%s"
+                     % (label, len(loaded), partial, len(floating), len(unknown),
+                        (" (first: %s)" % (loaded + unknown)[0]) if loaded or unknown else ""))
         slacks = re.findall(r"^worst slack (max|min) (\S+)", text, re.M)
         summary.item(len(slacks) == 2, "%s: worst setup slack %s ns, worst hold slack %s ns"
                      % ((label,) + tuple(dict(slacks).get(kind, "missing") for kind in ("max", "min"))))
