@@ -40,6 +40,7 @@ help:
 	@echo "make upset-bench-gates NETLIST=F  the upset testbench on a netlist (upset-bench-negative: its negative checks)"
 	@echo "make trunk-slews    clock trunk slew and spine arrivals at ss on sign-off's extraction (after make signoff)"
 	@echo "make correlation LAYOUT=DEF SIGNOFF_SPEF=F  the flow's parasitics against sign-off's at ss, judged"
+	@echo "make balance-corrections  the clock balance's next corrections from the final layout, into build/ (copy to flow/ by hand)"
 	@echo "make rehearsal-signoff  the metal-only ECO rehearsal (revision 0x13) on the routed design, its sign-off and comparison"
 	@echo "make rebuild-1.0, rebuild-1.1  an older release rebuilt from its commit under build/ and compared with its recorded digests"
 

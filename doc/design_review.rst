@@ -714,7 +714,7 @@ status is that of the record the row names.
        lanes). See ``runs/trunk-closure.rst``.
      - The trunk report after the first detailed route (the ECO's reading before
        its first round).
-     - open: 1 fault on 1 net after the first detailed route of 09c7c7e (``clk_line_rib_0_north_3``, 25.5 um of met5 at 1.6 um where the macro grid's straps meet channel 0); the ECO's guard mended it in its fourth round
+     - open: 1 fault on 1 net after the first detailed route of 09c7c7e (``clk_line_rib_0_north_3``, 25.5 um of met5 at 1.6 um where the macro grid's straps meet channel 0); the ECO's guard mended it in its fourth round. The layout of 661c6e6, with 57 more delay cells for the skew (X10), left 38 faults on 12 nets among engine 2's inner-FIFO registers and channel 2's taps, which the guard mended in three rounds; three free sites beside each delay cell gave 24 and a guard that did not converge
    * - X3
      - ``clk_line_spine_2`` had 0.424 ns of slew at ss on sign-off's extraction of
        the last layout without spares, over the 0.40 ns aim. Its stretch is 0 um
@@ -802,11 +802,32 @@ status is that of the record the row names.
        extraction reads taps 0.14 ns and gates 0.23 ns early on average, scattered
        by 0.09 ns, and channels 0 to 2 about 0.23 ns earlier than channels 3 and 4.
      - serious
-     - Not found within this release. Pricing gates later, a trim on the extraction
-       in the ECO and a trim after the trunk's own route were tried and not kept
-       (``runs/trunk-closure.rst``, Clock skew of the 1.2 layout).
-     - The own clock report in ``route-checks``.
-     - open: fails at ss (0.627 ns); tt 0.384 and ff 0.263 ns pass
+     - Pricing gates later, a trim on the extraction in the ECO and a trim after the
+       trunk's own route were tried and not kept (``runs/trunk-closure.rst``, Clock
+       skew of the 1.2 layout). The cause is the estimate's error branch by branch
+       against sign-off's extraction (sd 0.12 ns: coupling to the signal wiring that
+       is not there yet, the extractors' difference and the estimate's own): the
+       balance now adds to each branch's estimate its correction, the
+       extracted arrival less the estimate on an earlier layout of the same
+       placement, prices the branches a second time once its cells are placed, and
+       swaps delay cells within one footprint (Skew closed on sign-off's extraction).
+     - The own clock report in ``route-checks``, on the open extractor that sign-off
+       runs (X11).
+     - closed: 0.381 ns at ss, insertion 2.716 ns (tt 0.227, ff 0.152 ns of skew;
+       661c6e6)
+   * - X11
+     - The own clock report and the hand-off views read the router's own extraction,
+       not sign-off's. On the 1.2 layout it read each clock branch 0.09 to 0.32 ns
+       later than the open extractor that sign-off runs: the report gave 0.627 ns of
+       skew where sign-off's extraction gives 0.710 ns, and the chip would have
+       balanced against insertion delays 0.2 ns too late.
+     - serious
+     - The final layout's parasitics come from OpenROAD's extractor with the kit's
+       rules of each corner (``scripts/clock_branches.tcl``); the hand-off SPEF, the
+       timing views and the clock report take them.
+     - The branch arrivals on that SPEF against those on sign-off's SPEF of the 1.2
+       sign-off run.
+     - closed: equal within 1 ps on every one of the 260 branches
 
 
 Considered and not adopted

@@ -230,7 +230,8 @@ Views
 | fec_decoder_CORNER.lib  | timing view of each corner in the functional mode   |
 +-------------------------+-----------------------------------------------------+
 | fec_decoder_CORNER.spef | parasitics of each corner (max, nominal and min RC  |
-|                         | for ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95)    |
+|                         | for ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95);   |
+|                         | from 1.2 on, extracted as sign-off extracts them    |
 +-------------------------+-----------------------------------------------------+
 
 The written constraints leave out the derates because they change with the corner. The
@@ -414,12 +415,15 @@ Clocks and views
 ----------------
 
 The 1.2 clock tree is built anew (specification, Clocks). The chip balances against
-the insertion delays in the 1.2 timing views, as for 1.0. On the 1.2 sign-off run
-(0659477, own clock report, extracted wires without the derates) clk_line arrives
-between 2.537 and 3.164 ns at ss, 1.380 and 1.765 ns at tt and 0.924 and 1.187 ns at
-ff; its skew of 0.627 ns at ss is over the specification's 0.6 ns, which the chip
-sees as a block-internal margin on the paths inside it, not at its ports. clk_apb
-arrives between 3.116 and 3.156 ns at ss.
+the insertion delays in the 1.2 timing views, as for 1.0. On the 1.2 layout of
+661c6e6 (own clock report, wires extracted as sign-off extracts them, without the
+derates) clk_line arrives between 2.335 and 2.716 ns at ss, 1.279 and 1.507 ns at tt
+and 0.865 and 1.017 ns at ff, a skew of 0.381, 0.227 and 0.152 ns. clk_apb arrives
+between 2.628 and 2.661 ns at ss. The first 1.2 layout (0659477) arrived up to
+3.164 ns at ss as its views read it; its views came from the router's own
+extraction, which read the clock about 0.2 ns later than sign-off's. The 1.2 views'
+parasitics now come from the open extractor that sign-off runs, so the insertion
+delays in them are those that sign-off times.
 
 The 1.2 views are those of 1.0 and 1.1 (see Views), written by ``make handoff`` into
 ``build/handoff`` and by ``make signoff`` as part of the whole build: the GDS, the

@@ -517,19 +517,32 @@ leaf         0.344, 3.163                             0.281, 2.537
 The stages before the delay cells came out alike within 0.34 ns, the east feed and
 spine slower as expected. The balance, priced on the global route's estimate, then
 gave the western branch 0.63 ns more delay than the eastern one, more than the two
-needed, and left clk_line skew at 0.627 ns at ss, over the 0.6 ns target (see the
-record of the trunk's closure).
+needed, and left clk_line skew at 0.627 ns at ss on the router's extraction, 0.710 ns
+on sign-off's, over the 0.6 ns target (see the record of the trunk's closure). The
+balance below now corrects its estimate branch by branch from the extraction, and
+the layout of 661c6e6 has clk_line between 2.335 and 2.716 ns at ss on sign-off's
+extraction, a skew of 0.381 ns.
 
 Balance
 ~~~~~~~
 
 After the tree builder, a first global route prices the trunk on the flow's
 correlated parasitics (below). Every tap and every clock gate on a rib ends a branch.
-The target is the latest register's arrival over all branches, but at most 3.35 ns,
-the aim of 3.4 ns less 0.05 ns, since the correlated estimate reads these paths within
-a few percent of sign-off's extraction. A branch that arrives earlier gets delay
-cells at its input (clkdlybuf4s50_1, clkdlybuf4s15_1 and clkbuf_2, of about 0.85,
-0.45 and 0.25 ns) until it lies within 0.12 ns of the target. A spare clock gate
+Against sign-off's extraction this estimate reads single branches up to 0.3 ns early
+or late (coupling to the signal wiring that is not there yet, the extractors'
+difference and the estimate's own), so each
+branch's latest arrival is raised by its correction: its extracted arrival less the
+estimate on an earlier layout of the same placement (``flow/balance_corrections.txt``,
+written by ``make balance-corrections``; successive layouts moved a correction by
+0.05 ns, sd). The target is the latest corrected arrival over all branches, but at
+most 3.35 ns, the aim of 3.4 ns less 0.05 ns. A branch that arrives earlier gets
+delay cells at its input (clkdlybuf4s50_1, clkdlybuf4s15_1 and clkbuf_2, of about
+0.93, 0.47 and 0.29 ns at ss) until it lies within 0.12 ns of the target; the delay
+that every branch of a rib lacks goes once in front of the rib buffer. Once the cells
+are placed, the branches are priced again on a new global route: a branch that still
+lacks 0.12 ns gets cells of its own, and delay cells are swapped among
+clkdlybuf4s15, s18, s25 and s50, which share a footprint (0.46, 0.48, 0.60 and 0.93
+ns), where that narrows the spread of the corrected arrivals. A spare clock gate
 drives no register, and is balanced as if it drove a gated branch of median depth
 from the gate's input to its registers, so that registers that an ECO puts on it
 arrive near the target without a new delay cell. Counted as arriving at 0 ns, a
@@ -581,7 +594,12 @@ the kit's via resistance, and trunk met5 priced at the layer's minimum width, as
 sign-off reads it. On the 1.1 layout the correlated reading holds every trunk net's
 slew and every one of the 100 worst setup paths within about 10% of sign-off's (the
 run record Parasitic correlation with sign-off, in ``runs/``). The trunk's sizes, the
-balance and the repairs of release 1.2 are decided on this reading.
+balance and the repairs of release 1.2 are decided on this reading, the balance with
+its corrections from the extraction. The parasitics that leave the flow (the hand-off
+SPEF of each corner, and so the timing views and the own clock report) come from the
+open extractor that sign-off runs, with the kit's rules of each corner, since on the
+1.2 layout the router's own extraction read the clock branches 0.09 to 0.32 ns later
+than sign-off's.
 
 Timing budgets
 --------------

@@ -59,29 +59,37 @@ net or cell.
 The rehearsal on release 1.2
 ============================
 
-``make rehearsal-signoff THREADS=4 SIGNOFF_THREADS=4 REHEARSAL_SIGNOFF_FLAGS=--record`` on
-the routed 1.2 design of 0659477 (the layout that ``make signoff`` builds), after
-two fixes to the stage found there (630d2f4): synthesis had left revision tie 0's
-unused HI on a net of its own, which the edit now takes as open and leaves empty,
-and the comparison read the database's escaped net names
-(``u_registers.revision\[0\]``) where the DEF has none.
+``make rehearsal-signoff THREADS=4 SIGNOFF_THREADS=5 REHEARSAL_SIGNOFF_FLAGS=--record`` on
+the routed 1.2 design of 661c6e6 (the layout that ``make signoff`` builds, with the
+clock balance corrected by the extraction). The first column is the same rehearsal on
+the first 1.2 layout (0659477), after two fixes to the stage found there (630d2f4):
+synthesis had left revision tie 0's unused HI on a net of its own, which the edit
+now takes as open and leaves empty, and the comparison read the database's escaped
+net names (``u_registers.revision\[0\]``) where the DEF has none.
 
-=============================================  ========================================
-figure                                         1.2 run
-=============================================  ========================================
-edit, route and join sessions (s)              1.1, 4.3, 0.5
-nets rewired                                   ``u_registers.revision[0]`` from tie 0's
-                                               LO to its HI; HI's empty net
-nets rerouted, cells added, removed, moved     1, 0, 0, 0 (sign-off's goals, 8 of 8)
-frozen                                         11 of 11: base layers, clock tree, pins,
-                                               pin order, outline, via2 to met5
-other nets byte for byte the same              50,584 of 50,586 (own comparison; its
-                                               three damaged copies fail as they must)
-sign-off verdict                               SIGNOFF PASS, 30 checks, with
-                                               ``--record`` (record not compared)
-setup at ss with aging, hold (ns)              +0.568, +0.088 (as the release)
-DRC and LVS                                    pass, pass
-=============================================  ========================================
+=============================================  ======================  ======================
+figure                                         first 1.2 layout        1.2 layout of 661c6e6
+                                               (0659477)
+=============================================  ======================  ======================
+edit, route and join sessions (s)              1.1, 4.3, 0.5           0.9, 5.3, 0.5
+nets rewired                                   ``u_registers.revision[0]`` from tie 0's LO to its
+                                               HI; HI's empty net (both runs)
+nets rerouted, cells added, removed, moved     1, 0, 0, 0 (sign-off's  1, 0, 0, 0 (8 of 8)
+                                               goals, 8 of 8)
+frozen                                         11 of 11: base layers,  11 of 11
+                                               clock tree, pins, pin
+                                               order, outline, via2
+                                               to met5
+other nets byte for byte the same              50,584 of 50,586        50,726 of 50,728
+                                               (own comparison; its    (three damaged copies
+                                               three damaged copies    fail as they must)
+                                               fail as they must)
+sign-off verdict                               SIGNOFF PASS, 30        SIGNOFF PASS, 30
+                                               checks, ``--record``    checks, ``--record``
+setup at ss with aging, hold (ns)              +0.568, +0.088 (as the  +1.071, +0.093 (as the
+                                               release)                release)
+DRC and LVS                                    pass, pass              pass, pass
+=============================================  ======================  ======================
 
 The revision ties of the rehearsal's own netlist read 0x13, its configuration
 differs from 1.2's only in design, frozen and goals (``make

@@ -191,3 +191,74 @@ A balance on the extraction needs the delay cells placed before the trunk is rou
 so the next step is a second placement of the balance cells from the trunk's
 extraction, or a trunk whose branches reach the margin's register blocks through a
 rib of their own.
+
+Skew closed on sign-off's extraction
+------------------------------------
+
+The own clock report of the 1.2 sign-off run read the hand-off parasitics, which the
+router wrote with its own extraction and the kit's rules. The open extractor that
+sign-off runs (OpenROAD's, with the same rules) reads the same layout differently:
+on it, clk_line arrives between 2.281 and 2.991 ns at ss, a skew of 0.710 ns, not
+0.627 ns. Branch by branch the router's extraction read 0.09 to 0.32 ns later than
+sign-off's, the least at the engines' gates and the most in channel 4, so no single
+scale closes the gap. ``scripts/clock_branches.tcl`` runs the open extractor on a
+DEF in 23 s a corner; the SPEF it writes equals sign-off's (every branch's latest
+arrival within 1 ps on the 1.2 layout).
+
+Against that reading, the balance's estimate (global route, correlated layer RC)
+read each branch early or late by -0.33 to +0.29 ns (sd 0.12 ns): channel 4's taps
+late by about 0.3 ns, the engines' inner-FIFO gates early by about 0.2 ns. Part of
+that is coupling to the signal wiring, which does not exist when the balance runs:
+the trunk alone, routed and extracted before the signals, read a mean 0.14 ns early
+against the finished layout, with sd 0.05 ns between branches. Part is the
+extractors' own difference (the router's extraction of the finished layout against
+sign-off's: sd 0.04 ns between branches), and the rest is the estimate's. None of
+these is known before the layout exists, so the balance now takes a correction for
+each branch, measured on an earlier
+layout of the same placement, and prices the branch at its estimate plus its
+correction. The difference between the corrections of two successive layouts, with
+their different delay cells, was 0.04 to 0.05 ns (sd) a branch, well under the 0.12
+ns spread that they remove.
+
+The balance also looks twice: once its delay cells are placed, it prices every
+branch again on a new global route, adds cells where a branch still lacks 0.12 ns,
+and swaps delay cells among clkdlybuf4s15, s18, s25 and s50, which share a
+footprint (0.46, 0.48, 0.60 and 0.93 ns at ss), where that narrows the spread. The
+nominal delays are now those the cells take at ss in place (0.93, 0.47 and 0.29 ns
+for clkdlybuf4s50_1, clkdlybuf4s15_1 and clkbuf_2, against 0.85, 0.45 and 0.25).
+
+=====  ========================================  ======  ============  ===========  ============
+run    change                                    delay   branches at   own clock    trunk faults
+                                                 cells   ss, derated   report skew  after the
+                                                                       at ss        first route
+=====  ========================================  ======  ============  ===========  ============
+ .     1.2 sign-off layout (0659477)             148     not read      0.710 ns     1 (1 net)
+1      second look, no corrections               257     0.795 ns      not run      not read
+2      corrections from run 1                    215     0.430 ns      not run      not read
+3      corrections from run 2 (661c6e6)          205     0.418 ns      0.381 ns     38 (12 nets)
+=====  ========================================  ======  ============  ===========  ============
+
+The branch column is the spread of the branches' latest arrivals with the derates on
+sign-off's extraction (``make balance-corrections``), the clock report's the spread
+over all 7,340 clock pins without them. In run 3 clk_line arrives between 2.335 and
+2.716 ns at ss (tt 0.227 ns, ff 0.152 ns of skew); insertion fell by 0.28 ns
+against the 1.2 layout on the same reading, since the target is no longer raised by
+branches whose estimate read early. Setup at ss with aging rose from +0.568 to
++1.071 ns: the worst path of 0659477 ran from a late launch in channel 0 to an early
+capture in the east, and both ends moved in.
+The corrections in ``flow/balance_corrections.txt`` are
+those of run 2; ``make balance-corrections`` writes the next ones into the build
+folder, and they are copied by hand. Built from scratch, the flow needs them to
+reproduce run 3; without the file, the balance runs uncorrected (run 1). The
+generator fails on an arrivals file that lacks a branch of the balance or has a
+line it cannot read (both tried), and the balance fails on a corrections line that
+it cannot read.
+
+The first detailed route of run 3 left 38 trunk faults on 12 nets, against 1 on 1
+net in the 1.2 layout: short stretches of met4 and met5 at minimum width beside trunk
+cells among engine 2's inner-FIFO registers and channel 2's taps. The balance places
+57 more delay cells, each with its trunk net, into those clusters. The ECO's guard
+mended them in three rounds of the functional session and one of the shift session,
+and the final trunk report has no fault. Three free sites beside each delay cell, as
+beside the gates, were tried on the same scripts: 24 faults after the first route,
+and the guard did not converge in five rounds, so it was not kept.
