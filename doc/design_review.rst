@@ -496,7 +496,10 @@ status is that of the record the row names.
        insertion within 3.4 ns and skew within 0.5 ns at ss).
      - open: on 0659477 the trunk report has 1 fault after the first detailed route
        (X2), every trunk net is under 0.40 ns at ss (worst 0.394 ns), insertion is
-       3.164 ns at ss and skew 0.627 ns, over the 0.6 ns target (X10)
+       3.164 ns at ss and skew 0.627 ns, over the 0.6 ns target (X10). On 661c6e6
+       insertion is 2.716 ns and skew 0.381 ns at ss on sign-off's extraction
+       (closed, X10), but the first route leaves 38 faults on 12 nets (X2) and one
+       rib has 0.407 ns of slew (X3)
    * - W6
      - Comparing 1.2 with 1.1 with ID's read data left out leaves every register
        read out, since ID reaches the pins only through the 32 read-data registers.
@@ -725,7 +728,7 @@ status is that of the record the row names.
        inverter is sized at 12 fF per unit of drive (spine 2 now a clkinv_8, the
        others clkinv_16).
      - ``make trunk-slews`` on the 1.2 sign-off run.
-     - closed: every trunk net under 0.40 ns at ss on sign-off's extraction of 0659477, spine 2 at 0.213 ns, the worst a rib at 0.394 ns (``runs/trunk-slews-1.2.txt``)
+     - open again: every trunk net was under 0.40 ns at ss on sign-off's extraction of 0659477 (spine 2 at 0.213 ns, the worst a rib at 0.394 ns); on 661c6e6 ``clk_line_rib_1_south_3``, the 1,280 um rib to the south margin's register blocks, has 0.407 ns and every other trunk net is under 0.36 ns (``runs/trunk-slews-1.2.txt``)
    * - X4
      - The router warns that the trunk rule's double spacing is not kept at several
        thousand places beside fixed wires (DRT-9933: 3,103 without spares, 3,711
@@ -733,8 +736,8 @@ status is that of the record the row names.
        spacing, looks at the rule's spacing.
      - minor
      - The hold now grows its obstructions over the trunk's via pads on met4 and
-       met5 as over its wire. The count did not fall (5,613 places on the 1.2
-       layout), so the places are not those. They were not located one by one.
+       met5 as over its wire. The count did not fall (5,613 places on the first 1.2
+       layout, 6,479 on that of 661c6e6), so the places are not those. They were not located one by one.
      - The count in the route log.
      - open: the places are not known; a spacing column in the trunk report
        would show them

@@ -205,3 +205,20 @@ Not checked
   long stretches 18 to 37% above sign-off's (``clk_line_feed`` 0.448 ns), and silicon
   may lie nearer that.
 * The flow itself was not run with these settings.
+
+On the 1.2 layout
+=================
+
+``make correlation`` on the final DEF of 661c6e6, against the SPEF that the open
+extractor of sign-off writes for it (``runs/correlation-1.2.txt``; sign-off's own
+SPEF of that run was no longer in its folder, and on the first 1.2 layout the two
+gave every clock branch within 1 ps). The flow's extraction keeps every trunk net
+within 10% or 0.04 ns of sign-off's slew (worst ``clk_line_spine_4``, 0.038 ns
+over the bound) and the 100 worst setup paths within 5% (mean ratio 0.994). The
+global route's estimate keeps the paths within 1.07 (mean 1.015) but leaves 21 trunk
+nets outside on slew: rib, balance and clock-gate nets that it reads up to 35% fast,
+and ``clk_line_feed`` and ``clk_line_spine_4`` that it reads 31 and 44% slow. The trunk's sizes are decided on the estimate; its
+error at the branches is why the clock balance now takes corrections from the extraction
+(``runs/trunk-closure.rst``, Skew closed on sign-off's extraction). Figures of the
+first 1.2 layout were not taken.
+

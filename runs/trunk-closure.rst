@@ -261,4 +261,8 @@ cells among engine 2's inner-FIFO registers and channel 2's taps. The balance pl
 mended them in three rounds of the functional session and one of the shift session,
 and the final trunk report has no fault. Three free sites beside each delay cell, as
 beside the gates, were tried on the same scripts: 24 faults after the first route,
-and the guard did not converge in five rounds, so it was not kept.
+and the guard did not converge in five rounds, so it was not kept. The same run
+without the second look's added cells (its swaps kept) placed 130 delay cells and
+left 10 faults after the first route, which the guard mended in one round, but
+clk_line skew at ss came out at 0.531 ns on sign-off's extraction (tt 0.292, ff
+0.210 ns), over the 0.5 ns aim; the skew decided for the added cells.
