@@ -23,6 +23,11 @@ set rib_loads 8
 # buffer's input and the next buffer's rib net left the router no room for
 # the trunk's spacing on met4, and it narrowed both beyond the pin reach.
 set rib_pitch [expr {20 * $dbu}]
+# A rib buffer whose loads lie on average more than rib_reach from its rib row
+# stands half way towards them on the channel's axis. The last rib of channel
+# 1's south half ran 1,280 um to the register blocks on the south margin and
+# had 0.407 ns of slew at ss; the spine's inverter drives the first half.
+set rib_reach [expr {400 * $dbu}]
 
 # Geometry of the SRAM columns and rows
 set column_spans {}
@@ -460,11 +465,16 @@ dict for {rib members} [lsort -stride 2 -dictionary $ribs] {
   for {set k 0} {$k < $buffers} {incr k} {
     set x [expr {$axis_x + ($k - ($buffers - 1) / 2.0) * $rib_pitch}]
     set y [expr {$side eq "north" ? $north_row : $south_row}]
+    set first [expr {$k * [llength $loads] / $buffers}]
+    set last [expr {($k + 1) * [llength $loads] / $buffers - 1}]
+    set ys [lmap load [lrange $loads $first $last] {lindex $load 1}]
+    set mean [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+    if {abs($mean - $y) > $rib_reach} {
+      set y [expr {int($y + ($mean - $y) / 2)}]
+    }
     set rib_buffer [place_cell $rib_master clk_line_rib_${rib}_$k $x $y]
     [input_of $rib_buffer] connect [lindex $spine_nets $channel]
     set rib_net [drive $rib_buffer clk_line_rib_${rib}_$k]
-    set first [expr {$k * [llength $loads] / $buffers}]
-    set last [expr {($k + 1) * [llength $loads] / $buffers - 1}]
     foreach load [lrange $loads $first $last] {
       [lindex $load 0] connect $rib_net
     }
