@@ -496,10 +496,10 @@ status is that of the record the row names.
        insertion within 3.4 ns and skew within 0.5 ns at ss).
      - open: on 0659477 the trunk report has 1 fault after the first detailed route
        (X2), every trunk net is under 0.40 ns at ss (worst 0.394 ns), insertion is
-       3.164 ns at ss and skew 0.627 ns, over the 0.6 ns target (X10). On 661c6e6
-       insertion is 2.716 ns and skew 0.381 ns at ss on sign-off's extraction
-       (closed, X10), but the first route leaves 38 faults on 12 nets (X2) and one
-       rib has 0.407 ns of slew (X3)
+       3.164 ns at ss and skew 0.627 ns, over the 0.6 ns target (X10). On 85cdc2e
+       insertion is 2.892 ns and skew 0.464 ns at ss on sign-off's extraction
+       (closed, X10), every trunk net is under 0.40 ns (worst 0.381 ns, X3), and
+       the first route leaves 6 faults on 3 nets (X2)
    * - W6
      - Comparing 1.2 with 1.1 with ID's read data left out leaves every register
        read out, since ID reaches the pins only through the 32 read-data registers.
@@ -717,7 +717,7 @@ status is that of the record the row names.
        lanes). See ``runs/trunk-closure.rst``.
      - The trunk report after the first detailed route (the ECO's reading before
        its first round).
-     - open: 1 fault on 1 net after the first detailed route of 09c7c7e (``clk_line_rib_0_north_3``, 25.5 um of met5 at 1.6 um where the macro grid's straps meet channel 0); the ECO's guard mended it in its fourth round. The layout of 661c6e6, with 57 more delay cells for the skew (X10), left 38 faults on 12 nets among engine 2's inner-FIFO registers and channel 2's taps, which the guard mended in three rounds; three free sites beside each delay cell gave 24 and a guard that did not converge
+     - open: 1 fault on 1 net after the first detailed route of 09c7c7e (``clk_line_rib_0_north_3``, 25.5 um of met5 at 1.6 um where the macro grid's straps meet channel 0); the ECO's guard mended it in its fourth round. The corrected balance of 661c6e6 put 57 more delay cells among engine 2's inner-FIFO registers and channel 2's taps: 38 faults on 12 nets, three guard rounds. On 85cdc2e, with the far rib buffer moved (X3), 6 faults on 3 nets (short met4 and met5 at minimum width beside two clock gates and a tap), mended in one guard round; three free sites beside each delay cell gave 24 faults and a guard that did not converge
    * - X3
      - ``clk_line_spine_2`` had 0.424 ns of slew at ss on sign-off's extraction of
        the last layout without spares, over the 0.40 ns aim. Its stretch is 0 um
@@ -728,7 +728,7 @@ status is that of the record the row names.
        inverter is sized at 12 fF per unit of drive (spine 2 now a clkinv_8, the
        others clkinv_16).
      - ``make trunk-slews`` on the 1.2 sign-off run.
-     - open again: every trunk net was under 0.40 ns at ss on sign-off's extraction of 0659477 (spine 2 at 0.213 ns, the worst a rib at 0.394 ns); on 661c6e6 ``clk_line_rib_1_south_3``, the 1,280 um rib to the south margin's register blocks, has 0.407 ns and every other trunk net is under 0.36 ns (``runs/trunk-slews-1.2.txt``)
+     - closed: on 85cdc2e every trunk net is under 0.40 ns at ss on sign-off's extraction, the worst ``clk_line_spine_1`` at 0.381 ns (``runs/trunk-slews-1.2.txt``). On 661c6e6 the rib to the south margin's register blocks (1,280 um) had 0.407 ns; its buffer now stands half way to its loads (0.305 ns)
    * - X4
      - The router warns that the trunk rule's double spacing is not kept at several
        thousand places beside fixed wires (DRT-9933: 3,103 without spares, 3,711
@@ -737,7 +737,7 @@ status is that of the record the row names.
      - minor
      - The hold now grows its obstructions over the trunk's via pads on met4 and
        met5 as over its wire. The count did not fall (5,613 places on the first 1.2
-       layout, 6,479 on that of 661c6e6), so the places are not those. They were not located one by one.
+       layout, 6,356 on that of 85cdc2e), so the places are not those. They were not located one by one.
      - The count in the route log.
      - open: the places are not known; a spacing column in the trunk report
        would show them
@@ -816,8 +816,10 @@ status is that of the record the row names.
        swaps delay cells within one footprint (Skew closed on sign-off's extraction).
      - The own clock report in ``route-checks``, on the open extractor that sign-off
        runs (X11).
-     - closed: 0.381 ns at ss, insertion 2.716 ns (tt 0.227, ff 0.152 ns of skew;
-       661c6e6)
+     - closed: 0.464 ns at ss, insertion 2.892 ns (tt 0.242, ff 0.163 ns of skew;
+       85cdc2e); 661c6e6 had 0.381 ns, and the corrections move by 0.06 ns a
+       branch (sd) from one layout to the next, so the skew is known only once a
+       layout is extracted
    * - X11
      - The own clock report and the hand-off views read the router's own extraction,
        not sign-off's. On the 1.2 layout it read each clock branch 0.09 to 0.32 ns

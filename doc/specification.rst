@@ -448,7 +448,11 @@ and 1 off the longest reach, and every branch passes the same stages.
 The spine uses one met5 lane for the east feed and one for each stretch, centred on
 the band and 16 um apart. At the end of a stretch, rib buffers (clkbuf_16) stand in
 a row across the channel axis, two lanes outside the outermost lane to the north and
-to the south, one for every eight taps and clock gates of that half channel. A tap is
+to the south, one for every eight taps and clock gates of that half channel. A rib
+buffer whose loads lie on average more than 400 um from its row stands half way
+towards them on the axis instead, so that the spine drives the first half of the way
+(the last rib of channel 1's south half, to the register blocks on the south margin,
+ran 1,280 um and had 0.407 ns of slew at ss from the row). A tap is
 a clkbuf_16 on the axis for a group of at most 96 registers within 300 um, and the
 tree builder adds the last level below it. A clock gate sits in the middle of its
 registers, and drives one clkbuf_16 beside it for every group of at most 20 of them,
@@ -520,8 +524,8 @@ gave the western branch 0.63 ns more delay than the eastern one, more than the t
 needed, and left clk_line skew at 0.627 ns at ss on the router's extraction, 0.710 ns
 on sign-off's, over the 0.6 ns target (see the record of the trunk's closure). The
 balance below now corrects its estimate branch by branch from the extraction, and
-the layout of 661c6e6 has clk_line between 2.335 and 2.716 ns at ss on sign-off's
-extraction, a skew of 0.381 ns.
+the layout of 85cdc2e has clk_line between 2.428 and 2.892 ns at ss on sign-off's
+extraction, a skew of 0.464 ns.
 
 Balance
 ~~~~~~~

@@ -1,32 +1,32 @@
 name,figure,value
 fec_decoder,bench_line_words_per_kcycle,1000
-fec_decoder,cell_area_um2,516582
+fec_decoder,cell_area_um2,516703
 fec_decoder,core_area_um2,5.84999e+06
 fec_decoder,die_area_um2,5.91984e+06
-fec_decoder,excepted_endpoints,5456
+fec_decoder,excepted_endpoints,5484
 fec_decoder,exceptions,12
-fec_decoder,hold_slack_ns,0.093326
+fec_decoder,hold_slack_ns,0.095196
 fec_decoder,max_delays_ns,52.8
 fec_decoder,period_ns,12.8
-fec_decoder,power_mw,127.098
-fec_decoder,setup_slack_ns,1.07143
+fec_decoder,power_mw,127.174
+fec_decoder,setup_slack_ns,0.839066
 fec_decoder,synth_cells,37987
-fec_decoder,timed_endpoints,35396
-fec_decoder,wire_length_um,2.4693e+06
+fec_decoder,timed_endpoints,35410
+fec_decoder,wire_length_um,2.46618e+06
 fec_decoder_rehearsal,bench_line_words_per_kcycle,1000
-fec_decoder_rehearsal,cell_area_um2,516582
+fec_decoder_rehearsal,cell_area_um2,516703
 fec_decoder_rehearsal,core_area_um2,5.84999e+06
 fec_decoder_rehearsal,die_area_um2,5.91984e+06
-fec_decoder_rehearsal,excepted_endpoints,5456
+fec_decoder_rehearsal,excepted_endpoints,5484
 fec_decoder_rehearsal,exceptions,12
-fec_decoder_rehearsal,hold_slack_ns,0.093326
+fec_decoder_rehearsal,hold_slack_ns,0.095196
 fec_decoder_rehearsal,max_delays_ns,52.8
 fec_decoder_rehearsal,period_ns,12.8
-fec_decoder_rehearsal,power_mw,127.098
-fec_decoder_rehearsal,setup_slack_ns,1.07143
+fec_decoder_rehearsal,power_mw,127.174
+fec_decoder_rehearsal,setup_slack_ns,0.839066
 fec_decoder_rehearsal,synth_cells,37971
-fec_decoder_rehearsal,timed_endpoints,35396
-fec_decoder_rehearsal,wire_length_um,2.4693e+06
+fec_decoder_rehearsal,timed_endpoints,35410
+fec_decoder_rehearsal,wire_length_um,2.46618e+06
 fec_decoder_upset,bench_line_words_per_kcycle,1000
 fec_decoder_upset,cell_area_um2,495212
 fec_decoder_upset,core_area_um2,5.84999e+06

@@ -236,6 +236,10 @@ run    change                                    delay   branches at   own clock
 1      second look, no corrections               257     0.795 ns      not run      not read
 2      corrections from run 1                    215     0.430 ns      not run      not read
 3      corrections from run 2 (661c6e6)          205     0.418 ns      0.381 ns     38 (12 nets)
+4      far rib buffers half way to their loads,  224     not read      0.459 ns     5 (3 nets)
+       corrections of run 2
+5      corrections from run 4 (85cdc2e)          211     0.513 ns      0.464 ns     6 (3 nets)
+6      corrections from run 5                    214     not read      0.554 ns     19
 =====  ========================================  ======  ============  ===========  ============
 
 The branch column is the spread of the branches' latest arrivals with the derates on
@@ -266,3 +270,23 @@ without the second look's added cells (its swaps kept) placed 130 delay cells an
 left 10 faults after the first route, which the guard mended in one round, but
 clk_line skew at ss came out at 0.531 ns on sign-off's extraction (tt 0.292, ff
 0.210 ns), over the 0.5 ns aim; the skew decided for the added cells.
+
+Runs 4 to 6 move a rib buffer whose loads lie on average more than 400 um from its
+rib row half way towards them on the channel's axis (``rib_reach`` in
+``flow/clock_trunk.tcl``). Only the last rib of channel 1's south half moves: it ran
+1,280 um to the register blocks on the south margin and had 0.407 ns of slew at ss,
+over the 0.40 ns aim. In run 5 it has 0.305 ns and the worst trunk net is
+``clk_line_spine_1`` at 0.381 ns, which now drives the first half. The first detailed
+route left 5 and 6 faults on 3 nets (short met4 and met5 at minimum width beside a
+FIFO gate of engine 2, a tap of channel 2 and a gate of engine 0), which the guard
+mended in one round.
+
+Run 5 is the layout of 85cdc2e, with the corrections measured on run 4. Run 6, with
+the corrections of run 5, came out worse (0.554 ns): from one layout to the next the
+corrections moved by 0.06 ns (sd) a branch and one gate's by 0.34 ns, as its
+route changed. So the corrections do not converge by repetition; a layout's skew is
+known only once it is extracted, and a change to the placement or the trunk needs a
+new measurement. Run 5 was kept over run 3 for its trunk: every trunk net under
+0.40 ns and 6 faults after the first route against 38, at 0.464 ns of skew, within the
+0.5 ns aim.
+
