@@ -537,8 +537,9 @@ or late (coupling to the signal wiring that is not there yet, the extractors'
 difference and the estimate's own), so each
 branch's latest arrival is raised by its correction: its extracted arrival less the
 estimate on an earlier layout of the same placement (``flow/balance_corrections.txt``,
-written by ``make balance-corrections``; successive layouts moved a correction by
-0.05 ns, sd). The target is the latest corrected arrival over all branches, but at
+written by ``make balance-corrections``; from one layout to the next a correction
+moved by 0.04 to 0.06 ns, sd, and one gate's by 0.34 ns, so the skew is known only
+once the layout is extracted). The target is the latest corrected arrival over all branches, but at
 most 3.35 ns, the aim of 3.4 ns less 0.05 ns. A branch that arrives earlier gets
 delay cells at its input (clkdlybuf4s50_1, clkdlybuf4s15_1 and clkbuf_2, of about
 0.93, 0.47 and 0.29 ns at ss) until it lies within 0.12 ns of the target; the delay

@@ -60,18 +60,21 @@ The rehearsal on release 1.2
 ============================
 
 ``make rehearsal-signoff THREADS=4 SIGNOFF_THREADS=5 REHEARSAL_SIGNOFF_FLAGS=--record`` on
-the routed 1.2 design of 661c6e6 (the layout that ``make signoff`` builds, with the
-clock balance corrected by the extraction). The first column is the same rehearsal on
+the routed 1.2 design of 85cdc2e (the layout that ``make signoff`` builds, with the
+clock balance corrected by the extraction and the far rib buffer moved). The same
+rehearsal on the second 1.2 layout (661c6e6) also passed: SIGNOFF PASS with 30 checks,
+1 net rerouted, no cell changed, 50,726 of 50,728 other nets the same, setup +1.071 ns
+and hold +0.093 ns. The first column is the same rehearsal on
 the first 1.2 layout (0659477), after two fixes to the stage found there (630d2f4):
 synthesis had left revision tie 0's unused HI on a net of its own, which the edit
 now takes as open and leaves empty, and the comparison read the database's escaped
 net names (``u_registers.revision\[0\]``) where the DEF has none.
 
 =============================================  ======================  ======================
-figure                                         first 1.2 layout        1.2 layout of 661c6e6
+figure                                         first 1.2 layout        1.2 layout of 85cdc2e
                                                (0659477)
 =============================================  ======================  ======================
-edit, route and join sessions (s)              1.1, 4.3, 0.5           0.9, 5.3, 0.5
+edit, route and join sessions (s)              1.1, 4.3, 0.5           0.9, 5.0, 0.4
 nets rewired                                   ``u_registers.revision[0]`` from tie 0's LO to its
                                                HI; HI's empty net (both runs)
 nets rerouted, cells added, removed, moved     1, 0, 0, 0 (sign-off's  1, 0, 0, 0 (8 of 8)
@@ -80,13 +83,13 @@ frozen                                         11 of 11: base layers,  11 of 11
                                                clock tree, pins, pin
                                                order, outline, via2
                                                to met5
-other nets byte for byte the same              50,584 of 50,586        50,726 of 50,728
+other nets byte for byte the same              50,584 of 50,586        50,433 of 50,435
                                                (own comparison; its    (three damaged copies
                                                three damaged copies    fail as they must)
                                                fail as they must)
 sign-off verdict                               SIGNOFF PASS, 30        SIGNOFF PASS, 30
                                                checks, ``--record``    checks, ``--record``
-setup at ss with aging, hold (ns)              +0.568, +0.088 (as the  +1.071, +0.093 (as the
+setup at ss with aging, hold (ns)              +0.568, +0.088 (as the  +0.839, +0.095 (as the
                                                release)                release)
 DRC and LVS                                    pass, pass              pass, pass
 =============================================  ======================  ======================
