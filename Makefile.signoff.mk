@@ -34,7 +34,8 @@ ROUTE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(CURDIR)/flow/route.mk NUM_CORES=$(ROUTE_THREADS) \
              OPENROAD_EXE=$(OPENROAD_EXE) LAYOUT_BUILD=$(LAYOUT_BUILD) \
              ROUTE_BUILD=$(ROUTE_BUILD) GRADE_DIR=$(GRADE_DIR) \
-             HOLE_FINDER="$(PYTHON_EXE) $(CURDIR)/scripts/find_holes.py --lef $(TECH_LEFS)"
+             HOLE_FINDER="$(PYTHON_EXE) $(CURDIR)/scripts/find_holes.py --lef $(TECH_LEFS)" \
+             TRUNK_REPORT_COMMAND="$(PYTHON) $(CURDIR)/scripts/trunk_report.py --lef $(TECH_LEFS)"
 FINAL_FLOW = $(ROUTE_FLOW) FLOW_VARIANT=eco
 
 CLOCK_SCRIPTS = flow/clock_trunk.tcl flow/clock_nets.tcl flow/post_cts.tcl
@@ -68,12 +69,12 @@ $(ROUTE_RESULTS)/3_place.odb: $(PLACED)/3_place.odb $(PLACED)/3_place.sdc
 $(ROUTE_RESULTS)/5_2_route.odb: $(ROUTE_RESULTS)/3_place.odb $(ROUTE_SETTINGS) $(CLOCK_SCRIPTS) \
                                 flow/global_route.tcl flow/clock_balance.tcl flow/post_global_route.tcl $(BALANCE_CORRECTIONS) \
                                 $(TRUNK_LAYER_HOOK) flow/detail_route.tcl flow/trunk_hold.tcl $(TRUNK_ROUTE_HOOK) \
-                                flow/detail_route_end.tcl $(TRUNK_CHECK_HOOK)
+                                scripts/trunk_report.py flow/detail_route_end.tcl $(TRUNK_CHECK_HOOK)
 	$(call route_stage,4_1_cts,$(ROUTE_RESULTS)/3_place.odb $(CLOCK_SCRIPTS),do-4_1_cts do-4_cts)
 	$(call route_stage,5_1_grt,$(ROUTE_RESULTS)/4_1_cts.odb flow/global_route.tcl \
 	  flow/clock_balance.tcl flow/post_global_route.tcl $(TRUNK_LAYER_HOOK) $(BALANCE_CORRECTIONS),do-5_1_grt)
 	$(call route_stage,5_2_route,$(ROUTE_RESULTS)/5_1_grt.odb flow/detail_route.tcl flow/trunk_hold.tcl $(TRUNK_ROUTE_HOOK) \
-	  flow/detail_route_end.tcl $(TRUNK_CHECK_HOOK),do-5_2_route)
+	  scripts/trunk_report.py flow/detail_route_end.tcl $(TRUNK_CHECK_HOOK),do-5_2_route)
 
 # ECO on the routed design
 # One session a mode, each writing its own database: hold and setup repair

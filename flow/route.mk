@@ -21,6 +21,9 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 
 # Detailed route
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
+# Passes of the trunk's own route over the nets that it narrowed
+export TRUNK_PASSES = 3
+export TRUNK_REPORT_COMMAND
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_end.tcl
 
 # Finish
