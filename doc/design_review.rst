@@ -499,7 +499,10 @@ status is that of the record the row names.
        3.164 ns at ss and skew 0.627 ns, over the 0.6 ns target (X10). On 85cdc2e
        insertion is 2.892 ns and skew 0.464 ns at ss on sign-off's extraction
        (closed, X10), every trunk net is under 0.40 ns (worst 0.381 ns, X3), and
-       the first route leaves 6 faults on 3 nets (X2)
+       the first route leaves 6 faults on 3 nets (X2). Closed on 52a872d: the
+       trunk report has 0 faults after the first detailed route and the ECO's
+       guard finds nothing to mend (X2), insertion is 2.895 ns and skew 0.460 ns at
+       ss, every trunk net is under 0.40 ns (worst 0.381 ns)
    * - W6
      - Comparing 1.2 with 1.1 with ID's read data left out leaves every register
        read out, since ID reaches the pins only through the 32 read-data registers.
@@ -714,10 +717,20 @@ status is that of the record the row names.
        trunk nets left among the inner FIFOs' gates); clock gates and their leaf
        buffers keep three sites free on each side; rib buffers stand 20 um apart,
        and no tap stands between the rib rows (the east hub's taps were among the
-       lanes). See ``runs/trunk-closure.rst``.
+       lanes). The faults left on 85cdc2e were all drawn by the trunk's own route,
+       before any signal net, on three tap nets whose tap or leaf buffer stands
+       across a met4 strap beside other trunk cells. The trunk report now reads
+       the trunk alone, and each net that it faults loses its wire and is routed
+       again ahead of the rest of the trunk, before it is held (up to three passes,
+       ``flow/detail_route.tcl``). Moving every trunk cell clear of the straps was
+       tried and not kept. See ``runs/trunk-closure.rst``.
      - The trunk report after the first detailed route (the ECO's reading before
-       its first round).
-     - open: 1 fault on 1 net after the first detailed route of 09c7c7e (``clk_line_rib_0_north_3``, 25.5 um of met5 at 1.6 um where the macro grid's straps meet channel 0); the ECO's guard mended it in its fourth round. The corrected balance of 661c6e6 put 57 more delay cells among engine 2's inner-FIFO registers and channel 2's taps: 38 faults on 12 nets, three guard rounds. On 85cdc2e, with the far rib buffer moved (X3), 6 faults on 3 nets (short met4 and met5 at minimum width beside two clock gates and a tap), mended in one guard round; three free sites beside each delay cell gave 24 faults and a guard that did not converge
+       its first round); the passes of the trunk's own route
+       (``5_route_trunk_passes.txt`` in the route reports, ``runs/signoff-1.2.txt``).
+     - closed on 52a872d: 0 faults after the first detailed route in both ECO
+       sessions, and the final report 0. The trunk's own first pass still narrows
+       the same 3 tap nets (6 faults), which its second pass mends before any
+       signal routes, so the narrowing itself is not removed by cause. Earlier: 1 fault on 1 net after the first detailed route of 09c7c7e (``clk_line_rib_0_north_3``, 25.5 um of met5 at 1.6 um where the macro grid's straps meet channel 0); the ECO's guard mended it in its fourth round. The corrected balance of 661c6e6 put 57 more delay cells among engine 2's inner-FIFO registers and channel 2's taps: 38 faults on 12 nets, three guard rounds. On 85cdc2e, with the far rib buffer moved (X3), 6 faults on 3 nets (short met4 and met5 at minimum width beside two clock gates and a tap), mended in one guard round; three free sites beside each delay cell gave 24 faults and a guard that did not converge; every trunk cell moved clear of the met4 straps and of each other gave 51 faults on 13 nets
    * - X3
      - ``clk_line_spine_2`` had 0.424 ns of slew at ss on sign-off's extraction of
        the last layout without spares, over the 0.40 ns aim. Its stretch is 0 um
@@ -728,7 +741,7 @@ status is that of the record the row names.
        inverter is sized at 12 fF per unit of drive (spine 2 now a clkinv_8, the
        others clkinv_16).
      - ``make trunk-slews`` on the 1.2 sign-off run.
-     - closed: on 85cdc2e every trunk net is under 0.40 ns at ss on sign-off's extraction, the worst ``clk_line_spine_1`` at 0.381 ns (``runs/trunk-slews-1.2.txt``). On 661c6e6 the rib to the south margin's register blocks (1,280 um) had 0.407 ns; its buffer now stands half way to its loads (0.305 ns)
+     - closed: on 52a872d, as on 85cdc2e, every trunk net is under 0.40 ns at ss on sign-off's extraction, the worst ``clk_line_spine_1`` at 0.381 ns (``runs/trunk-slews-1.2.txt``, ``runs/trunk-slews-1.2-85cdc2e.txt``). On 661c6e6 the rib to the south margin's register blocks (1,280 um) had 0.407 ns; its buffer now stands half way to its loads (0.305 ns)
    * - X4
      - The router warns that the trunk rule's double spacing is not kept at several
        thousand places beside fixed wires (DRT-9933: 3,103 without spares, 3,711
@@ -737,7 +750,7 @@ status is that of the record the row names.
      - minor
      - The hold now grows its obstructions over the trunk's via pads on met4 and
        met5 as over its wire. The count did not fall (5,613 places on the first 1.2
-       layout, 6,356 on that of 85cdc2e), so the places are not those. They were not located one by one.
+       layout, 6,356 on that of 85cdc2e, 6,321 on that of 52a872d), so the places are not those. They were not located one by one.
      - The count in the route log.
      - open: the places are not known; a spacing column in the trunk report
        would show them
@@ -816,8 +829,8 @@ status is that of the record the row names.
        swaps delay cells within one footprint (Skew closed on sign-off's extraction).
      - The own clock report in ``route-checks``, on the open extractor that sign-off
        runs (X11).
-     - closed: 0.464 ns at ss, insertion 2.892 ns (tt 0.242, ff 0.163 ns of skew;
-       85cdc2e); 661c6e6 had 0.381 ns, and the corrections move by 0.06 ns a
+     - closed: 0.460 ns at ss, insertion 2.895 ns (tt 0.243, ff 0.164 ns of skew;
+       52a872d; 85cdc2e, with the same placement and balance, 0.464 ns); 661c6e6 had 0.381 ns, and the corrections move by 0.06 ns a
        branch (sd) from one layout to the next, so the skew is known only once a
        layout is extracted
    * - X11

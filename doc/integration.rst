@@ -416,9 +416,9 @@ Clocks and views
 
 The 1.2 clock tree is built anew (specification, Clocks). The chip balances against
 the insertion delays in the 1.2 timing views, as for 1.0. On the 1.2 layout of
-85cdc2e (own clock report, wires extracted as sign-off extracts them, without the
-derates) clk_line arrives between 2.428 and 2.892 ns at ss, 1.337 and 1.579 ns at tt
-and 0.890 and 1.053 ns at ff, a skew of 0.464, 0.242 and 0.163 ns. clk_apb arrives
+52a872d (own clock report, wires extracted as sign-off extracts them, without the
+derates) clk_line arrives between 2.436 and 2.895 ns at ss, 1.337 and 1.580 ns at tt
+and 0.890 and 1.054 ns at ff, a skew of 0.460, 0.243 and 0.164 ns. clk_apb arrives
 between 2.620 and 2.651 ns at ss. The first 1.2 layout (0659477) arrived up to
 3.164 ns at ss as its views read it; its views came from the router's own
 extraction, which read the clock about 0.2 ns later than sign-off's. The 1.2 views'

@@ -524,8 +524,8 @@ gave the western branch 0.63 ns more delay than the eastern one, more than the t
 needed, and left clk_line skew at 0.627 ns at ss on the router's extraction, 0.710 ns
 on sign-off's, over the 0.6 ns target (see the record of the trunk's closure). The
 balance below now corrects its estimate branch by branch from the extraction, and
-the layout of 85cdc2e has clk_line between 2.428 and 2.892 ns at ss on sign-off's
-extraction, a skew of 0.464 ns.
+the layout of 52a872d has clk_line between 2.436 and 2.895 ns at ss on sign-off's
+extraction, a skew of 0.460 ns.
 
 Balance
 ~~~~~~~
@@ -565,7 +565,12 @@ met5, because the router takes a rib net that feeds clock gates for a leaf net, 
 trunk wires keep to the tracks.
 
 In the detailed route the trunk is routed first and alone, with met4 as its lowest
-routing layer, while every other net waits. Routing the trunk first was not enough in
+routing layer, while every other net waits. Where the router cannot keep the trunk
+rule it draws the wire at the minimum width, so the trunk report then reads the
+trunk alone: each net that it faults loses its wire and is routed again ahead of the
+rest of the trunk, up to three passes. On the 1.2 layout the first pass narrows three
+tap nets whose buffers stand across a met4 strap among other trunk cells, and the
+second pass leaves none. Routing the trunk first was not enough in
 releases 1.0 and 1.1, where signal nets then pushed trunk wire off its tracks and
 down to met3 (13 and 19 faults after the first detailed route). So the trunk's wiring
 is held while every other net routes: the trunk nets become special nets, which the

@@ -161,11 +161,14 @@ SRAM LEFs, ``--png``, ``--title``); ``make layout`` draws the placed picture the
 way into the build folder.
 
 Release 1.2 (laid out anew) has these records: ``signoff-1.2.txt`` (the sign-off run
-with ``--record`` on a build of 85cdc2e and the own checks; the figures of the two
-earlier 1.2 layouts, 0659477 and 661c6e6, are in the README's Release 1.2 table), ``trunk-closure.rst`` (the
-trunk trials A to H, the skew analysis of the first layout and the six layouts of
-the corrected balance), ``trunk-slews-1.2.txt``, ``rehearsal-eco.rst`` (the metal-only
+with ``--record`` on a build of 52a872d, the own checks and the trunk report's
+readings during the layout), ``signoff-1.2-85cdc2e.txt`` and
+``trunk-slews-1.2-85cdc2e.txt`` (the same for the third 1.2 layout, with its release
+run; the figures of the two earlier 1.2 layouts, 0659477 and 661c6e6, are in the
+README's Release 1.2 table), ``trunk-closure.rst`` (the trunk trials A to H, the skew
+analysis of the first layout, the six layouts of the corrected balance and the trunk
+closed on the first detailed route), ``trunk-slews-1.2.txt``, ``rehearsal-eco.rst`` (the metal-only
 ECO rehearsal on both 1.2 layouts), ``spare-cells.rst``, ``revision-ties.txt``,
 ``rtl-equivalence-1.2.txt``, ``survivor-10.rst``, ``upset-bench-1.2.txt``,
 ``release-digests.txt`` and ``release-rebuilds.txt``. ``routed-1.2.png`` is drawn like
-``routed.png`` from the final DEF of 85cdc2e.
+``routed.png`` from the final DEF of 52a872d.

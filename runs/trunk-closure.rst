@@ -290,3 +290,73 @@ new measurement. Run 5 was kept over run 3 for its trunk: every trunk net under
 0.40 ns and 6 faults after the first route against 38, at 0.464 ns of skew, within the
 0.5 ns aim.
 
+
+Trunk closed on the first detailed route
+----------------------------------------
+
+The 6 faults of 85cdc2e were all there before any signal net was routed. The trunk's
+own route (the trunk alone, every other net waiting) ended with 86.8 um of wire on
+10 nets written at the minimum width, where the router could not keep the trunk
+rule, and the hold then kept that wire through the signal route. Three of those
+nets had narrow wire more than 5 um from their pins:
+
+===========================  =============================================  ==========================
+net                          narrow wire                                    what stands there
+===========================  =============================================  ==========================
+``clk_line_tap_0_north_5``   24.2 um of met4 and 5.7 um of met5 at x 131    taps 4, 5 and 6 of channel
+                             um, next to the tap's buffer                   0 north and a delay cell
+                                                                            within 14 um, the tap
+                                                                            across the VSS strap at
+                                                                            x 128.9 um
+``clk_line_tap_0_south_9``   met4 and met5 beside its first leaf buffer     the leaf buffer's input
+                                                                            under the VDD strap at
+                                                                            x 156.5 um
+``clk_line_tap_2_south_12``  met4 and met5 over tap 16's buffer             taps 12, 13 and 16 and a
+                                                                            delay cell abutting, tap 12
+                                                                            across the VSS strap at
+                                                                            x 1453.7 um
+===========================  =============================================  ==========================
+
+In each a tap or leaf buffer stands across a met4 strap next to other trunk cells,
+so the via stacks of several trunk pins compete for the few met4 tracks left at the
+trunk's width and spacing.
+
+Moving the trunk cells was tried first (from the placement of 85cdc2e, the same
+balance and corrections). Every cell on a trunk net moved along its row to the
+nearest site that keeps 1.2 um (the trunk's met4 width and spacing) to each strap
+and to the next trunk cell, and the other cells were legalized around them: 623 of
+1,107 cells moved, 3.7 um on average. The trunk's own route then narrowed 474 um on
+14 nets, and the first detailed route had 51 faults on 13 nets, among the rib and tap
+nets of channels 1 and 2 that had been clean. Like runs 3 to 6 above (38, 5, 6 and 19
+faults from small changes of the trunk cells), the narrow places move with the cells,
+and a placement rule did not remove them. It was not kept.
+
+What was kept is a second look at the trunk alone (``flow/detail_route.tcl``). After
+the trunk's own route the trunk report reads the design, in which only the trunk is
+routed. Each net that it faults loses its wire and is routed again ahead of the rest
+of the trunk, which keeps its wire, up to three passes, and only then is the trunk
+held while the signal nets route. On the placement of 85cdc2e:
+
+==========================================  ==================================
+reading                                     trunk report
+==========================================  ==================================
+trunk's own route, pass 1                   6 faults on 3 nets (the same three)
+trunk's own route, pass 2                   0 faults
+after the first detailed route (ECO, func)  0 faults
+after the first detailed route (ECO, shift) 0 faults
+final DEF                                   0 faults
+==========================================  ==================================
+
+The ECO's rounds in that run routed only the nets of its hold repairs (23 in the
+functional session); the guard found no trunk fault. The stage stops with an error
+when the report writes nothing (tried with a report command that fails). The trunk's
+own first pass still narrows those three nets, so the cause is worked round by a
+second pass of the trunk route, not removed; the record of the passes is
+``5_route_trunk_passes.txt`` in the route reports.
+
+This layout is that of 52a872d: the placement, the balance and its corrections are
+those of 85cdc2e, and only the three tap nets and the signal wiring around them
+changed. clk_line arrives between 2.436 and 2.895 ns at ss on sign-off's extraction
+(skew 0.460 ns; tt 0.243, ff 0.164 ns), every trunk net is under 0.40 ns (worst
+``clk_line_spine_1``, 0.381 ns), setup at ss with aging is +0.839 ns and hold
++0.095 ns (``runs/signoff-1.2.txt``).
