@@ -222,3 +222,13 @@ error at the branches is why the clock balance now takes corrections from the ex
 (``runs/trunk-closure.rst``, Skew closed on sign-off's extraction). Figures of the
 first 1.2 layout were not taken.
 
+
+On the released 1.2 layout (52a872d), against sign-off's own SPEF of its run with
+``--record`` (``runs/correlation-1.2-52a872d.txt``), the flow's extraction leaves one
+trunk net outside the bound, so the target fails: ``clk_line_spine_4`` reads 0.318 ns
+against sign-off's 0.274 ns (1.16, 0.043 ns over the bound), on the slow side. Every
+other trunk net is within the bound (mean ratio 1.024 for nets of 0.20 ns and more),
+and the 100 worst setup paths are within 0.966 to 1.014 (mean 0.996). The global
+route's estimate leaves 26 trunk nets outside, 7.5% fast on average, with paths
+within 0.934 to 1.079. The miss was not mended: spine 4 is the longest stretch
+(1,314 um of met5), where the flow prices the met5 wire above sign-off's reading.

@@ -60,8 +60,14 @@ The rehearsal on release 1.2
 ============================
 
 ``make rehearsal-signoff THREADS=4 SIGNOFF_THREADS=5 REHEARSAL_SIGNOFF_FLAGS=--record`` on
-the routed 1.2 design of 85cdc2e (the layout that ``make signoff`` builds, with the
-clock balance corrected by the extraction and the far rib buffer moved). The same
+the routed 1.2 design of 85cdc2e (with the clock balance corrected by the extraction
+and the far rib buffer moved). On the released layout of 52a872d (the layout that
+``make signoff`` builds, with the trunk's second pass) ``make rehearsal-signoff
+ROUTE_THREADS=8`` with the default ``--release`` passed too: SIGNOFF PASS with 31
+checks (the record among them), frozen 11 of 11, goals 8 of 8, 1 net rerouted and no
+cell changed, 50,433 of 50,435 other nets byte for byte the same, the three damaged
+copies failing as they must, setup +0.839 ns and hold +0.095 ns at the sign-off
+corners, and sessions of 0.7, 3.3 and 0.4 s. The same
 rehearsal on the second 1.2 layout (661c6e6) also passed: SIGNOFF PASS with 30 checks,
 1 net rerouted, no cell changed, 50,726 of 50,728 other nets the same, setup +1.071 ns
 and hold +0.093 ns. The first column is the same rehearsal on
