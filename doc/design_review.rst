@@ -730,7 +730,9 @@ status is that of the record the row names.
      - closed on 52a872d: 0 faults after the first detailed route in both ECO
        sessions, and the final report 0. The trunk's own first pass still narrows
        the same 3 tap nets (6 faults), which its second pass mends before any
-       signal routes, so the narrowing itself is not removed by cause. Earlier: 1 fault on 1 net after the first detailed route of 09c7c7e (``clk_line_rib_0_north_3``, 25.5 um of met5 at 1.6 um where the macro grid's straps meet channel 0); the ECO's guard mended it in its fourth round. The corrected balance of 661c6e6 put 57 more delay cells among engine 2's inner-FIFO registers and channel 2's taps: 38 faults on 12 nets, three guard rounds. On 85cdc2e, with the far rib buffer moved (X3), 6 faults on 3 nets (short met4 and met5 at minimum width beside two clock gates and a tap), mended in one guard round; three free sites beside each delay cell gave 24 faults and a guard that did not converge; every trunk cell moved clear of the met4 straps and of each other gave 51 faults on 13 nets
+       signal routes, so the narrowing itself is not removed by cause. A probe with
+       the balance uncorrected needed all three passes (11, 6, 10 and 0 faults), so
+       another layout may leave faults to the guard. Earlier: 1 fault on 1 net after the first detailed route of 09c7c7e (``clk_line_rib_0_north_3``, 25.5 um of met5 at 1.6 um where the macro grid's straps meet channel 0); the ECO's guard mended it in its fourth round. The corrected balance of 661c6e6 put 57 more delay cells among engine 2's inner-FIFO registers and channel 2's taps: 38 faults on 12 nets, three guard rounds. On 85cdc2e, with the far rib buffer moved (X3), 6 faults on 3 nets (short met4 and met5 at minimum width beside two clock gates and a tap), mended in one guard round; three free sites beside each delay cell gave 24 faults and a guard that did not converge; every trunk cell moved clear of the met4 straps and of each other gave 51 faults on 13 nets
    * - X3
      - ``clk_line_spine_2`` had 0.424 ns of slew at ss on sign-off's extraction of
        the last layout without spares, over the 0.40 ns aim. Its stretch is 0 um

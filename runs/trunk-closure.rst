@@ -360,3 +360,24 @@ changed. clk_line arrives between 2.436 and 2.895 ns at ss on sign-off's extract
 (skew 0.460 ns; tt 0.243, ff 0.164 ns), every trunk net is under 0.40 ns (worst
 ``clk_line_spine_1``, 0.381 ns), setup at ss with aging is +0.839 ns and hold
 +0.095 ns (``runs/signoff-1.2.txt``).
+
+The second pass was probed once more on a layout with other delay cells: the same
+scripts (001c61a) with the balance left uncorrected (``make eco ROUTE_THREADS=4
+BALANCE_CORRECTIONS=``, a build of its own). The passes did not fall steadily, since
+routing the faulted nets first pushed other trunk nets aside:
+
+==============================  =============================================
+reading                         trunk report
+==============================  =============================================
+trunk's own route, pass 1       11 faults on 6 nets (taps and a rib of
+                                channel 2 north, two gate nets)
+pass 2                          6 faults on 3 nets (other nets)
+pass 3                          10 faults on 4 nets (gate nets of engine 1)
+pass 4                          0 faults
+after the first detailed route  0 faults (functional and shift sessions)
+==============================  =============================================
+
+It closed on the last pass that ``TRUNK_PASSES = 3`` allows. A layout on which the
+passes do not close goes on with the faults left, the trunk report after the first
+detailed route shows them, and the ECO's guard routes them again as before; the
+passes give no bound on that.
