@@ -40,13 +40,13 @@ module fec_apb_registers #(
   localparam logic [7:0]  REFRESH_CYCLES = 8'd255;
 
   // Revision ties
-  // Each bit of the revision (major in bits 7:4, minor in 3:0, 0x12 for 1.2)
+  // Each bit of the revision (major in bits 7:4, minor in 3:0, 0x13 for 1.3)
   // is driven by a tie cell of its own, kept through synthesis and layout, so
   // that a metal-only change can move a bit's net to the cell's other output.
   logic [7:0] revision;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  sky130_fd_sc_hd__conb_1 u_revision_tie_0 (.HI (),            .LO (revision[0]));
+  sky130_fd_sc_hd__conb_1 u_revision_tie_0 (.HI (revision[0]), .LO ());
   sky130_fd_sc_hd__conb_1 u_revision_tie_1 (.HI (revision[1]), .LO ());
   sky130_fd_sc_hd__conb_1 u_revision_tie_2 (.HI (),            .LO (revision[2]));
   sky130_fd_sc_hd__conb_1 u_revision_tie_3 (.HI (),            .LO (revision[3]));
@@ -120,6 +120,7 @@ module fec_apb_registers #(
   logic        line_access;
   logic        known;
   logic        error_timeout;
+  logic        error_upset;
   logic [31:0] local_read_data;
 
   assign word_address = apb_paddr[11:2];
@@ -139,7 +140,7 @@ module fec_apb_registers #(
       if (word_address == ADDRESS_ID) begin
         local_read_data = {BLOCK_NAME, revision};
       end else if (word_address == ADDRESS_ERROR) begin
-        local_read_data = {31'd0, error_timeout};
+        local_read_data = {30'd0, error_upset, error_timeout};
       end else if (word_address == ADDRESS_CONFIG) begin
         local_read_data = 32'(ENGINES);
       end
@@ -196,6 +197,7 @@ module fec_apb_registers #(
     end
   end
 
+  /* verilator lint_off PINCONNECTEMPTY */
   fec_voted_register #(
     .WIDTH       (1),
     .RESET_VALUE (1'b0)
@@ -205,7 +207,8 @@ module fec_apb_registers #(
     .load       (1'b1),
     .load_value (next_request),
     .value      (request_toggle),
-    .copies     (request)
+    .copies     (request),
+    .differ     ()
   );
 
   fec_voted_register #(
@@ -217,8 +220,10 @@ module fec_apb_registers #(
     .load       (1'b1),
     .load_value (next_fields),
     .value      ({request_address, request_write, request_data}),
-    .copies     (request_fields)
+    .copies     (request_fields),
+    .differ     ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Transfer state
   logic       next_line_wait;
@@ -282,7 +287,8 @@ module fec_apb_registers #(
     .load       (1'b1),
     .load_value ({next_line_wait, next_wait_cycles, next_user_in_flight, next_resend_pending, next_abandoned}),
     .value      ({line_wait, wait_cycles, user_in_flight, resend_pending, abandoned}),
-    .copies     ()
+    .copies     (),
+    .differ     ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -324,7 +330,8 @@ module fec_apb_registers #(
     .load       (1'b1),
     .load_value ({next_pready, next_pslverr}),
     .value      ({apb_pready, apb_pslverr}),
-    .copies     ()
+    .copies     (),
+    .differ     ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -353,6 +360,8 @@ module fec_apb_registers #(
   // The copy of CONTROL is triplicated and takes the value that the bus
   // completes with OKAY, which is what software was told, whatever an upset
   // of the request registers did on the way.
+  logic control_differ;
+
   /* verilator lint_off PINCONNECTEMPTY */
   fec_voted_register #(
     .WIDTH       (2),
@@ -363,7 +372,8 @@ module fec_apb_registers #(
     .load       (apb_pready && !apb_pslverr && access_phase && apb_pwrite && is_control),
     .load_value (apb_pwdata[1:0]),
     .value      (control_copy),
-    .copies     ()
+    .copies     (),
+    .differ     (control_differ)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -374,6 +384,17 @@ module fec_apb_registers #(
       error_timeout <= 1'b1;
     end else if (decode && apb_pwrite && word_address == ADDRESS_ERROR && apb_pwdata[0]) begin
       error_timeout <= 1'b0;
+    end
+  end
+
+  // Upset flag of ERROR
+  // Set in any cycle in which the copies of the CONTROL copy differ, cleared
+  // by writing 1 to it. A set in the cycle of the write wins.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_upset <= 1'b0;
+    end else begin
+      error_upset <= control_differ || (error_upset && !(decode && apb_pwrite && word_address == ADDRESS_ERROR && apb_pwdata[1]));
     end
   end
 

@@ -73,6 +73,7 @@ module fec_line_registers #(
 
   assign access = apb_active && request_sync != acknowledge_state;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   fec_voted_register #(
     .WIDTH       (1),
     .RESET_VALUE (1'b0)
@@ -82,8 +83,10 @@ module fec_line_registers #(
     .load       (!apb_active || access),
     .load_value (apb_active && request_sync),
     .value      (acknowledge_state),
-    .copies     (acknowledge)
+    .copies     (acknowledge),
+    .differ     ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // CONTROL and COMMAND
   logic [1:0] control;
@@ -95,6 +98,8 @@ module fec_line_registers #(
 
   // CONTROL is triplicated, since one upset of it would hold until software
   // writes it again.
+  logic control_differ;
+
   /* verilator lint_off PINCONNECTEMPTY */
   fec_voted_register #(
     .WIDTH       (2),
@@ -105,9 +110,23 @@ module fec_line_registers #(
     .load       (access && request_write && request_address == ADDRESS_CONTROL),
     .load_value (request_data),
     .value      (control),
-    .copies     ()
+    .copies     (),
+    .differ     (control_differ)
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // Upset flag
+  // Set in any cycle in which the copies of CONTROL differ and held until
+  // CLEAR. A set in the cycle of CLEAR wins, so no upset goes unseen.
+  logic upset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      upset <= 1'b0;
+    end else begin
+      upset <= control_differ || (upset && !clear);
+    end
+  end
 
   assign correct_enable = control[0];
   assign hunt_request = control[1];
@@ -273,7 +292,7 @@ module fec_line_registers #(
       selected_value = {30'd0, control};
     end
     if (request_address == ADDRESS_STATUS) begin
-      selected_value = {23'd0, alignment_offset, 2'b00, lock_state};
+      selected_value = {23'd0, alignment_offset, 1'b0, upset, lock_state};
     end
     for (int i = 0; i < COUNTERS; i++) begin
       if (request_address == 4'(ADDRESS_COUNTERS + i)) begin
