@@ -7,6 +7,7 @@ SRAM_LIB := $(KIT_LIBS)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
 
 # Synthesis
 SYNTHESIZE = gatesyn tools/synth.tcl
+SYNTHESIZE_PATCH = gatesyn tools/synth_patch.tcl
 UNIT_TABLE = python3 tools/unit_table.py
 
 # Simulation

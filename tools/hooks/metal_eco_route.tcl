@@ -5,4 +5,4 @@
 # spacing counts as a violation, as in the flow's routes.
 set_edge_spacing -count
 detailed_route -bottom_routing_layer $::metal_eco_bottom -top_routing_layer $::metal_eco_top \
-  -no_timing -skip_antennas -verbose 1 -output_drc $::metal_eco_drc
+  -no_timing -bridge_antennas -verbose 1 -output_drc $::metal_eco_drc
