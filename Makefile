@@ -6,6 +6,8 @@ SHELL := /bin/bash
 PYTHON ?= python3
 THREADS ?= 8
 SIGNOFF_CONFIG = signoff/fec_decoder.toml
+# The released layout: release 1.3, the metal-only ECO of release 1.2
+ROUTED = $(ROUTE_BUILD)/results/sky130hd/fec_decoder/release13
 
 include Makefile.synth.mk
 include Makefile.layout.mk
@@ -14,7 +16,7 @@ include Makefile.units.mk
 include Makefile.upset.mk
 include Makefile.releases.mk
 include Makefile.correlation.mk
-include Makefile.rehearsal.mk
+include Makefile.metal_eco.mk
 
 # The layout names its inputs by absolute path
 $(CURDIR)/build/synth/fec_decoder.synth.v: build/synth/fec_decoder.synth.v ;
@@ -28,9 +30,10 @@ help:
 	@echo "make unit-mutants  unit testbenches on RTL copies with each surviving mutant of sign-off's draw"
 	@echo "make bench      sign-off's lock, design, bench, coverage and mutant checks"
 	@echo "make synth      synthesized netlist in build/synth"
-	@echo "make layout     floorplan to detailed placement, reports, check and picture"
+	@echo "make layout     floorplan to detailed placement, reports, check and picture (of a new base from rtl/)"
 	@echo "make layout-check-negative  the floorplan check on a DEF with a revision tie replaced, a spare gone or untied, or the set-type spares gone, which must fail"
-	@echo "make signoff    the whole flow to GDS and the whole sign-off run"
+	@echo "make signoff    release 1.3: the 1.2 base rebuilt and checked, the metal-only ECO, GDS, views, own checks and the whole sign-off run"
+	@echo "make base-gds   a new base laid out from rtl/ to GDS (not a release)"
 	@echo "make handoff-check  the hand-off views read back, each in a fresh session"
 	@echo "make derate-compare  which arcs of the hand-off timing views carry the grade's derates"
 	@echo "make revision-ties  the eight revision tie cells of ID in the synthesized netlist"
@@ -41,8 +44,7 @@ help:
 	@echo "make trunk-slews    clock trunk slew and spine arrivals at ss on sign-off's extraction (after make signoff)"
 	@echo "make correlation LAYOUT=DEF SIGNOFF_SPEF=F  the flow's parasitics against sign-off's at ss, judged"
 	@echo "make balance-corrections  the clock balance's next corrections from the final layout, into build/ (copy to flow/ by hand)"
-	@echo "make rehearsal-signoff  the metal-only ECO rehearsal (revision 0x13) on the routed design, its sign-off and comparison"
-	@echo "make rebuild-1.0, rebuild-1.1  an older release rebuilt from its commit under build/ and compared with its recorded digests"
+	@echo "make rebuild-1.0, rebuild-1.1, rebuild-1.2  an older release rebuilt from its commit under build/ and compared with its recorded digests"
 
 # Reference model and its vectors
 model:

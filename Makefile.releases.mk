@@ -11,10 +11,13 @@ RELEASE_FILES_1.0 = $(addprefix build/route/results/sky130hd/fec_decoder/eco/6_f
 RELEASE_COMMIT_1.1 = eb717ce
 RELEASE_TARGET_1.1 = upset-gds
 RELEASE_FILES_1.1 = $(addprefix build/route/results/sky130hd/fec_decoder/upset/6_final.,def gds v)
+RELEASE_COMMIT_1.2 = 6dff316
+RELEASE_TARGET_1.2 = gds
+RELEASE_FILES_1.2 = $(addprefix build/route/results/sky130hd/fec_decoder/eco/6_final.,def gds v)
 RELEASE_DIGESTS = runs/release-digests.txt
 
-.PHONY: rebuild-1.0 rebuild-1.1
-rebuild-1.0 rebuild-1.1: rebuild-%:
+.PHONY: rebuild-1.0 rebuild-1.1 rebuild-1.2
+rebuild-1.0 rebuild-1.1 rebuild-1.2: rebuild-%:
 	@set -e; tree=build/release-$*; \
 	if [ ! -d $$tree ]; then git worktree add --detach $$tree $(RELEASE_COMMIT_$*); fi; \
 	test "$$(git -C $$tree rev-parse --short=7 HEAD)" = "$(RELEASE_COMMIT_$*)" || \

@@ -11,11 +11,14 @@ ROUTE_BUILD ?= $(CURDIR)/build/route
 HANDOFF ?= $(CURDIR)/build/handoff
 ROUTE_THREADS ?= 8
 
-# The routed design and the ECO's results are two variants of the flow; the
-# final stages run on the ECO's.
+# A new base's routed design and its timing ECO are two variants of the
+# flow, and its final stages run on the ECO's. The released layout (ROUTED),
+# on which the hand-off views, the layout's own checks and sign-off run, is
+# the metal-only ECO of release 1.2 (Makefile.metal_eco.mk).
 PLACED = $(LAYOUT_BUILD)/results/sky130hd/fec_decoder/base
 ROUTE_RESULTS = $(ROUTE_BUILD)/results/sky130hd/fec_decoder/base
-ROUTED = $(ROUTE_BUILD)/results/sky130hd/fec_decoder/eco
+NEW_BASE = $(ROUTE_BUILD)/results/sky130hd/fec_decoder/eco
+ROUTED ?= $(NEW_BASE)
 ROUTE_CHECKS = $(ROUTE_BUILD)/checks
 KIT = $(PDK_ROOT)/sky130A/libs.ref
 CELL_LIB = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
@@ -49,7 +52,7 @@ $(PYTHON) flow/stage.py --name $(1) --stamps $(ROUTE_BUILD)/stamps \
   --inputs $(ROUTE_SETTINGS) $(2) --outputs $(ROUTE_RESULTS)/$(1).odb -- $(ROUTE_FLOW) $(3)
 endef
 
-.PHONY: route eco gds handoff signoff route-checks
+.PHONY: route eco base-gds handoff signoff route-checks
 
 # Clock tree and routing
 # Make enters these recipes whenever a setting is newer; each stage then runs
@@ -79,7 +82,7 @@ $(ROUTE_RESULTS)/5_2_route.odb: $(ROUTE_RESULTS)/3_place.odb $(ROUTE_SETTINGS) $
 # ECO on the routed design
 # One session a mode, each writing its own database: hold and setup repair
 # on extracted wires, and trunk nets that the trunk report faults routed
-# again. The record of each round is in $(ROUTED)/eco.
+# again. The record of each round is in $(NEW_BASE)/eco.
 ECO_SETTINGS = flow/eco.tcl flow/trunk_hold.tcl flow/layer_rc.tcl $(foreach rc,min nom max,$(CORRELATED_RC_RULES).$(rc).calibre) flow/clock_nets.tcl scripts/trunk_report.py $(TRUNK_LAYER_HOOK) $(ECO_ROUTE_HOOK) \
                $(GRADE_DIR)/trunk_rule.tcl $(SRAM_TIMING_LIB) constraints/common.sdc $(GRADE_DIR)/derates.sdc
 ECO_HOLD_MARGIN ?= 0.05
@@ -88,7 +91,7 @@ ECO_SLEW_MARGIN ?= 5
 ECO_ROUNDS ?= 5
 ECO_REACH ?= 0
 export ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_ROUNDS ECO_REACH
-ECO_SESSION = ECO_DIR=$(ROUTED)/eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+ECO_SESSION = ECO_DIR=$(NEW_BASE)/eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
               ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
               ECO_ROUNDS=$(ECO_ROUNDS) ECO_REACH=$(ECO_REACH) ECO_CELL_LIB=$(CELL_LIB) \
               ECO_SRAM_LIBERTY=$(SRAM_TIMING_LIB) ECO_RC_RULES=$(CORRELATED_RC_RULES) \
@@ -101,32 +104,32 @@ $(PYTHON) flow/stage.py --name eco_$(1) --stamps $(ROUTE_BUILD)/stamps \
   --inputs $(ECO_SETTINGS) constraints/$(1).sdc $(2) --outputs $(3) \
   --variables ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_ROUNDS ECO_REACH -- \
   env $(ECO_SESSION) ECO_MODE=$(1) ECO_SDC=$(CURDIR)/constraints/$(1).sdc ECO_DB_IN=$(2) ECO_DB_OUT=$(3) \
-  $(OPENROAD_EXE) -threads $(ROUTE_THREADS) -log $(ROUTED)/eco/$(1).log -exit flow/eco.tcl
+  $(OPENROAD_EXE) -threads $(ROUTE_THREADS) -log $(NEW_BASE)/eco/$(1).log -exit flow/eco.tcl
 endef
 
-eco: $(ROUTED)/5_2_route.odb
+eco: $(NEW_BASE)/5_2_route.odb
 
-$(ROUTED)/5_2_route.odb: $(ROUTE_RESULTS)/5_2_route.odb $(ECO_SETTINGS) constraints/func.sdc constraints/shift.sdc
-	mkdir -p $(ROUTED)/eco
-	$(call eco_stage,func,$(ROUTE_RESULTS)/5_2_route.odb,$(ROUTED)/5_2_eco_func.odb)
-	$(call eco_stage,shift,$(ROUTED)/5_2_eco_func.odb,$(ROUTED)/5_2_route.odb)
-	cp $(ROUTE_RESULTS)/5_1_grt.sdc $(ROUTED)/5_1_grt.sdc
-	cat $(ROUTED)/eco/slack_func.txt $(ROUTED)/eco/slack_shift.txt
+$(NEW_BASE)/5_2_route.odb: $(ROUTE_RESULTS)/5_2_route.odb $(ECO_SETTINGS) constraints/func.sdc constraints/shift.sdc
+	mkdir -p $(NEW_BASE)/eco
+	$(call eco_stage,func,$(ROUTE_RESULTS)/5_2_route.odb,$(NEW_BASE)/5_2_eco_func.odb)
+	$(call eco_stage,shift,$(NEW_BASE)/5_2_eco_func.odb,$(NEW_BASE)/5_2_route.odb)
+	cp $(ROUTE_RESULTS)/5_1_grt.sdc $(NEW_BASE)/5_1_grt.sdc
+	cat $(NEW_BASE)/eco/slack_func.txt $(NEW_BASE)/eco/slack_shift.txt
 
 # Fill, DEF, final netlist and GDS
 # The merged GDS has the block's pins on datatype 16 only; gds_pins.py copies
 # them to the drawing layers, where the DRC deck and the chip's router look.
-gds: $(ROUTED)/6_final.gds
+base-gds: $(NEW_BASE)/6_final.gds
 
-$(ROUTED)/6_final.def $(ROUTED)/6_final.v &: $(ROUTED)/5_2_route.odb flow/finish.tcl scripts/find_holes.py
+$(NEW_BASE)/6_final.def $(NEW_BASE)/6_final.v &: $(NEW_BASE)/5_2_route.odb flow/finish.tcl scripts/find_holes.py
 	$(PYTHON) flow/stage.py --name 6_final --stamps $(ROUTE_BUILD)/stamps \
-	  --inputs $(ROUTE_SETTINGS) $(ROUTED)/5_2_route.odb flow/finish.tcl scripts/find_holes.py --outputs $(ROUTED)/6_final.odb -- \
+	  --inputs $(ROUTE_SETTINGS) $(NEW_BASE)/5_2_route.odb flow/finish.tcl scripts/find_holes.py --outputs $(NEW_BASE)/6_final.odb -- \
 	  $(FINAL_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
-	test -f $(ROUTED)/6_final.def
+	test -f $(NEW_BASE)/6_final.def
 
-$(ROUTED)/6_final.gds: $(ROUTED)/6_final.def flow/gds_pins.py
+$(NEW_BASE)/6_final.gds: $(NEW_BASE)/6_final.def flow/gds_pins.py
 	$(FINAL_FLOW) do-klayout_tech do-klayout do-klayout_wrap do-gds-merged
-	$(PYTHON_EXE) flow/gds_pins.py --in $(ROUTED)/6_1_merged.gds --out $@
+	$(PYTHON_EXE) flow/gds_pins.py --in $(NEW_BASE)/6_1_merged.gds --out $@
 
 # Parasitics on the open extractor that sign-off runs
 # The router's own extraction read the 1.2 layout's clock 0.09 to 0.32 ns
@@ -234,16 +237,19 @@ $(ROUTE_CHECKS)/copies.txt: $(ROUTED)/6_final.def scripts/check_copies.py flow/c
 # flipped), and its negative checks on two faulty copies of that netlist
 $(ROUTE_CHECKS)/upset_gates.txt: $(ROUTED)/6_final.v tests/upset/run_upsets.py tests/upset/negative_netlists.py
 	mkdir -p $(@D)
-	$(MAKE) --no-print-directory upset-bench-gates NETLIST=$< > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
-	$(MAKE) --no-print-directory upset-bench-negative NETLIST=$< >> $@.part 2>&1 || { tail -20 $@.part; exit 1; }
+	$(MAKE) --no-print-directory upset-bench-gates NETLIST=$< UPSET_REGISTER_MAP=$(METAL_ECO_BUILD)/registers.tsv > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
+	$(MAKE) --no-print-directory upset-bench-negative NETLIST=$< UPSET_REGISTER_MAP=$(METAL_ECO_BUILD)/registers.tsv >> $@.part 2>&1 || { tail -20 $@.part; exit 1; }
 	mv $@.part $@
 	grep -e "^upsets:" -e "^upset-bench-negative:" $@
 
 # Spares and revision ties on the final layout, utilization before fill
 # REVISION, the revision byte in hex, is set with the ties' netlist check.
-$(ROUTE_CHECKS)/floorplan.txt: $(ROUTED)/6_final.def scripts/check_floorplan.py
+# The floorplan is the base's, and the spares that the ECO put to use are
+# checked as wired, not as tied.
+$(ROUTE_CHECKS)/floorplan.txt: $(ROUTED)/6_final.def scripts/check_floorplan.py $(METAL_ECO_BUILD)/edits.tcl
 	mkdir -p $(@D)
-	$(FLOORPLAN_CHECK) --final --def $< --revision 0x$(REVISION) > $@.part || (cat $@.part; false)
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(CURDIR)/$(BASE_TREE)/build/flow/floorplan.json --config flow/config.mk \
+	  --lef $(LAYOUT_LEFS) --final --def $< --revision 0x$(REVISION) --used $(METAL_ECO_BUILD)/used.txt > $@.part || (cat $@.part; false)
 	mv $@.part $@
 	cat $@
 
@@ -279,10 +285,10 @@ $(ROUTE_CHECKS)/four_state.txt: $(HANDOFF)/fec_decoder.v scripts/four_state_sim.
 SIGNOFF_THREADS ?= 12
 # With nothing on the pending list the verdicts come from the release bars.
 SIGNOFF_FLAGS ?= $(if $(strip $(shell grep -v '^\s*\(#\|$$\)' signoff/pending 2>/dev/null)),,--release)
-signoff: gds handoff
+signoff: release-gds handoff synth
 	status=0; \
 	signoff run signoff/fec_decoder.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k layout-check route-checks handoff-check || status=1; \
+	$(MAKE) --no-print-directory -k revision-ties route-checks handoff-check metal-eco-checks || status=1; \
 	exit $$status
 
 # Clock trunk slew and spine arrivals at ss on sign-off's own extraction, read

@@ -71,11 +71,16 @@ if {![file exists $::metal_eco_drc] || [file size $::metal_eco_drc] > 0} {
 # Antenna violations are cured by no one here, since a diode would be a new
 # cell: the route must not make any.
 set antennas 0
+set faulted {}
 foreach name $touched {
-  incr antennas [check_antennas -net $name]
+  set count [check_antennas -net $name]
+  if {$count > 0} {
+    incr antennas $count
+    lappend faulted $name
+  }
 }
 if {$antennas > 0} {
-  utl::error FLW 991 "$antennas antenna violations on the touched nets"
+  utl::error FLW 991 "$antennas antenna violations on the touched nets: $faulted"
 }
 
 set stream [open $out/route.txt w]

@@ -1,4 +1,6 @@
-# fec_decoder implementation: files, modes, macros and crossings.
+# fec_decoder release 1.3: files, modes, macros and crossings. The layout is
+# a metal-only ECO of release 1.2 (Makefile.metal_eco.mk), judged against the
+# 1.3 RTL and its synthesized netlist.
 
 include = "signoff/fec_decoder.limits.toml"
 design = "design.json"
@@ -7,8 +9,42 @@ patience = 3
 # A frozen copy of a routed result can be judged with -D layout=FOLDER and
 # -D netlist=FILE.
 [vars]
-layout = "build/route/results/sky130hd/fec_decoder/eco"
+layout = "build/route/results/sky130hd/fec_decoder/release13"
 netlist = "build/synth/fec_decoder.synth.v"
+
+# The start is release 1.2's final DEF, copied by the ECO stage as released.
+# The rewired nets route on li1 to met3, so via3 and above, where the clock
+# trunk and the supply straps lie, are held as well as the base layers and
+# the clock tree.
+[frozen]
+start = "build/metal_eco/work/start.def"
+keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["via3", "met4", "via4", "met5"]
+reason = "a metal-only ECO: spare cells and one revision tie are rewired, and only their nets are routed again, on li1 to met3"
+
+# Nothing is added, removed, resized or moved. The nets rerouted are those
+# that the edits touch: the patch's own nets, the existing nets that its gates
+# load or whose pins it takes over, the spares' tie nets and the revision net
+# (build/metal_eco/work/touched.txt).
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 80
 
 [files]
 synth = "$netlist"
@@ -73,7 +109,7 @@ reason = "held low in functional use and high through scan test"
 # Redundancy
 [[mutants.keep]]
 module = "fec_voted_register"
-reason = "its function is redundancy that no port shows: the upset bench flips each copy and checks that all three agree again within one cycle"
+reason = "its function is redundancy that no port shows, and its copy detector (differ) is high only when copies disagree, which the sign-off bench cannot make: the upset bench flips each copy, checks that all three agree again within one cycle and that the UPSET flag over the watched copies sets, and catches the detector's mutants on mutated copies"
 
 [[mutants.keep]]
 module = "fec_reset_sync"
