@@ -17,6 +17,7 @@ include Makefile.upset.mk
 include Makefile.releases.mk
 include Makefile.correlation.mk
 include Makefile.metal_eco.mk
+include Makefile.spacing.mk
 
 # The layout names its inputs by absolute path
 $(CURDIR)/build/synth/fec_decoder.synth.v: build/synth/fec_decoder.synth.v ;
@@ -41,6 +42,7 @@ help:
 	@echo "make mutant-proof  proof that survivor 10 of sign-off's mutant draw changes no output"
 	@echo "make upset-bench    the upset testbench on the RTL (upset-bench-1.0 on release 1.0's, which fails)"
 	@echo "make upset-bench-gates NETLIST=F  the upset testbench on a netlist (upset-bench-negative: its negative checks)"
+	@echo "make trunk-spacing  the clock trunk's spacing on met4 and met5 in the released layout (trunk-spacing-negative: its negative check)"
 	@echo "make trunk-slews    clock trunk slew and spine arrivals at ss on sign-off's extraction (after make signoff)"
 	@echo "make correlation LAYOUT=DEF SIGNOFF_SPEF=F  the flow's parasitics against sign-off's at ss, judged"
 	@echo "make balance-corrections  the clock balance's next corrections from the final layout, into build/ (copy to flow/ by hand)"

@@ -17,7 +17,8 @@ METAL_ECO_BUILD = $(CURDIR)/build/metal_eco
 METAL_ECO_WORK = $(METAL_ECO_BUILD)/work
 METAL_ECO_CHECKS = $(METAL_ECO_BUILD)/checks
 METAL_ECO_VARIANT = release13
-METAL_ECO_FLOW = $(ROUTE_FLOW) FLOW_VARIANT=$(METAL_ECO_VARIANT)
+# The flow's final stage reads the floorplan settings of the base.
+METAL_ECO_FLOW = $(ROUTE_FLOW) FLOW_VARIANT=$(METAL_ECO_VARIANT) LAYOUT_BUILD=$(CURDIR)/$(BASE_TREE)/build/flow
 METAL_ECO_PATCH = eco/upset_patch.sv
 METAL_ECO_CELLS = eco/upset_patch_cells.txt
 METAL_ECO_BINDING = eco/upset_binding.txt
@@ -188,4 +189,4 @@ gds-compare-negative: $(GDS_BASE) $(GDS_ECO) scripts/compare_gds_layers.py tests
 	done; done
 
 # The ECO's own checks beside sign-off's
-metal-eco-checks: metal-eco-compare metal-eco-compare-negative gds-compare gds-compare-negative
+metal-eco-checks: metal-eco-compare metal-eco-compare-negative gds-compare gds-compare-negative trunk-spacing trunk-spacing-negative
