@@ -26,16 +26,13 @@ line upset register u_line_registers.upset
 line upset_agree clusters spare_line_registers_0 spare_engine1_9
 line upset_flag_line clusters spare_line_registers_1
 
-# APB side: the copies of the CONTROL copy, its reset, the ERROR write decode
+# APB side: the copies of bit 0 of the CONTROL copy, its reset, the ERROR write decode
 # (write, address, access), PWDATA bit 1, the local read select and PRDATA bit 1
 apb clk clock clk_apb
 apb rst_n net net11337 net11339 net5325 net5326
-apb control_copies[0] net u_registers.u_control_copy.copy_0\[0\]
-apb control_copies[1] net u_registers.u_control_copy.copy_0\[1\]
-apb control_copies[2] net u_registers.u_control_copy.copy_1\[0\]
-apb control_copies[3] net u_registers.u_control_copy.copy_1\[1\]
-apb control_copies[4] net u_registers.u_control_copy.copy_2\[0\]
-apb control_copies[5] net u_registers.u_control_copy.copy_2\[1\]
+apb copies[0] net u_registers.u_control_copy.copy_0\[0\]
+apb copies[1] net u_registers.u_control_copy.copy_1\[0\]
+apb copies[2] net u_registers.u_control_copy.copy_2\[0\]
 apb apb_write net net314
 apb error_address net net4017
 apb access_decode net _01347_
@@ -44,7 +41,7 @@ apb local_read net _01366_
 apb read_data net _01384_
 apb read_data_error pin u_registers.apb_prdata\[1\]$_DFF_PP0_/D
 apb upset register u_registers.error_upset
-apb upset_agree clusters spare_registers_0 spare_engine2_9 spare_registers_1
+apb upset_agree_bit clusters spare_registers_0 spare_engine2_9 spare_registers_1
 apb upset_flag_apb clusters spare_registers_1 spare_engine2_9 spare_registers_2 spare_registers_0
 
 # Spares whose output the routed base has shut in (no access point for the

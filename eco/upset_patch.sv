@@ -20,6 +20,16 @@ module upset_agree (
 
 endmodule
 
+// The copies of one bit all agree
+module upset_agree_bit (
+  input  logic [2:0] copies,
+  output logic       agree
+);
+
+  assign agree = copies[0] == copies[1] && copies[0] == copies[2];
+
+endmodule
+
 // Line side: set while the copies differ, cleared by CLEAR, read as STATUS bit 2
 module upset_flag_line (
   input  logic clk,
@@ -44,7 +54,7 @@ module upset_flag_line (
 
 endmodule
 
-// APB side: set while the copies differ, cleared by a write of 1 to ERROR bit 1,
+// APB side: set while the copies of CONTROL bit 0 differ, cleared by a write of 1 to ERROR bit 1,
 // read as ERROR bit 1
 module upset_flag_apb (
   input  logic clk,

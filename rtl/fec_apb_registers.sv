@@ -208,6 +208,7 @@ module fec_apb_registers #(
     .load_value (next_request),
     .value      (request_toggle),
     .copies     (request),
+    .differ_bits (),
     .differ     ()
   );
 
@@ -221,6 +222,7 @@ module fec_apb_registers #(
     .load_value (next_fields),
     .value      ({request_address, request_write, request_data}),
     .copies     (request_fields),
+    .differ_bits (),
     .differ     ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -288,6 +290,7 @@ module fec_apb_registers #(
     .load_value ({next_line_wait, next_wait_cycles, next_user_in_flight, next_resend_pending, next_abandoned}),
     .value      ({line_wait, wait_cycles, user_in_flight, resend_pending, abandoned}),
     .copies     (),
+    .differ_bits (),
     .differ     ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -331,6 +334,7 @@ module fec_apb_registers #(
     .load_value ({next_pready, next_pslverr}),
     .value      ({apb_pready, apb_pslverr}),
     .copies     (),
+    .differ_bits (),
     .differ     ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -360,7 +364,9 @@ module fec_apb_registers #(
   // The copy of CONTROL is triplicated and takes the value that the bus
   // completes with OKAY, which is what software was told, whatever an upset
   // of the request registers did on the way.
-  logic control_differ;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0] control_differ_bits;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   /* verilator lint_off PINCONNECTEMPTY */
   fec_voted_register #(
@@ -373,7 +379,8 @@ module fec_apb_registers #(
     .load_value (apb_pwdata[1:0]),
     .value      (control_copy),
     .copies     (),
-    .differ     (control_differ)
+    .differ_bits (control_differ_bits),
+    .differ     ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -388,13 +395,15 @@ module fec_apb_registers #(
   end
 
   // Upset flag of ERROR
-  // Set in any cycle in which the copies of the CONTROL copy differ, cleared
-  // by writing 1 to it. A set in the cycle of the write wins.
+  // Set in any cycle in which the copies of bit 0 of the CONTROL copy differ,
+  // cleared by writing 1 to it. A set in the cycle of the write wins. Bit 1's
+  // copies are not watched: the spares within reach of these copies in the
+  // 1.2 layout make the flag for one bit only.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error_upset <= 1'b0;
     end else begin
-      error_upset <= control_differ || (error_upset && !(decode && apb_pwrite && word_address == ADDRESS_ERROR && apb_pwdata[1]));
+      error_upset <= control_differ_bits[0] || (error_upset && !(decode && apb_pwrite && word_address == ADDRESS_ERROR && apb_pwdata[1]));
     end
   end
 

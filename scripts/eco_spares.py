@@ -12,14 +12,31 @@ from collections import defaultdict
 REACH = {"buf_4": 1000.0, "xor2_1": 125.0}
 REACH_DEFAULT = 250.0
 REACH_EXISTING = 250.0
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "HI", "LO", "GCLK"}
 SEQUENTIAL = {"dfrtp_1": "sdfrtp_1", "dfstp_1": "sdfstp_1", "dfxtp_1": "sdfxtp_1"}
-# A gate may also take a spare of another function whose remaining inputs
-# make it the gate's: an a21oi with B1 left on its cluster's low tie, or an
-# o21ai with A1 and A2 joined, is a nand2. Pins of the gate -> pins of the
-# spare; a native spare comes first.
+# A gate may also take a spare of another function whose other inputs make
+# it the gate's: an a21oi with B1 left on its cluster's low tie, or an o21ai
+# with A1 and A2 joined, is a nand2; a mux2 with A0 on the low tie is an and2;
+# an inverter is a nand2 or nor2 with its inputs joined, or an xor2 with B on
+# the high tie. Each entry: the spare's
+# function, the gate's pins to the spare's, and spare pins moved to the high
+# tie (every spare input starts on the low tie). A native spare comes first.
 SUBSTITUTES = {
-    "nand2_2": [("a21oi_2", {"A": ["A1"], "B": ["A2"]}), ("o21ai_2", {"A": ["A1", "A2"], "B": ["B1"]})],
+    "nand2_2": [("a21oi_2", {"A": ["A1"], "B": ["A2"]}, []),
+                ("o21ai_2", {"A": ["A1", "A2"], "B": ["B1"]}, [])],
+    "nor2_2": [("o21ai_2", {"A": ["A1"], "B": ["A2"]}, ["B1"]),
+               ("a21oi_2", {"A": ["A1", "A2"], "B": ["B1"]}, [])],
+    "and2_2": [("mux2_2", {"A": ["S"], "B": ["A1"]}, [])],
+    "inv_2": [("nand2_2", {"A": ["A", "B"]}, []),
+              ("nor2_2", {"A": ["A", "B"]}, []),
+              ("xor2_1", {"A": ["A"]}, ["B"])],
 }
+# An existing driver that a patch gate loads may drive this much more wire,
+# by its drive strength (the cell name's last number).
+# A flip-flop's Q takes the flip-flop's reach; the line copies of CONTROL
+# (sdfstp_1 and sdfrtp_1) drove 222 um more within the slew limit at ss.
+REACH_BY_DRIVE = [(1, 80.0), (2, 160.0)]
+REACH_FLOP = 230.0
 SUBSTITUTE_COST = 50.0
 FLOP_DATA_PINS = {"D", "RESET_B", "SET_B"}
 
@@ -206,6 +223,30 @@ def main():
     def net_points(net):
         return [where(inst) for inst, pin in nets[net] if inst in cells and inst != "PIN"]
 
+    def base_reach(net):
+        """How much more wire the driver of a base net may take."""
+        for inst, pin in nets[net]:
+            if inst in cells and pin in OUTPUT_PINS:
+                if re.search(r"__s?df", cells[inst][0]):
+                    return REACH_FLOP
+                drive = re.search(r"_(\d+)$", cells[inst][0])
+                strength = int(drive.group(1)) if drive else 1
+                for most, reach in REACH_BY_DRIVE:
+                    if strength <= most:
+                        return reach
+                return REACH_EXISTING
+        return REACH_EXISTING
+
+    def base_leg(bases, here):
+        """The base net nearest to a new load, its leg and how far beyond its reach."""
+        best = None
+        for base in bases:
+            leg = min(manhattan(p, here) for p in net_points(base))
+            over = max(0.0, leg - base_reach(base))
+            if best is None or (over, leg) < (best[2], best[1]):
+                best = (base, leg, over)
+        return best
+
     for pair in args.domain:
         domain, top = pair.split("=")
         patch, ports = read_patch(args.patch, top.split("+"))
@@ -254,9 +295,16 @@ def main():
 
         def kinds(master):
             spares = list(free.get(spare_master(master), []))
-            for other, pins_of in SUBSTITUTES.get(master, []):
+            for other, pins_of, ties in SUBSTITUTES.get(master, []):
                 spares += free.get(other, [])
             return spares
+
+        def substitute(master, spare):
+            kind = short(cells[spare][0])
+            for other, pins_of, ties in SUBSTITUTES.get(master, []):
+                if other == kind:
+                    return pins_of, ties
+            return None
 
         def penalty(master, spare):
             return 0.0 if short(cells[spare][0]) == spare_master(master) else SUBSTITUTE_COST
@@ -265,7 +313,10 @@ def main():
             kind = short(cells[spare][0])
             if kind == spare_master(master):
                 return [pin]
-            return dict(SUBSTITUTES[master])[kind][pin]
+            return substitute(master, spare)[0][pin]
+
+        def spare_reach(spare):
+            return REACH.get(short(cells[spare][0]), REACH_DEFAULT)
 
         def allowed(name, spare):
             if spare in binding.get("avoid", ("avoid", []))[1]:
@@ -326,14 +377,14 @@ def main():
             if fixed and here:
                 if net in drivers:
                     points += fixed
-                else:
+                elif binding[net][0] == "net":
                     # a base net: the new leg from its nearest pin to each load
-                    legs = [min(manhattan(p, q) for p in fixed) for q in here]
-                    return sum(legs) + 1000 * sum(max(0.0, leg - REACH_EXISTING) for leg in legs)
+                    legs = [base_leg(binding[net][1], q) for q in here]
+                    return sum(leg for _, leg, _ in legs) + 1000 * sum(over for _, _, over in legs)
             if len(points) < 2:
                 return 0.0
             length = hpwl(points)
-            reach = REACH.get(patch[drivers[net][0]][0], REACH_DEFAULT) if net in drivers else REACH_EXISTING
+            reach = spare_reach(assignment[drivers[net][0]]) if net in drivers else REACH_EXISTING
             return length + 10 * max(0.0, length - reach)
 
         patch_nets = sorted(set(drivers) | set(loads))
@@ -363,7 +414,7 @@ def main():
                         continue
                     if other and not allowed(other, current):
                         continue
-                    if other and short(cells[current][0]) not in [spare_master(patch[other][0])] + [kind for kind, _ in SUBSTITUTES.get(patch[other][0], [])]:
+                    if other and short(cells[current][0]) not in [spare_master(patch[other][0])] + [kind for kind, _, _ in SUBSTITUTES.get(patch[other][0], [])]:
                         continue
                     nets_here = touched | (set(cell_nets[other]) if other else set())
                     start = sum(cost_of(net) for net in nets_here) + penalty(master, current) + (penalty(patch[other][0], spare) if other else 0)
@@ -399,7 +450,7 @@ def main():
             if fixed and points:
                 if net in binding and binding[net][0] == "net" and net not in drivers:
                     # A base net that the patch loads: the new leg from its nearest pin
-                    return max(min(manhattan(p, q) for p in fixed) for q in points), "base"
+                    return max(base_leg(binding[net][1], q)[1] for q in points), "base"
                 points += fixed
             return (hpwl(points) if len(points) > 1 else 0.0), "patch"
 
@@ -407,8 +458,7 @@ def main():
         buffers = {}
         for net in list(drivers):
             length, kind = net_length(net)
-            master = patch[drivers[net][0]][0]
-            reach = REACH.get(master, REACH_DEFAULT)
+            reach = spare_reach(assignment[drivers[net][0]])
             if length > reach:
                 candidates = [spare for spare in free.get("buf_4", []) if spare not in taken and spare not in binding.get("avoid", ("avoid", []))[1]]
                 if not candidates:
@@ -420,22 +470,25 @@ def main():
                 buffers[net] = spare
         for net in loads:
             if net not in drivers and net in binding and binding[net][0] == "net":
-                length, kind = net_length(net)
-                if length > REACH_EXISTING:
-                    violations.append(f"{domain}: base net {net} would reach {length:.0f} um to its new loads")
+                for cell, _ in loads[net]:
+                    base, leg, over = base_leg(binding[net][1], position[cell])
+                    if over > 0:
+                        violations.append(f"{domain}: base net {base} ({net}) would reach {leg:.0f} um to {cell}, "
+                                          f"{over:.0f} um beyond its driver's reach")
         if overused:
             continue
 
         # Edits
         def base_net(net, here):
-            kind, targets = binding[net]
-            return min(targets, key=lambda base: min(manhattan(p, here) for p in net_points(base)))
+            return base_leg(binding[net][1], here)[0]
 
         names = {}
         edits.append(f"\n# {domain}: {top}")
         for net in sorted(drivers):
             name, pin = drivers[net]
             spare = assignment[name]
+            if pin != "Q":
+                pin = "X" if re.match(r"(xor2|mux2|buf|and2)_", short(cells[spare][0])) else "Y"
             existing = pins.get((spare, pin))
             if existing:
                 names[net] = existing
@@ -468,6 +521,12 @@ def main():
                     raise MapError(f"{domain}: {name}/{pin} is on {net}, which nothing drives")
                 for spare_pin in spare_pins(master, spare, pin):
                     edits.append(f"connect_pin {{{spare}}} {spare_pin} {{{target}}}")
+            tied = substitute(master, spare)
+            for spare_pin in (tied[1] if tied else []):
+                high = spare_cluster(spare) + "_high"
+                if high not in nets:
+                    raise MapError(f"{domain}: {spare} needs its cluster's high tie, and {high} is not in the DEF")
+                edits.append(f"connect_pin {{{spare}}} {spare_pin} {{{high}}}")
         for port, (kind, targets) in sorted(binding.items()):
             if kind != "pin":
                 continue
