@@ -54,8 +54,10 @@ module upset_flag_line (
 
 endmodule
 
-// APB side: set while the copies of CONTROL bit 0 differ, cleared by a write of 1 to ERROR bit 1,
-// read as ERROR bit 1
+// APB side: set while the copies of CONTROL bit 0 differ, cleared by a write of
+// 1 to ERROR bit 1. The read term joins the CONFIG select of PRDATA bit 1, which
+// the 1.2 read logic already qualifies with the local read: the ERROR address
+// and the flag, ORed into it, read the flag at ERROR bit 1.
 module upset_flag_apb (
   input  logic clk,
   input  logic rst_n,
@@ -64,9 +66,8 @@ module upset_flag_apb (
   input  logic error_address,
   input  logic access_decode,
   input  logic write_data_1,
-  input  logic local_read,
-  input  logic read_data,
-  output logic read_data_error,
+  input  logic config_select,
+  output logic config_or_upset,
   output logic upset
 );
 
@@ -82,6 +83,6 @@ module upset_flag_apb (
     end
   end
 
-  assign read_data_error = read_data || (local_read && error_address && upset);
+  assign config_or_upset = config_select || (error_address && upset);
 
 endmodule
