@@ -22,7 +22,7 @@ METAL_ECO_FLOW = $(ROUTE_FLOW) FLOW_VARIANT=$(METAL_ECO_VARIANT) LAYOUT_BUILD=$(
 METAL_ECO_PATCH = eco/upset_patch.sv
 METAL_ECO_CELLS = eco/upset_patch_cells.txt
 METAL_ECO_BINDING = eco/upset_binding.txt
-METAL_ECO_DOMAINS = line=upset_agree+upset_flag_line apb=upset_agree_bit+upset_flag_apb
+METAL_ECO_DOMAINS = line=upset_agree+upset_flag_line
 METAL_ECO_FIXED_EDITS = eco/revision_edits.tcl
 # The rewired nets are routed on met1 to met3 (with li1 and the vias between
 # them at the pins); via3, met4, via4 and met5, where the clock trunk and the

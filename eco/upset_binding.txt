@@ -25,27 +25,3 @@ line read_data_status pin u_line_registers.hold_data\[2\]$_DFF_P_/D
 line upset register u_line_registers.upset
 line upset_agree clusters spare_line_registers_0 spare_engine1_9
 line upset_flag_line clusters spare_line_registers_1
-
-# APB side: the copies of bit 0 of the CONTROL copy, its reset, the ERROR write
-# decode (PWRITE at its port, since its input buffer is a drive of 1 with eight
-# loads; the ERROR address; the local access decode, which equals the bus decode
-# wherever the address is ERROR), PWDATA bit 1, and the CONFIG select of PRDATA
-# bit 1, whose pin on the a22oi of that bit's read logic the patch takes over
-apb clk clock clk_apb
-apb rst_n net net11337 net11339 net5325 net5326
-apb copies[0] net u_registers.u_control_copy.copy_0\[0\]
-apb copies[1] net u_registers.u_control_copy.copy_1\[0\]
-apb copies[2] net u_registers.u_control_copy.copy_2\[0\]
-apb apb_write net apb_pwrite
-apb error_address net net4017
-apb access_decode net net10280
-apb write_data_1 net net313
-apb config_select net net4018
-apb config_or_upset pin _32158_/A2
-apb upset register u_registers.error_upset
-apb upset_agree_bit clusters spare_registers_0 spare_engine2_9 spare_registers_1
-apb upset_flag_apb clusters spare_registers_1 spare_engine2_9 spare_registers_2 spare_registers_0
-
-# Spares whose output the routed base has shut in (no access point for the
-# router beside fixed metal): found by the ECO's route session
-apb avoid spares spare_registers_0_nand2_0

@@ -1,7 +1,7 @@
-// The upset flags of release 1.3 as a patch on release 1.2: the same logic as
-// the RTL (fec_voted_register's copy detector, the UPSET registers of
-// fec_line_registers and fec_apb_registers, and their read terms), cut at nets
-// that the 1.2 netlist already has. The binding (upset_binding.txt) names
+// The upset flag of release 1.3 as a patch on release 1.2: the same logic as
+// the RTL (fec_voted_register's copy detector, the UPSET register of
+// fec_line_registers and its read term), cut at nets that the 1.2 netlist
+// already has. The binding (upset_binding.txt) names
 // those nets, and sign-off's equivalence of the rewired netlist with the RTL
 // proves the cut.
 
@@ -17,16 +17,6 @@ module upset_agree (
 
   assign {copy_2, copy_1, copy_0} = control_copies;
   assign agree = copy_0 == copy_1 && copy_0 == copy_2;
-
-endmodule
-
-// The copies of one bit all agree
-module upset_agree_bit (
-  input  logic [2:0] copies,
-  output logic       agree
-);
-
-  assign agree = copies[0] == copies[1] && copies[0] == copies[2];
 
 endmodule
 
@@ -51,38 +41,5 @@ module upset_flag_line (
   end
 
   assign read_data_status = read_data || (status_select && upset);
-
-endmodule
-
-// APB side: set while the copies of CONTROL bit 0 differ, cleared by a write of
-// 1 to ERROR bit 1. The read term joins the CONFIG select of PRDATA bit 1, which
-// the 1.2 read logic already qualifies with the local read: the ERROR address
-// and the flag, ORed into it, read the flag at ERROR bit 1.
-module upset_flag_apb (
-  input  logic clk,
-  input  logic rst_n,
-  input  logic agree,
-  input  logic apb_write,
-  input  logic error_address,
-  input  logic access_decode,
-  input  logic write_data_1,
-  input  logic config_select,
-  output logic config_or_upset,
-  output logic upset
-);
-
-  logic clear;
-
-  assign clear = access_decode && apb_write && error_address && write_data_1;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      upset <= 1'b0;
-    end else begin
-      upset <= !agree || (upset && !clear);
-    end
-  end
-
-  assign config_or_upset = config_select || (error_address && upset);
 
 endmodule

@@ -120,7 +120,6 @@ module fec_apb_registers #(
   logic        line_access;
   logic        known;
   logic        error_timeout;
-  logic        error_upset;
   logic [31:0] local_read_data;
 
   assign word_address = apb_paddr[11:2];
@@ -140,7 +139,7 @@ module fec_apb_registers #(
       if (word_address == ADDRESS_ID) begin
         local_read_data = {BLOCK_NAME, revision};
       end else if (word_address == ADDRESS_ERROR) begin
-        local_read_data = {30'd0, error_upset, error_timeout};
+        local_read_data = {31'd0, error_timeout};
       end else if (word_address == ADDRESS_CONFIG) begin
         local_read_data = 32'(ENGINES);
       end
@@ -208,7 +207,6 @@ module fec_apb_registers #(
     .load_value (next_request),
     .value      (request_toggle),
     .copies     (request),
-    .differ_bits (),
     .differ     ()
   );
 
@@ -222,7 +220,6 @@ module fec_apb_registers #(
     .load_value (next_fields),
     .value      ({request_address, request_write, request_data}),
     .copies     (request_fields),
-    .differ_bits (),
     .differ     ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -290,7 +287,6 @@ module fec_apb_registers #(
     .load_value ({next_line_wait, next_wait_cycles, next_user_in_flight, next_resend_pending, next_abandoned}),
     .value      ({line_wait, wait_cycles, user_in_flight, resend_pending, abandoned}),
     .copies     (),
-    .differ_bits (),
     .differ     ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -334,7 +330,6 @@ module fec_apb_registers #(
     .load_value ({next_pready, next_pslverr}),
     .value      ({apb_pready, apb_pslverr}),
     .copies     (),
-    .differ_bits (),
     .differ     ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -364,10 +359,6 @@ module fec_apb_registers #(
   // The copy of CONTROL is triplicated and takes the value that the bus
   // completes with OKAY, which is what software was told, whatever an upset
   // of the request registers did on the way.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [1:0] control_differ_bits;
-  /* verilator lint_on UNUSEDSIGNAL */
-
   /* verilator lint_off PINCONNECTEMPTY */
   fec_voted_register #(
     .WIDTH       (2),
@@ -379,7 +370,6 @@ module fec_apb_registers #(
     .load_value (apb_pwdata[1:0]),
     .value      (control_copy),
     .copies     (),
-    .differ_bits (control_differ_bits),
     .differ     ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -391,19 +381,6 @@ module fec_apb_registers #(
       error_timeout <= 1'b1;
     end else if (decode && apb_pwrite && word_address == ADDRESS_ERROR && apb_pwdata[0]) begin
       error_timeout <= 1'b0;
-    end
-  end
-
-  // Upset flag of ERROR
-  // Set in any cycle in which the copies of bit 0 of the CONTROL copy differ,
-  // cleared by writing 1 to it. A set in the cycle of the write wins. Bit 1's
-  // copies are not watched: the spares within reach of these copies in the
-  // 1.2 layout make the flag for one bit only.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      error_upset <= 1'b0;
-    end else begin
-      error_upset <= control_differ_bits[0] || (error_upset && !(decode && apb_pwrite && word_address == ADDRESS_ERROR && apb_pwdata[1]));
     end
   end
 

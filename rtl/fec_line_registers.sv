@@ -84,7 +84,6 @@ module fec_line_registers #(
     .load_value (apb_active && request_sync),
     .value      (acknowledge_state),
     .copies     (acknowledge),
-    .differ_bits (),
     .differ     ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -112,7 +111,6 @@ module fec_line_registers #(
     .load_value (request_data),
     .value      (control),
     .copies     (),
-    .differ_bits (),
     .differ     (control_differ)
   );
   /* verilator lint_on PINCONNECTEMPTY */

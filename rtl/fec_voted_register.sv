@@ -1,9 +1,8 @@
 // Triplicated register: three copies, a bitwise majority vote, and every copy
 // reloads the voted value in each cycle that does not load a new one, so one
-// flipped copy is outvoted at once and corrected at the next edge. A bit of
-// differ_bits is high in any cycle in which that bit's copies do not all agree,
-// which they always do without an upset, since they load together; differ is
-// high when any bit's copies disagree.
+// flipped copy is outvoted at once and corrected at the next edge. differ is
+// high in any cycle in which the copies do not all agree, which they always do
+// without an upset, since they load together.
 module fec_voted_register #(
   parameter int               WIDTH = 1,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0
@@ -14,7 +13,6 @@ module fec_voted_register #(
   input  logic [WIDTH-1:0] load_value,
   output logic [WIDTH-1:0] value,
   output logic [3*WIDTH-1:0] copies,
-  output logic [WIDTH-1:0] differ_bits,
   output logic             differ
 );
 
@@ -26,8 +24,7 @@ module fec_voted_register #(
   assign value = (copy_0 & copy_1) | (copy_0 & copy_2) | (copy_1 & copy_2);
   assign copies = {copy_2, copy_1, copy_0};
   assign next_value = load ? load_value : value;
-  assign differ_bits = (copy_0 ^ copy_1) | (copy_0 ^ copy_2);
-  assign differ = |differ_bits;
+  assign differ = |((copy_0 ^ copy_1) | (copy_0 ^ copy_2));
 
   // Copies
   always_ff @(posedge clk or negedge rst_n) begin

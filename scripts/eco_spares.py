@@ -53,6 +53,7 @@ def read_def(path):
     """Cell origins in um, masters, and the pins of every net."""
     cells = {}
     nets = defaultdict(list)
+    upper = set()
     section = None
     scale = 1000.0
     pending = ""
@@ -80,9 +81,11 @@ def read_def(path):
                 name = words[1]
                 current = name
                 nets[current]
+            if line.lstrip().startswith(("+", "NEW")):
+                if re.search(r"\b(met4|met5|M3M4_\w+|M4M5_\w+)\b", line):
+                    upper.add(current)
+                continue
             for inst, pin in re.findall(r"\( (\S+) (\S+) \)", line):
-                if line.lstrip().startswith(("+", "NEW")):
-                    continue
                 nets[current].append((inst, pin))
     if not cells or not nets:
         raise MapError(f"{path}: no components or nets read")
@@ -90,7 +93,7 @@ def read_def(path):
     for net, members in nets.items():
         for inst, pin in members:
             pins[(inst, pin)] = net
-    return cells, nets, pins
+    return cells, nets, pins, upper
 
 
 def verilog_name(name):
@@ -170,6 +173,10 @@ def read_binding(path, domain):
             binding["clusters:" + port] = ("clusters", targets)
         elif kind == "register":
             binding[port] = ("register", targets[0])
+        elif kind == "buffered":
+            # NET BUFFER LOAD...: the buffer spare takes the patch loads and
+            # the named loads off the net
+            binding[port] = ("buffered", targets)
         elif kind == "spares" and port == "avoid":
             binding["avoid"] = ("avoid", targets)
         else:
@@ -204,7 +211,7 @@ def main():
     parser.add_argument("--overused", help="write the functions that the spares in reach cannot give")
     args = parser.parse_args()
 
-    cells, nets, pins = read_def(args.def_path)
+    cells, nets, pins, upper = read_def(args.def_path)
     free = defaultdict(list)
     for name, (master, x, y) in cells.items():
         if name.startswith("spare_"):
@@ -240,7 +247,12 @@ def main():
     def base_leg(bases, here):
         """The base net nearest to a new load, its leg and how far beyond its reach."""
         best = None
-        for base in bases:
+        # A net routed again in the ECO loses any wire above met3, which is
+        # frozen, so nets with wire up there are not loaded.
+        usable = [base for base in bases if base not in upper]
+        if not usable:
+            raise MapError(f"every net of {' '.join(bases)} has wire on met4 or met5")
+        for base in usable:
             leg = min(manhattan(p, here) for p in net_points(base))
             over = max(0.0, leg - base_reach(base))
             if best is None or (over, leg) < (best[2], best[1]):
@@ -251,6 +263,28 @@ def main():
         domain, top = pair.split("=")
         patch, ports = read_patch(args.patch, top.split("+"))
         binding = read_binding(args.binding, domain)
+
+        # A weak net that the patch must load goes through a buffer spare,
+        # which also takes named existing loads off it.
+        for port, (kind, targets) in list(binding.items()):
+            if kind != "buffered":
+                continue
+            base, buffer, moved = targets[0], targets[1], [tuple(load.rsplit("/", 1)) for load in targets[2:]]
+            if base not in nets or buffer not in cells or short(cells[buffer][0]) != "buf_4" or buffer in used:
+                raise MapError(f"{domain}: cannot buffer {base} with {buffer}")
+            inner = f"eco_{domain}_{re.sub(r'[^A-Za-z0-9]', '_', base).strip('_')}_buffered"
+            nets[inner] = [(buffer, "X")] + [(inst, pin) for inst, pin in moved]
+            edits.append(f"\n# {domain}: {base} buffered by {buffer}")
+            edits.append(f"new_net {inner}")
+            edits.append(f"connect_pin {{{buffer}}} A {{{base}}}")
+            edits.append(f"connect_pin {{{buffer}}} X {{{inner}}}")
+            for inst, pin in moved:
+                if pins.get((inst, pin)) != base:
+                    raise MapError(f"{domain}: {inst}/{pin} is not on {base}")
+                edits.append(f"connect_pin {{{inst}}} {pin} {{{inner}}}")
+            used.add(buffer)
+            record.append(f"{domain} {base} buffered by {buffer} for the patch and {len(moved)} of its loads")
+            binding[port] = ("net", [inner])
         driven_ports = {net for master, connections in patch.values() for pin, net in connections.items() if pin in ("X", "Y", "Q")}
         for port, direction in ports.items():
             if port not in binding and port not in driven_ports:

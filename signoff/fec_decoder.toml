@@ -22,10 +22,10 @@ keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["via3", "met4", "via4", "met5"]
 reason = "a metal-only ECO: spare cells and one revision tie are rewired, and only their nets are routed again, on li1 to met3"
 
-# Nothing is added, removed, resized or moved. The nets rerouted are those
-# that the edits touch: the patch's own nets, the existing nets that its gates
-# load or whose pins it takes over, the spares' tie nets and the revision net
-# (build/metal_eco/work/touched.txt).
+# Nothing is added, removed, resized or moved. The nets rerouted are at most
+# the 31 that the edits touch (build/metal_eco/work/touched.txt): the patch's
+# own nets, the existing nets that its gates load or whose pins it takes over,
+# the spares' tie nets and the revision net.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -44,7 +44,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 80
+max = 31
 
 [files]
 synth = "$netlist"
