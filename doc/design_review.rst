@@ -539,8 +539,11 @@ status is that of the record the row names.
        did, and the line side where the plan wants it), so that the spare sites lie
        inside the fences. Until then the floorplan check measures every run and fails
        it beyond 250 um.
-     - The floorplan check's spares rule (``runs/spare-cells.rst``).
-     - open: the 1.2 floorplan has no fence for the register blocks
+     - The floorplan check's spares rule (``runs/spare-cells.rst``), on the final
+       DEF of every 1.2 and 1.3 run.
+     - closed by X9: the register blocks stand in regions in the south margin, and
+       the floorplan check on the final 1.2 and 1.3 layouts finds every register
+       within 250 um of a spare flip-flop of its clock and kind
    * - S3
      - A fix that the spares cannot make: a new 32-bit register or counter, a term on
        every bit of a 32-bit read path, or more than two bits of new control state

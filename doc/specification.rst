@@ -650,6 +650,12 @@ cells, and the 1.1 hardening written into the source in place of a patch. With i
 revision ties set to 1.1's value, the 1.2 RTL is proved equal to the 1.1 RTL on every
 output.
 
+Release 1.3 changes the RTL for finding R1 of the design review: a triplicated
+register hides its upsets and a stuck copy from software. The line side gets an
+UPSET flag over the copies of CONTROL, ``fec_voted_register`` gets the copy
+detector, and the revision reads 0x13. The change is as small as the 1.2 layout's spares make it
+(section Release 1.3 on the spares).
+
 Single-event upsets
 ===================
 
@@ -787,6 +793,9 @@ shows in 1.1 after the changes below.
 | reset synchronizers, two per domain             | 4     | \(d) | triplicated, 12 flops |
 +-------------------------------------------------+-------+------+-----------------------+
 | CONTROL refresh count (new in 1.1)              | \-    | \-   | (a), no effect        |
++-------------------------------------------------+-------+------+-----------------------+
+| line UPSET flag (new in 1.3)                    | \-    | \-   | (b), one false upset  |
+|                                                 |       |      | until CLEAR           |
 +-------------------------------------------------+-------+------+-----------------------+
 
 The groups add up to the 7,184 flip-flops of 1.0. Release 1.1 has 7,274: 27
@@ -1082,9 +1091,10 @@ the revision that the release states.
 Metal-only ECO
 --------------
 
-A metal-only ECO runs on the routed database of the released base. Its RTL change
-stands as a patch in ``eco/`` with its own synthesized netlist, and its sign-off
-configuration includes the locked limits. The steps are:
+A metal-only ECO runs on the routed database of the released base, which is
+rebuilt from the base's release commit and must equal its recorded digests. The
+RTL in ``rtl/`` holds the change, the patch and its binding stand in ``eco/``,
+and the sign-off configuration includes the locked limits. The steps are:
 
 1. Map the change onto spares by name: for each new gate or register, the nearest
    cluster with the kind and clock it needs, within the reach given above. A new
@@ -1097,7 +1107,7 @@ configuration includes the locked limits. The steps are:
 3. Route incrementally only the nets whose pins changed, on met1 to met3: their old
    wires are destroyed, every other net is held as it is (the trunk nets
    above all), and met4, met5 and their vias stay untouched. Antenna faults are
-   mended by routing alone, since a diode is a new cell.
+   mended by metal bridges alone, since a diode is a new cell.
 4. Write the DEF, GDS, netlist and the hand-off views.
 5. Sign off the ECO on its own configuration, with a [frozen] table that keeps
    ``base_layers``, ``clock_tree``, ``pins``, ``pin_order``, ``outline`` and the
@@ -1107,3 +1117,91 @@ configuration includes the locked limits. The steps are:
    revision. A fix that moves spare flip-flops onto a spare clock gate changes the
    tree's sinks, which ``clock_tree`` must then list as an exception with its
    reason.
+
+Release 1.3 on the spares
+=========================
+
+Release 1.3 adds an UPSET flag to the line side (STATUS bit 2, register map in the
+interface description) as a metal-only ECO of the routed 1.2 layout. Before the
+RTL was written we mapped the change onto the spares of that layout, and the RTL
+holds what the spares in reach make. The change is synthesized as a patch of small
+modules (``eco/upset_patch.sv``): a detector that the copies of a register all
+agree, and the flag with its clear and read term. The patch's inputs are nets that
+the 1.2 netlist already has (``eco/upset_binding.txt``). Each patch module is
+synthesized onto the functions of the spares beside its loads only, and
+``scripts/eco_spares.py`` places every gate on a spare of its function, moving
+gates between spares to shorten the wires, and writes the edits.
+
+A gate may take a spare of another function whose remaining inputs make it the
+gate's own: an a21oi with B1 on its cluster's low tie or an o21ai with A1 and A2
+joined is a nand2, an o21ai with B1 on the high tie or an a21oi with A1 and A2
+joined is a nor2, a mux2 with A0 on the low tie is an and2, and a nand2 or nor2
+with joined inputs, or an xor2 with B on the high tie, is an inverter. The reach
+of a spare's output is that of the section above (250 um of wire, an xor2 125 um,
+a buf_4 1 mm). A net of the 1.2 design that a patch gate loads may take only a
+short new leg, by the strength of its driver: 80 um for a drive of 1, 160 um for a
+drive of 2 and 230 um for a flip-flop's Q. A patch net longer than its driver's
+reach gets the nearest free buf_4 as its driver. A net with wire on met4 or met5
+is not loaded, since a rewired net is routed again on met1 to met3 and would lose
+it.
+
+===============================  ====================================================
+watched                          both bits of the line copy of CONTROL (6 copies)
+detector                         9 gates: 3 nor2 (one an a21oi), 2 nand2, 2 mux2, 2
+                                 inverters, in ``line_registers_0`` (40 um from the
+                                 copies) and ``engine1_9`` (up to 235 um)
+flag, clear and read term        3 gates (an o21ai, an a21oi, 2 inverters) and the
+                                 flip-flop ``spare_line_registers_1_sdfrtp_2`` on
+                                 ``clk_line_tap_1_south_3``, in ``line_registers_1``,
+                                 35 um from ``hold_data[2]`` and beside CLEAR
+leg between the clusters         ``spare_line_registers_0_buf_0``, 345 um
+spares used                      15 of the 758
+===============================  ====================================================
+
+Each spare used, with its cluster, place and the length of its output net, is in
+the run record of the ECO. The flip-flop keeps its clock pin, its scan input and
+its place in its scan chain; its D, reset and Q are rewired, and the scan shift
+check runs again on the final netlist. The read term takes over the D pin of
+``hold_data[2]`` and ORs STATUS's select and the flag into the 1.2 logic of that
+bit.
+
+The APB side has no flag in 1.3. We mapped one for bit 0 of the APB copy of
+CONTROL (11 gates and a flip-flop in ``registers_0`` and ``registers_1``), and
+sign-off's equivalence check passed on it, but its clear by a write to ERROR needs
+PWRITE, whose input buffer is a drive of 1 with eight loads at the south edge of
+the middle channel, already near the 0.9 ns slew limit at ss. No spare lies within
+40 um of it. Loaded directly it reached 0.924 ns, through the cluster's buf_4
+(which also took three of its loads) 1.227 ns, and the net that is PWRITE's
+complement under the ERROR decode reached 1.467 ns. The port itself may not be
+loaded, since sign-off wants a buffer between a port and logic. The other decode
+nets of that corner (the ERROR address, the local read and the access decode) are
+drives of 0 and 1 as well, and a first map that took all of them to
+``registers_1`` broke the slew limit on five nets (up to 1.68 ns). The APB flag,
+11 gates and a flip-flop with a buffer beside PWRITE's input buffer, waits for the
+next base, and ERROR keeps its 1.2 layout.
+
+Every triplicated register of the block:
+
+=====================================================  =====  ==================================================
+register (``fec_voted_register``)                      bits   watched
+=====================================================  =====  ==================================================
+line copy of CONTROL (``u_line_registers.u_control``)  2      both bits, by the flag
+line acknowledge (``u_line_registers.u_acknowledge``)  1      no: ``line_registers_1``, 160 um away, has
+                                                              the gates of a detector for it (two nor2, a
+                                                              mux2, two nand2 as inverters) but none left
+                                                              to join its result into the flag
+APB copy of CONTROL (``u_registers.u_control_copy``)   2      no: the APB side has no flag (above)
+request toggle (``u_registers.u_request_toggle``)      1      no: APB side
+request fields (``u_registers.u_request_fields``)      7      no: APB side
+transfer state (``u_registers.u_transfer_state``)      12     no: APB side
+PREADY and PSLVERR (``u_registers.u_answer``)          2      no: APB side
+=====================================================  =====  ==================================================
+
+The reset synchronizers (``fec_reset_sync``) and the synchronizers of the
+handshake and of the other domain's reset (``fec_sync_3ff``, ``fec_sync_2ff``) are
+triplicated too, and none is watched: their stages differ for a cycle whenever one
+synchronizer resolves on another edge than its neighbours, which is normal
+operation.
+
+The flag counts as a class (b) register in the upset section: a flipped flag reads
+1 until CLEAR and 0 after it, so software sees one false upset.
