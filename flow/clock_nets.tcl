@@ -1,9 +1,14 @@
 # Trunk nets of both clocks
 # A trunk net is every clock net above the leaf nets, so every net of the
 # clock network that reaches no register or SRAM clock pin. Buffers and
-# clock gates pass the clock on; anything else is a sink.
+# clock gates pass the clock on, and an antenna diode that the router adds
+# does neither; anything else is a sink.
 proc passes_clock {inst} {
   return [regexp {__(clkbuf|buf|clkinv|inv|clkdlybuf\w*|dlygate\w*|s?dlclkp)_\d+$} [[$inst getMaster] getName]]
+}
+
+proc is_diode {inst} {
+  return [regexp {__diode_\d+$} [[$inst getMaster] getName]]
 }
 
 proc trunk_nets {} {
@@ -22,6 +27,9 @@ proc trunk_nets {} {
         continue
       }
       set inst [$iterm getInst]
+      if {[is_diode $inst]} {
+        continue
+      }
       if {![passes_clock $inst]} {
         set leaf 1
         continue
@@ -51,7 +59,7 @@ proc branch_sinks {inst} {
         continue
       }
       foreach iterm [[$output getNet] getITerms] {
-        if {![$iterm isInputSignal]} {
+        if {![$iterm isInputSignal] || [is_diode [$iterm getInst]]} {
           continue
         }
         if {[passes_clock [$iterm getInst]]} {

@@ -17,13 +17,14 @@ trunk net connects, the reach that the trunk report uses for wire below met4. An
 place beyond that fails the check, and an input that the measure does not read stops
 it with exit code 2.
 
-The trunk nets are those of the trunk report with one change. The router puts
-antenna diodes on trunk nets, and the trunk report takes a diode for a sink, which
-makes 24 trunk nets leaf nets (``clk_line_spine_0``, ``clk_line_spine_3`` and 22
-ribs). The measure leaves diodes out, which gives the 475 nets that carry the trunk
-rule. Read back from the router's database, the measure's 62,283 shapes on met4 and
-met5 (wires, vias, straps and SRAM obstructions) are the router's own, box for box.
-A brute-force search over all shape pairs gives the same 27 pairs.
+The trunk nets are those of the trunk report, together with any net that carries the
+trunk rule. The router puts antenna diodes on trunk nets, and the trunk report took a
+diode for a sink until the fix recorded below, which made 24 trunk nets leaf nets
+(``clk_line_spine_0``, ``clk_line_spine_3`` and 22 ribs). The measure left diodes out
+from the start, which gives the 475 nets that carry the trunk rule. Read back from the
+router's database, the measure's 62,283 shapes on met4 and met5 (wires, vias, straps
+and SRAM obstructions) are the router's own, box for box. A brute-force search over all
+shape pairs gives the same 27 pairs.
 
 Release 1.2
 -----------

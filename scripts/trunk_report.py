@@ -6,9 +6,11 @@ import re
 import sys
 from collections import defaultdict
 
-# Cells that pass a clock on, and their output pins. Every other cell on a
-# clock net is a sink, which makes its net a leaf net.
+# Cells that pass a clock on, and their output pins. An antenna diode that
+# the router puts on a net neither passes the clock on nor takes it; every
+# other cell on a clock net is a sink, which makes its net a leaf net.
 CLOCK_CELL = re.compile(r"__(clkbuf|buf|clkinv|inv|clkdlybuf\w*|dlygate\w*|s?dlclkp)_\d+$")
+DIODE = re.compile(r"__diode_\d+$")
 OUTPUT_PINS = {"X", "Y", "GCLK"}
 
 
@@ -201,6 +203,8 @@ def classify(nets, components, ports):
             if owner not in components:
                 raise ReportError("net %s names an unknown instance %s" % (name, owner))
             master = components[owner][0]
+            if DIODE.search(master):
+                continue
             if CLOCK_CELL.search(master):
                 for output in OUTPUT_PINS:
                     if (owner, output) in by_pin:

@@ -12,7 +12,6 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from trunk_report import ReportError, classify, pin_boxes  # noqa: E402
 
 KINDS = ["trunk", "signal", "supply", "obstruction", "pin"]
-DIODE = re.compile(r"__diode_\d+$")
 GRID = 20.0
 TOKEN = re.compile(r"\(|\)|[^\s()]+")
 PIN_RECT = re.compile(r"\+\s*LAYER\s+(\S+)(?:\s+(?:MASK|SPACING|DESIGNRULEWIDTH)\s+\d+)?"
@@ -550,17 +549,10 @@ def read_design(args):
         nets[name] = {"connections": connections, "rule": rule.group(1) if rule else None, "routing": routing}
 
     # Trunk nets
-    # The router puts antenna diodes on trunk nets, and the trunk report takes
-    # a diode for a sink, which makes its net a leaf net. A diode's pin is left
-    # out here, so that those nets are measured too; every net that carries
-    # the trunk's non-default rule is measured as well.
+    # Every net that carries the trunk's non-default rule is measured as well.
     reported, _ = classify(nets, components, args.clocks)
-    without_diodes = {name: {"connections": [(owner, pin) for owner, pin in net["connections"]
-                                             if owner == "PIN" or not DIODE.search(components[owner][0])]}
-                      for name, net in nets.items()}
-    trunks, _ = classify(without_diodes, components, args.clocks)
     with_rule = sorted(name for name, net in nets.items() if net["rule"])
-    trunk_set = set(trunks) | set(with_rule)
+    trunk_set = set(reported) | set(with_rule)
     if not trunk_set:
         raise ParseError("no trunk nets found")
 
@@ -703,8 +695,8 @@ def report(design, places, pairs, args):
     only_rule = design["trunk_set"] - design["reported"]
     layers = args.layers
     lines = ["Trunk spacing of %s" % (args.name or design["def"])]
-    lines.append("%d trunk nets: %d as the trunk report finds them, %d more that carry antenna diodes or the "
-                 "trunk rule; %d trunk shapes on %s"
+    lines.append("%d trunk nets: %d as the trunk report finds them, %d more that carry the trunk rule; "
+                 "%d trunk shapes on %s"
                  % (len(design["trunk_set"]), len(design["reported"]), len(only_rule), len(design["trunk_shapes"]),
                     " and ".join(layers)))
     lines.append("required: %.0f times the LEF spacing of the two shapes (%s), edge to edge and Euclidean, since "
