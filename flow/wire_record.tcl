@@ -1,6 +1,7 @@
 # A net's wiring as lines of plain data, written from one database and
 # replayed into another. The lines follow the wire's own encoding, junctions
-# included, so that a replayed wire decodes to the same lines.
+# included, so that a replayed wire decodes to the same lines. A path that
+# carries a non-default rule names the rule as its last word.
 
 proc wire_lines {net} {
   set lines [list [list net [$net getName]]]
@@ -37,13 +38,33 @@ proc wire_lines {net} {
         lappend lines [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
       } $odb::dbWireDecoder_BTERM {
         lappend lines [list bterm [[$decoder getBTerm] getName]]
+      } $odb::dbWireDecoder_RULE {
+        # The router starts a new path for each piece of trunk wire, so a
+        # rule on a junction or short is refused rather than copied wrongly.
+        set last [lindex $lines end]
+        if {[lindex $last 0] ne "path" || [llength $last] != 3} {
+          utl::error FLW 974 "net [$net getName]: a rule follows '$last'"
+        }
+        lset lines end [concat $last [list [[[$decoder getRule] getNonDefaultRule] getName]]]
       } default {
-        # Non-default rules and virtual wires never come from the rewire of a
-        # tie or spare; refuse them rather than copy them wrongly.
+        # Virtual wires never come from the rewire of a tie or spare or from
+        # the trunk; refuse them rather than copy them wrongly.
         utl::error FLW 970 "net [$net getName]: wire opcode $op is not supported"
       }
   }
   return $lines
+}
+
+proc layer_rule {block name layer} {
+  set rule [$block findNonDefaultRule $name]
+  if {$rule eq "NULL"} {
+    utl::error FLW 975 "no non-default rule $name in the design"
+  }
+  set found [$rule getLayerRule [[[$block getDataBase] getTech] findLayer $layer]]
+  if {$found eq "NULL"} {
+    utl::error FLW 976 "non-default rule $name has no width on $layer"
+  }
+  return $found
 }
 
 # Replays the lines of one net into its (empty) wire; junction numbers of the
@@ -67,8 +88,12 @@ proc replay_wire {block lines} {
     set rest [lrange $line 1 end]
     switch -- [lindex $line 0] {
       path {
-        lassign $rest layer type
-        $encoder newPath [$tech findLayer $layer] $type
+        lassign $rest layer type rule
+        if {$rule eq ""} {
+          $encoder newPath [$tech findLayer $layer] $type
+        } else {
+          $encoder newPath [$tech findLayer $layer] $type [layer_rule $block $rule $layer]
+        }
       }
       junction {
         lassign $rest id type
