@@ -3,10 +3,11 @@
 # commit (make rebuild-1.2) and checked against its recorded digests. The
 # patch (eco/upset_patch.sv) is synthesized onto the spare cells' functions,
 # scripts/eco_spares.py maps its gates onto spares in reach and writes the
-# edits, and three sessions rewire the base: the pin edits on the database,
-# the route of the touched nets in a scratch session that holds every other
-# net's wiring, and the new wiring joined into the edited database. Fill,
-# placement and every other wire are the base's. A flow change made here for
+# edits, and four sessions change the base: the named trunk nets mended on
+# met4 and met5, the pin edits on the database, the route of the touched nets
+# in a scratch session that holds every other net's wiring, and the new
+# wiring joined into the edited database. Fill, placement and every other
+# wire are the base's. A flow change made here for
 # a later base does not reach this ECO, since the base comes from its commit.
 
 BASE_RELEASE = 1.2
@@ -26,10 +27,21 @@ METAL_ECO_DOMAINS = line=upset_agree+upset_flag_line apb=upset_agree+upset_flag_
 METAL_ECO_FIXED_EDITS = eco/revision_edits.tcl
 # The rewired nets are routed on met1 to met3 (with li1 and the vias between
 # them at the pins); via3, met4, via4 and met5, where the clock trunk and the
-# supply straps lie, are frozen. Change both together with the configuration's
-# layers.
+# supply straps lie, are frozen for every net but the named trunk nets below.
+# Change both together with the configuration's layers.
 METAL_ECO_LAYERS ?= met1-met3
 METAL_ECO_FROZEN_LAYERS ?= via3 met4 via4 met5
+
+# Trunk mend
+# The named trunk nets are edited on the base before the rewire, so the
+# rewired nets route around the mended trunk. Their via pads move off the
+# track beside a strap or an SRAM's met4 obstruction, a met5 end facing
+# another trunk wire is pulled back, and pieces that the base's router
+# narrowed away from the pins take the trunk rule again. These nets alone
+# may change on the frozen layers; the comparison below holds every other
+# trunk and strap shape there.
+METAL_ECO_TRUNK_NETS = eco/trunk_nets.txt
+METAL_ECO_TRUNK_EDITS = eco/trunk_mend.tcl
 
 .PHONY: base metal-eco-patch metal-eco-edits metal-eco release-gds metal-eco-compare metal-eco-compare-negative metal-eco-checks
 
@@ -65,8 +77,8 @@ $(METAL_ECO_BUILD)/edits.tcl: $(METAL_ECO_BUILD)/patch.v $(METAL_ECO_BINDING) $(
 
 METAL_ECO_SESSION = METAL_ECO_WORK=$(METAL_ECO_WORK) FLOW_DIR=$(CURDIR)/flow \
   METAL_ECO_LEFS='$(TECH_LEFS)' METAL_ECO_LAYERS=$(METAL_ECO_LAYERS) METAL_ECO_ROUTE_HOOK=$(METAL_ECO_ROUTE_HOOK)
-METAL_ECO_SCRIPTS = flow/metal_eco_edit.tcl flow/metal_eco_route.tcl flow/metal_eco_join.tcl flow/wire_record.tcl \
-                    $(METAL_ECO_ROUTE_HOOK)
+METAL_ECO_SCRIPTS = flow/metal_eco_trunk.tcl flow/metal_eco_edit.tcl flow/metal_eco_route.tcl flow/metal_eco_join.tcl \
+                    flow/wire_record.tcl $(METAL_ECO_ROUTE_HOOK) $(METAL_ECO_TRUNK_NETS) $(METAL_ECO_TRUNK_EDITS)
 
 # Each session is timed into times.txt, and its log's end shown if it fails.
 define metal_eco_session
@@ -83,10 +95,13 @@ $(ROUTED)/6_1_fill.odb: $(BASE_CHECKED) $(METAL_ECO_BUILD)/edits.tcl $(METAL_ECO
 	rm -rf $(METAL_ECO_WORK)
 	mkdir -p $(METAL_ECO_WORK) $(ROUTED)
 	cp $(BASE_LAYOUT)/6_final.def $(METAL_ECO_WORK)/start.def
-	$(call metal_eco_session,edit,METAL_ECO_DB_IN=$(BASE_LAYOUT)/6_final.odb METAL_ECO_EDITS=$(METAL_ECO_BUILD)/edits.tcl)
+	$(call metal_eco_session,trunk,METAL_ECO_DB_IN=$(BASE_LAYOUT)/6_final.odb \
+	  METAL_ECO_TRUNK_NETS=$(CURDIR)/$(METAL_ECO_TRUNK_NETS) METAL_ECO_TRUNK_EDITS=$(CURDIR)/$(METAL_ECO_TRUNK_EDITS))
+	$(call metal_eco_session,edit,METAL_ECO_DB_IN=$(METAL_ECO_WORK)/trunk.odb METAL_ECO_EDITS=$(METAL_ECO_BUILD)/edits.tcl)
 	$(call metal_eco_session,route)
 	$(call metal_eco_session,join,METAL_ECO_DB_OUT=$@)
-	grep -h "^metal_eco:" $(METAL_ECO_WORK)/edit.log $(METAL_ECO_WORK)/route.log $(METAL_ECO_WORK)/join.log
+	grep -h "^metal_eco:" $(METAL_ECO_WORK)/trunk.log $(METAL_ECO_WORK)/edit.log $(METAL_ECO_WORK)/route.log \
+	  $(METAL_ECO_WORK)/join.log
 	cat $(METAL_ECO_WORK)/times.txt
 	for stage in 5_route 6_1_fill; do cp $(BASE_LAYOUT)/6_final.sdc $(ROUTED)/$$stage.sdc; done
 

@@ -1,4 +1,4 @@
-# Metal-only ECO, first session: the pin edits on the released database
+# Metal-only ECO, second session: the pin edits on the mended database
 # The edits file calls the procedures below. Every net whose pins change
 # loses its wiring here and is routed again in the scratch session; nothing
 # else in the database changes.

@@ -1,4 +1,4 @@
-# Metal-only ECO, second session: route the touched nets around all others
+# Metal-only ECO, third session: route the touched nets around all others
 # The router would move neighbours and clock trunks to make room, and neither
 # a FIXED wire type nor dont_touch stops it. So this scratch session turns
 # every other net into a special net whose shapes are special wires, which
