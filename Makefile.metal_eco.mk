@@ -117,28 +117,30 @@ $(ROUTED)/6_final.gds: $(ROUTED)/6_final.def flow/gds_pins.py
 	$(METAL_ECO_FLOW) do-klayout_tech do-klayout do-klayout_wrap do-gds-merged
 	$(PYTHON_EXE) flow/gds_pins.py --in $(ROUTED)/6_1_merged.gds --out $@
 
-# Only the touched nets differ from the base, and none of their wiring on a
-# frozen layer. The negative check damages three copies of the result: a
-# wire of another net moved by one track, a met4 wire added to a touched net,
-# and a cell moved by one site; the comparison must fail on each.
+# Only the touched and the mended nets differ from the base, and no wiring of
+# a touched net on a frozen layer. The negative check damages five copies of
+# the result: a wire of another net moved by one track, a met4 wire added to a
+# touched net, a cell moved by one site, a met4 wire of a trunk net that is
+# not mended moved by one track, and a met4 supply strap moved by one track;
+# the comparison must fail on each.
 metal-eco-compare: $(METAL_ECO_CHECKS)/compare.txt
 
 $(METAL_ECO_CHECKS)/compare.txt: $(ROUTED)/6_final.def scripts/compare_def.py
 	mkdir -p $(@D)
 	$(PYTHON) scripts/compare_def.py --start $(METAL_ECO_WORK)/start.def --final $< \
-	  --nets $(METAL_ECO_WORK)/touched.txt --frozen-layers $(METAL_ECO_FROZEN_LAYERS) \
+	  --nets $(METAL_ECO_WORK)/touched.txt --mended $(METAL_ECO_TRUNK_NETS) --frozen-layers $(METAL_ECO_FROZEN_LAYERS) \
 	  --lef $(firstword $(TECH_LEFS)) > $@.part || { cat $@.part; exit 1; }
 	mv $@.part $@
 	cat $@
 
 metal-eco-compare-negative: $(ROUTED)/6_final.def scripts/compare_def.py tests/metal_eco/damage_def.py
 	mkdir -p $(METAL_ECO_CHECKS)/negative
-	for damage in other_net frozen_layer cell_moved; do \
+	for damage in other_net frozen_layer cell_moved other_trunk strap; do \
 	  result=$(METAL_ECO_CHECKS)/negative/$$damage; \
 	  $(PYTHON) tests/metal_eco/damage_def.py --def $< --damage $$damage --nets $(METAL_ECO_WORK)/touched.txt \
-	    --out $$result.def > $$result.txt || exit 1; \
+	    --mended $(METAL_ECO_TRUNK_NETS) --out $$result.def > $$result.txt || exit 1; \
 	  if $(PYTHON) scripts/compare_def.py --start $(METAL_ECO_WORK)/start.def --final $$result.def \
-	       --nets $(METAL_ECO_WORK)/touched.txt --frozen-layers $(METAL_ECO_FROZEN_LAYERS) \
+	       --nets $(METAL_ECO_WORK)/touched.txt --mended $(METAL_ECO_TRUNK_NETS) --frozen-layers $(METAL_ECO_FROZEN_LAYERS) \
 	       --lef $(firstword $(TECH_LEFS)) >> $$result.txt; then \
 	    echo "metal-eco-compare-negative: $$damage passed the comparison"; exit 1; \
 	  fi; \

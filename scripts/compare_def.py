@@ -5,9 +5,10 @@ Every statement outside the sections below, every component, pin, special
 net, region and group, and the connections and wiring of every net but the
 named ones must be the same text in both files. Each named net must have
 changed, and none of its wiring may touch a frozen layer unless that wiring
-is the same before and after. The script prints a summary and each
-difference, and exits 1 on any difference that is not allowed or on a file
-that it cannot read.
+is the same before and after. Mended nets keep their connections and may
+change their wiring on any layer, frozen ones included, and each must have
+changed. The script prints a summary and each difference, and exits 1 on any
+difference that is not allowed or on a file that it cannot read.
 """
 
 import argparse
@@ -144,6 +145,7 @@ def main():
     parser.add_argument("--start", required=True, help="DEF before the ECO")
     parser.add_argument("--final", required=True, help="DEF after the ECO")
     parser.add_argument("--nets", required=True, help="file of the nets that the ECO rewires, one a line")
+    parser.add_argument("--mended", help="file of the nets whose wiring may change on the frozen layers, one a line")
     parser.add_argument("--frozen-layers", nargs="*", default=[], help="layers that no wiring may change on")
     parser.add_argument("--lef", nargs="*", default=[], help="technology LEF, for the layers of its vias")
     parser.add_argument("--show", type=int, default=20, help="differences listed for each kind")
@@ -152,6 +154,10 @@ def main():
     try:
         # The database names escape brackets, which the DEF reader drops.
         args.nets = [line.strip().replace("\\", "") for line in open(args.nets) if line.strip()]
+        mended = []
+        if args.mended:
+            mended = [line.strip().replace("\\", "") for line in open(args.mended)
+                      if line.strip() and not line.startswith("#")]
         start_header, start, start_digest = read_def(args.start)
         final_header, final, final_digest = read_def(args.final)
     except (OSError, UnicodeDecodeError, DefError) as error:
@@ -195,11 +201,16 @@ def main():
     if removed or added:
         faults.append("NETS: %d removed, %d added: %s" % (len(removed), len(added),
                                                             " ".join((removed + added)[:args.show])))
-    others = [name for name in before if name in after and name not in args.nets and before[name] != after[name]]
+    both = sorted(set(mended) & set(args.nets))
+    if both:
+        faults.append("NETS: nets both rewired and mended: %s" % " ".join(both))
+    named = set(args.nets) | set(mended)
+    others = [name for name in before if name in after and name not in named and before[name] != after[name]]
     if others:
         faults.append("NETS: %d other nets changed: %s" % (len(others), " ".join(others[:args.show])))
-    same = sum(1 for name in before if name in after and name not in args.nets and before[name] == after[name])
-    print("NETS: %d nets, %d others the same, %d named" % (len(before), same, len(args.nets)))
+    same = sum(1 for name in before if name in after and name not in named and before[name] == after[name])
+    print("NETS: %d nets, %d others the same, %d named, %d mended" % (len(before), same, len(args.nets),
+                                                                      len(mended)))
 
     frozen = set(args.frozen_layers)
     for name in args.nets:
@@ -232,6 +243,30 @@ def main():
         for statement in new_wiring:
             used |= statement_layers(statement, vias)
         print("  layers used after: %s" % " ".join(sorted(used)))
+
+    # Mended nets: the same pins, new wiring
+    for name in mended:
+        if name not in before or name not in after:
+            faults.append("%s: mended, but not in both files" % name)
+            continue
+        if before[name] == after[name]:
+            faults.append("%s: mended, but unchanged" % name)
+            continue
+        old_pins, old_wiring = split_net(before[name])
+        new_pins, new_wiring = split_net(after[name])
+        if old_pins != new_pins:
+            faults.append("%s: mended, but its connections changed" % name)
+        try:
+            gone = collections.Counter(old_wiring) - collections.Counter(new_wiring)
+            came = collections.Counter(new_wiring) - collections.Counter(old_wiring)
+            layers = set()
+            for statement in list(gone) + list(came):
+                layers |= statement_layers(statement, vias)
+        except DefError as error:
+            faults.append("%s: %s" % (name, error))
+            continue
+        print("%s: mended, %d routing statements gone and %d new, on %s" % (
+            name, sum(gone.values()), sum(came.values()), " ".join(sorted(layers))))
 
     if frozen:
         print("frozen layers: %s" % " ".join(sorted(frozen)))
