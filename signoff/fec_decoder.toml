@@ -15,12 +15,15 @@ netlist = "build/synth/fec_decoder.synth.v"
 # The start is release 1.2's final DEF, copied by the ECO stage as released.
 # The rewired nets route on li1 to met3, so via3 and above, where the clock
 # trunk and the supply straps lie, are held as well as the base layers and
-# the clock tree.
+# the clock tree. The trunk nets of eco/trunk_nets.txt are mended on met4,
+# via4 and met5 and are excepted there; the ECO's DEF comparison holds every
+# other trunk and strap shape.
 [frozen]
 start = "build/metal_eco/work/start.def"
 keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["via3", "met4", "via4", "met5"]
-reason = "a metal-only ECO: spare cells and one revision tie are rewired, and only their nets are routed again, on li1 to met3"
+except = ["clk_line_spine_0", "clk_line_rib_0_north_3", "clk_line_tap_0_north_5", "clk_line_tap_2_north_4"]
+reason = "a metal-only ECO: spare cells and one revision tie are rewired, and only their nets are routed again, on li1 to met3; four clock trunk nets have via pads moved off the track beside a strap or an SRAM, one met5 end pulled back and narrowed pieces given the trunk rule, so that the trunk keeps twice the minimum width and spacing"
 
 # Nothing is added, removed, resized or moved. The nets rerouted are those
 # that the edits touch: the patch's own nets, the existing nets that its gates
