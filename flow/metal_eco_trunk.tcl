@@ -176,12 +176,21 @@ proc widen_trunk {name layer box} {
   puts "metal_eco: $name, $widened paths on $layer take the rule [$rule getName]"
 }
 
+proc piece_root {parent i} {
+  while {[lindex $parent $i] != $i} {
+    set i [lindex $parent $i]
+  }
+  return $i
+}
+
 # Pieces of a record that touch on one layer, or through a via, are joined;
-# returns the number of separate pieces. Pin shapes are not counted, so a
-# net routed to its pins in one piece gives 1.
+# returns the number of separate pieces. A patch counts from the point that
+# it hangs on, and pin shapes are not counted, so a net routed to its pins in
+# one piece gives 1.
 proc pieces {lines} {
   set tech [[ord::get_db_block] getTech]
   set boxes {}
+  set links {}
   set layer ""
   set last {}
   foreach line [lrange $lines 1 end] {
@@ -212,13 +221,15 @@ proc pieces {lines} {
         }
         set bottom [[$via getBottomLayer] getName]
         set top [[$via getTopLayer] getName]
+        lappend links [llength $boxes]
         lappend boxes [list $bottom $x $y $x $y] [list $top $x $y $x $y]
         set layer [expr {$layer eq $bottom ? $top : $bottom}]
       }
       rect {
         lassign $last x y
         lassign [lrange $line 1 4] x0 y0 x1 y1
-        lappend boxes [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+        lappend boxes [list $layer [expr {min($x, $x + $x0)}] [expr {min($y, $y + $y0)}] \
+          [expr {max($x, $x + $x1)}] [expr {max($y, $y + $y1)}]]
       }
     }
   }
@@ -227,23 +238,21 @@ proc pieces {lines} {
   for {set i 0} {$i < $count} {incr i} {
     lappend parent $i
   }
+  set pairs {}
+  foreach link $links {
+    lappend pairs [list $link [expr {$link + 1}]]
+  }
   for {set i 0} {$i < $count} {incr i} {
     lassign [lindex $boxes $i] la ax0 ay0 ax1 ay1
     for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
       lassign [lindex $boxes $j] lb bx0 by0 bx1 by1
-      if {$la ne $lb || $ax0 > $bx1 || $bx0 > $ax1 || $ay0 > $by1 || $by0 > $ay1} {
-        continue
+      if {$la eq $lb && $ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1} {
+        lappend pairs [list $i $j]
       }
-      set a $i
-      while {[lindex $parent $a] != $a} {
-        set a [lindex $parent $a]
-      }
-      set b $j
-      while {[lindex $parent $b] != $b} {
-        set b [lindex $parent $b]
-      }
-      lset parent $a $b
     }
+  }
+  foreach pair $pairs {
+    lset parent [piece_root $parent [lindex $pair 0]] [piece_root $parent [lindex $pair 1]]
   }
   set roots 0
   for {set i 0} {$i < $count} {incr i} {
@@ -281,9 +290,9 @@ foreach name $named {
   set old [pieces [dict get $::before $name]]
   set new [pieces $lines]
   if {$new != $old} {
-    utl::error FLW 959 "$name: $old pieces of wire before the edits and $new after"
+    utl::error FLW 959 "$name: pieces of wire: $old before the edits, $new after"
   }
-  puts "metal_eco: $name in $new pieces of wire, as before"
+  puts "metal_eco: $name, pieces of wire: $new, as before"
 }
 
 # Named nets wired again from their edited records
