@@ -1,6 +1,6 @@
 # Metal-only ECO, first session: the named trunk nets mended on the base
-# The edits file moves pieces of trunk wire and their vias by whole tracks
-# and gives narrowed pieces the trunk rule again. Only the named nets change,
+# The edits file moves trunk vias off the track beside a strap, an SRAM or
+# another trunk wire's end, and gives narrowed pieces the trunk rule again. Only the named nets change,
 # each keeps its pins and stays connected, and every other wire, cell and
 # special net is the base's. The sessions after this one start from its
 # database, so the rewired nets route around the mended trunk.
@@ -55,28 +55,6 @@ proc in_box {x y box} {
 
 proc to_dbu {values} {
   return [lmap value $values {expr {round($value * $::dbu)}}]
-}
-
-# Every point of the net inside the box (microns) moves by dx and dy, so a
-# wire moves with its vias and the wires that end on it stretch to follow.
-proc move_trunk {name box dx dy} {
-  set box [to_dbu $box]
-  lassign [to_dbu [list $dx $dy]] dx dy
-  set moved 0
-  set lines {}
-  foreach line [record_of $name] {
-    if {[lindex $line 0] eq "point" && [in_box [lindex $line 2] [lindex $line 3] $box]} {
-      lset line 2 [expr {[lindex $line 2] + $dx}]
-      lset line 3 [expr {[lindex $line 3] + $dy}]
-      incr moved
-    }
-    lappend lines $line
-  }
-  if {$moved == 0} {
-    utl::error FLW 964 "$name has no point in the box of a move"
-  }
-  dict set ::records $name $lines
-  puts "metal_eco: $name, $moved points moved by [expr {$dx / double($::dbu)}] [expr {$dy / double($::dbu)}] um"
 }
 
 # The via at the point moves by dx or dy, off the wire's track. A wire along
