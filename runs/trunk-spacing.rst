@@ -161,4 +161,140 @@ minimum step, cut spacing of via4) are left to sign-off's DRC, and merged shapes
 treated as separate rectangles, so the width used for a spacing-table row is that of
 the rectangle. The router's grouping of pairs into places is not known, so the
 figures for grown and plain obstructions are matched to within about 10%, not
-exactly. No mend was tried.
+exactly. The mend of release 1.3 follows.
+
+Mended in release 1.3
+---------------------
+
+Release 1.3 is a metal-only ECO of the routed 1.2, so its trunk is 1.2's and has the
+same 13 places and 6 beyond the pin access. The trunk report had a fault of its own.
+Once a diode no longer counts as a sink (in ``scripts/trunk_report.py`` and in
+``flow/clock_nets.tcl``), it reads 475 trunk nets instead of 451, and 2 of the 24
+nets that it used to skip fail. On the final DEF of 1.2, and on that of 1.3 before
+the mend, it gives the same lines::
+
+    clk_line_rib_0_north_3  clock_trunk  394.1  161.2  met4:0.3/0.6 met5:1.6/3.2  30.6  12.0  0.0  FAIL
+    clk_line_spine_0        clock_trunk  666.9  468.0  met4:0.3/0.6 met5:1.6/3.2  10.7   5.9  0.0  FAIL
+    475 trunk nets and 622 leaf nets from clk_line clk_apb
+    8 faults
+
+These are 8 pieces of met4 and met5, 41.3 um together, that the router drew at
+minimum width more than 5 um from any pin, where it could not keep the rule. The
+other 22 nets pass. The report before the fix passed both files with 0 faults on
+451 nets.
+
+The ECO now starts with a session of its own, ``flow/metal_eco_trunk.tcl``, that edits
+the named nets of ``eco/trunk_nets.txt`` on the base's database. The edits are
+in ``eco/trunk_mend.tcl``, and only the mended database goes on to the rewire.
+A via that sits beside a strap or the SRAM moves off the wire's track. The met4
+wire stays where it is, and a stub of trunk wire inside the pad joins the two.
+A met5 wire that ends on the via follows it. A narrowed piece takes the trunk rule
+again. Each net must change, stay Manhattan and remain one piece of wire, or the
+session stops, and the comparison of the DEFs checks that it keeps its pins. We saw
+each of these checks fail once on a bad input (a via dropped from a record gives
+1 piece before and 2 after, and a diode's pin taken off ``clk_line_spine_0`` fails
+the comparison).
+
+The moves that the places called for were not all possible. In a first trial each
+wire moved one met4 track (0.92 um) with its vias. That brought five signal nets and
+one other trunk net nearer than the rule, four of the signals onto the moved wire
+itself, and only named trunk nets may change on met4. So the via moves only as far
+as the rule needs:
+
+=============================  ==================  ==================  =============
+net                            place               edit                gap (um)
+=============================  ==================  ==================  =============
+``clk_line_tap_2_north_4``     1456.36 1031.12     via 0.15 um east    0.45 to 0.60
+``clk_line_tap_2_north_4``     1456.36 1163.72     via 0.15 um east    0.45 to 0.60
+``clk_line_tap_0_north_5``     245.18 1218.12      via 0.15 um west    0.49 to 0.64
+``clk_line_tap_0_north_5``     278.53 1122.92      via and met5 end    3.01 to 3.26
+                                                   0.25 um west
+``clk_line_spine_0``           121.21 1095.72      met5 and met4       3.01 to 3.26
+                                                   widened, via and    (new place
+                                                   met5 end 0.25 um    avoided)
+                                                   west
+``clk_line_rib_0_north_3``     6 pieces            widened             no place
+=============================  ==================  ==================  =============
+
+Widening the met5 piece of ``clk_line_spine_0`` alone would have left its end 3.01 um
+from ``clk_line_rib_0_north_3`` on the same track. That is why the router narrowed it,
+so its end is pulled back with the widening.
+
+Two places cannot be mended this way. The M4M5 pads of ``clk_line_spine_0`` at
+(131.56 1068.52) and of ``clk_line_tap_0_north_5`` at (214.36 1218.12) are 0.45 um
+from a strap on one side and 0.64 um from a long signal wire on the other
+(``_19711_`` at x 132.94, 93 um long, and ``net7554`` at x 215.74, 109 um long). A
+1.18 um pad needs 2.38 um between the two and has 2.27 um. A via moved 0.15 um to
+clear the strap came 0.49 um from the signal, which is the worse neighbour for a
+clock, so both stay as they were. Mending them needs the signal wire moved, or the
+trunk branch rerouted around the signal, and neither is a change to named trunk
+nets on their own tracks. They stay open with a count of 2.
+
+Run
+~~~
+
+``make metal-eco release-gds`` on h/mend with the base from ``make base``, then the
+checks on the result:
+
+======================================  ====================  ========================
+check                                   1.3 before the mend   1.3 mended
+======================================  ====================  ========================
+``make trunk-spacing``, places          13                    9
+places beyond the pin access            6                     2
+trunk report (fixed), faults            8                     0
+trunk report, narrowed away from pins   41.3 um               0.0 um
+``make metal-eco-compare``              not run               PASS
+sign-off frozen                         not run               PASS (4 nets excepted)
+======================================  ====================  ========================
+
+The measure's report after the mend::
+
+    beyond met4  supply      clk_line_spine_0        130.745  1068.520  0.450  0.60 taper via M4M5_PR wire  VSS
+    beyond met4  supply      clk_line_tap_0_north_5  213.545  1218.120  0.450  0.60 taper via M4M5_PR via   VDD
+    FAIL: 9 places nearer than twice the minimum spacing, 2 of them beyond the pin access
+
+The comparison of the DEFs finds the 66 nets that the edits touch and the 4 mended
+nets changed, and every other net and special net the same text. The mended nets
+changed on met4, via4 and met5 alone (3 to 6 routing statements each). Its negative
+check now also moves a met4 wire of a trunk net that is not mended (``_00513_``) and
+a met4 strap (VDD) by one track, and fails on each as on the other three. Sign-off's
+frozen check holds via3 to met5 with the four mended nets excepted, and passes 10 of
+10 items. ``signoff run signoff/fec_decoder.toml --only drc,frozen,routing,antenna``
+on the mended result passed all four (DRC 3 of 3 items in 1,305 s, 22 minutes in
+all with 6 jobs). A second ``make metal-eco release-gds`` gave the same final DEF,
+and the rewired nets' route was the same as without the mend.
+
+On the open extractor at ss (the hand-off's rules and via resistance, read by
+``scripts/clock_branches.tcl`` and ``flow/trunk_slews.tcl`` on the DEFs before and
+after) the mend moves no branch of clk_line by more than 2.7 ps.
+``clk_line_spine_0`` goes from 0.273 to 0.274 ns of slew, the other three mended nets
+keep theirs (0.240, 0.260 and 0.267 ns), and the latest arrival below spine 0 goes
+from 3.247 to 3.248 ns. Since the slew report now reads the 24 nets with diodes as
+well, ``clk_line_rib_2_south_2`` at 0.403 ns is the worst trunk net there, before
+the mend and after it. The 1.2 records (worst 0.381 ns) left it out. It is under
+the 0.45 ns clock limit, and the mend does not touch it.
+
+Not checked: LVS, timing and the rest of sign-off were not run on the mended
+result, and the two open places keep ``make trunk-spacing`` failing.
+
+Cause and the next base
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The places come from the trunk's own route, which sees the straps, their vias and
+the SRAMs' obstructions only at the layer's spacing and so lays a trunk wire two
+pitches from a strap, where its via pad is too near. The signal route then comes as
+near to the held trunk as the rule allows, so in two places a signal wire stands on
+the far side of such a pad, and no change to the trunk alone can clear both. The 8
+narrowed pieces are where the trunk's own route could not keep the rule (next to
+another trunk wire's end, for the piece of ``clk_line_spine_0``), and the trunk
+report never saw them because it took their nets for leaf nets.
+
+The next base's flow should change in three places. While the trunk routes alone,
+an obstruction over every strap, strap via and macro met4 obstruction, grown by one
+spacing, keeps every trunk shape, via pads included, at twice the spacing, and the
+wire then lies three pitches from a strap. ``scripts/trunk_spacing.py`` should run
+after the trunk's own route, beside the trunk report, so that a place fails the pass
+there as a narrowed piece does, and again in the route checks. ``flow/clock_nets.tcl``
+already takes a diode for neither sink nor clock cell, so the hold, the balance and
+the ECO guard of the next base see all 475 trunk nets.
+
