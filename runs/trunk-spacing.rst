@@ -261,8 +261,12 @@ a met4 strap (VDD) by one track, and fails on each as on the other three. Sign-o
 frozen check holds via3 to met5 with the four mended nets excepted, and passes 10 of
 10 items. ``signoff run signoff/fec_decoder.toml --only drc,frozen,routing,antenna``
 on the mended result passed all four (DRC 3 of 3 items in 1,305 s, 22 minutes in
-all with 6 jobs). A second ``make metal-eco release-gds`` gave the same final DEF,
-and the rewired nets' route was the same as without the mend.
+all with 6 jobs). The mask comparison (``make gds-compare``) now lets met4, via4 and
+met5 change, which only the DEF comparison can tie to the mended nets. It passes,
+with via3 and every front-end layer identical, and its negative check and
+``make trunk-spacing-negative`` still fail as they must. A second
+``make metal-eco release-gds`` gave the same final DEF, and the rewired nets' route
+was the same as without the mend.
 
 On the open extractor at ss (the hand-off's rules and via resistance, read by
 ``scripts/clock_branches.tcl`` and ``flow/trunk_slews.tcl`` on the DEFs before and
