@@ -3,10 +3,11 @@
 # commit (make rebuild-1.2) and checked against its recorded digests. The
 # patch (eco/upset_patch.sv) is synthesized onto the spare cells' functions,
 # scripts/eco_spares.py maps its gates onto spares in reach and writes the
-# edits, and three sessions rewire the base: the pin edits on the database,
-# the route of the touched nets in a scratch session that holds every other
-# net's wiring, and the new wiring joined into the edited database. Fill,
-# placement and every other wire are the base's. A flow change made here for
+# edits, and four sessions change the base: the named trunk nets mended on
+# met4 and met5, the pin edits on the database, the route of the touched nets
+# in a scratch session that holds every other net's wiring, and the new
+# wiring joined into the edited database. Fill, placement and every other
+# wire are the base's. A flow change made here for
 # a later base does not reach this ECO, since the base comes from its commit.
 
 BASE_RELEASE = 1.2
@@ -26,10 +27,21 @@ METAL_ECO_DOMAINS = line=upset_agree+upset_flag_line
 METAL_ECO_FIXED_EDITS = eco/revision_edits.tcl
 # The rewired nets are routed on met1 to met3 (with li1 and the vias between
 # them at the pins); via3, met4, via4 and met5, where the clock trunk and the
-# supply straps lie, are frozen. Change both together with the configuration's
-# layers.
+# supply straps lie, are frozen for every net but the named trunk nets below.
+# Change both together with the configuration's layers.
 METAL_ECO_LAYERS ?= met1-met3
 METAL_ECO_FROZEN_LAYERS ?= via3 met4 via4 met5
+
+# Trunk mend
+# The named trunk nets are edited on the base before the rewire, so the
+# rewired nets route around the mended trunk. Their via pads move off the
+# track beside a strap or an SRAM's met4 obstruction, a met5 end facing
+# another trunk wire is pulled back, and pieces that the base's router
+# narrowed away from the pins take the trunk rule again. These nets alone
+# may change on the frozen layers; the comparison below holds every other
+# trunk and strap shape there.
+METAL_ECO_TRUNK_NETS = eco/trunk_nets.txt
+METAL_ECO_TRUNK_EDITS = eco/trunk_mend.tcl
 
 .PHONY: base metal-eco-patch metal-eco-edits metal-eco release-gds metal-eco-compare metal-eco-compare-negative metal-eco-checks
 
@@ -65,8 +77,8 @@ $(METAL_ECO_BUILD)/edits.tcl: $(METAL_ECO_BUILD)/patch.v $(METAL_ECO_BINDING) $(
 
 METAL_ECO_SESSION = METAL_ECO_WORK=$(METAL_ECO_WORK) FLOW_DIR=$(CURDIR)/flow \
   METAL_ECO_LEFS='$(TECH_LEFS)' METAL_ECO_LAYERS=$(METAL_ECO_LAYERS) METAL_ECO_ROUTE_HOOK=$(METAL_ECO_ROUTE_HOOK)
-METAL_ECO_SCRIPTS = flow/metal_eco_edit.tcl flow/metal_eco_route.tcl flow/metal_eco_join.tcl flow/wire_record.tcl \
-                    $(METAL_ECO_ROUTE_HOOK)
+METAL_ECO_SCRIPTS = flow/metal_eco_trunk.tcl flow/metal_eco_edit.tcl flow/metal_eco_route.tcl flow/metal_eco_join.tcl \
+                    flow/wire_record.tcl $(METAL_ECO_ROUTE_HOOK) $(METAL_ECO_TRUNK_NETS) $(METAL_ECO_TRUNK_EDITS)
 
 # Each session is timed into times.txt, and its log's end shown if it fails.
 define metal_eco_session
@@ -83,10 +95,13 @@ $(ROUTED)/6_1_fill.odb: $(BASE_CHECKED) $(METAL_ECO_BUILD)/edits.tcl $(METAL_ECO
 	rm -rf $(METAL_ECO_WORK)
 	mkdir -p $(METAL_ECO_WORK) $(ROUTED)
 	cp $(BASE_LAYOUT)/6_final.def $(METAL_ECO_WORK)/start.def
-	$(call metal_eco_session,edit,METAL_ECO_DB_IN=$(BASE_LAYOUT)/6_final.odb METAL_ECO_EDITS=$(METAL_ECO_BUILD)/edits.tcl)
+	$(call metal_eco_session,trunk,METAL_ECO_DB_IN=$(BASE_LAYOUT)/6_final.odb \
+	  METAL_ECO_TRUNK_NETS=$(CURDIR)/$(METAL_ECO_TRUNK_NETS) METAL_ECO_TRUNK_EDITS=$(CURDIR)/$(METAL_ECO_TRUNK_EDITS))
+	$(call metal_eco_session,edit,METAL_ECO_DB_IN=$(METAL_ECO_WORK)/trunk.odb METAL_ECO_EDITS=$(METAL_ECO_BUILD)/edits.tcl)
 	$(call metal_eco_session,route)
 	$(call metal_eco_session,join,METAL_ECO_DB_OUT=$@)
-	grep -h "^metal_eco:" $(METAL_ECO_WORK)/edit.log $(METAL_ECO_WORK)/route.log $(METAL_ECO_WORK)/join.log
+	grep -h "^metal_eco:" $(METAL_ECO_WORK)/trunk.log $(METAL_ECO_WORK)/edit.log $(METAL_ECO_WORK)/route.log \
+	  $(METAL_ECO_WORK)/join.log
 	cat $(METAL_ECO_WORK)/times.txt
 	for stage in 5_route 6_1_fill; do cp $(BASE_LAYOUT)/6_final.sdc $(ROUTED)/$$stage.sdc; done
 
@@ -102,28 +117,30 @@ $(ROUTED)/6_final.gds: $(ROUTED)/6_final.def flow/gds_pins.py
 	$(METAL_ECO_FLOW) do-klayout_tech do-klayout do-klayout_wrap do-gds-merged
 	$(PYTHON_EXE) flow/gds_pins.py --in $(ROUTED)/6_1_merged.gds --out $@
 
-# Only the touched nets differ from the base, and none of their wiring on a
-# frozen layer. The negative check damages three copies of the result: a
-# wire of another net moved by one track, a met4 wire added to a touched net,
-# and a cell moved by one site; the comparison must fail on each.
+# Only the touched and the mended nets differ from the base, and no wiring of
+# a touched net on a frozen layer. The negative check damages five copies of
+# the result: a wire of another net moved by one track, a met4 wire added to a
+# touched net, a cell moved by one site, a met4 wire of a trunk net that is
+# not mended moved by one track, and a met4 supply strap moved by one track;
+# the comparison must fail on each.
 metal-eco-compare: $(METAL_ECO_CHECKS)/compare.txt
 
 $(METAL_ECO_CHECKS)/compare.txt: $(ROUTED)/6_final.def scripts/compare_def.py
 	mkdir -p $(@D)
 	$(PYTHON) scripts/compare_def.py --start $(METAL_ECO_WORK)/start.def --final $< \
-	  --nets $(METAL_ECO_WORK)/touched.txt --frozen-layers $(METAL_ECO_FROZEN_LAYERS) \
+	  --nets $(METAL_ECO_WORK)/touched.txt --mended $(METAL_ECO_TRUNK_NETS) --frozen-layers $(METAL_ECO_FROZEN_LAYERS) \
 	  --lef $(firstword $(TECH_LEFS)) > $@.part || { cat $@.part; exit 1; }
 	mv $@.part $@
 	cat $@
 
 metal-eco-compare-negative: $(ROUTED)/6_final.def scripts/compare_def.py tests/metal_eco/damage_def.py
 	mkdir -p $(METAL_ECO_CHECKS)/negative
-	for damage in other_net frozen_layer cell_moved; do \
+	for damage in other_net frozen_layer cell_moved other_trunk strap; do \
 	  result=$(METAL_ECO_CHECKS)/negative/$$damage; \
 	  $(PYTHON) tests/metal_eco/damage_def.py --def $< --damage $$damage --nets $(METAL_ECO_WORK)/touched.txt \
-	    --out $$result.def > $$result.txt || exit 1; \
+	    --mended $(METAL_ECO_TRUNK_NETS) --out $$result.def > $$result.txt || exit 1; \
 	  if $(PYTHON) scripts/compare_def.py --start $(METAL_ECO_WORK)/start.def --final $$result.def \
-	       --nets $(METAL_ECO_WORK)/touched.txt --frozen-layers $(METAL_ECO_FROZEN_LAYERS) \
+	       --nets $(METAL_ECO_WORK)/touched.txt --mended $(METAL_ECO_TRUNK_NETS) --frozen-layers $(METAL_ECO_FROZEN_LAYERS) \
 	       --lef $(firstword $(TECH_LEFS)) >> $$result.txt; then \
 	    echo "metal-eco-compare-negative: $$damage passed the comparison"; exit 1; \
 	  fi; \
@@ -140,12 +157,14 @@ metal-eco-compare-negative: $(ROUTED)/6_final.def scripts/compare_def.py tests/m
 # and the like) and every marker layer must be identical. li1 and mcon go
 # with the metal stack, because every cell pin is on li1; GDS_ALLOWED_LAYERS
 # names the metal and via layers that may change, and left empty allows all
-# of them. Label, pin and text layers are reported on their own.
+# of them. met4, via4 and met5 change with the mended trunk nets alone, which
+# the DEF comparison above holds, since a mask has no nets. Label, pin and
+# text layers are reported on their own.
 
 GDS_BASE ?= $(BASE_LAYOUT)/6_final.gds
 GDS_ECO ?= $(ROUTED)/6_final.gds
 GDS_COMPARE_OUT ?= $(METAL_ECO_CHECKS)/gds
-GDS_ALLOWED_LAYERS ?= li1 mcon met1 via met2 via2 met3
+GDS_ALLOWED_LAYERS ?= li1 mcon met1 via met2 via2 met3 met4 via4 met5
 GDS_COMPARE_THREADS ?= 4
 GDS_COMPARE = $(PYTHON_EXE) scripts/compare_gds_layers.py --base $(GDS_BASE) --threads $(GDS_COMPARE_THREADS) \
   $(if $(strip $(GDS_ALLOWED_LAYERS)),--allowed-layers $(GDS_ALLOWED_LAYERS))
