@@ -24,7 +24,7 @@ METAL_ECO_PATCH = eco/upset_patch.sv
 METAL_ECO_CELLS = eco/upset_patch_cells.txt
 METAL_ECO_BINDING = eco/upset_binding.txt
 METAL_ECO_DOMAINS = line=upset_agree+upset_flag_line
-METAL_ECO_FIXED_EDITS = eco/revision_edits.tcl
+METAL_ECO_FIXED_EDITS = eco/revision_edits.tcl eco/spacing_edits.tcl
 # The rewired nets are routed on met1 to met3 (with li1 and the vias between
 # them at the pins); via3, met4, via4 and met5, where the clock trunk and the
 # supply straps lie, are frozen for every net but the named trunk nets below.
@@ -91,7 +91,8 @@ metal-eco: $(ROUTED)/6_1_fill.odb
 
 # The base's DEF is kept as it was released, for sign-off's frozen check and
 # the comparison below.
-$(ROUTED)/6_1_fill.odb: $(BASE_CHECKED) $(METAL_ECO_BUILD)/edits.tcl $(METAL_ECO_SCRIPTS)
+$(ROUTED)/6_1_fill.odb: $(BASE_CHECKED) $(METAL_ECO_BUILD)/edits.tcl $(METAL_ECO_SCRIPTS) \
+                          build/grade/derates.sdc
 	rm -rf $(METAL_ECO_WORK)
 	mkdir -p $(METAL_ECO_WORK) $(ROUTED)
 	cp $(BASE_LAYOUT)/6_final.def $(METAL_ECO_WORK)/start.def
@@ -125,10 +126,10 @@ $(ROUTED)/6_final.gds: $(ROUTED)/6_final.def flow/gds_pins.py
 # the comparison must fail on each.
 metal-eco-compare: $(METAL_ECO_CHECKS)/compare.txt
 
-$(METAL_ECO_CHECKS)/compare.txt: $(ROUTED)/6_final.def scripts/compare_def.py
+$(METAL_ECO_CHECKS)/compare.txt: $(ROUTED)/6_final.def scripts/compare_def.py eco/lowered_nets.txt
 	mkdir -p $(@D)
 	$(PYTHON) scripts/compare_def.py --start $(METAL_ECO_WORK)/start.def --final $< \
-	  --nets $(METAL_ECO_WORK)/touched.txt --mended $(METAL_ECO_TRUNK_NETS) --frozen-layers $(METAL_ECO_FROZEN_LAYERS) \
+	  --nets $(METAL_ECO_WORK)/touched.txt --mended $(METAL_ECO_TRUNK_NETS) --lowered eco/lowered_nets.txt --frozen-layers $(METAL_ECO_FROZEN_LAYERS) \
 	  --lef $(firstword $(TECH_LEFS)) > $@.part || { cat $@.part; exit 1; }
 	mv $@.part $@
 	cat $@
@@ -140,7 +141,7 @@ metal-eco-compare-negative: $(ROUTED)/6_final.def scripts/compare_def.py tests/m
 	  $(PYTHON) tests/metal_eco/damage_def.py --def $< --damage $$damage --nets $(METAL_ECO_WORK)/touched.txt \
 	    --mended $(METAL_ECO_TRUNK_NETS) --out $$result.def > $$result.txt || exit 1; \
 	  if $(PYTHON) scripts/compare_def.py --start $(METAL_ECO_WORK)/start.def --final $$result.def \
-	       --nets $(METAL_ECO_WORK)/touched.txt --mended $(METAL_ECO_TRUNK_NETS) --frozen-layers $(METAL_ECO_FROZEN_LAYERS) \
+	       --nets $(METAL_ECO_WORK)/touched.txt --mended $(METAL_ECO_TRUNK_NETS) --lowered eco/lowered_nets.txt --frozen-layers $(METAL_ECO_FROZEN_LAYERS) \
 	       --lef $(firstword $(TECH_LEFS)) >> $$result.txt; then \
 	    echo "metal-eco-compare-negative: $$damage passed the comparison"; exit 1; \
 	  fi; \

@@ -102,6 +102,21 @@ proc new_net {name} {
   puts "metal_eco: new net $name"
 }
 
+# A net routed again with its pins as they are: a signal wire that stands too
+# near the clock trunk loses its wire and takes the rewired nets' layers.
+proc reroute_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 978 "the database has no net $name"
+  }
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    utl::error FLW 977 "net $name is special or has no wire"
+  }
+  lift $net
+  touch $net
+  puts "metal_eco: $name to be routed again"
+}
+
 proc disconnect_pin {instance pin} {
   set iterm [eco_pin $instance $pin]
   set net [$iterm getNet]

@@ -146,6 +146,7 @@ def main():
     parser.add_argument("--final", required=True, help="DEF after the ECO")
     parser.add_argument("--nets", required=True, help="file of the nets that the ECO rewires, one a line")
     parser.add_argument("--mended", help="file of the nets whose wiring may change on the frozen layers, one a line")
+    parser.add_argument("--lowered", help="file of rewired nets that may lose, but not gain, wiring on the frozen layers")
     parser.add_argument("--frozen-layers", nargs="*", default=[], help="layers that no wiring may change on")
     parser.add_argument("--lef", nargs="*", default=[], help="technology LEF, for the layers of its vias")
     parser.add_argument("--show", type=int, default=20, help="differences listed for each kind")
@@ -213,6 +214,12 @@ def main():
                                                                       len(mended)))
 
     frozen = set(args.frozen_layers)
+    lowered = set()
+    if args.lowered:
+        lowered = {line.strip().replace("\\", "") for line in open(args.lowered)
+                   if line.strip() and not line.startswith("#")}
+        for name in sorted(lowered - set(args.nets)):
+            faults.append("%s: lowered, but not rewired" % name)
     for name in args.nets:
         if name in missing:
             continue
@@ -235,7 +242,10 @@ def main():
         except DefError as error:
             faults.append("%s: %s" % (name, error))
             continue
-        if old_frozen != new_frozen:
+        if name in lowered and not (new_frozen - old_frozen):
+            if old_frozen != new_frozen:
+                print("  lowered: %d statements gone from the frozen layers" % sum((old_frozen - new_frozen).values()))
+        elif old_frozen != new_frozen:
             differ = list((old_frozen - new_frozen).elements()) + list((new_frozen - old_frozen).elements())
             faults.append("%s: wiring on frozen layers %s changed: %s" % (
                 name, " ".join(sorted(frozen)), "; ".join(differ[:args.show])))

@@ -22,8 +22,8 @@ netlist = "build/synth/fec_decoder.synth.v"
 start = "build/metal_eco/work/start.def"
 keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["via3", "met4", "via4", "met5"]
-except = ["clk_line_spine_0", "clk_line_rib_0_north_3", "clk_line_tap_0_north_5", "clk_line_tap_2_north_4"]
-reason = "a metal-only ECO: spare cells and one revision tie are rewired, and only their nets are routed again, on li1 to met3; four clock trunk nets have via pads moved off the track beside a strap or an SRAM, one met5 end pulled back and narrowed pieces given the trunk rule, so that the trunk keeps twice the minimum width and spacing"
+except = ["clk_line_spine_0", "clk_line_rib_0_north_3", "clk_line_tap_0_north_5", "clk_line_tap_2_north_4", "_19711_", "net7554"]
+reason = "a metal-only ECO: spare cells and one revision tie are rewired, and only their nets are routed again, on li1 to met3; four clock trunk nets have via pads moved off the track beside a strap or an SRAM, one met5 end pulled back and narrowed pieces given the trunk rule, so that the trunk keeps twice the minimum width and spacing; two signal nets beside those pads lose their met4 wire and route on met1 to met3"
 
 # Nothing is added, removed, resized or moved. The nets rerouted are at most
 # the 31 that the edits touch (build/metal_eco/work/touched.txt): the patch's
