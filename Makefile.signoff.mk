@@ -246,7 +246,7 @@ $(ROUTE_CHECKS)/upset_gates.txt: $(ROUTED)/6_final.v tests/upset/run_upsets.py t
 # REVISION, the revision byte in hex, is set with the ties' netlist check.
 # The floorplan is the base's, and the spares that the ECO put to use are
 # checked as wired, not as tied.
-$(ROUTE_CHECKS)/floorplan.txt: $(ROUTED)/6_final.def scripts/check_floorplan.py $(METAL_ECO_BUILD)/edits.tcl
+$(ROUTE_CHECKS)/floorplan.txt: $(ROUTED)/6_final.def scripts/check_floorplan.py $(CURDIR)/build/metal_eco/edits.tcl
 	mkdir -p $(@D)
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(CURDIR)/$(BASE_TREE)/build/flow/floorplan.json --config flow/config.mk \
 	  --lef $(LAYOUT_LEFS) --final --def $< --revision 0x$(REVISION) --used $(METAL_ECO_BUILD)/used.txt > $@.part || (cat $@.part; false)
