@@ -158,14 +158,15 @@ metal-eco-compare-negative: $(ROUTED)/6_final.def scripts/compare_def.py tests/m
 # and the like) and every marker layer must be identical. li1 and mcon go
 # with the metal stack, because every cell pin is on li1; GDS_ALLOWED_LAYERS
 # names the metal and via layers that may change, and left empty allows all
-# of them. met4, via4 and met5 change with the mended trunk nets alone, which
+# of them. via3, met4, via4 and met5 change with the mended trunk nets and the
+# two nets routed again below met4 alone, which
 # the DEF comparison above holds, since a mask has no nets. Label, pin and
 # text layers are reported on their own.
 
 GDS_BASE ?= $(BASE_LAYOUT)/6_final.gds
 GDS_ECO ?= $(ROUTED)/6_final.gds
 GDS_COMPARE_OUT ?= $(METAL_ECO_CHECKS)/gds
-GDS_ALLOWED_LAYERS ?= li1 mcon met1 via met2 via2 met3 met4 via4 met5
+GDS_ALLOWED_LAYERS ?= li1 mcon met1 via met2 via2 met3 via3 met4 via4 met5
 GDS_COMPARE_THREADS ?= 4
 GDS_COMPARE = $(PYTHON_EXE) scripts/compare_gds_layers.py --base $(GDS_BASE) --threads $(GDS_COMPARE_THREADS) \
   $(if $(strip $(GDS_ALLOWED_LAYERS)),--allowed-layers $(GDS_ALLOWED_LAYERS))

@@ -8,9 +8,12 @@ block is routed on met1 to met5 and carries its own supply grid on met4 and met5
 has two clocks, two resets, a 32-bit line input, a 32-bit decoded output, an APB3 slave
 and 16 scan chains. These notes say what the chip has to provide around it.
 
-Figures come from the release run, ``make signoff`` from a clean checkout (see the
-README's Release 1.0 section), unless a figure names another run. Every figure that involves the SRAMs rests on the
-kit's typical-only timing view and is an estimate.
+The current release is 1.3, a metal-only ECO of the routed release 1.2 that adds an
+upset flag to the line side (section Release 1.3 below). Figures are those of the
+1.3 release run, ``make signoff`` in a clean clone of the commit that the README's
+Release 1.3 section names, unless a figure names another run; the figures of
+earlier releases are under History of figures. Every figure that involves the SRAMs
+rests on the kit's typical-only timing view and is an estimate.
 
 Clocks
 ======
@@ -23,14 +26,16 @@ clk_apb    system APB clock       south  20 ns (50 MHz),         40 ns
                                          asynchronous
 =========  =====================  =====  ======================  ===========
 
-clk_line is the line rate divided by 32. The block contains both clock trees. The
-clk_line insertion delay at ss_100C_1v60 is 3.253 ns with a skew of 0.449 ns (1.808 ns
-and 0.287 ns at tt_025C_1v80, 1.210 ns and 0.203 ns at ff_n40C_1v95), measured on
-extracted wires without OCV, against targets of at most 3.5 ns and 0.6 ns. clk_apb is
-delayed to end with clk_line (2.879 ns at ss), so that the paths between the two
-register blocks hold in scan shift. Each corner's timing view gives the insertion delay of both
-clocks as its minimum and maximum clock tree path, and the chip's clock tree should
-balance the flops that talk to the block against these values.
+clk_line is the line rate divided by 32. The block contains both clock trees, which
+release 1.3 leaves as 1.2 built them. clk_line arrives at its registers between
+2.436 and 2.895 ns at ss_100C_1v60, a skew of 0.460 ns (1.337 to 1.580 ns and 0.243 ns
+at tt_025C_1v80, 0.890 to 1.054 ns and 0.164 ns at ff_n40C_1v95), measured on wires
+extracted as sign-off extracts them and without OCV, against targets of at most
+3.5 ns of insertion and 0.6 ns of skew. clk_apb arrives between 2.620 and 2.651 ns at
+ss, ending with clk_line, so that the paths between the two register blocks hold in
+scan shift. Each corner's timing view gives the insertion delay of both clocks as
+its minimum and maximum clock tree path, and the chip's clock tree should balance
+the flops that talk to the block against these values.
 
 When the optical signal is lost, the CDR may stop clk_line while rst_line_n stays
 high. The line domain then holds its state, and its outputs (``rx_lock``, ``dec_*``)
@@ -71,9 +76,11 @@ Pins
 ====
 
 Every signal pin sits on the edge planned for it. The order and spans below are those
-of the release run's LEF (pin centres), from south to north on the west and east edges
-and from west to east on the south and north edges. The pin placer may change them in
-a later layout, so the chip should take positions from the LEF.
+of the 1.0 LEF (pin centres), from south to north on the west and east edges and from
+west to east on the south and north edges. Release 1.2 placed the pins again in the
+same order on the same edges, and release 1.3 keeps 1.2's pins exactly (sign-off's
+frozen check), so the chip should take positions from the 1.3 LEF, which equal
+1.2's.
 
 =====  =====  ==================  =========================================================
 edge   layer  span (um)           pins in order
@@ -155,13 +162,13 @@ ring around the block with a short stub to every strap end is one way to do this
 Chip wiring must not cross the block, because the abstract obstructs met1 to met5 over
 the whole die.
 
-The workload run of the testbench gives 123.7 mW at tt_025C_1v80. The SRAMs' share of
-it rests on their typical view and is an estimate. For the IR analysis each SRAM counts 5 mW
-as an estimate, and the supply is fed at every strap end on the boundary. The worst
-static drop measured was 0.029% of the supply on VDD (0.53 mV) and 0.028% on VSS,
-against a limit of 2.5% per rail for the block and the chip together. The block thus
-takes about 1.2% of that limit and leaves 2.47% to the chip's grid up to the strap ends. This holds only if the
-chip feeds the block at all its strap ends, as the analysis did.
+The workload run of the testbench gives 127.18 mW at tt_025C_1v80, as in 1.2. The
+SRAMs' share of it rests on their typical view and is an estimate. For the IR
+analysis each SRAM counts 5 mW as an estimate, and the supply is fed at every strap
+end on the boundary. The worst static drop is 0.024% of the supply (0.43 mV), against
+a limit of 2.5% per rail for the block and the chip together, so the block leaves
+nearly all of it to the chip's grid up to the strap ends. This holds only if the chip
+feeds the block at all its strap ends, as the analysis did.
 
 Timing views and derates
 ========================
