@@ -15,6 +15,81 @@ Release 1.3 section names, unless a figure names another run; the figures of
 earlier releases are under History of figures. Every figure that involves the SRAMs
 rests on the kit's typical-only timing view and is an estimate.
 
+Release 1.3
+===========
+
+Release 1.3 is a metal-only ECO of the routed release 1.2: every cell keeps its type
+and place, and only wiring changes. For the chip it keeps the outline, the pins with
+their edges, order and shapes, the port timing budgets and the obstructions of the
+LEF, so the chip takes the new GDS, netlist, parasitics and timing views and keeps
+its floorplan. What changes:
+
+* ID reads 0x46454313 (table below).
+* STATUS bit 2 is a new UPSET flag of the line side. It is set in any cycle in which
+  the three copies of the line copy of CONTROL disagree, is held until software
+  writes CLEAR (COMMAND bit 0), which also clears the counters, and is cleared by
+  rst_line_n. Without an upset it reads 0. A flag that sets again soon after each
+  clear points at a copy that is stuck at the opposite of CONTROL's value, and the
+  number of clears over time gives the upset rate of those six flip-flops. A copy
+  stuck at CONTROL's value shows only once software writes the other value. An
+  upset that arrives within the detector's path delay before the clock edge is
+  corrected by the vote before the flag can sample it, so the count is a lower
+  bound (interface description, STATUS).
+* The APB side has no flag in 1.3: ERROR keeps its 1.2 layout, and bit 1 reads 0.
+  The spares of the 1.2 layout could not make it within the slew limit
+  (specification, Release 1.3 on the spares).
+* The masks that change are mcon, met1, via, met2, via2, met3, via3, met4, via4 and
+  met5; li1 and every front-end layer are identical to 1.2's (GDS comparison of the
+  release run, ``runs/metal-eco-1.3.rst``). met4, via4 and met5 change on four clock
+  trunk nets alone, whose via pads move off the supply straps, and via3 where two
+  signal nets leave met4.
+* The timing views, SPEF and netlist are written again from the 1.3 layout, with the
+  same content as 1.2's apart from the new logic. The clock figures are those of 1.2
+  (see Clocks).
+
+ID
+--
+
+ID reads "FEC" in bits 31:8 and the revision in bits 7:0, the major number in bits
+7:4 and the minor one in bits 3:0. The chip's test program can check it after reset.
+
+=======  ==========  ==============
+release  ID          revision byte
+=======  ==========  ==============
+1.0      0x46454301  0x01
+1.1      0x46454301  0x01
+1.2      0x46454312  0x12
+1.3      0x46454313  0x13
+=======  ==========  ==============
+
+Releases 1.0 and 1.1 read the same value, so a chip that must tell them apart needs
+to know it from outside the block (interface description, ID). Each revision bit
+comes from a tie cell of its own, ``u_registers.u_revision_tie_0`` to ``_7``, and
+release 1.3 moved the load of ``u_revision_tie_0`` from its LO to its HI output.
+
+Upsets
+------
+
+What the chip can rely on, for one flipped bit in any flip-flop or SRAM word in
+functional mode (specification, Single-event upsets), from release 1.1 on:
+
+* No reset and no register write is ever needed to recover.
+* CONTROL, the register handshake, PREADY and PSLVERR and the reset synchronizers are
+  triplicated, so an upset there changes nothing at the ports, except that from 1.3
+  a flip of a line copy of CONTROL sets STATUS.UPSET.
+* Any other upset gives wrong ``dec_*`` words, a loss of lock or one wrong APB
+  answer for at most 5,000 clk_line cycles (64 us), or 6,000 if it reaches the line
+  copy of CONTROL.
+* A counter, ERROR.TIMEOUT or STATUS.UPSET may be off until the next CLEAR (or write
+  of ERROR), and is right after it. The counters also keep the events that a
+  disturbance really caused, such as a loss of lock.
+* A line access may take about 12 clk_apb cycles longer when it meets the periodic
+  refresh of CONTROL.
+
+Transients on the clock and reset nets, the SRAM periphery, scan mode and upsets of
+more than one bit are outside this; the copies of a triplicated bit are at least 20
+um apart, outline to outline.
+
 Clocks
 ======
 
@@ -187,7 +262,7 @@ ss_100C_1v60 every late cell delay, clock cells included, is derated by 1.1235, 
 and the SRAMs by 10% as they have a typical view only. The views carry these derates
 only in part. ``make derate-compare`` writes each corner's view again without them,
 from the same database and parasitics, and compares the two table by table
-(``runs/derate-compare.txt``, release run). Difference, with minus without, in ns:
+(``runs/derate-compare.txt``, 1.0 release run). Difference, with minus without, in ns:
 
 =========================  ===============  ===============  ===============
 arcs                       ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
@@ -218,8 +293,9 @@ A chip whose flops next to the block are balanced against the block's insertion 
 Views
 =====
 
-``make handoff`` writes the views from the routed block into ``build/handoff``, and
-``make signoff`` writes them as part of the whole sign-off build.
+``make handoff`` writes the views of the released layout (for 1.3, the metal-only
+ECO of 1.2) into ``build/handoff``, and ``make signoff`` writes them as part of the
+whole sign-off build.
 
 +-------------------------+-----------------------------------------------------+
 | file                    | content                                             |
@@ -272,141 +348,44 @@ uncertainty, port budgets, transition limits, corners, IR drop and the SRAM powe
 estimate). The grade step ``scripts/grade.py`` reads the installed PDK and writes the
 derates for each corner, the SRAMs' run-time views and the clock trunk rule into
 ``build/grade``. A frozen copy of a routed result can be judged with
-``-D layout=FOLDER -D netlist=FILE``. ``make signoff`` instead rebuilds the whole block
-from the checkout to GDS, runs the command and the project's own checks, and writes the
-views.
+``-D layout=FOLDER -D netlist=FILE``. ``make signoff`` instead rebuilds release 1.2
+from its commit, checks it against its digests, makes the 1.3 ECO on it, writes the
+GDS and the views, and runs the command and the project's own checks.
 
-Release 1.1
-===========
+Spare cells and metal-only ECOs
+===============================
 
-Release 1.1 is release 1.0 with upset recovery added as an ECO on the routed design.
-Nothing changes at the pins: the same ports in the same order and places, the same
-outline, the same port timing budgets and the same register map. Every 1.0 cell
-keeps its place, except the removed cells that the ECO's sign-off configuration lists,
-one clock spine inverter made larger and three cells that the ECO's repairs resize;
-the clock spine of channel 0 gains two inverters.
-
-Release 1.1 is rebuilt from its release commit, eb717ce, by ``make rebuild-1.1``. It
-checks that commit out in a work tree at ``build/release-1.1``, runs the commit's own
-flow to the final layout and compares the final DEF, GDS and netlist with the
-digests recorded for the release run. These three files then lie in
-``build/release-1.1/build/route/results/sky130hd/fec_decoder/upset`` as
-``6_final.def``, ``6_final.gds`` and ``6_final.v``. The other views of 1.1 (LEF, SDC
-of each mode, Liberty and SPEF of each corner) are written as at the release by the
-commit's own ``make upset-handoff`` in that work tree, into
-``build/release-1.1/build/upset/handoff``.
-
-The clock figures move a little (own clock report of the 1.1 views, extracted wires
-without OCV; ``runs/signoff-upset.txt``): clk_line insertion 3.240 ns and skew
-0.558 ns at ss_100C_1v60 (1.768 and 0.312 ns at tt_025C_1v80, 1.189 and 0.215 ns at
-ff_n40C_1v95); clk_apb arrives between 3.080 and 3.378 ns at ss, since its new
-registers hang on a tap of their own. The chip balances against the 1.1 timing
-views' values, as for 1.0.
-
-What the chip can rely on, for one flipped bit in any flip-flop or SRAM word in
-functional mode (specification, Single-event upsets):
-
-* No reset and no register write is ever needed to recover.
-* CONTROL, the register handshake, PREADY and PSLVERR and the reset synchronizers are
-  triplicated, so an upset there changes nothing at the ports.
-* Any other upset gives wrong ``dec_*`` words, a loss of lock or one wrong APB
-  answer for at most 5,000 clk_line cycles (64 us), or 6,000 if it reaches the line
-  copy of CONTROL.
-* A counter or ERROR.TIMEOUT may be off until the next CLEAR (or write of ERROR), and
-  is right after it. The counters also keep the events that a disturbance really
-  caused, such as a loss of lock.
-* A line access may take about 12 clk_apb cycles longer when it meets the periodic
-  refresh of CONTROL.
-
-Transients on the clock and reset nets, the SRAM periphery, scan mode and upsets of
-more than one bit are outside this; the copies of a triplicated bit are at least 20
-um apart, outline to outline.
-
-Release 1.2
-===========
-
-Release 1.2 is a new layout of the block from its own RTL, which holds the 1.1 upset
-hardening in the source and a revision field in ID. It is the base of the next
-tape-out, and later changes to it are to be metal-only ECOs where the spare cells
-allow. For the chip it behaves as 1.1 does, under upsets too (the list in Release 1.1
-holds for 1.2), and keeps the outline, the pins with their edges and order, the port
-timing budgets and the register map. Only the value of ID changes. The pin placer
-sets the positions again, so the chip takes them from the 1.2 LEF.
-
-ID
---
-
-ID reads 0x46454312 in release 1.2: "FEC" in bits 31:8 and the revision in bits 7:0,
-the major number in bits 7:4 and the minor one in bits 3:0. The chip's test program
-can check it after reset.
-
-=======  ==========  ==============
-release  ID          revision byte
-=======  ==========  ==============
-1.0      0x46454301  0x01
-1.1      0x46454301  0x01
-1.2      0x46454312  0x12
-=======  ==========  ==============
-
-Releases 1.0 and 1.1 read the same value, so a chip that must tell them apart needs
-to know it from outside the block (interface description, ID). Each revision bit of
-1.2 comes from a tie cell of its own, ``u_registers.u_revision_tie_0`` to ``_7``, so
-that a later metal-only ECO can give a new revision by rewiring alone.
-
-Spare cells
------------
-
-The block carries 745 spare cells in 65 clusters, about 2% of its cells, spread over
+The block carries 758 spare cells in 65 clusters, about 2% of its cells, spread over
 every unit with more at the register blocks and the engines' control. By its kind,
 a cluster holds scan flip-flops with reset and without (and with set in the control
 and register clusters), a clock gate in the control clusters, small logic gates
 (nand2, nor2, inverter, mux2, and in most clusters a21oi, o21ai and xor2), a buf_4
-for long legs, and always one conb_1 tie cell.
-Every spare is named ``spare_`` followed by its unit, cluster number, kind and index
-(for example ``spare_engine1_0_sdlclkp_0``, or ``spare_registers_2_tie`` for a
-cluster's tie), so it is found by name in the netlist and the layout.
+for long legs, and always one conb_1 tie cell. Every spare is named ``spare_``
+followed by its unit, cluster number, kind and index (for example
+``spare_engine1_0_sdlclkp_0``, or ``spare_registers_2_tie`` for a cluster's tie), so
+it is found by name in the netlist and the layout. Release 1.3 puts 15 of them to
+use, in ``line_registers_0``, ``line_registers_1`` and ``engine1_9``.
 
-A spare's inputs are tied by its own cluster's tie cell and its output is unloaded,
-except that a spare flip-flop's output may feed the next scan input. Spare
+An unused spare's inputs are tied by its own cluster's tie cell and its output is
+unloaded, except that a spare flip-flop's output may feed the next scan input. Spare
 flip-flops sit on the clock tree's leaves of their clock and on the scan chains, so
 the tester checks them and the tree's loads already include them. Spare clock gates
 hang on the clock trunk's ribs with their enable tied low and their output open. For
 the chip the spares are ordinary cells of the netlist: they add no port, no arc and
-no load on a port. The plan, with the mix worked from the fixes it serves, the cell
-of each kind, the sites and the reach, is in the specification, section Spare cells
-and metal-only ECOs.
+no load on a port. The plan is in the specification, section Spare cells and
+metal-only ECOs.
 
-Metal-only ECOs
----------------
-
-A metal-only ECO starts from the released routed database. Its RTL change is a patch
-in ``eco/`` that makes its own RTL copy and netlist, and its sign-off configuration
-includes the locked limits. The edits rewire spares and tie cells by name on the
-database, the rewired nets alone are routed again on met1 to met3 while every other
-net is held as it is, and fill stays. No cell is added, removed, moved or
-resized. The base layers, the clock tree, the pins and their order, the outline,
-met4, met5 and their vias stay frozen (the release 1.2 rehearsal also froze met3 and
-via2 and routed on met1 and met2). The ECO then writes the GDS and every view again,
-and the whole sign-off command judges it on its own configuration, with a [frozen]
-table and goals of 0 cells changed and no more nets rerouted than the fix rewires.
-
-The stage is scripted in ``Makefile.rehearsal.mk``. ``make rehearsal-eco`` runs the
-three sessions of ``flow/metal_eco_edit.tcl`` (the edits), ``flow/metal_eco_route.tcl``
-(the route of the touched nets) and ``flow/metal_eco_join.tcl`` (their wiring joined
-into the edited database). ``make rehearsal-gds`` and ``make rehearsal-handoff`` write
-the GDS and the views, and ``make rehearsal-signoff`` runs the whole command with the
-configuration and tie checks and a comparison that every other net's wiring is byte
-for byte that of the start. The three sessions serve any metal-only ECO, given its
-own edits and start (``REHEARSAL_EDITS``, ``REHEARSAL_START``). The rehearsal on 1.2
-changes the revision to 0x13 by moving one tie's load and is kept as a record, not as
-a release.
-
-For the chip, an ECO of 1.2 keeps the LEF's pins, outline and obstructions and
-changes only wiring inside the block, so the chip takes its new GDS, netlist,
-parasitics and timing views and keeps its floorplan.
+A metal-only ECO starts from the released routed database of its base, rebuilt from
+the base's release commit and checked against its recorded digests. The edits
+rewire spares and tie cells by name, the rewired nets alone are routed again on met1
+to met3 while every other net is held, and fill stays. No cell is added, removed,
+moved or resized, and the base layers, the clock tree's cells, the pins and their
+order and the outline stay frozen, as do met4, met5 and their vias except on nets
+that the ECO names. The ECO writes the GDS and every view again, and the whole
+sign-off command judges it on its own configuration (``Makefile.metal_eco.mk``).
 
 Die edge
---------
+========
 
 Every wire of the block, except the wire that reaches a pin, keeps at least one
 spacing of its layer inside the die's boundary. The router counts metal nearer the
@@ -414,26 +393,45 @@ edge as a violation in every detailed route of the flow, those of its ECO stage
 included, and the flow keeps a thin obstruction along every edge on every routing
 layer, broken only over the pins. The chip therefore needs to leave no halo around
 the block beyond its usual abutment rules. The supply straps end at the edge, where
-the chip joins them (see Power). In the 1.2 sign-off run (f68ae12) the router
-counted 0 violations once the held trunk was released, and no route of the flow or
-its ECO warned of metal at the edge.
+the chip joins them (see Power).
 
-Clocks and views
-----------------
+History of figures
+==================
 
-The 1.2 clock tree is built anew (specification, Clocks). The chip balances against
-the insertion delays in the 1.2 timing views, as for 1.0. On the 1.2 layout of
-52a872d (own clock report, wires extracted as sign-off extracts them, without the
-derates) clk_line arrives between 2.436 and 2.895 ns at ss, 1.337 and 1.580 ns at tt
-and 0.890 and 1.054 ns at ff, a skew of 0.460, 0.243 and 0.164 ns. clk_apb arrives
-between 2.620 and 2.651 ns at ss. The first 1.2 layout (0659477) arrived up to
-3.164 ns at ss as its views read it; its views came from the router's own
-extraction, which read the clock about 0.2 ns later than sign-off's. The 1.2 views'
-parasitics now come from the open extractor that sign-off runs, so the insertion
-delays in them are those that sign-off times.
+Each release's views carry its own figures, and a chip built on an older release
+balances against that release's views. Releases 1.0, 1.1 and 1.2 are rebuilt from
+their release commits by ``make rebuild-1.0``, ``make rebuild-1.1`` and ``make
+rebuild-1.2``. Each checks its commit out in a work tree under ``build/``, runs the
+commit's own flow to the final layout and compares the final DEF, GDS and netlist
+with the digests recorded for the release run; the commit's own handoff target in
+that work tree writes the other views as at the release.
 
-The 1.2 views are those of 1.0 and 1.1 (see Views), written by ``make handoff`` into
-``build/handoff`` and by ``make signoff`` as part of the whole build: the GDS, the
-final netlist, the LEF, the constraints of each mode, and the Liberty and SPEF of
-each corner, each corner's timing view written in a session of its own. ``make
-handoff-check`` reads them back.
+Release 1.0 (fc4b617, ``runs/signoff-release.txt``): clk_line insertion 3.253 ns and
+skew 0.449 ns at ss_100C_1v60 (1.808 and 0.287 ns at tt_025C_1v80, 1.210 and
+0.203 ns at ff_n40C_1v95) on the views' own extraction; clk_apb delayed to end with
+clk_line (2.879 ns at ss); 123.7 mW on the workload at tt; IR drop 0.029% on VDD
+(0.53 mV) and 0.028% on VSS.
+
+Release 1.1 (eb717ce, ``runs/signoff-upset.txt``), the 1.0 layout with upset
+recovery added as an ECO: every 1.0 cell keeps its place, except the removed cells
+that its sign-off configuration lists, one clock spine inverter made larger and three
+cells that its repairs resize; the clock spine of channel 0 gains two inverters.
+clk_line insertion 3.240 ns and skew 0.558 ns at ss (1.768 and 0.312 ns at tt, 1.189
+and 0.215 ns at ff); clk_apb between 3.080 and 3.378 ns at ss, since its new
+registers hang on a tap of their own. The 1.1 views lie in
+``build/release-1.1/build/upset/handoff`` after ``make upset-handoff`` in its work
+tree.
+
+Release 1.2 (layout of 52a872d, release run of 6dff316, ``runs/signoff-1.2.txt``), a
+new layout from its own RTL with the 1.1 hardening in the source, the revision
+field, the spare cells and a new clock trunk: clk_line between 2.436 and 2.895 ns at
+ss, 1.337 and 1.580 ns at tt and 0.890 and 1.054 ns at ff (skew 0.460, 0.243 and
+0.164 ns), clk_apb between 2.620 and 2.651 ns at ss, on wires extracted as sign-off
+extracts them; 127.18 mW; IR drop 0.024%. The first 1.2 layout (0659477) arrived up to
+3.164 ns at ss as its views read it, on the router's own extraction, which read the
+clock about 0.2 ns later than sign-off's; from the second 1.2 layout on, the views'
+parasitics come from the open extractor that sign-off runs. The pin placer set the
+positions again in 1.2, in the same order on the same edges. In the 1.2 sign-off run
+(f68ae12) the router counted 0 violations at the die's edge. The release 1.2
+rehearsal of a metal-only ECO (revision 0x13 by one tie's load, met3 and via2 frozen
+as well) is kept as a record in ``runs/rehearsal-eco.rst``.
