@@ -28,6 +28,7 @@ NAMED_UNITS = {
 }
 TRUNK_COLOUR = (255, 214, 10)
 SPARE_COLOUR = (255, 60, 220)
+MARK_COLOUR = (0, 255, 255)
 SPARE_CLUSTER = re.compile(r"^(spare_.+_\d+)_(\w+?_\d+|tie)$")
 BACKGROUND = (16, 18, 22)
 DIE_FILL = (28, 31, 38)
@@ -442,6 +443,7 @@ def main():
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=1600, help="picture width in pixels")
     parser.add_argument("--title", help="title line (default: design and DEF file name)")
+    parser.add_argument("--mark", help="cells to mark (one name a line), such as the spares that an ECO put to use")
     parser.add_argument("--blur", type=float, default=12.0, help="smoothing radius of the cell density, um")
     parser.add_argument("--full-density", type=float, default=0.35,
                         help="cell area fraction drawn at full colour")
@@ -458,6 +460,10 @@ def main():
     logic = []
     srams = []
     spares = {}
+    marked = []
+    wanted = set()
+    if args.mark:
+        wanted = {line.strip() for line in open(args.mark) if line.strip()}
     for name, master, x, y, orientation in layout.components:
         if master not in masters:
             sys.exit("layout_picture: no LEF size for %s" % master)
@@ -465,6 +471,8 @@ def main():
         if orientation in SWAPPED_ORIENTATIONS:
             width, height = height, width
         box = (x / units, y / units, x / units + width, y / units + height)
+        if name in wanted:
+            marked.append(box)
         if kind.startswith("BLOCK"):
             srams.append((name, box))
         elif SPARE_CLUSTER.match(name):
@@ -497,6 +505,10 @@ def main():
         legend_entries.append(("clock trunk", TRUNK_COLOUR, "wire"))
     if spares:
         legend_entries.append(("spare cluster", SPARE_COLOUR, "wire"))
+    if wanted:
+        if len(marked) != len(wanted):
+            sys.exit("layout_picture: %d of the %d cells to mark are not in the DEF" % (len(wanted) - len(marked), len(wanted)))
+        legend_entries.append(("spare in use", MARK_COLOUR, "block"))
     scale_bar = 250
     legend_entries.append(("%d um" % scale_bar, TEXT, "scale"))
     legend_columns = 4
@@ -590,6 +602,11 @@ def main():
         x = to_x(sum((box[0] + box[2]) / 2 for box in boxes) / len(boxes))
         y = to_y(sum((box[1] + box[3]) / 2 for box in boxes) / len(boxes))
         canvas.frame(x - marker, y - marker, x + marker, y + marker, SPARE_COLOUR, thin)
+
+    # Marked cells, each a filled square
+    for left, bottom, right, top in marked:
+        x, y = to_x((left + right) / 2), to_y((bottom + top) / 2)
+        canvas.rectangle(x - marker / 2, y - marker / 2, x + marker / 2, y + marker / 2, MARK_COLOUR)
 
     # Pins and die outline
     tick = max(2, int(round(6 * scale)))
