@@ -1,12 +1,13 @@
 // Unit test of the two register blocks and their handshake: register map,
 // counters and CLEAR, timeout with a stopped line clock, each reset alone and
-// both together in every cycle of a transfer, and accesses right after a reset
+// both together in every cycle of a transfer, accesses right after a reset, and
+// the upset flags over the copies of CONTROL
 `timescale 1ns / 1ps
 
 module fec_registers_tb;
 
   localparam int ENGINES = 2;
-  localparam logic [31:0] BLOCK_ID = 32'h4645_4312;
+  localparam logic [31:0] BLOCK_ID = 32'h4645_4313;
   localparam logic [11:0] ID = 12'h000;
   localparam logic [11:0] CONTROL = 12'h004;
   localparam logic [11:0] COMMAND = 12'h008;
@@ -276,6 +277,356 @@ module fec_registers_tb;
     repeat (4) @(posedge clk_apb);
   endtask
 
+  // Upset flags over the copies of CONTROL: UPSET in STATUS bit 2 for the line
+  // copy, ERROR bit 1 for the APB copy
+  localparam int LINE_SIDE = 0;
+  localparam int APB_SIDE = 1;
+  localparam int FLAG_EDGES = 2;
+
+  logic [1:0] flip_value;
+  logic [1:0] stuck_mask = 2'b00;
+  logic [1:0] stuck_bits = 2'b00;
+  logic       control_steady = 1'b0;
+  logic [1:0] steady_value;
+
+  // The voted line copy must not move while a single copy is wrong.
+  always @(correct_enable or hunt_request) begin
+    if (control_steady) begin
+      check({hunt_request, correct_enable} === steady_value,
+            $sformatf("line CONTROL moved to %b%b while one copy was wrong", hunt_request, correct_enable));
+    end
+  end
+
+  function automatic string side_name(input int side);
+    return side == APB_SIDE ? "APB CONTROL copy" : "line CONTROL";
+  endfunction
+
+  function automatic logic upset_flag(input int side);
+    return side == APB_SIDE ? u_registers.error_upset : u_line_registers.upset;
+  endfunction
+
+  function automatic bit copies_agree(input int side);
+    if (side == APB_SIDE) begin
+      return u_registers.u_control_copy.copy_0 === u_registers.u_control_copy.copy_1 &&
+             u_registers.u_control_copy.copy_0 === u_registers.u_control_copy.copy_2;
+    end
+    return u_line_registers.u_control.copy_0 === u_line_registers.u_control.copy_1 &&
+           u_line_registers.u_control.copy_0 === u_line_registers.u_control.copy_2;
+  endfunction
+
+  // The clear of each flag, as the flag's register sees it in its cycle
+  function automatic bit clearing(input int side);
+    if (side == APB_SIDE) begin
+      return u_registers.decode === 1'b1 && pwrite && paddr[11:2] == ERROR[11:2] && pwdata[1];
+    end
+    return u_line_registers.clear === 1'b1;
+  endfunction
+
+  task automatic side_edge(input int side);
+    if (side == APB_SIDE) begin
+      @(posedge clk_apb);
+    end else begin
+      @(posedge clk_line);
+    end
+  endtask
+
+  // A force keeps its expression alive, so the flipped value is taken into
+  // flip_value first and left alone until the release.
+  task automatic force_copy(input int side, input int copy, input int index);
+    case (side * 3 + copy)
+      0: begin
+        flip_value = u_line_registers.u_control.copy_0 ^ (2'b01 << index);
+        force u_line_registers.u_control.copy_0 = flip_value;
+      end
+      1: begin
+        flip_value = u_line_registers.u_control.copy_1 ^ (2'b01 << index);
+        force u_line_registers.u_control.copy_1 = flip_value;
+      end
+      2: begin
+        flip_value = u_line_registers.u_control.copy_2 ^ (2'b01 << index);
+        force u_line_registers.u_control.copy_2 = flip_value;
+      end
+      3: begin
+        flip_value = u_registers.u_control_copy.copy_0 ^ (2'b01 << index);
+        force u_registers.u_control_copy.copy_0 = flip_value;
+      end
+      4: begin
+        flip_value = u_registers.u_control_copy.copy_1 ^ (2'b01 << index);
+        force u_registers.u_control_copy.copy_1 = flip_value;
+      end
+      default: begin
+        flip_value = u_registers.u_control_copy.copy_2 ^ (2'b01 << index);
+        force u_registers.u_control_copy.copy_2 = flip_value;
+      end
+    endcase
+  endtask
+
+  // The bits of stuck_mask are held at stuck_bits, and the other bit follows
+  // the next copy, as a copy with one flip-flop stuck would.
+  task automatic stick_copy(input int side, input int copy);
+    case (side * 3 + copy)
+      0: force u_line_registers.u_control.copy_0 = (u_line_registers.u_control.copy_1 & ~stuck_mask) | (stuck_bits & stuck_mask);
+      1: force u_line_registers.u_control.copy_1 = (u_line_registers.u_control.copy_2 & ~stuck_mask) | (stuck_bits & stuck_mask);
+      2: force u_line_registers.u_control.copy_2 = (u_line_registers.u_control.copy_0 & ~stuck_mask) | (stuck_bits & stuck_mask);
+      3: force u_registers.u_control_copy.copy_0 = (u_registers.u_control_copy.copy_1 & ~stuck_mask) | (stuck_bits & stuck_mask);
+      4: force u_registers.u_control_copy.copy_1 = (u_registers.u_control_copy.copy_2 & ~stuck_mask) | (stuck_bits & stuck_mask);
+      default: force u_registers.u_control_copy.copy_2 = (u_registers.u_control_copy.copy_0 & ~stuck_mask) | (stuck_bits & stuck_mask);
+    endcase
+  endtask
+
+  task automatic release_copy(input int side, input int copy);
+    case (side * 3 + copy)
+      0: release u_line_registers.u_control.copy_0;
+      1: release u_line_registers.u_control.copy_1;
+      2: release u_line_registers.u_control.copy_2;
+      3: release u_registers.u_control_copy.copy_0;
+      4: release u_registers.u_control_copy.copy_1;
+      default: release u_registers.u_control_copy.copy_2;
+    endcase
+  endtask
+
+  // Forced just after an edge and released before the next, so the copy keeps
+  // the flipped value until it reloads the vote.
+  task automatic flip_copy(input int side, input int copy, input int index);
+    side_edge(side);
+    #1;
+    force_copy(side, copy, index);
+    #3;
+    release_copy(side, copy);
+  endtask
+
+  // Edges of the flag's clock until it reads 1, checked against the bound
+  task automatic expect_flag_set(input int side, input string what);
+    int edges;
+    edges = 0;
+    while (upset_flag(side) !== 1'b1 && edges <= FLAG_EDGES) begin
+      side_edge(side);
+      #1;
+      edges++;
+    end
+    check(upset_flag(side) === 1'b1 && edges <= FLAG_EDGES,
+          $sformatf("%s: UPSET %b after %0d edges", what, upset_flag(side), edges));
+  endtask
+
+  function automatic logic [31:0] status_value(input logic flag);
+    return (32'd19 << 4) | {29'd0, flag, 2'd2};
+  endfunction
+
+  task automatic expect_flags(input logic line_flag, input logic apb_flag, input string what);
+    read_expect(STATUS, status_value(line_flag), {what, ": STATUS"});
+    read_expect(ERROR, {30'd0, apb_flag, 1'b0}, {what, ": ERROR"});
+  endtask
+
+  task automatic clear_flag(input int side);
+    if (side == APB_SIDE) begin
+      transfer(1'b1, ERROR, 32'h2);
+      check(!slave_error, "ERROR write");
+    end else begin
+      transfer(1'b1, COMMAND, 32'h1);
+      check(!slave_error, "CLEAR");
+      clear_expected();
+    end
+  endtask
+
+  task automatic write_control(input logic [1:0] value);
+    transfer(1'b1, CONTROL, 32'(value));
+    check(!slave_error, "CONTROL write");
+  endtask
+
+  task automatic pulse_reset(input bit line, input bit apb);
+    rst_line_n = !line;
+    rst_apb_n = !apb;
+    repeat (8) @(posedge clk_line);
+    repeat (6) @(posedge clk_apb);
+    #1;
+    rst_line_n = 1'b1;
+    rst_apb_n = 1'b1;
+    repeat (4) @(posedge clk_apb);
+    transfer(1'b0, CONTROL, '0);
+    while (slave_error) begin
+      transfer(1'b0, CONTROL, '0);
+    end
+  endtask
+
+  // One flipped copy: the flag sets within two edges, holds over refreshes and
+  // reads, and only its own clear takes it back. Nothing else changes.
+  task automatic flip_case(input int side, input int copy, input int index);
+    string what;
+    logic [1:0] control_value;
+
+    what = $sformatf("%s copy %0d bit %0d flipped", side_name(side), copy, index);
+    control_value = {hunt_request, correct_enable};
+    check(upset_flag(side) === 1'b0 && upset_flag(1 - side) === 1'b0, {what, ": a flag set before the flip"});
+    steady_value = control_value;
+    control_steady = 1'b1;
+    flip_copy(side, copy, index);
+    expect_flag_set(side, what);
+    check(copies_agree(side), {what, ": copies still differ"});
+    check(upset_flag(1 - side) === 1'b0, {what, ": the other domain's flag set"});
+    expect_flags(side == LINE_SIDE, side == APB_SIDE, what);
+    read_expect(CONTROL, 32'(control_value), {what, ": CONTROL"});
+    read_counters(what);
+
+    // Held over refreshes, reads, writes elsewhere and the other flag's clear.
+    // A read of ERROR may carry write data, which it must ignore.
+    wait_line(700);
+    expect_flags(side == LINE_SIDE, side == APB_SIDE, {what, ", held"});
+    transfer(1'b0, ERROR, 32'hFFFF_FFFF);
+    check(read_data == {30'd0, side == APB_SIDE, 1'b0}, $sformatf("%s: ERROR read with write data %h", what, read_data));
+    transfer(1'b1, ID, 32'hFFFF_FFFF);
+    transfer(1'b1, STATUS, 32'hFFFF_FFFF);
+    transfer(1'b1, CONFIG, 32'hFFFF_FFFF);
+    expect_flags(side == LINE_SIDE, side == APB_SIDE, {what, ", after reads and writes elsewhere"});
+    if (side == APB_SIDE) begin
+      transfer(1'b1, ERROR, 32'h1);
+      transfer(1'b1, COMMAND, 32'h1);
+      clear_expected();
+    end else begin
+      transfer(1'b1, COMMAND, 32'h0);
+      transfer(1'b1, ERROR, 32'hFFFF_FFFF);
+    end
+    expect_flags(side == LINE_SIDE, side == APB_SIDE, {what, ", after the other clears"});
+
+    clear_flag(side);
+    expect_flags(1'b0, 1'b0, {what, ", after its clear"});
+    read_expect(CONTROL, 32'(control_value), {what, ": CONTROL at the end"});
+    control_steady = 1'b0;
+  endtask
+
+  // The flag set in the cycle of its clear stays set, and the clear still acts.
+  task automatic clear_meets_flip(input int side, input int copy, input int index);
+    string what;
+    int edges;
+
+    what = $sformatf("%s copy %0d bit %0d flipped in the cycle of the clear", side_name(side), copy, index);
+    events_on = 1'b1;
+    wait_line(50);
+    events_on = 1'b0;
+    wait_line(4);
+    fork
+      clear_flag(side);
+      begin
+        edges = 0;
+        side_edge(side);
+        #1;
+        while (!clearing(side) && edges < 100) begin
+          side_edge(side);
+          #1;
+          edges++;
+        end
+        check(clearing(side), {what, ": no clear seen"});
+        force_copy(side, copy, index);
+        #3;
+        release_copy(side, copy);
+        side_edge(side);
+        #1;
+        check(upset_flag(side) === 1'b1, {what, ": the clear won"});
+      end
+    join
+    expect_flags(side == LINE_SIDE, side == APB_SIDE, what);
+    read_counters(what);
+    clear_flag(side);
+    expect_flags(1'b0, 1'b0, {what, ", after the next clear"});
+  endtask
+
+  // A copy stuck against its register sets the flag again after every clear.
+  // One stuck at the register's value shows only once software writes the
+  // other value.
+  task automatic stuck_case(input int side, input int copy, input int index);
+    string what;
+    logic [1:0] control_value;
+
+    control_value = {hunt_request, correct_enable};
+    what = $sformatf("%s copy %0d bit %0d stuck at %b", side_name(side), copy, index, !control_value[index]);
+    stuck_mask = 2'b01 << index;
+    stuck_bits = ~control_value;
+    steady_value = control_value;
+    control_steady = 1'b1;
+    side_edge(side);
+    #1;
+    stick_copy(side, copy);
+    expect_flag_set(side, what);
+    for (int round = 0; round < 3; round++) begin
+      clear_flag(side);
+      expect_flags(side == LINE_SIDE, side == APB_SIDE, $sformatf("%s, clear %0d", what, round));
+      wait_line(20);
+    end
+    read_expect(CONTROL, 32'(control_value), {what, ": CONTROL"});
+    side_edge(side);
+    #1;
+    release_copy(side, copy);
+    side_edge(side);
+    #1;
+    check(copies_agree(side), {what, ": copies differ after the release"});
+    clear_flag(side);
+    expect_flags(1'b0, 1'b0, {what, ", released and cleared"});
+    control_steady = 1'b0;
+
+    what = $sformatf("%s copy %0d bit %0d stuck at %b", side_name(side), copy, index, control_value[index]);
+    stuck_bits = control_value;
+    side_edge(side);
+    #1;
+    stick_copy(side, copy);
+    wait_line(700);
+    clear_flag(side);
+    expect_flags(1'b0, 1'b0, {what, ", hidden"});
+    write_control(control_value ^ stuck_mask);
+    expect_flag_set(side, {what, ", after the other value was written"});
+    expect_flags(side == LINE_SIDE, side == APB_SIDE, {what, ", after the other value was written"});
+    read_expect(CONTROL, 32'(control_value ^ stuck_mask), {what, ": CONTROL after the write"});
+    check({hunt_request, correct_enable} === (control_value ^ stuck_mask), {what, ": line CONTROL after the write"});
+    write_control(control_value);
+    clear_flag(side);
+    expect_flags(1'b0, 1'b0, {what, ", written back and cleared"});
+    side_edge(side);
+    #1;
+    release_copy(side, copy);
+    side_edge(side);
+    #1;
+    check(copies_agree(side), {what, ": copies differ after the release"});
+  endtask
+
+  // Each flag is cleared by the reset of its own domain and kept by the other's.
+  task automatic reset_case(input int side);
+    string what;
+
+    what = $sformatf("%s flag", side_name(side));
+    flip_copy(side, 1, 0);
+    expect_flag_set(side, what);
+    pulse_reset(side == APB_SIDE, side == LINE_SIDE);
+    expect_flags(side == LINE_SIDE, side == APB_SIDE, {what, " over the other domain's reset"});
+    pulse_reset(side == LINE_SIDE, side == APB_SIDE);
+    expect_flags(1'b0, 1'b0, {what, " after its own domain's reset"});
+  endtask
+
+  task automatic upset_cases();
+    write_control(2'b01);
+    expect_flags(1'b0, 1'b0, "before any flip");
+    transfer(1'b1, ERROR, 32'h2);
+    expect_flags(1'b0, 1'b0, "ERROR write of bit 1 with no upset");
+    for (int side = LINE_SIDE; side <= APB_SIDE; side++) begin
+      for (int copy = 0; copy < 3; copy++) begin
+        for (int index = 0; index < 2; index++) begin
+          flip_case(side, copy, index);
+        end
+      end
+    end
+    write_control(2'b10);
+    for (int side = LINE_SIDE; side <= APB_SIDE; side++) begin
+      flip_case(side, 2, 1);
+      clear_meets_flip(side, 0, 1);
+      clear_meets_flip(side, 2, 0);
+      stuck_case(side, 1, 0);
+      stuck_case(side, 2, 1);
+    end
+    write_control(2'b01);
+    for (int side = LINE_SIDE; side <= APB_SIDE; side++) begin
+      stuck_case(side, 0, 0);
+      stuck_case(side, 1, 1);
+      reset_case(side);
+    end
+  endtask
+
   initial begin
     clear_expected();
     reset_both();
@@ -467,6 +818,9 @@ module fec_registers_tb;
       check(read_data == (written ? 32'h0 : 32'h1), $sformatf("both resets at %0d: CONTROL %h", delay, read_data));
       read_counters($sformatf("both resets at %0d", delay));
     end
+
+    // Upset flags
+    upset_cases();
 
     $display("fec_registers_tb: %0d passed, %0d failed", tests - failures, failures);
     if (failures != 0) begin

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Run the unit testbenches on copies of the RTL with the sign-off draw's survivors.
+"""Run the unit testbenches on copies of the RTL with the sign-off draw's survivors
+and with mutants of the upset flags.
 
 Three mutants of the sign-off command's mutant draw survive the top-level bench
-(survivors 7, 8 and 10 of the draw on the 1.2 RTL). Survivors 7 and 8 are
+(survivors 7, 8 and 10 of the draw on the 1.3 RTL). Survivors 7 and 8 are
 written here as an edit of one line in a copy of the RTL, and every unit run is
 made on each copy. So are 24 and 24n: 24 survived the draw of release 1.0 and
 is now caught by the top-level bench (mutant 22 of the 1.2 draw), and 24n is a
@@ -10,6 +11,13 @@ narrower variant of it that we wrote, in which only a deadline loaded into
 entry 0 gets bit 1 forced. A mutant counts as caught when at least one unit run
 fails on it. The script exits 1 if a mutant is not caught, if a line to edit is
 not found as written, or if the unit runs do not all pass on the unchanged RTL.
+
+The top-level bench never makes the copies of CONTROL differ, so it cannot see
+the copy detector of fec_voted_register (which the draw leaves out, as a kept
+module) or the set of either upset flag. The mutants d*, u* and e* are ours, of
+the kinds that the draw makes (an operator, term, condition or constant
+inverted or stuck, a lost reset), on the detector, the line side's UPSET flag
+and the APB side's ERROR.UPSET flag.
 
 Survivor 10 changes no output, so no run can catch it. It is proved equal to
 the unchanged module instead (make mutant-proof), from the copy that
@@ -48,14 +56,138 @@ MUTANTS = [
      "bit 1 of a new deadline stuck at 1 when it goes into entry 0"),
 ]
 
+# Our mutants of the copy detector and of both upset flags
+MUTANTS += [
+    ("d1", "fec_voted_register.sv", 27,
+     "  assign differ = |((copy_0 ^ copy_1) | (copy_0 ^ copy_2));",
+     "  assign differ = 1'b0;",
+     "differ stuck at 0"),
+    ("d2", "fec_voted_register.sv", 27,
+     "  assign differ = |((copy_0 ^ copy_1) | (copy_0 ^ copy_2));",
+     "  assign differ = 1'b1;",
+     "differ stuck at 1"),
+    ("d3", "fec_voted_register.sv", 27,
+     "  assign differ = |((copy_0 ^ copy_1) | (copy_0 ^ copy_2));",
+     "  assign differ = |(copy_0 ^ copy_1);",
+     "copy_2 left out of differ"),
+    ("d4", "fec_voted_register.sv", 27,
+     "  assign differ = |((copy_0 ^ copy_1) | (copy_0 ^ copy_2));",
+     "  assign differ = |(copy_0 ^ copy_2);",
+     "copy_1 left out of differ"),
+    ("d5", "fec_voted_register.sv", 27,
+     "  assign differ = |((copy_0 ^ copy_1) | (copy_0 ^ copy_2));",
+     "  assign differ = (copy_0[0] ^ copy_1[0]) | (copy_0[0] ^ copy_2[0]);",
+     "differ of bit 0 alone"),
+    ("d6", "fec_voted_register.sv", 27,
+     "  assign differ = |((copy_0 ^ copy_1) | (copy_0 ^ copy_2));",
+     "  assign differ = (copy_0[WIDTH-1] ^ copy_1[WIDTH-1]) | (copy_0[WIDTH-1] ^ copy_2[WIDTH-1]);",
+     "differ of the top bit alone"),
+    ("d7", "fec_voted_register.sv", 27,
+     "  assign differ = |((copy_0 ^ copy_1) | (copy_0 ^ copy_2));",
+     "  assign differ = &((copy_0 ^ copy_1) | (copy_0 ^ copy_2));",
+     "reduction OR of differ made AND"),
+    ("d8", "fec_voted_register.sv", 27,
+     "  assign differ = |((copy_0 ^ copy_1) | (copy_0 ^ copy_2));",
+     "  assign differ = |((copy_0 ^ copy_1) & (copy_0 ^ copy_2));",
+     "OR of the two comparisons made AND"),
+    ("d9", "fec_voted_register.sv", 27,
+     "  assign differ = |((copy_0 ^ copy_1) | (copy_0 ^ copy_2));",
+     "  assign differ = |(~(copy_0 ^ copy_1) | (copy_0 ^ copy_2));",
+     "first comparison inverted"),
+    ("u1", "fec_line_registers.sv", 127,
+     "      upset <= control_differ || (upset && !clear);",
+     "      upset <= 1'b0 || (upset && !clear);",
+     "UPSET set term stuck at 0"),
+    ("u2", "fec_line_registers.sv", 127,
+     "      upset <= control_differ || (upset && !clear);",
+     "      upset <= control_differ;",
+     "UPSET hold term stuck at 0"),
+    ("u3", "fec_line_registers.sv", 127,
+     "      upset <= control_differ || (upset && !clear);",
+     "      upset <= control_differ || upset;",
+     "CLEAR left out of UPSET"),
+    ("u4", "fec_line_registers.sv", 127,
+     "      upset <= control_differ || (upset && !clear);",
+     "      upset <= control_differ || (upset && clear);",
+     "CLEAR of UPSET inverted"),
+    ("u5", "fec_line_registers.sv", 127,
+     "      upset <= control_differ || (upset && !clear);",
+     "      upset <= (control_differ || upset) && !clear;",
+     "CLEAR wins over a set of UPSET"),
+    ("u6", "fec_line_registers.sv", 125,
+     "      upset <= 1'b0;",
+     "      upset <= 1'b1;",
+     "UPSET resets to 1"),
+    ("u7", "fec_line_registers.sv", 125,
+     "      upset <= 1'b0;",
+     "      upset <= upset;",
+     "UPSET loses its reset"),
+    ("u8", "fec_line_registers.sv", 295,
+     "      selected_value = {23'd0, alignment_offset, 1'b0, upset, lock_state};",
+     "      selected_value = {23'd0, alignment_offset, 1'b0, 1'b0, lock_state};",
+     "UPSET read as 0 in STATUS"),
+    ("u9", "fec_line_registers.sv", 295,
+     "      selected_value = {23'd0, alignment_offset, 1'b0, upset, lock_state};",
+     "      selected_value = {23'd0, alignment_offset, upset, 1'b0, lock_state};",
+     "UPSET read in STATUS bit 3"),
+    ("e1", "fec_apb_registers.sv", 397,
+     "      error_upset <= control_differ || (error_upset && !(decode && apb_pwrite && word_address == ADDRESS_ERROR && apb_pwdata[1]));",
+     "      error_upset <= 1'b0 || (error_upset && !(decode && apb_pwrite && word_address == ADDRESS_ERROR && apb_pwdata[1]));",
+     "ERROR.UPSET set term stuck at 0"),
+    ("e2", "fec_apb_registers.sv", 397,
+     "      error_upset <= control_differ || (error_upset && !(decode && apb_pwrite && word_address == ADDRESS_ERROR && apb_pwdata[1]));",
+     "      error_upset <= control_differ;",
+     "ERROR.UPSET hold term stuck at 0"),
+    ("e3", "fec_apb_registers.sv", 397,
+     "      error_upset <= control_differ || (error_upset && !(decode && apb_pwrite && word_address == ADDRESS_ERROR && apb_pwdata[1]));",
+     "      error_upset <= control_differ || error_upset;",
+     "write of 1 left out of ERROR.UPSET"),
+    ("e4", "fec_apb_registers.sv", 397,
+     "      error_upset <= control_differ || (error_upset && !(decode && apb_pwrite && word_address == ADDRESS_ERROR && apb_pwdata[1]));",
+     "      error_upset <= (control_differ || error_upset) && !(decode && apb_pwrite && word_address == ADDRESS_ERROR && apb_pwdata[1]);",
+     "write of 1 wins over a set of ERROR.UPSET"),
+    ("e5", "fec_apb_registers.sv", 397,
+     "      error_upset <= control_differ || (error_upset && !(decode && apb_pwrite && word_address == ADDRESS_ERROR && apb_pwdata[1]));",
+     "      error_upset <= control_differ || (error_upset && !(decode && apb_pwrite && word_address == ADDRESS_ERROR && apb_pwdata[0]));",
+     "ERROR.UPSET cleared by write data bit 0"),
+    ("e6", "fec_apb_registers.sv", 397,
+     "      error_upset <= control_differ || (error_upset && !(decode && apb_pwrite && word_address == ADDRESS_ERROR && apb_pwdata[1]));",
+     "      error_upset <= control_differ || (error_upset && !(decode && word_address == ADDRESS_ERROR && apb_pwdata[1]));",
+     "ERROR.UPSET cleared by a read"),
+    ("e7", "fec_apb_registers.sv", 397,
+     "      error_upset <= control_differ || (error_upset && !(decode && apb_pwrite && word_address == ADDRESS_ERROR && apb_pwdata[1]));",
+     "      error_upset <= control_differ || (error_upset && !(decode && apb_pwrite && apb_pwdata[1]));",
+     "ERROR.UPSET cleared by a write to any offset"),
+    ("e8", "fec_apb_registers.sv", 397,
+     "      error_upset <= control_differ || (error_upset && !(decode && apb_pwrite && word_address == ADDRESS_ERROR && apb_pwdata[1]));",
+     "      error_upset <= control_differ || (error_upset && !(decode && apb_pwrite && word_address == ADDRESS_ERROR && !apb_pwdata[1]));",
+     "write data bit 1 of ERROR.UPSET's clear inverted"),
+    ("e9", "fec_apb_registers.sv", 395,
+     "      error_upset <= 1'b0;",
+     "      error_upset <= 1'b1;",
+     "ERROR.UPSET resets to 1"),
+    ("e10", "fec_apb_registers.sv", 395,
+     "      error_upset <= 1'b0;",
+     "      error_upset <= error_upset;",
+     "ERROR.UPSET loses its reset"),
+    ("e11", "fec_apb_registers.sv", 143,
+     "        local_read_data = {30'd0, error_upset, error_timeout};",
+     "        local_read_data = {30'd0, 1'b0, error_timeout};",
+     "ERROR.UPSET read as 0"),
+    ("e12", "fec_apb_registers.sv", 143,
+     "        local_read_data = {30'd0, error_upset, error_timeout};",
+     "        local_read_data = {30'd0, error_timeout, error_upset};",
+     "ERROR bits 1 and 0 swapped"),
+]
+
 
 # Mutants answered by a proof, not by a run
 PROVED = [
-    (10, "fec_apb_registers.sv", 269,
+    (10, "fec_apb_registers.sv", 274,
      "      next_line_wait = 1'b0;",
      "      next_line_wait = 1'b0; next_wait_cycles[0] = !wait_cycles[0];",
      "bit 0 of the wait count inverted in the branch that clears line_wait"),
-    ("10v", "fec_apb_registers.sv", 269,
+    ("10v", "fec_apb_registers.sv", 274,
      "      next_line_wait = 1'b0;",
      "      next_line_wait = 1'b1;",
      "line_wait held at 1 in the branch that clears it, which the outputs show"),
