@@ -19,6 +19,9 @@ module fec_decoder_tb;
 
   localparam logic [31:0] ID_VALUE      = 32'h4645_4313;
   localparam logic [31:0] CONTROL_RESET = 32'h0000_0001;
+  localparam int          STATUS_UPSET  = 2;
+  localparam int          ERROR_UPSET   = 1;
+  localparam logic [31:0] STATUS_UNUSED = 32'hFFFF_FE08;
 
   // Limits
   localparam int MAX_LINES         = 1 << 18;
@@ -33,6 +36,7 @@ module fec_decoder_tb;
   localparam int RELEASE_SEEN_CYCLES = 6;
   localparam int APB_RELEASE_WAITS = 2;
   localparam int SWEEP_CYCLES      = 12;
+  localparam int SCAN_CYCLES       = 64;
   localparam real START_NS         = 1.0;
 
   // Ports
@@ -47,6 +51,7 @@ module fec_decoder_tb;
   logic        clk_apb     = 1'b0;
   logic        apb_reset_n = 1'b1;
   logic        mirror_line_reset = 1'b0;
+  logic        line_reset_hold = 1'b0;
   wire         rst_apb_n   = apb_reset_n & (rst_line_n | ~mirror_line_reset);
   logic [11:0] apb_paddr   = 12'h0;
   logic        apb_psel    = 1'b0;
@@ -321,7 +326,7 @@ module fec_decoder_tb;
         stim_done = 1'b1;
       end
       line_cycle = m;
-      rst_line_n = word[32];
+      rst_line_n = word[32] && !line_reset_hold;
       running = word[33];
       rx_data = word[31:0];
       #(line_period / 2.0);
@@ -479,6 +484,19 @@ module fec_decoder_tb;
     repeat (cycles) @(negedge clk_apb);
   endtask
 
+  // Both UPSET bits, where the lock state and TIMEOUT may take any value
+  task automatic check_upset_bits(input string what, input int wait_limit = LINE_WAIT_LIMIT);
+    logic [31:0] value;
+    read_value(REG_STATUS, value, wait_limit);
+    if ((value & (STATUS_UNUSED | (32'h1 << STATUS_UPSET))) !== 32'h0) begin
+      fail($sformatf("%s: STATUS reads %08h, UPSET and the unused bits must be 0", what, value));
+    end
+    read_value(REG_ERROR, value);
+    if ((value & ~32'h1) !== 32'h0) begin
+      fail($sformatf("%s: ERROR reads %08h, UPSET and the unused bits must be 0", what, value));
+    end
+  endtask
+
   int apb_resets = 0;
 
   always @(negedge rst_apb_n) begin
@@ -585,6 +603,29 @@ module fec_decoder_tb;
     apb_reset_acted = apb_reset_acted || rst_apb_n === 1'b0;
   end
 
+  // Every read of STATUS and ERROR that completes without an error, whoever
+  // made it: no upset is injected, so neither UPSET bit may ever read 1.
+  int status_reads = 0;
+  int error_reads = 0;
+
+  always @(posedge clk_apb) begin
+    if (!finishing && rst_apb_n === 1'b1 && apb_psel && apb_penable && !apb_pwrite && apb_pready === 1'b1 &&
+        apb_pslverr === 1'b0) begin
+      if (apb_paddr[11:2] == REG_STATUS[11:2]) begin
+        status_reads++;
+        if (apb_prdata[STATUS_UPSET] !== 1'b0) begin
+          fail($sformatf("STATUS reads %08h: UPSET set with no upset", apb_prdata));
+        end
+      end
+      if (apb_paddr[11:2] == REG_ERROR[11:2]) begin
+        error_reads++;
+        if (apb_prdata[ERROR_UPSET] !== 1'b0) begin
+          fail($sformatf("ERROR reads %08h: UPSET set with no upset", apb_prdata));
+        end
+      end
+    end
+  end
+
   // Register checks
 
   localparam int COUNTERS = 4;
@@ -676,6 +717,7 @@ module fec_decoder_tb;
     wait (stim_done);
     check_end_registers();
     read_expect(REG_ERROR, 32'h0);
+    check_upset_bits("end of the run");
   endtask
 
   // Model runs: the line data is the test, and the counters are also read in traffic.
@@ -684,6 +726,7 @@ module fec_decoder_tb;
     while (line_cycle < line_count - 2000) begin
       wait_line_cycle(line_cycle + 1500);
       poll_counters();
+      check_upset_bits("in traffic, after CONTROL refreshes");
     end
     common_end();
     read_expect(REG_CONTROL, {31'h0, correct_bit});
@@ -751,6 +794,8 @@ module fec_decoder_tb;
       wait_line_release(w);
       read_control_after_line_reset(START_NS + reset_end[w] * line_period, control_value);
       read_expect(REG_ID, ID_VALUE);
+      check_upset_bits($sformatf("after line reset %0d", w));
+      read_expect(REG_ERROR, 32'h0);
     end
     if (reset_start.size() < 2 || writes_inside == 0) begin
       fail($sformatf("%0d line resets in traffic, %0d of them with a write inside", reset_start.size() - 1, writes_inside));
@@ -815,6 +860,7 @@ module fec_decoder_tb;
         read_expect(REG_CONTROL, CONTROL_RESET, RESEND_WAIT_LIMIT);
       end
       read_expect(REG_ERROR, 32'h0);
+      check_upset_bits($sformatf("after %s", what), RESEND_WAIT_LIMIT);
       read_value(REG_CORRECTED_BITS, count_after, RESEND_WAIT_LIMIT);
       if (count_after < count_before) begin
         fail($sformatf("CORRECTED_BITS went back from %0d to %0d over an APB reset", count_before, count_after));
@@ -913,6 +959,7 @@ module fec_decoder_tb;
       end
       read_control_after_line_reset(START_NS + reset_end[w] * line_period, CONTROL_RESET);
       read_expect(REG_ERROR, 32'h0);
+      check_upset_bits($sformatf("after %s", what));
     end
     if (reset_start.size() < 2) begin
       fail("the vectors hold no line reset in traffic");
@@ -950,6 +997,8 @@ module fec_decoder_tb;
     read_expect(REG_CONFIG, 32'(engines));
     write_expect(REG_ERROR, 32'hFFFF_FFFF);
     read_expect(REG_ERROR, 32'h0);
+    write_expect(REG_ERROR, 32'h2);
+    read_expect(REG_ERROR, 32'h0);
     write_expect(REG_STATUS, 32'hFFFF_FFFF);
     for (int i = 0; i < COUNTERS; i++) begin
       write_expect(register_of(i), 32'hFFFF_FFFF);
@@ -957,6 +1006,7 @@ module fec_decoder_tb;
     read_expect(REG_CONTROL, {31'h0, correct_bit});
     write_control({30'h3FFF_FFFF, 1'b0, correct_bit});
     read_expect(REG_CONTROL, {31'h0, correct_bit});
+    check_upset_bits("after CONTROL writes");
 
     // Counters read back to back in traffic
     while (line_cycle < line_count / 2) begin
@@ -985,6 +1035,7 @@ module fec_decoder_tb;
       poll_counters();
       write_control({31'h0, correct_bit});
       read_expect(REG_CONTROL, {31'h0, correct_bit});
+      check_upset_bits("after a CONTROL write in traffic");
       apb_idle(13);
     end
 
@@ -995,6 +1046,7 @@ module fec_decoder_tb;
       value = 32'(i ^ 1);
       write_control(value);
       read_expect(REG_CONTROL, value);
+      check_upset_bits($sformatf("after a CONTROL write of %0d", value));
     end
     write_control(32'h2);
     write_control(32'h0);
@@ -1005,6 +1057,10 @@ module fec_decoder_tb;
       fail($sformatf("STATUS state %0d while CONTROL.HUNT is set", value[1:0]));
     end
     write_control({31'h0, correct_bit});
+
+    // Refreshes of CONTROL with the bus idle
+    apb_idle(600);
+    check_upset_bits("after CONTROL refreshes with the bus idle");
 
     // CLEAR with no traffic, and writes to the counters. CONTROL is read back after each COMMAND write, with
     // values on both sides that differ in their low bits, so that a COMMAND write that also reached CONTROL
@@ -1124,6 +1180,8 @@ module fec_decoder_tb;
     read_expect(REG_ERROR, 32'h1);
     write_expect(REG_ERROR, 32'h0);
     read_expect(REG_ERROR, 32'h1);
+    write_expect(REG_ERROR, 32'h2);
+    read_expect(REG_ERROR, 32'h1);
 
     // Busy: every line access is refused at once
     apb_check(REG_CONTROL, 1'b1, 32'h0, 32'h0, 32'h0, 1'b1, rdata);
@@ -1155,9 +1213,56 @@ module fec_decoder_tb;
       fail($sformatf("CONTROL reads %08h after the late acknowledge, the last write was %08h", rdata, control_value));
     end
     $display("line accesses refused %0d times after clk_line restarted", refused);
+    check_upset_bits("after clk_line restarted");
     write_expect(REG_ERROR, 32'h1);
     read_expect(REG_ERROR, 32'h0);
     common_end();
+  endtask
+
+  // Scan test, then both resets at their minimum length, as a tester leaves the
+  // block: the chains shift with both clocks running, scan_en and test_mode fall,
+  // and the block must come out of the resets as after power-up.
+  task automatic scan_then_reset();
+    logic [31:0] rdata;
+    logic error;
+    int waits;
+    real release_time;
+
+    scan_en = 1'b1;
+    repeat (SCAN_CYCLES) begin
+      @(negedge clk_apb);
+      scan_in = 16'($urandom);
+    end
+    @(negedge clk_apb);
+    scan_en = 1'b0;
+    scan_in = 16'h0;
+    test_mode = 1'b0;
+
+    line_reset_hold = 1'b1;
+    apb_reset_n = 1'b0;
+    wait (rst_line_n === 1'b0);
+    repeat (reset_line_cycles) @(posedge clk_line);
+    apb_idle(reset_apb_cycles);
+    line_reset_hold = 1'b0;
+    apb_reset_n = 1'b1;
+    wait (rst_line_n === 1'b1);
+    release_time = $realtime;
+
+    // First cycle after the release
+    apb_transfer(REG_ID, 1'b0, 32'h0, rdata, error, waits, 1'b1);
+    if (error !== 1'b0 || waits > APB_RELEASE_WAITS || rdata !== ID_VALUE) begin
+      fail($sformatf("ID read in the first cycle after scan test and reset: pslverr %b, %0d wait states, %08h",
+                     error, waits, rdata));
+    end
+    read_control_after_line_reset(release_time, CONTROL_RESET);
+    read_expect(REG_ERROR, 32'h0);
+    check_upset_bits("after scan test and both resets");
+    for (int i = 0; i < 5 + engines; i++) begin
+      if (i != 4) begin
+        read_expect(register_of(i), 32'h0);
+      end
+    end
+    $display("scan test of %0d cycles, then both resets: registers at their reset values", SCAN_CYCLES);
   endtask
 
   // Main sequence
@@ -1217,8 +1322,15 @@ module fec_decoder_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
+    if (test_mode === 1'b1) begin
+      scan_then_reset();
+    end
     if (test_name == "workload") begin
       report_throughput();
+    end
+    $display("UPSET bits read 0 in %0d STATUS and %0d ERROR reads", status_reads, error_reads);
+    if (status_reads == 0 || error_reads == 0) begin
+      fail("the run read STATUS or ERROR too seldom to judge the UPSET bits");
     end
     if (line_waits_max > 0) begin
       $display("line accesses took %0d to %0d wait states", line_waits_min, line_waits_max);
