@@ -69,9 +69,11 @@ class Counters:
     state: int = HUNT
     offset: int = 0
     dropped: list = field(default_factory=list)
+    # No upset is modelled, so STATUS.UPSET (bit 2) stays 0.
+    upset: int = 0
 
     def registers(self):
-        status = self.state | self.offset << 4
+        status = self.state | self.upset << 2 | self.offset << 4
         values = [self.corrected_bits, self.failed_codewords, self.lock_losses,
                   self.marker_errors, status] + self.dropped
         return [v & MASK32 for v in values]
