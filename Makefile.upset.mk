@@ -1,21 +1,21 @@
 # Upset testbench: single-bit flips in one of two decoder instances, on the
-# RTL of release 1.2, on the RTL of release 1.0 and on a netlist
+# RTL of release 1.3, on the RTL of release 1.0 and on a netlist
 
 UPSET_BENCH = build/upset_bench
 UPSET_JOBS ?= $(THREADS)
-UPSET_RELEASE ?= 1.2
+UPSET_RELEASE ?= 1.3
 UPSET_REGISTERS = build/synth/fec_decoder.registers.tsv
 
 .PHONY: upset-targets upset-targets-check upset-bench-1.0 upset-bench upset-bench-gates upset-bench-negative
 
 $(UPSET_REGISTERS): build/synth/fec_decoder.synth.v ;
 
-# Release 1.2 on rtl/, with its flip targets from the synthesis of rtl/
+# The release in rtl/, with its flip targets from the synthesis of rtl/
 upset-bench: $(UPSET_REGISTERS)
-	$(PYTHON) tests/upset/gen_flip_targets.py --release 1.2 --registers $(UPSET_REGISTERS) \
-	    --out $(UPSET_BENCH)/rtl-1.2/targets --counts $(UPSET_BENCH)/groups-1.2.tsv
-	$(PYTHON) tests/upset/run_upsets.py --simulator '$(UPSET_SIMULATOR)' --release 1.2 \
-	    --targets $(UPSET_BENCH)/rtl-1.2/targets --out $(UPSET_BENCH)/rtl-1.2 -j $(UPSET_JOBS)
+	$(PYTHON) tests/upset/gen_flip_targets.py --release $(UPSET_RELEASE) --registers $(UPSET_REGISTERS) \
+	    --out $(UPSET_BENCH)/rtl-$(UPSET_RELEASE)/targets --counts $(UPSET_BENCH)/groups-$(UPSET_RELEASE).tsv
+	$(PYTHON) tests/upset/run_upsets.py --simulator '$(UPSET_SIMULATOR)' --release $(UPSET_RELEASE) \
+	    --targets $(UPSET_BENCH)/rtl-$(UPSET_RELEASE)/targets --out $(UPSET_BENCH)/rtl-$(UPSET_RELEASE) -j $(UPSET_JOBS)
 
 # Release 1.0, from the RTL of its release commit. Its flip targets are
 # committed in tests/upset and are checked against the register record of a
@@ -49,11 +49,16 @@ upset-bench-1.0: upset-targets-check
 	$(PYTHON) tests/upset/run_upsets.py --simulator '$(UPSET_SIMULATOR)' --release 1.0 \
 	    --design $(RELEASE_1_0_RTL)/design.json --out $(UPSET_BENCH)/rtl-1.0 -j $(UPSET_JOBS)
 
-# The hardened groups on a netlist, against the model: make upset-bench-gates NETLIST=FILE
+# The hardened groups and the upset flags on a netlist, against the model:
+# make upset-bench-gates NETLIST=FILE. A netlist whose flags sit in flip-flops of
+# other names (spares of a metal-only change) takes UPSET_REGISTER_MAP=FILE,
+# with an RTL register name and its instance, a tab between, on each line.
+UPSET_MAP_OPTION = $(if $(UPSET_REGISTER_MAP),--register-map $(UPSET_REGISTER_MAP))
+
 upset-bench-gates:
 	@test -n "$(NETLIST)" || { echo "upset-bench-gates needs NETLIST=FILE"; exit 1; }
 	$(PYTHON) tests/upset/run_upsets.py --simulator '$(UPSET_GATE_SIMULATOR)' --release $(UPSET_RELEASE) \
-	    --netlist $(NETLIST) --out $(UPSET_BENCH)/gates -j $(UPSET_JOBS)
+	    --netlist $(NETLIST) $(UPSET_MAP_OPTION) --out $(UPSET_BENCH)/gates -j $(UPSET_JOBS)
 
 # Negative checks of the gate-level run: on two faulty copies of NETLIST (a
 # copy renamed as if merged, a copy that never reloads the vote) the run must
@@ -68,7 +73,7 @@ upset-bench-negative:
 	for case in missing_copy:'u_registers.u_answer' stuck_copy:'u_line_registers\.u_control\.copy_1\[0\].* disagree'; do \
 	  name=$${case%%:*}; expect=$${case#*:}; \
 	  if $(PYTHON) tests/upset/run_upsets.py --simulator '$(UPSET_GATE_SIMULATOR)' --release $(UPSET_RELEASE) \
-	      --netlist $(UPSET_NEGATIVE)/$$name.v --out $(UPSET_NEGATIVE)/$$name -j $(UPSET_JOBS) > $(UPSET_NEGATIVE)/$$name.log 2>&1; then \
+	      --netlist $(UPSET_NEGATIVE)/$$name.v $(UPSET_MAP_OPTION) --out $(UPSET_NEGATIVE)/$$name -j $(UPSET_JOBS) > $(UPSET_NEGATIVE)/$$name.log 2>&1; then \
 	    echo "upset-bench-negative: $$name passed, and must fail"; exit 1; \
 	  fi; \
 	  grep -h -m 3 -r -e "$$expect" $(UPSET_NEGATIVE)/$$name.log $(UPSET_NEGATIVE)/$$name || { echo "upset-bench-negative: $$name failed without naming the fault"; exit 1; }; \

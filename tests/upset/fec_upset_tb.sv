@@ -121,6 +121,19 @@ module fec_upset_tb;
   // Flip targets of the design under test
   `include "fec_upset_targets.svh"
 
+  // Upset flags of 1.3 (0 line, 1 APB); a netlist's come with its targets.
+  localparam int FLAG_EDGES = 2;
+
+`ifndef UPSET_GATES
+  function automatic logic upset_flag_value(input int which);
+`ifdef UPSET_FLAGS
+    return which == 0 ? dut.u_line_registers.upset : dut.u_registers.error_upset;
+`else
+    return 1'b0;
+`endif
+  endfunction
+`endif
+
   // Run settings
   localparam int SCENARIO_NONE       = 0;
   localparam int SCENARIO_WRITE      = 1;
@@ -159,6 +172,10 @@ module fec_upset_tb;
   bit    weight_multiple = 1'b0;
   bit    sticky        = 1'b0;
   bit    strict        = 1'b0;
+  int    flag_register = -1;
+  int    flag_bit      = 0;
+  int    flag_watch    = -1;
+  bit    stuck         = 1'b0;
   int    answer_limit  = -1;
   bit    assertions_on = 1'b0;
 
@@ -518,9 +535,12 @@ module fec_upset_tb;
       finish_run();
     end
 
-    // Read data after the judgement is compared read by read, and so is ERROR after a flip of its sticky bit.
+    // Read data after the judgement is compared read by read, and so is ERROR after a flip of TIMEOUT. A flag
+    // that the flip sets may differ in its own bit alone.
     if (!dut_answered || dut_error !== ref_error ||
-        (!write && !judged && !(sticky && address[11:2] == REG_ERROR[11:2]) && dut_data !== ref_data)) begin
+        (!write && !judged && !(sticky && flag_register < 0 && address[11:2] == REG_ERROR[11:2]) &&
+         !(flag_register >= 0 && address[11:2] == read_address(flag_register)[11:2] &&
+           flag_difference(dut_data, ref_data)) && dut_data !== ref_data)) begin
       note_mismatch("apb_answer");
       if (flipped) begin
         wrong_answers++;
@@ -840,6 +860,38 @@ module fec_upset_tb;
     end
   endtask
 
+  // The flag that watches the flipped copy must be set within FLAG_EDGES edges of the flip.
+  task automatic check_flag(input bit in_apb);
+    if (flag_watch < 0) begin
+      return;
+    end
+    // At gate level the force of a single flip already lasts through the first edge.
+    for (int c = gates && !stuck ? 1 : 0; c < FLAG_EDGES; c++) begin
+      wait_flip_edge(in_apb);
+    end
+    #(FLIP_DELAY_NS);
+    if (upset_flag_value(flag_watch) !== 1'b1) begin
+      fail($sformatf("the %s upset flag is %b %0d edges after the flip of %s", flag_watch == 0 ? "line" : "APB",
+                     upset_flag_value(flag_watch), FLAG_EDGES, target_name(target)));
+    end
+  endtask
+
+  // A stuck copy is held at its flipped value until the bench lets it go after the judgement's clear.
+  bit stuck_release = 1'b0;
+  bit stuck_done    = 1'b0;
+
+  task automatic hold_stuck(input int which, input bit in_apb);
+    #(FLIP_DELAY_NS);
+    force_target(which, flip_bit);
+    note_flip(which, flip_bit);
+    wait (stuck_release);
+    wait_flip_edge(in_apb);
+    #(FLIP_DELAY_NS);
+    release_target(which);
+    $display("RELEASE %s at line cycle %0d", target_name(which), line_cycle);
+    stuck_done = 1'b1;
+  endtask
+
   task automatic flip_process();
     flip_in_apb = target >= 0 && target_in_apb_domain(target);
 
@@ -864,8 +916,19 @@ module fec_upset_tb;
         end
       end
     end
+    if (stuck) begin
+      fork
+        hold_stuck(target, flip_in_apb);
+        check_flag(flip_in_apb);
+      join
+      check_copies(target, flip_in_apb);
+      return;
+    end
     apply_flip(target, flip_bit, flip_in_apb);
-    check_copies(target, flip_in_apb);
+    fork
+      check_copies(target, flip_in_apb);
+      check_flag(flip_in_apb);
+    join
 
     // A second copy of the same register, once the first is mended
     if (second_target >= 0) begin
@@ -875,7 +938,10 @@ module fec_upset_tb;
         wait_flip_edge(second_in_apb);
       end
       apply_flip(second_target, second_bit, second_in_apb);
-      check_copies(second_target, second_in_apb);
+      fork
+        check_copies(second_target, second_in_apb);
+        check_flag(second_in_apb);
+      join
     end
   endtask
 
@@ -952,6 +1018,11 @@ module fec_upset_tb;
     return difference == counter_weight || difference == -counter_weight;
   endfunction
 
+  // The flag's bit set in dut and clear in the reference, and no other difference
+  function automatic bit flag_difference(input logic [31:0] dut_data, input logic [31:0] ref_data);
+    return (dut_data ^ ref_data) === (32'h1 << flag_bit) && dut_data[flag_bit] === 1'b1;
+  endfunction
+
   string reasons = "";
   string counts  = "";
   bit    class_b = 1'b0;
@@ -971,6 +1042,11 @@ module fec_upset_tb;
       difference = dut_value[i] - ref_value[i];
       if (dut_fault[i] || $isunknown(dut_value[i])) begin
         add_reason(read_name(i));
+      end else if (i == flag_register && !flag_difference(dut_value[i], ref_value[i])) begin
+        // The flip set the flag, and nothing clears it before the judgement.
+        add_reason({read_name(i), "_flag"});
+      end else if (i == flag_register) begin
+        class_b = class_b || sticky;
       end else if (dut_value[i] === ref_value[i]) begin
         continue;
       end else if ((i - FIRST_COUNTER == counter_index || (i == 2 && sticky)) && weight_difference(difference)) begin
@@ -1016,6 +1092,10 @@ module fec_upset_tb;
         fail($sformatf("reference: %s read %0d at the judgement and %0d after the CLEAR, the model gives %0d in all",
                        read_name(i), judged_ref[i], ref_value[i], want));
       end
+    end
+    if (!(gates && flag_register >= 0) && (ref_value[1][2] !== 1'b0 || ref_value[2][1] !== 1'b0)) begin
+      model_difference($sformatf("reference: STATUS %08h and ERROR %08h at the end, an upset flag is set",
+                                 ref_value[1], ref_value[2]), "flags_model");
     end
     if (ref_value[1][1:0] !== 2'd0) begin
       model_difference($sformatf("reference: STATUS %08h at the end, the run ends in HUNT", ref_value[1]), "STATUS_model");
@@ -1103,6 +1183,68 @@ module fec_upset_tb;
     end
   endtask
 
+  // The stuck copy is still held after the judgement's clear, so its flag is
+  // set again at once. Once it is let go, a second clear leaves dut as the
+  // reference.
+  task automatic stuck_checks();
+    logic [31:0] ref_data;
+    logic [31:0] dut_data;
+    logic ref_error;
+    logic dut_error;
+    bit dut_answered;
+
+    if (flag_register < 0) begin
+      fail("a stuck copy needs the flag that watches it");
+      return;
+    end
+    apb_transfer(read_address(flag_register), 1'b0, 32'h0, ref_data, ref_error, dut_data, dut_error, dut_answered);
+    if (!dut_answered || dut_error !== 1'b0 || !flag_difference(dut_data, ref_data)) begin
+      fail($sformatf("%s reads %08h in dut and %08h in the reference after its clear, with a copy still stuck",
+                     read_name(flag_register), dut_data, ref_data));
+    end
+    stuck_release = 1'b1;
+    wait (stuck_done);
+    apb_idle(4);
+    apb_check(REG_COMMAND, 1'b1, 32'h1, 32'h0, 32'h0);
+    apb_check(REG_ERROR, 1'b1, 32'h3, 32'h0, 32'h0);
+  endtask
+
+  // A netlist has no twin, so its flags are read at the end: set by a flip
+  // that must set them and clear otherwise, set again after their clear while a
+  // copy is still stuck, and clear after a clear once it is let go.
+  task automatic gate_flag_checks();
+    logic [31:0] ref_data;
+    logic [31:0] dut_data;
+    logic ref_error;
+    logic dut_error;
+    bit dut_answered;
+    int index;
+    int bit_index;
+    bit want;
+
+    for (int round = 0; round < 3; round++) begin
+      for (int which = 0; which < 2; which++) begin
+        index = which == 0 ? 1 : 2;
+        bit_index = which == 0 ? 2 : 1;
+        want = flipped && flag_register == index && (round == 0 || (round == 1 && stuck));
+        apb_transfer(read_address(index), 1'b0, 32'h0, ref_data, ref_error, dut_data, dut_error, dut_answered);
+        if (!dut_answered || dut_error !== 1'b0 || dut_data[bit_index] !== want) begin
+          fail($sformatf("%s reads %08h %s, its upset flag must be %b", read_name(index), dut_data,
+                         round == 0 ? "at the end" : round == 1 ? "after the clears" : "after the last clears", want));
+        end
+      end
+      if (round == 1 && stuck) begin
+        stuck_release = 1'b1;
+        wait (stuck_done);
+        apb_idle(4);
+      end
+      if (round < 2) begin
+        apb_check(REG_COMMAND, 1'b1, 32'h1, 32'h0, 32'h0);
+        apb_check(REG_ERROR, 1'b1, 32'h3, 32'h0, 32'h0);
+      end
+    end
+  endtask
+
   // Main sequence
 
   initial begin : watchdog
@@ -1137,6 +1279,10 @@ module fec_upset_tb;
     void'($value$plusargs("weight_multiple=%d", weight_multiple));
     void'($value$plusargs("sticky=%d", sticky));
     void'($value$plusargs("strict=%d", strict));
+    void'($value$plusargs("flag_register=%d", flag_register));
+    void'($value$plusargs("flag_bit=%d", flag_bit));
+    void'($value$plusargs("flag_watch=%d", flag_watch));
+    void'($value$plusargs("stuck=%d", stuck));
     void'($value$plusargs("answer_limit=%d", answer_limit));
     void'($value$plusargs("idle_lead=%d", idle_lead));
     void'($value$plusargs("assertions_on=%d", assertions_on));
@@ -1202,7 +1348,10 @@ module fec_upset_tb;
       judged = 1'b1;
       judge();
       apb_check(REG_COMMAND, 1'b1, 32'h1, 32'h0, 32'h0);
-      apb_check(REG_ERROR, 1'b1, 32'h1, 32'h0, 32'h0);
+      apb_check(REG_ERROR, 1'b1, 32'h3, 32'h0, 32'h0);
+      if (stuck) begin
+        stuck_checks();
+      end
     end
     traffic(line_count);
     wait (stim_done);
@@ -1224,6 +1373,11 @@ module fec_upset_tb;
       end
       report_flip();
     end
+`ifdef UPSET_FLAGS
+    if (gates) begin
+      gate_flag_checks();
+    end
+`endif
     report_latent();
     line_stop = 1'b1;
     finish_run();

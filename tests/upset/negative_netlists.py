@@ -16,7 +16,8 @@ import re
 import sys
 
 MISSING = re.compile(r"^(\s*sky130_fd_sc_hd__\w+ \\u_registers\.u_answer\.)copy_2(\[0\]\S* +\()", re.M)
-STUCK = re.compile(r"^(\s*sky130_fd_sc_hd__\w+ \\u_line_registers\.u_control\.copy_1\[0\](\S*) +\(\.D\()[^)]*\)", re.M)
+# The whole instance, its pins on one line (as the router writes them) or on several (as synthesis does)
+STUCK = re.compile(r"^\s*sky130_fd_sc_hd__\w+ \\u_line_registers\.u_control\.copy_1\[0\]\S* +\(.*?\);", re.M | re.S)
 
 
 def edit(text, pattern, replacement, what):
@@ -24,6 +25,16 @@ def edit(text, pattern, replacement, what):
     if count != 1:
         sys.exit("negative_netlists: %s matched %d times, not once" % (what, count))
     return result
+
+
+def tie_d_to_q(match):
+    """The instance with its D pin on the net of its own Q"""
+    instance = match.group(0)
+    q = re.search(r"\.Q\(\s*(\\\S+ |[\w\[\]]+)\s*\)", instance)
+    d = re.search(r"\.D\(\s*[^()]*?\s*\)", instance)
+    if not q or not d:
+        sys.exit("negative_netlists: the u_control copy_1[0] flip-flop has no D or Q net")
+    return instance[:d.start()] + ".D(%s)" % q.group(1) + instance[d.end():]
 
 
 def main():
@@ -35,8 +46,7 @@ def main():
         text = stream.read()
     os.makedirs(args.out, exist_ok=True)
     missing = edit(text, MISSING, r"\1merged_2\2", "the u_answer copy_2[0] flip-flop")
-    stuck = edit(text, STUCK, lambda m: "%s\\u_line_registers.u_control.copy_1[0]%s_Q )" % (m.group(1), m.group(2)),
-                 "the D pin of the u_control copy_1[0] flip-flop")
+    stuck = edit(text, STUCK, tie_d_to_q, "the D pin of the u_control copy_1[0] flip-flop")
     for name, content in (("missing_copy.v", missing), ("stuck_copy.v", stuck)):
         with open(os.path.join(args.out, name), "w") as stream:
             stream.write(content)

@@ -30,6 +30,9 @@ SRAM_WORDS = 512
 RANDOM_FLIPS = 100
 SECOND_COPY_DELAY = 4
 
+# Index of each register in the bench's reads (CONTROL, STATUS, ERROR, counters)
+READ_INDEX = {"STATUS": 1, "ERROR": 2}
+
 # Scenarios of the handshake sweep. The first three flip in every cycle of the
 # transfer in flight, the idle ones at these cycles of the flipped register's
 # clock after a transfer that the bus then rests on.
@@ -93,8 +96,24 @@ def group_plusargs(group):
     return plusargs
 
 
-def counter_plusargs(group, target, bit):
+def flag_args(name):
+    flag = groups_table.FLAGS[name]
+    return [f"+flag_register={READ_INDEX[flag['register']]}", f"+flag_bit={flag['bit']}"]
+
+
+def watch_plusargs(target, release):
+    """A copy that an upset flag watches: the flag must set, and its bit is the one difference allowed"""
+    name = groups_table.WATCHED[release].get(target.copy_set)
+    if not name:
+        return []
+    return flag_args(name) + [f"+flag_watch={0 if groups_table.FLAGS[name]['domain'] == 'line' else 1}"]
+
+
+def counter_plusargs(group, target, bit, release="1.0"):
     """Counter and weight of a flip that may stay off by its weight until a CLEAR"""
+    flag = groups_table.flag_of_group(group.name, release)
+    if flag:
+        return ["+sticky=1"] + flag_args(flag)
     if group.sticky:
         return ["+sticky=1", "+weight=1"]
     if not group.counter:
@@ -152,7 +171,7 @@ def plan(targets, group_list, windows, release, seed, only):
         for target, bit in bits:
             flips.append(Flip("group", group.name, f"{target.variable}[{bit}]", group.bound,
                               flip_args(target, bit) + [f"+flip_cycle={cycle(generator, group.bound)}"]
-                              + group_plusargs(group) + counter_plusargs(group, target, bit) + judge))
+                              + group_plusargs(group) + counter_plusargs(group, target, bit, release) + judge))
 
         # Every copy of every bit in turn, then the next copy once the first is mended
         for target in [t for t in members if t.copy is not None]:
@@ -163,7 +182,14 @@ def plan(targets, group_list, windows, release, seed, only):
                                   flip_args(target, bit) + [f"+flip_cycle={cycle(generator, group.bound)}",
                                                             f"+second_target={partner.id}", f"+second_bit={bit}",
                                                             f"+second_delay={SECOND_COPY_DELAY}"]
-                                  + group_plusargs(group) + judge))
+                                  + group_plusargs(group) + watch_plusargs(target, release) + judge))
+
+        # A watched copy stuck at its flipped value until after the judgement's clear
+        for target in [t for t in members if t.copy is not None and watch_plusargs(t, release)]:
+            for bit in target.bits:
+                flips.append(Flip("stuck", group.name, f"{target.variable}[{bit}] stuck", group.bound,
+                                  flip_args(target, bit) + [f"+flip_cycle={cycle(generator, group.bound)}", "+stuck=1"]
+                                  + group_plusargs(group) + watch_plusargs(target, release) + judge))
 
     # SRAM words
     if wanted("sram"):
@@ -209,16 +235,17 @@ def plan(targets, group_list, windows, release, seed, only):
                 second = [f"+second_target={partner.id}", f"+second_bit={bit}", f"+second_delay={SECOND_COPY_DELAY}"]
             flips.append(Flip("random", group.name, f"{target.variable}[{bit}]", group.bound,
                               flip_args(target, bit) + [f"+flip_cycle={cycle(generator, group.bound)}"]
-                              + group_plusargs(group)
-                              + second + counter_plusargs(group, target, bit) + judge))
+                              + group_plusargs(group) + watch_plusargs(target, release)
+                              + second + counter_plusargs(group, target, bit, release) + judge))
     for flip in flips:
         if flip.answers is None:
             flip.answers = by_group[flip.group].answers if flip.group in by_group else -1
     return flips
 
 
-def plan_gates(targets, seed):
-    """Every flip-flop of the hardened groups, then the next copy of the same bit once the first is mended"""
+def plan_gates(targets, seed, release):
+    """Every flip-flop of the hardened groups, then the next copy of the same bit once the first is mended,
+    a stuck copy of each watched bit, and each upset flag's own flip-flop"""
     generator = random.Random(f"{seed}:gates")
     flips = []
     for target in targets:
@@ -226,10 +253,16 @@ def plan_gates(targets, seed):
         if target.copy is not None:
             partner = partner_of(targets, target)
             second = [f"+second_target={partner.id}", "+second_bit=0", f"+second_delay={SECOND_COPY_DELAY}"]
+        flag = groups_table.flag_of_group(target.group, release)
+        own = flag_args(flag) if flag else []
         cycle = generator.randint(groups_table.FLIP_FIRST, groups_table.FLIP_LAST)
+        base = [f"+target={target.id}", "+bit=0", "+bound=0", "+case=workload"] + watch_plusargs(target, release)
         flips.append(Flip("gates", target.group, target.variable + (" and the next copy" if second else ""), 0,
-                          [f"+target={target.id}", "+bit=0", f"+flip_cycle={cycle}", "+bound=0", "+case=workload"]
-                          + second, answers=-1))
+                          base + [f"+flip_cycle={cycle}"] + second + own, answers=-1))
+        if watch_plusargs(target, release):
+            cycle = generator.randint(groups_table.FLIP_FIRST, groups_table.FLIP_LAST)
+            flips.append(Flip("stuck", target.group, target.variable + " stuck", 0,
+                              base + [f"+flip_cycle={cycle}", "+stuck=1"], answers=-1))
     return flips
 
 
@@ -253,7 +286,7 @@ def missing_copies(targets, release):
     return missing
 
 
-def write_filelist(path, design, targets_dir, netlist=None):
+def write_filelist(path, design, targets_dir, netlist=None, release="1.0"):
     kit = os.environ.get("PDK_ROOT")
     if not kit:
         sys.exit("PDK_ROOT is not set")
@@ -274,6 +307,8 @@ def write_filelist(path, design, targets_dir, netlist=None):
         out.write("+define+FUNCTIONAL\n+define+UNIT_DELAY=\n")
         if netlist:
             out.write("+define+UPSET_GATES\n")
+        if groups_table.flags_of(release):
+            out.write("+define+UPSET_FLAGS\n")
         out.write(f"+incdir+{targets_dir}\n")
         for name in models + files + [BENCH]:
             out.write(name + "\n")
@@ -395,7 +430,7 @@ def copy_table(flips, targets, release, missing):
         found = sum(1 for variable in variables
                     if not any(entry.startswith(variable + " ") for entry in missing)
                     and any(t.variable == variable or t.variable.startswith(variable + "[") for t in targets))
-        own = [f for f in flips if f.kind in ("copies", "gates", "random") and
+        own = [f for f in flips if f.kind in ("copies", "gates", "random", "stuck") and
                any(f.name.startswith(variable + "[") or f.name.startswith(variable + " ") or f.name == variable
                    for variable in variables)]
         lines.append(f"{name:34s} {width:5d} {found:5d} {len(own):6d} {sum(1 for f in own if f.failure):6d}")
@@ -419,21 +454,27 @@ def main():
     parser.add_argument("--assertions-on", action="store_true",
                         help="leave dut's assertions on and count them instead of failing on them")
     parser.add_argument("--netlist", help="run the hardened groups on this flat netlist, without a twin")
+    parser.add_argument("--register-map", help="for --netlist: lines of an RTL register name and the netlist "
+                                               "instance that holds it, tab between, where the names differ")
     arguments = parser.parse_args()
 
     out = os.path.abspath(arguments.out)
     logs = os.path.join(out, "logs")
     os.makedirs(logs, exist_ok=True)
     netlist = os.path.abspath(arguments.netlist) if arguments.netlist else None
+    if arguments.register_map and not netlist:
+        sys.exit("--register-map names netlist instances, so it needs --netlist")
+    if arguments.register_map and not os.path.isfile(arguments.register_map):
+        sys.exit(f"no register map at {arguments.register_map}")
     if netlist:
         if not os.path.isfile(netlist):
             sys.exit(f"no netlist at {netlist}")
         targets_dir = os.path.join(out, "targets")
         os.makedirs(targets_dir, exist_ok=True)
-        gate_targets, copy_sets, members, srams_found, probes = gen_flip_targets.build_gates(netlist,
-                                                                                             arguments.release)
+        gate_targets, copy_sets, members, srams_found, probes, flags = gen_flip_targets.build_gates(
+            netlist, arguments.release, arguments.register_map)
         gen_flip_targets.write_gate_include(os.path.join(targets_dir, "fec_upset_targets.svh"), netlist,
-                                            gate_targets, copy_sets, members, srams_found, probes)
+                                            gate_targets, copy_sets, members, srams_found, probes, flags)
         gen_flip_targets.write_gate_table(os.path.join(targets_dir, "fec_upset_targets.tsv"), netlist, gate_targets)
         engines = len(srams_found) // 2 - 1
     else:
@@ -443,7 +484,7 @@ def main():
         engines = gen_flip_targets.engines_of({t.variable: None for t in targets})
     group_list = groups_table.groups(engines, arguments.release)
     filelist = os.path.join(out, "files.f")
-    write_filelist(filelist, os.path.abspath(arguments.design), targets_dir, netlist)
+    write_filelist(filelist, os.path.abspath(arguments.design), targets_dir, netlist, arguments.release)
     start = time.monotonic()
 
     # Copies that the release must have
@@ -477,7 +518,7 @@ def main():
         sys.exit(1)
 
     if netlist:
-        flips = plan_gates(targets, arguments.seed)
+        flips = plan_gates(targets, arguments.seed, arguments.release)
     else:
         flips = plan(targets, group_list, windows, arguments.release, arguments.seed, arguments.only)
     extra = id_args + (["+assertions_on=1"] if arguments.assertions_on else [])

@@ -3,11 +3,11 @@
 import re
 from dataclasses import dataclass
 
-RELEASES = ("1.0", "1.1", "1.2")
+RELEASES = ("1.0", "1.1", "1.2", "1.3")
 
 # What each release reads in ID. 1.2 has the hardening of 1.1 in its source and
-# differs from it only in the revision byte.
-BLOCK_ID = {"1.0": 0x46454301, "1.1": 0x46454301, "1.2": 0x46454312}
+# differs from it only in the revision byte. 1.3 adds the upset flags.
+BLOCK_ID = {"1.0": 0x46454301, "1.1": 0x46454301, "1.2": 0x46454312, "1.3": 0x46454313}
 
 # Bounds in clk_line cycles, from the flip to the last wrong output: B_line for
 # the stream and a loss of lock, B_control where the CONTROL refresh must also
@@ -120,6 +120,14 @@ def register_groups_1_1():
     ]
 
 
+def register_groups_1_3():
+    """1.2's groups and the two upset flags, which are wrong until their own clear, like a counter"""
+    return register_groups_1_1() + [
+        Group("upset_flag_line", [LINE_REGISTERS + r"upset"], 0, sticky=True),
+        Group("upset_flag_apb", [APB_REGISTERS + r"error_upset"], 0, sticky=True),
+    ]
+
+
 def groups(engines, release):
     """Every register of the design in exactly one group, in the order of the record."""
     if release not in RELEASES:
@@ -136,7 +144,12 @@ def groups(engines, release):
         result += engine_groups(k)
     result.append(Group("delay_lines", [r"u_delay_lines\..*"], LINE))
     result.append(Group("output_stage", [r"u_output\..*"], LINE))
-    result += register_groups_1_0() if release == "1.0" else register_groups_1_1()
+    if release == "1.0":
+        result += register_groups_1_0()
+    elif release == "1.3":
+        result += register_groups_1_3()
+    else:
+        result += register_groups_1_1()
     return result
 
 
@@ -163,6 +176,7 @@ HANDSHAKE_TARGETS = {
     ],
 }
 HANDSHAKE_TARGETS["1.2"] = HANDSHAKE_TARGETS["1.1"]
+HANDSHAKE_TARGETS["1.3"] = HANDSHAKE_TARGETS["1.1"]
 
 # Sets of copies that releases 1.1 and 1.2 must have: the three copy
 # variables, their width, and the cycles within which the copies agree again
@@ -190,6 +204,34 @@ HARDENED_COPIES = {
     },
 }
 HARDENED_COPIES["1.2"] = HARDENED_COPIES["1.1"]
+HARDENED_COPIES["1.3"] = HARDENED_COPIES["1.1"]
+
+# Copies watched by an upset flag in 1.3: a flip of any of them must set the
+# flag within FLAG_EDGES edges of its clock, and the flag's bit is then the only
+# difference from the reference until its clear. Each flag is named by its
+# register in the RTL, as the map of a netlist names it too.
+FLAG_EDGES = 2
+FLAGS = {
+    "u_line_registers.upset": {"group": "upset_flag_line", "register": "STATUS", "bit": 2, "domain": "line"},
+    "u_registers.error_upset": {"group": "upset_flag_apb", "register": "ERROR", "bit": 1, "domain": "apb"},
+}
+WATCHED = {
+    "1.0": {}, "1.1": {}, "1.2": {},
+    "1.3": {
+        "u_line_registers.u_control": "u_line_registers.upset",
+        "u_registers.u_control_copy": "u_registers.error_upset",
+    },
+}
+
+
+def flags_of(release):
+    """Names of the release's upset flags"""
+    return sorted(set(WATCHED[release].values()))
+
+
+def flag_of_group(group_name, release):
+    """The flag whose own flip-flop makes up this group, or None"""
+    return next((name for name in flags_of(release) if FLAGS[name]["group"] == group_name), None)
 
 # Flip-flops whose reset pin shows the reset of each domain, in both releases:
 # a variable and one of its bits
