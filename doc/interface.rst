@@ -54,18 +54,21 @@ clk_apb cycles), as described under Handshakes.
 =======  ================  ======  ======  ==========  ======================================
 offset   name              access  domain  reset       content
 =======  ================  ======  ======  ==========  ======================================
-0x000    ID                RO      APB     0x46454312  block name and revision (see ID)
+0x000    ID                RO      APB     0x46454313  block name and revision (see ID)
 0x004    CONTROL           RW      line    0x00000001  bit 0 CORRECT, bit 1 HUNT
-0x008    COMMAND           WO      line    0           bit 0 CLEAR: clear every counter
+0x008    COMMAND           WO      line    0           bit 0 CLEAR: clear every counter and
+                                                       STATUS.UPSET
 0x00C    STATUS            RO      line    0           bits 1:0 state (0 HUNT, 1 VERIFY,
-                                                       2 LOCK), bits 8:4 alignment offset
+                                                       2 LOCK), bit 2 UPSET (see Upset
+                                                       flags), bits 8:4 alignment offset
 0x010    CORRECTED_BITS    RO      line    0           counter
 0x014    FAILED_CODEWORDS  RO      line    0           counter
 0x018    LOCK_LOSSES       RO      line    0           counter
 0x01C    MARKER_ERRORS     RO      line    0           counter
 0x020    DROPPED_COMMITS0  RO      line    0           counter of engine 0; engine k at
                                                        0x020 + 4k for k below ENGINES
-0x030    ERROR             RW1C    APB     0           bit 0 TIMEOUT: a line access timed out
+0x030    ERROR             RW1C    APB     0           bit 0 TIMEOUT: a line access timed out,
+                                                       bit 1 UPSET (see Upset flags)
 0x034    CONFIG            RO      APB     ENGINES     bits 2:0 number of engines
 =======  ================  ======  ======  ==========  ======================================
 
@@ -79,7 +82,7 @@ ID
 
 ID holds the block name "FEC" in ASCII in bits 31:8 (0x464543) and the revision in
 bits 7:0, with the major release number in bits 7:4 and the minor one in bits 3:0.
-Release 1.2 reads 0x46454312. Releases 1.0 and 1.1 had a constant in place of the
+Release 1.3 reads 0x46454313. Releases 1.0 and 1.1 had a constant in place of the
 revision and read 0x46454301 as built.
 
 =======  ==========  ==============
@@ -88,6 +91,7 @@ release  ID          revision byte
 1.0      0x46454301  0x01
 1.1      0x46454301  0x01
 1.2      0x46454312  0x12
+1.3      0x46454313  0x13
 =======  ==========  ==============
 
 Software reads ID once after reset and checks bits 31:8 for the block. A revision byte
@@ -109,6 +113,38 @@ and the engines count nothing. HUNT (reset 0) holds the input stage in HUNT whil
 1. The register block keeps the value last accepted by the line domain and returns it
 on a read, which also goes through the handshake, so that a read never returns a value
 the line domain is not using.
+
+Upset flags
+-----------
+
+From release 1.3 each clock domain has a sticky flag over the three copies of its
+CONTROL register (see Handshakes for the copies). A flag is set in any cycle in which
+the copies of its register do not all agree, which without an upset never happens,
+because the copies always load together. It stays set until it is cleared, so one
+upset of a copy, which the vote corrects at the next edge, still shows.
+
+============  ==================  ===========================  ==========================
+flag          copies watched      cleared by                   reset by
+============  ==================  ===========================  ==========================
+STATUS bit 2  line copy of        CLEAR (COMMAND bit 0), with  rst_line_n
+              CONTROL             the counters
+ERROR bit 1   APB copy of         a write of 1 to ERROR bit 1  rst_apb_n
+              CONTROL
+============  ==================  ===========================  ==========================
+
+A flag reads 1 at most two cycles of its clock after its copies part. A set in the
+cycle of the flag's clear wins, so the flag stays set and no upset is lost. Each
+flag's clear acts on that flag alone: a write of 1 to ERROR bit 0 leaves bit 1, a
+write of 1 to ERROR bit 1 leaves TIMEOUT, and ERROR is not cleared by CLEAR. The reset
+of one domain leaves the other domain's flag as it was. Reads never clear a flag.
+
+Software uses the flags this way. It reads STATUS and ERROR from time to time, and
+clears a flag that it finds set, counting the clears. Over a long time the count of
+clears per hour is the upset rate of the watched registers, since each upset sets the
+flag once. A flag that is set again soon after each clear points at a copy that is
+stuck, not at upsets. Note that a stuck copy shows only while it differs from its
+register: with CONTROL at 0x1, a copy whose CORRECT bit is stuck at 1 agrees with the
+others and the flag stays clear, until software writes CONTROL with CORRECT at 0.
 
 Counters
 --------
