@@ -1,7 +1,7 @@
 // Unit test of the two register blocks and their handshake: register map,
 // counters and CLEAR, timeout with a stopped line clock, each reset alone and
 // both together in every cycle of a transfer, accesses right after a reset, and
-// the upset flags over the copies of CONTROL
+// the upset flag over the line copies of CONTROL
 `timescale 1ns / 1ps
 
 module fec_registers_tb;
@@ -277,8 +277,8 @@ module fec_registers_tb;
     repeat (4) @(posedge clk_apb);
   endtask
 
-  // Upset flags over the copies of CONTROL: UPSET in STATUS bit 2 for the line
-  // copy, ERROR bit 1 for the APB copy
+  // Upset flag over the line copies of CONTROL, UPSET in STATUS bit 2. The APB
+  // copy of CONTROL has no flag, and ERROR bit 1 reads 0 whatever its copies do.
   localparam int LINE_SIDE = 0;
   localparam int APB_SIDE = 1;
   localparam int FLAG_EDGES = 2;
@@ -301,10 +301,6 @@ module fec_registers_tb;
     return side == APB_SIDE ? "APB CONTROL copy" : "line CONTROL";
   endfunction
 
-  function automatic logic upset_flag(input int side);
-    return side == APB_SIDE ? u_registers.error_upset : u_line_registers.upset;
-  endfunction
-
   function automatic bit copies_agree(input int side);
     if (side == APB_SIDE) begin
       return u_registers.u_control_copy.copy_0 === u_registers.u_control_copy.copy_1 &&
@@ -312,14 +308,6 @@ module fec_registers_tb;
     end
     return u_line_registers.u_control.copy_0 === u_line_registers.u_control.copy_1 &&
            u_line_registers.u_control.copy_0 === u_line_registers.u_control.copy_2;
-  endfunction
-
-  // The clear of each flag, as the flag's register sees it in its cycle
-  function automatic bit clearing(input int side);
-    if (side == APB_SIDE) begin
-      return u_registers.decode === 1'b1 && pwrite && paddr[11:2] == ERROR[11:2] && pwdata[1];
-    end
-    return u_line_registers.clear === 1'b1;
   endfunction
 
   task automatic side_edge(input int side);
@@ -395,37 +383,42 @@ module fec_registers_tb;
     release_copy(side, copy);
   endtask
 
-  // Edges of the flag's clock until it reads 1, checked against the bound
-  task automatic expect_flag_set(input int side, input string what);
+  // Line edges until the flag reads 1, checked against the bound
+  task automatic expect_flag_set(input string what);
     int edges;
     edges = 0;
-    while (upset_flag(side) !== 1'b1 && edges <= FLAG_EDGES) begin
-      side_edge(side);
+    while (u_line_registers.upset !== 1'b1 && edges <= FLAG_EDGES) begin
+      @(posedge clk_line);
       #1;
       edges++;
     end
-    check(upset_flag(side) === 1'b1 && edges <= FLAG_EDGES,
-          $sformatf("%s: UPSET %b after %0d edges", what, upset_flag(side), edges));
+    check(u_line_registers.upset === 1'b1 && edges <= FLAG_EDGES,
+          $sformatf("%s: UPSET %b after %0d edges", what, u_line_registers.upset, edges));
   endtask
 
   function automatic logic [31:0] status_value(input logic flag);
     return (32'd19 << 4) | {29'd0, flag, 2'd2};
   endfunction
 
-  task automatic expect_flags(input logic line_flag, input logic apb_flag, input string what);
-    read_expect(STATUS, status_value(line_flag), {what, ": STATUS"});
-    read_expect(ERROR, {30'd0, apb_flag, 1'b0}, {what, ": ERROR"});
+  task automatic expect_flag(input logic flag, input string what);
+    read_expect(STATUS, status_value(flag), {what, ": STATUS"});
+    read_expect(ERROR, 32'h0, {what, ": ERROR"});
   endtask
 
-  task automatic clear_flag(input int side);
-    if (side == APB_SIDE) begin
-      transfer(1'b1, ERROR, 32'h2);
-      check(!slave_error, "ERROR write");
-    end else begin
-      transfer(1'b1, COMMAND, 32'h1);
-      check(!slave_error, "CLEAR");
-      clear_expected();
-    end
+  task automatic clear_flag();
+    transfer(1'b1, COMMAND, 32'h1);
+    check(!slave_error, "CLEAR");
+    clear_expected();
+  endtask
+
+  // Writes of 1 to ERROR bit 1, alone and with every bit, change nothing.
+  task automatic write_error_bit_1(input logic flag, input string what);
+    transfer(1'b1, ERROR, 32'h2);
+    check(!slave_error, {what, ": ERROR write of 2"});
+    expect_flag(flag, {what, ", after a write of 2 to ERROR"});
+    transfer(1'b1, ERROR, 32'hFFFF_FFFF);
+    check(!slave_error, {what, ": ERROR write of all ones"});
+    expect_flag(flag, {what, ", after a write of all ones to ERROR"});
   endtask
 
   task automatic write_control(input logic [1:0] value);
@@ -448,183 +441,247 @@ module fec_registers_tb;
     end
   endtask
 
-  // One flipped copy: the flag sets within two edges, holds over refreshes and
-  // reads, and only its own clear takes it back. Nothing else changes.
-  task automatic flip_case(input int side, input int copy, input int index);
+  // One flipped line copy: the flag sets within two edges, holds over
+  // refreshes, reads, writes elsewhere and writes to ERROR, and only CLEAR
+  // takes it back. Nothing else changes.
+  task automatic flip_case(input int copy, input int index);
     string what;
     logic [1:0] control_value;
 
-    what = $sformatf("%s copy %0d bit %0d flipped", side_name(side), copy, index);
+    what = $sformatf("line CONTROL copy %0d bit %0d flipped", copy, index);
     control_value = {hunt_request, correct_enable};
-    check(upset_flag(side) === 1'b0 && upset_flag(1 - side) === 1'b0, {what, ": a flag set before the flip"});
+    check(u_line_registers.upset === 1'b0, {what, ": the flag set before the flip"});
     steady_value = control_value;
     control_steady = 1'b1;
-    flip_copy(side, copy, index);
-    expect_flag_set(side, what);
-    check(copies_agree(side), {what, ": copies still differ"});
-    check(upset_flag(1 - side) === 1'b0, {what, ": the other domain's flag set"});
-    expect_flags(side == LINE_SIDE, side == APB_SIDE, what);
+    flip_copy(LINE_SIDE, copy, index);
+    expect_flag_set(what);
+    check(copies_agree(LINE_SIDE), {what, ": copies still differ"});
+    expect_flag(1'b1, what);
     read_expect(CONTROL, 32'(control_value), {what, ": CONTROL"});
     read_counters(what);
 
-    // Held over refreshes, reads, writes elsewhere and the other flag's clear.
     // A read of ERROR may carry write data, which it must ignore.
     wait_line(700);
-    expect_flags(side == LINE_SIDE, side == APB_SIDE, {what, ", held"});
+    expect_flag(1'b1, {what, ", held"});
     transfer(1'b0, ERROR, 32'hFFFF_FFFF);
-    check(read_data == {30'd0, side == APB_SIDE, 1'b0}, $sformatf("%s: ERROR read with write data %h", what, read_data));
+    check(read_data == 32'h0, $sformatf("%s: ERROR read with write data %h", what, read_data));
     transfer(1'b1, ID, 32'hFFFF_FFFF);
     transfer(1'b1, STATUS, 32'hFFFF_FFFF);
     transfer(1'b1, CONFIG, 32'hFFFF_FFFF);
-    expect_flags(side == LINE_SIDE, side == APB_SIDE, {what, ", after reads and writes elsewhere"});
-    if (side == APB_SIDE) begin
-      transfer(1'b1, ERROR, 32'h1);
-      transfer(1'b1, COMMAND, 32'h1);
-      clear_expected();
-    end else begin
-      transfer(1'b1, COMMAND, 32'h0);
-      transfer(1'b1, ERROR, 32'hFFFF_FFFF);
-    end
-    expect_flags(side == LINE_SIDE, side == APB_SIDE, {what, ", after the other clears"});
+    expect_flag(1'b1, {what, ", after reads and writes elsewhere"});
+    transfer(1'b1, COMMAND, 32'h0);
+    write_error_bit_1(1'b1, what);
 
-    clear_flag(side);
-    expect_flags(1'b0, 1'b0, {what, ", after its clear"});
+    clear_flag();
+    expect_flag(1'b0, {what, ", after CLEAR"});
     read_expect(CONTROL, 32'(control_value), {what, ": CONTROL at the end"});
     control_steady = 1'b0;
   endtask
 
-  // The flag set in the cycle of its clear stays set, and the clear still acts.
-  task automatic clear_meets_flip(input int side, input int copy, input int index);
+  // The flag set in the cycle of CLEAR stays set, and CLEAR still acts.
+  task automatic clear_meets_flip(input int copy, input int index);
     string what;
     int edges;
 
-    what = $sformatf("%s copy %0d bit %0d flipped in the cycle of the clear", side_name(side), copy, index);
+    what = $sformatf("line CONTROL copy %0d bit %0d flipped in the cycle of CLEAR", copy, index);
     events_on = 1'b1;
     wait_line(50);
     events_on = 1'b0;
     wait_line(4);
     fork
-      clear_flag(side);
+      clear_flag();
       begin
         edges = 0;
-        side_edge(side);
+        @(posedge clk_line);
         #1;
-        while (!clearing(side) && edges < 100) begin
-          side_edge(side);
+        while (u_line_registers.clear !== 1'b1 && edges < 100) begin
+          @(posedge clk_line);
           #1;
           edges++;
         end
-        check(clearing(side), {what, ": no clear seen"});
-        force_copy(side, copy, index);
+        check(u_line_registers.clear === 1'b1, {what, ": no clear seen"});
+        force_copy(LINE_SIDE, copy, index);
         #3;
-        release_copy(side, copy);
-        side_edge(side);
+        release_copy(LINE_SIDE, copy);
+        @(posedge clk_line);
         #1;
-        check(upset_flag(side) === 1'b1, {what, ": the clear won"});
+        check(u_line_registers.upset === 1'b1, {what, ": CLEAR won"});
       end
     join
-    expect_flags(side == LINE_SIDE, side == APB_SIDE, what);
+    expect_flag(1'b1, what);
     read_counters(what);
-    clear_flag(side);
-    expect_flags(1'b0, 1'b0, {what, ", after the next clear"});
+    clear_flag();
+    expect_flag(1'b0, {what, ", after the next CLEAR"});
   endtask
 
-  // A copy stuck against its register sets the flag again after every clear.
-  // One stuck at the register's value shows only once software writes the
-  // other value.
-  task automatic stuck_case(input int side, input int copy, input int index);
+  // A line copy stuck against its register sets the flag again after every
+  // CLEAR. One stuck at the register's value shows only once software writes
+  // the other value.
+  task automatic stuck_case(input int copy, input int index);
     string what;
     logic [1:0] control_value;
 
     control_value = {hunt_request, correct_enable};
-    what = $sformatf("%s copy %0d bit %0d stuck at %b", side_name(side), copy, index, !control_value[index]);
+    what = $sformatf("line CONTROL copy %0d bit %0d stuck at %b", copy, index, !control_value[index]);
     stuck_mask = 2'b01 << index;
     stuck_bits = ~control_value;
     steady_value = control_value;
     control_steady = 1'b1;
-    side_edge(side);
+    @(posedge clk_line);
     #1;
-    stick_copy(side, copy);
-    expect_flag_set(side, what);
+    stick_copy(LINE_SIDE, copy);
+    expect_flag_set(what);
     for (int round = 0; round < 3; round++) begin
-      clear_flag(side);
-      expect_flags(side == LINE_SIDE, side == APB_SIDE, $sformatf("%s, clear %0d", what, round));
+      clear_flag();
+      expect_flag(1'b1, $sformatf("%s, clear %0d", what, round));
       wait_line(20);
     end
     read_expect(CONTROL, 32'(control_value), {what, ": CONTROL"});
-    side_edge(side);
+    @(posedge clk_line);
     #1;
-    release_copy(side, copy);
-    side_edge(side);
+    release_copy(LINE_SIDE, copy);
+    @(posedge clk_line);
     #1;
-    check(copies_agree(side), {what, ": copies differ after the release"});
-    clear_flag(side);
-    expect_flags(1'b0, 1'b0, {what, ", released and cleared"});
+    check(copies_agree(LINE_SIDE), {what, ": copies differ after the release"});
+    clear_flag();
+    expect_flag(1'b0, {what, ", released and cleared"});
     control_steady = 1'b0;
 
-    what = $sformatf("%s copy %0d bit %0d stuck at %b", side_name(side), copy, index, control_value[index]);
+    what = $sformatf("line CONTROL copy %0d bit %0d stuck at %b", copy, index, control_value[index]);
     stuck_bits = control_value;
-    side_edge(side);
+    @(posedge clk_line);
     #1;
-    stick_copy(side, copy);
+    stick_copy(LINE_SIDE, copy);
     wait_line(700);
-    clear_flag(side);
-    expect_flags(1'b0, 1'b0, {what, ", hidden"});
+    clear_flag();
+    expect_flag(1'b0, {what, ", hidden"});
     write_control(control_value ^ stuck_mask);
-    expect_flag_set(side, {what, ", after the other value was written"});
-    expect_flags(side == LINE_SIDE, side == APB_SIDE, {what, ", after the other value was written"});
+    expect_flag_set({what, ", after the other value was written"});
+    expect_flag(1'b1, {what, ", after the other value was written"});
     read_expect(CONTROL, 32'(control_value ^ stuck_mask), {what, ": CONTROL after the write"});
     check({hunt_request, correct_enable} === (control_value ^ stuck_mask), {what, ": line CONTROL after the write"});
     write_control(control_value);
-    clear_flag(side);
-    expect_flags(1'b0, 1'b0, {what, ", written back and cleared"});
-    side_edge(side);
+    clear_flag();
+    expect_flag(1'b0, {what, ", written back and cleared"});
+    @(posedge clk_line);
     #1;
-    release_copy(side, copy);
-    side_edge(side);
+    release_copy(LINE_SIDE, copy);
+    @(posedge clk_line);
     #1;
-    check(copies_agree(side), {what, ": copies differ after the release"});
+    check(copies_agree(LINE_SIDE), {what, ": copies differ after the release"});
   endtask
 
-  // Each flag is cleared by the reset of its own domain and kept by the other's.
-  task automatic reset_case(input int side);
+  // The line reset clears the flag, and the APB reset leaves it set.
+  task automatic reset_case();
     string what;
 
-    what = $sformatf("%s flag", side_name(side));
-    flip_copy(side, 1, 0);
-    expect_flag_set(side, what);
-    pulse_reset(side == APB_SIDE, side == LINE_SIDE);
-    expect_flags(side == LINE_SIDE, side == APB_SIDE, {what, " over the other domain's reset"});
-    pulse_reset(side == LINE_SIDE, side == APB_SIDE);
-    expect_flags(1'b0, 1'b0, {what, " after its own domain's reset"});
+    what = "line flag";
+    flip_copy(LINE_SIDE, 1, 0);
+    expect_flag_set(what);
+    pulse_reset(1'b0, 1'b1);
+    expect_flag(1'b1, {what, " over the APB reset"});
+    pulse_reset(1'b1, 1'b0);
+    expect_flag(1'b0, {what, " after the line reset"});
+  endtask
+
+  // One flipped copy of the APB copy of CONTROL: its copies agree again at the
+  // next edge, neither STATUS bit 2 nor ERROR bit 1 sets, and writes of 1 to
+  // ERROR bit 1 change nothing.
+  task automatic apb_flip_case(input int copy, input int index);
+    string what;
+    logic [1:0] control_value;
+
+    what = $sformatf("APB CONTROL copy %0d bit %0d flipped", copy, index);
+    control_value = {hunt_request, correct_enable};
+    steady_value = control_value;
+    control_steady = 1'b1;
+    flip_copy(APB_SIDE, copy, index);
+    @(posedge clk_apb);
+    #1;
+    check(copies_agree(APB_SIDE), {what, ": copies still differ"});
+    repeat (FLAG_EDGES) @(posedge clk_line);
+    #1;
+    check(u_line_registers.upset === 1'b0, {what, ": the line flag set"});
+    expect_flag(1'b0, what);
+    read_expect(CONTROL, 32'(control_value), {what, ": CONTROL"});
+    wait_line(700);
+    write_error_bit_1(1'b0, what);
+    read_expect(CONTROL, 32'(control_value), {what, ": CONTROL at the end"});
+    control_steady = 1'b0;
+  endtask
+
+  // A stuck copy of the APB copy of CONTROL: ERROR bit 1 reads 0 while it is
+  // stuck against the register, and after the other value is written while it
+  // is stuck at the register's value.
+  task automatic apb_stuck_case(input int copy, input int index);
+    string what;
+    logic [1:0] control_value;
+
+    control_value = {hunt_request, correct_enable};
+    what = $sformatf("APB CONTROL copy %0d bit %0d stuck at %b", copy, index, !control_value[index]);
+    stuck_mask = 2'b01 << index;
+    stuck_bits = ~control_value;
+    steady_value = control_value;
+    control_steady = 1'b1;
+    @(posedge clk_apb);
+    #1;
+    stick_copy(APB_SIDE, copy);
+    wait_line(700);
+    expect_flag(1'b0, what);
+    write_error_bit_1(1'b0, what);
+    read_expect(CONTROL, 32'(control_value), {what, ": CONTROL"});
+    @(posedge clk_apb);
+    #1;
+    release_copy(APB_SIDE, copy);
+    @(posedge clk_apb);
+    #1;
+    check(copies_agree(APB_SIDE), {what, ": copies differ after the release"});
+    control_steady = 1'b0;
+
+    what = $sformatf("APB CONTROL copy %0d bit %0d stuck at %b", copy, index, control_value[index]);
+    stuck_bits = control_value;
+    @(posedge clk_apb);
+    #1;
+    stick_copy(APB_SIDE, copy);
+    write_control(control_value ^ stuck_mask);
+    expect_flag(1'b0, {what, ", after the other value was written"});
+    write_error_bit_1(1'b0, {what, ", after the other value was written"});
+    read_expect(CONTROL, 32'(control_value ^ stuck_mask), {what, ": CONTROL after the write"});
+    check({hunt_request, correct_enable} === (control_value ^ stuck_mask), {what, ": line CONTROL after the write"});
+    write_control(control_value);
+    @(posedge clk_apb);
+    #1;
+    release_copy(APB_SIDE, copy);
+    @(posedge clk_apb);
+    #1;
+    check(copies_agree(APB_SIDE), {what, ": copies differ after the release"});
+    expect_flag(1'b0, {what, ", released"});
   endtask
 
   task automatic upset_cases();
     write_control(2'b01);
-    expect_flags(1'b0, 1'b0, "before any flip");
-    transfer(1'b1, ERROR, 32'h2);
-    expect_flags(1'b0, 1'b0, "ERROR write of bit 1 with no upset");
-    for (int side = LINE_SIDE; side <= APB_SIDE; side++) begin
-      for (int copy = 0; copy < 3; copy++) begin
-        for (int index = 0; index < 2; index++) begin
-          flip_case(side, copy, index);
-        end
+    expect_flag(1'b0, "before any flip");
+    write_error_bit_1(1'b0, "with no upset");
+    for (int copy = 0; copy < 3; copy++) begin
+      for (int index = 0; index < 2; index++) begin
+        flip_case(copy, index);
+        apb_flip_case(copy, index);
       end
     end
     write_control(2'b10);
-    for (int side = LINE_SIDE; side <= APB_SIDE; side++) begin
-      flip_case(side, 2, 1);
-      clear_meets_flip(side, 0, 1);
-      clear_meets_flip(side, 2, 0);
-      stuck_case(side, 1, 0);
-      stuck_case(side, 2, 1);
-    end
+    flip_case(2, 1);
+    clear_meets_flip(0, 1);
+    clear_meets_flip(2, 0);
+    stuck_case(1, 0);
+    stuck_case(2, 1);
+    apb_stuck_case(1, 0);
+    apb_stuck_case(2, 1);
     write_control(2'b01);
-    for (int side = LINE_SIDE; side <= APB_SIDE; side++) begin
-      stuck_case(side, 0, 0);
-      stuck_case(side, 1, 1);
-      reset_case(side);
-    end
+    stuck_case(0, 0);
+    stuck_case(1, 1);
+    apb_stuck_case(0, 0);
+    apb_stuck_case(1, 1);
+    reset_case();
   endtask
 
   initial begin
@@ -683,6 +740,10 @@ module fec_registers_tb;
     line_clock_on = 1'b1;
     wait_line(20);
     read_expect(CONTROL, 32'h1, "CONTROL after the late acknowledge");
+    transfer(1'b1, ERROR, 32'h2);
+    read_expect(ERROR, 32'h1, "ERROR.TIMEOUT kept over a write of 1 to bit 1");
+    transfer(1'b1, ERROR, 32'h0);
+    read_expect(ERROR, 32'h1, "ERROR.TIMEOUT kept over a write of 0");
     transfer(1'b1, ERROR, 32'h1);
     read_expect(ERROR, 32'h0, "ERROR cleared");
 
@@ -819,7 +880,7 @@ module fec_registers_tb;
       read_counters($sformatf("both resets at %0d", delay));
     end
 
-    // Upset flags
+    // Upset flag
     upset_cases();
 
     $display("fec_registers_tb: %0d passed, %0d failed", tests - failures, failures);

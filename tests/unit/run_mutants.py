@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Run the unit testbenches on copies of the RTL with the sign-off draw's survivors
-and with mutants of the upset flags.
+and with mutants of the upset flag and its neighbours.
 
 Three mutants of the sign-off command's mutant draw survive the top-level bench
 (survivors 7, 8 and 10 of the draw on the 1.3 RTL). Survivors 7 and 8 are
@@ -14,10 +14,11 @@ not found as written, or if the unit runs do not all pass on the unchanged RTL.
 
 The top-level bench never makes the copies of CONTROL differ, so it cannot see
 the copy detector of fec_voted_register (which the draw leaves out, as a kept
-module) or the set of either upset flag. The mutants d*, u* and e* are ours, of
+module) or the set of the upset flag. The mutants d*, u* and e* are ours, of
 the kinds that the draw makes (an operator, term, condition or constant
 inverted or stuck, a lost reset), on the detector, the line side's UPSET flag
-and the APB side's ERROR.UPSET flag.
+and ERROR, whose bit 1 has no flag behind it and must read 0 whatever the
+copies of the APB copy of CONTROL do.
 
 Survivor 10 changes no output, so no run can catch it. It is proved equal to
 the unchanged module instead (make mutant-proof), from the copy that
@@ -56,7 +57,7 @@ MUTANTS = [
      "bit 1 of a new deadline stuck at 1 when it goes into entry 0"),
 ]
 
-# Our mutants of the copy detector and of both upset flags
+# Our mutants of the copy detector, the upset flag and ERROR
 MUTANTS += [
     ("d1", "fec_voted_register.sv", 27,
      "  assign differ = |((copy_0 ^ copy_1) | (copy_0 ^ copy_2));",
@@ -130,64 +131,36 @@ MUTANTS += [
      "      selected_value = {23'd0, alignment_offset, 1'b0, upset, lock_state};",
      "      selected_value = {23'd0, alignment_offset, upset, 1'b0, lock_state};",
      "UPSET read in STATUS bit 3"),
-    ("e1", "fec_apb_registers.sv", 397,
-     "      error_upset <= control_differ || (error_upset && !(decode && apb_pwrite && word_address == ADDRESS_ERROR && apb_pwdata[1]));",
-     "      error_upset <= 1'b0 || (error_upset && !(decode && apb_pwrite && word_address == ADDRESS_ERROR && apb_pwdata[1]));",
-     "ERROR.UPSET set term stuck at 0"),
-    ("e2", "fec_apb_registers.sv", 397,
-     "      error_upset <= control_differ || (error_upset && !(decode && apb_pwrite && word_address == ADDRESS_ERROR && apb_pwdata[1]));",
-     "      error_upset <= control_differ;",
-     "ERROR.UPSET hold term stuck at 0"),
-    ("e3", "fec_apb_registers.sv", 397,
-     "      error_upset <= control_differ || (error_upset && !(decode && apb_pwrite && word_address == ADDRESS_ERROR && apb_pwdata[1]));",
-     "      error_upset <= control_differ || error_upset;",
-     "write of 1 left out of ERROR.UPSET"),
-    ("e4", "fec_apb_registers.sv", 397,
-     "      error_upset <= control_differ || (error_upset && !(decode && apb_pwrite && word_address == ADDRESS_ERROR && apb_pwdata[1]));",
-     "      error_upset <= (control_differ || error_upset) && !(decode && apb_pwrite && word_address == ADDRESS_ERROR && apb_pwdata[1]);",
-     "write of 1 wins over a set of ERROR.UPSET"),
-    ("e5", "fec_apb_registers.sv", 397,
-     "      error_upset <= control_differ || (error_upset && !(decode && apb_pwrite && word_address == ADDRESS_ERROR && apb_pwdata[1]));",
-     "      error_upset <= control_differ || (error_upset && !(decode && apb_pwrite && word_address == ADDRESS_ERROR && apb_pwdata[0]));",
-     "ERROR.UPSET cleared by write data bit 0"),
-    ("e6", "fec_apb_registers.sv", 397,
-     "      error_upset <= control_differ || (error_upset && !(decode && apb_pwrite && word_address == ADDRESS_ERROR && apb_pwdata[1]));",
-     "      error_upset <= control_differ || (error_upset && !(decode && word_address == ADDRESS_ERROR && apb_pwdata[1]));",
-     "ERROR.UPSET cleared by a read"),
-    ("e7", "fec_apb_registers.sv", 397,
-     "      error_upset <= control_differ || (error_upset && !(decode && apb_pwrite && word_address == ADDRESS_ERROR && apb_pwdata[1]));",
-     "      error_upset <= control_differ || (error_upset && !(decode && apb_pwrite && apb_pwdata[1]));",
-     "ERROR.UPSET cleared by a write to any offset"),
-    ("e8", "fec_apb_registers.sv", 397,
-     "      error_upset <= control_differ || (error_upset && !(decode && apb_pwrite && word_address == ADDRESS_ERROR && apb_pwdata[1]));",
-     "      error_upset <= control_differ || (error_upset && !(decode && apb_pwrite && word_address == ADDRESS_ERROR && !apb_pwdata[1]));",
-     "write data bit 1 of ERROR.UPSET's clear inverted"),
-    ("e9", "fec_apb_registers.sv", 395,
-     "      error_upset <= 1'b0;",
-     "      error_upset <= 1'b1;",
-     "ERROR.UPSET resets to 1"),
-    ("e10", "fec_apb_registers.sv", 395,
-     "      error_upset <= 1'b0;",
-     "      error_upset <= error_upset;",
-     "ERROR.UPSET loses its reset"),
-    ("e11", "fec_apb_registers.sv", 143,
-     "        local_read_data = {30'd0, error_upset, error_timeout};",
-     "        local_read_data = {30'd0, 1'b0, error_timeout};",
-     "ERROR.UPSET read as 0"),
-    ("e12", "fec_apb_registers.sv", 143,
-     "        local_read_data = {30'd0, error_upset, error_timeout};",
-     "        local_read_data = {30'd0, error_timeout, error_upset};",
-     "ERROR bits 1 and 0 swapped"),
+    ("e1", "fec_apb_registers.sv", 142,
+     "        local_read_data = {31'd0, error_timeout};",
+     "        local_read_data = {30'd0, 1'b1, error_timeout};",
+     "ERROR bit 1 reads 1"),
+    ("e2", "fec_apb_registers.sv", 142,
+     "        local_read_data = {31'd0, error_timeout};",
+     "        local_read_data = {30'd0, error_timeout, error_timeout};",
+     "ERROR bit 1 reads TIMEOUT"),
+    ("e3", "fec_apb_registers.sv", 142,
+     "        local_read_data = {31'd0, error_timeout};",
+     "        local_read_data = {30'd0, u_control_copy.differ, error_timeout};",
+     "ERROR bit 1 reads the detector of the APB copy of CONTROL"),
+    ("e4", "fec_apb_registers.sv", 382,
+     "    end else if (decode && apb_pwrite && word_address == ADDRESS_ERROR && apb_pwdata[0]) begin",
+     "    end else if (decode && apb_pwrite && word_address == ADDRESS_ERROR && apb_pwdata[1]) begin",
+     "TIMEOUT cleared by a write of 1 to bit 1"),
+    ("e5", "fec_apb_registers.sv", 382,
+     "    end else if (decode && apb_pwrite && word_address == ADDRESS_ERROR && apb_pwdata[0]) begin",
+     "    end else if (decode && apb_pwrite && word_address == ADDRESS_ERROR) begin",
+     "TIMEOUT cleared by any write to ERROR"),
 ]
 
 
 # Mutants answered by a proof, not by a run
 PROVED = [
-    (10, "fec_apb_registers.sv", 274,
+    (10, "fec_apb_registers.sv", 273,
      "      next_line_wait = 1'b0;",
      "      next_line_wait = 1'b0; next_wait_cycles[0] = !wait_cycles[0];",
      "bit 0 of the wait count inverted in the branch that clears line_wait"),
-    ("10v", "fec_apb_registers.sv", 274,
+    ("10v", "fec_apb_registers.sv", 273,
      "      next_line_wait = 1'b0;",
      "      next_line_wait = 1'b1;",
      "line_wait held at 1 in the branch that clears it, which the outputs show"),
