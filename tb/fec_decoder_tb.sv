@@ -17,11 +17,11 @@ module fec_decoder_tb;
   localparam logic [11:0] REG_ERROR            = 12'h030;
   localparam logic [11:0] REG_CONFIG           = 12'h034;
 
-  localparam logic [31:0] ID_VALUE      = 32'h4645_4313;
-  localparam logic [31:0] CONTROL_RESET = 32'h0000_0001;
-  localparam int          STATUS_UPSET  = 2;
-  localparam int          ERROR_UPSET   = 1;
-  localparam logic [31:0] STATUS_UNUSED = 32'hFFFF_FE08;
+  localparam logic [31:0] ID_VALUE       = 32'h4645_4313;
+  localparam logic [31:0] CONTROL_RESET  = 32'h0000_0001;
+  localparam int          STATUS_UPSET   = 2;
+  localparam int          ERROR_RESERVED = 1;
+  localparam logic [31:0] STATUS_UNUSED  = 32'hFFFF_FE08;
 
   // Limits
   localparam int MAX_LINES         = 1 << 18;
@@ -484,7 +484,8 @@ module fec_decoder_tb;
     repeat (cycles) @(negedge clk_apb);
   endtask
 
-  // Both UPSET bits, where the lock state and TIMEOUT may take any value
+  // STATUS.UPSET and the reserved ERROR bit 1, where the lock state and TIMEOUT
+  // may take any value
   task automatic check_upset_bits(input string what, input int wait_limit = LINE_WAIT_LIMIT);
     logic [31:0] value;
     read_value(REG_STATUS, value, wait_limit);
@@ -493,7 +494,7 @@ module fec_decoder_tb;
     end
     read_value(REG_ERROR, value);
     if ((value & ~32'h1) !== 32'h0) begin
-      fail($sformatf("%s: ERROR reads %08h, UPSET and the unused bits must be 0", what, value));
+      fail($sformatf("%s: ERROR reads %08h, bit 1 and the unused bits must be 0", what, value));
     end
   endtask
 
@@ -604,7 +605,8 @@ module fec_decoder_tb;
   end
 
   // Every read of STATUS and ERROR that completes without an error, whoever
-  // made it: no upset is injected, so neither UPSET bit may ever read 1.
+  // made it: no upset is injected, so STATUS.UPSET may never read 1, and ERROR
+  // bit 1 is reserved and always reads 0.
   int status_reads = 0;
   int error_reads = 0;
 
@@ -619,8 +621,8 @@ module fec_decoder_tb;
       end
       if (apb_paddr[11:2] == REG_ERROR[11:2]) begin
         error_reads++;
-        if (apb_prdata[ERROR_UPSET] !== 1'b0) begin
-          fail($sformatf("ERROR reads %08h: UPSET set with no upset", apb_prdata));
+        if (apb_prdata[ERROR_RESERVED] !== 1'b0) begin
+          fail($sformatf("ERROR reads %08h: reserved bit 1 set", apb_prdata));
         end
       end
     end
@@ -1328,9 +1330,9 @@ module fec_decoder_tb;
     if (test_name == "workload") begin
       report_throughput();
     end
-    $display("UPSET bits read 0 in %0d STATUS and %0d ERROR reads", status_reads, error_reads);
+    $display("STATUS.UPSET read 0 in %0d STATUS reads, ERROR bit 1 read 0 in %0d ERROR reads", status_reads, error_reads);
     if (status_reads == 0 || error_reads == 0) begin
-      fail("the run read STATUS or ERROR too seldom to judge the UPSET bits");
+      fail("the run read STATUS or ERROR too seldom to judge STATUS.UPSET and ERROR bit 1");
     end
     if (line_waits_max > 0) begin
       $display("line accesses took %0d to %0d wait states", line_waits_min, line_waits_max);
