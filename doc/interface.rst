@@ -60,15 +60,14 @@ offset   name              access  domain  reset       content
                                                        STATUS.UPSET
 0x00C    STATUS            RO      line    0           bits 1:0 state (0 HUNT, 1 VERIFY,
                                                        2 LOCK), bit 2 UPSET (see Upset
-                                                       flags), bits 8:4 alignment offset
+                                                       flag), bits 8:4 alignment offset
 0x010    CORRECTED_BITS    RO      line    0           counter
 0x014    FAILED_CODEWORDS  RO      line    0           counter
 0x018    LOCK_LOSSES       RO      line    0           counter
 0x01C    MARKER_ERRORS     RO      line    0           counter
 0x020    DROPPED_COMMITS0  RO      line    0           counter of engine 0; engine k at
                                                        0x020 + 4k for k below ENGINES
-0x030    ERROR             RW1C    APB     0           bit 0 TIMEOUT: a line access timed out,
-                                                       bit 1 UPSET (see Upset flags)
+0x030    ERROR             RW1C    APB     0           bit 0 TIMEOUT: a line access timed out
 0x034    CONFIG            RO      APB     ENGINES     bits 2:0 number of engines
 =======  ================  ======  ======  ==========  ======================================
 
@@ -114,37 +113,40 @@ and the engines count nothing. HUNT (reset 0) holds the input stage in HUNT whil
 on a read, which also goes through the handshake, so that a read never returns a value
 the line domain is not using.
 
-Upset flags
------------
+Upset flag
+----------
 
-From release 1.3 each clock domain has a sticky flag over the three copies of its
-CONTROL register (see Handshakes for the copies). A flag is set in any cycle in which
-the copies of its register do not all agree, which without an upset never happens,
-because the copies always load together. It stays set until it is cleared, so one
-upset of a copy, which the vote corrects at the next edge, still shows.
+From release 1.3 the line domain has a sticky flag, UPSET in STATUS bit 2, over the
+three copies of the line copy of CONTROL (see Handshakes for the copies). It is set in
+any cycle in which the copies do not all agree, in either bit, which without an upset
+never happens, because the copies always load together. It stays set until software
+clears it, so one upset of a copy, which the vote corrects at the next edge, still
+shows.
 
-============  ==================  ===========================  ==========================
-flag          copies watched      cleared by                   reset by
-============  ==================  ===========================  ==========================
-STATUS bit 2  line copy of        CLEAR (COMMAND bit 0), with  rst_line_n
-              CONTROL             the counters
-ERROR bit 1   APB copy of         a write of 1 to ERROR bit 1  rst_apb_n
-              CONTROL
-============  ==================  ===========================  ==========================
+===========  ==============================================================
+event        effect on STATUS.UPSET
+===========  ==============================================================
+copies part  set, and read as 1 at most two clk_line cycles later
+CLEAR        cleared (COMMAND bit 0, which also clears the counters)
+rst_line_n   cleared
+rst_apb_n    none
+===========  ==============================================================
 
-A flag reads 1 at most two cycles of its clock after its copies part. A set in the
-cycle of the flag's clear wins, so the flag stays set and no upset is lost. Each
-flag's clear acts on that flag alone: a write of 1 to ERROR bit 0 leaves bit 1, a
-write of 1 to ERROR bit 1 leaves TIMEOUT, and ERROR is not cleared by CLEAR. The reset
-of one domain leaves the other domain's flag as it was. Reads never clear a flag.
+A set in the cycle of CLEAR wins, so the flag stays set and no upset is lost. Reads
+never clear it, and neither does a write to ERROR.
 
-Software uses the flags this way. It reads STATUS and ERROR from time to time, and
-clears a flag that it finds set, counting the clears. Over a long time the count of
-clears per hour is the upset rate of the watched registers, since each upset sets the
-flag once. A flag that is set again soon after each clear points at a copy that is
-stuck, not at upsets. Note that a stuck copy shows only while it differs from its
-register: with CONTROL at 0x1, a copy whose CORRECT bit is stuck at 1 agrees with the
-others and the flag stays clear, until software writes CONTROL with CORRECT at 0.
+Software reads STATUS from time to time and, when it finds UPSET set, reads the
+counters, writes CLEAR and counts the clears (CLEAR zeroes the counters too). Over a long time the count of clears per hour is the upset rate of
+the line copy of CONTROL, since each upset sets the flag once. A flag that is set again
+soon after each clear points at a copy that is stuck, not at upsets. A stuck copy shows
+only while it differs from the register, though. With CONTROL at 0x1, a copy whose
+CORRECT bit is stuck at 1 agrees with the others and the flag stays clear, until
+software writes CONTROL with CORRECT at 0.
+
+The APB side's copy of CONTROL has no flag in release 1.3. ERROR keeps the layout of
+release 1.2: bit 1 is reserved, reads 0 and ignores writes, whatever the APB copy's
+copies do. A flag over the APB copy needs a clear that the spare cells of the 1.2
+layout cannot drive within the slew limit, so it waits for a release laid out anew.
 
 Counters
 --------
