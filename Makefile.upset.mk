@@ -49,10 +49,10 @@ upset-bench-1.0: upset-targets-check
 	$(PYTHON) tests/upset/run_upsets.py --simulator '$(UPSET_SIMULATOR)' --release 1.0 \
 	    --design $(RELEASE_1_0_RTL)/design.json --out $(UPSET_BENCH)/rtl-1.0 -j $(UPSET_JOBS)
 
-# The hardened groups and the upset flags on a netlist, against the model:
-# make upset-bench-gates NETLIST=FILE. A netlist whose flags sit in flip-flops of
-# other names (spares of a metal-only change) takes UPSET_REGISTER_MAP=FILE,
-# with an RTL register name and its instance, a tab between, on each line.
+# The hardened groups and the upset flag on a netlist, against the model:
+# make upset-bench-gates NETLIST=FILE. A netlist whose flag sits in a flip-flop
+# of another name (a spare of a metal-only change) takes UPSET_REGISTER_MAP=FILE,
+# a line with the flag's RTL register name and its instance, a tab between.
 UPSET_MAP_OPTION = $(if $(UPSET_REGISTER_MAP),--register-map $(UPSET_REGISTER_MAP))
 
 upset-bench-gates:

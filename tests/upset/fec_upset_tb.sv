@@ -121,13 +121,13 @@ module fec_upset_tb;
   // Flip targets of the design under test
   `include "fec_upset_targets.svh"
 
-  // Upset flags of 1.3 (0 line, 1 APB); a netlist's come with its targets.
+  // Upset flag of 1.3 on the line side; a netlist's comes with its targets.
   localparam int FLAG_EDGES = 2;
 
 `ifndef UPSET_GATES
-  function automatic logic upset_flag_value(input int which);
+  function automatic logic upset_flag_value();
 `ifdef UPSET_FLAGS
-    return which == 0 ? dut.u_line_registers.upset : dut.u_registers.error_upset;
+    return dut.u_line_registers.upset;
 `else
     return 1'b0;
 `endif
@@ -174,7 +174,7 @@ module fec_upset_tb;
   bit    strict        = 1'b0;
   int    flag_register = -1;
   int    flag_bit      = 0;
-  int    flag_watch    = -1;
+  bit    flag_watch    = 1'b0;
   bit    stuck         = 1'b0;
   int    answer_limit  = -1;
   bit    assertions_on = 1'b0;
@@ -862,7 +862,7 @@ module fec_upset_tb;
 
   // The flag that watches the flipped copy must be set within FLAG_EDGES edges of the flip.
   task automatic check_flag(input bit in_apb);
-    if (flag_watch < 0) begin
+    if (!flag_watch) begin
       return;
     end
     // At gate level the force of a single flip already lasts through the first edge.
@@ -870,9 +870,9 @@ module fec_upset_tb;
       wait_flip_edge(in_apb);
     end
     #(FLIP_DELAY_NS);
-    if (upset_flag_value(flag_watch) !== 1'b1) begin
-      fail($sformatf("the %s upset flag is %b %0d edges after the flip of %s", flag_watch == 0 ? "line" : "APB",
-                     upset_flag_value(flag_watch), FLAG_EDGES, target_name(target)));
+    if (upset_flag_value() !== 1'b1) begin
+      fail($sformatf("the upset flag is %b %0d edges after the flip of %s", upset_flag_value(), FLAG_EDGES,
+                     target_name(target)));
     end
   endtask
 
@@ -1059,6 +1059,14 @@ module fec_upset_tb;
         add_reason(read_name(i));
       end
     end
+    check_error_reserved("");
+  endtask
+
+  // ERROR bit 1 is reserved and must read 0 in dut whatever the flip.
+  task automatic check_error_reserved(input string when);
+    if (!dut_fault[2] && dut_value[2][1] !== 1'b0) begin
+      add_reason({"ERROR_bit_1", when});
+    end
   endtask
 
   task automatic end_checks();
@@ -1068,6 +1076,7 @@ module fec_upset_tb;
         add_reason({read_name(i), "_after_clear"});
       end
     end
+    check_error_reserved("_after_clear");
   endtask
 
   // Model checks of the plain run: the reference's registers against regs.hex
@@ -1093,9 +1102,11 @@ module fec_upset_tb;
                        read_name(i), judged_ref[i], ref_value[i], want));
       end
     end
-    if (!(gates && flag_register >= 0) && (ref_value[1][2] !== 1'b0 || ref_value[2][1] !== 1'b0)) begin
-      model_difference($sformatf("reference: STATUS %08h and ERROR %08h at the end, an upset flag is set",
-                                 ref_value[1], ref_value[2]), "flags_model");
+    if (!(gates && flag_register >= 0) && ref_value[1][2] !== 1'b0) begin
+      model_difference($sformatf("reference: STATUS %08h at the end, the upset flag is set", ref_value[1]), "flag_model");
+    end
+    if (ref_value[2][1] !== 1'b0) begin
+      model_difference($sformatf("reference: ERROR %08h at the end, reserved bit 1 is set", ref_value[2]), "ERROR_model");
     end
     if (ref_value[1][1:0] !== 2'd0) begin
       model_difference($sformatf("reference: STATUS %08h at the end, the run ends in HUNT", ref_value[1]), "STATUS_model");
@@ -1183,8 +1194,8 @@ module fec_upset_tb;
     end
   endtask
 
-  // The stuck copy is still held after the judgement's clear, so its flag is
-  // set again at once. Once it is let go, a second clear leaves dut as the
+  // The stuck copy is still held after the judgement's CLEAR, so the flag is
+  // set again at once. Once it is let go, a second CLEAR leaves dut as the
   // reference.
   task automatic stuck_checks();
     logic [31:0] ref_data;
@@ -1206,32 +1217,31 @@ module fec_upset_tb;
     wait (stuck_done);
     apb_idle(4);
     apb_check(REG_COMMAND, 1'b1, 32'h1, 32'h0, 32'h0);
-    apb_check(REG_ERROR, 1'b1, 32'h3, 32'h0, 32'h0);
   endtask
 
-  // A netlist has no twin, so its flags are read at the end: set by a flip
-  // that must set them and clear otherwise, set again after their clear while a
-  // copy is still stuck, and clear after a clear once it is let go.
+  // A netlist has no twin, so its flag is read at the end: set by a flip that
+  // must set it and clear otherwise, set again after CLEAR while a copy is still
+  // stuck, and clear after a CLEAR once it is let go. ERROR bit 1 must read 0
+  // in every round, also after the writes of 3 to ERROR that go with each CLEAR.
   task automatic gate_flag_checks();
     logic [31:0] ref_data;
     logic [31:0] dut_data;
     logic ref_error;
     logic dut_error;
     bit dut_answered;
-    int index;
-    int bit_index;
     bit want;
+    string when;
 
     for (int round = 0; round < 3; round++) begin
-      for (int which = 0; which < 2; which++) begin
-        index = which == 0 ? 1 : 2;
-        bit_index = which == 0 ? 2 : 1;
-        want = flipped && flag_register == index && (round == 0 || (round == 1 && stuck));
-        apb_transfer(read_address(index), 1'b0, 32'h0, ref_data, ref_error, dut_data, dut_error, dut_answered);
-        if (!dut_answered || dut_error !== 1'b0 || dut_data[bit_index] !== want) begin
-          fail($sformatf("%s reads %08h %s, its upset flag must be %b", read_name(index), dut_data,
-                         round == 0 ? "at the end" : round == 1 ? "after the clears" : "after the last clears", want));
-        end
+      when = round == 0 ? "at the end" : round == 1 ? "after CLEAR" : "after the last CLEAR";
+      want = flipped && flag_register >= 0 && (round == 0 || (round == 1 && stuck));
+      apb_transfer(REG_STATUS, 1'b0, 32'h0, ref_data, ref_error, dut_data, dut_error, dut_answered);
+      if (!dut_answered || dut_error !== 1'b0 || dut_data[2] !== want) begin
+        fail($sformatf("STATUS reads %08h %s, its upset flag must be %b", dut_data, when, want));
+      end
+      apb_transfer(REG_ERROR, 1'b0, 32'h0, ref_data, ref_error, dut_data, dut_error, dut_answered);
+      if (!dut_answered || dut_error !== 1'b0 || dut_data[1] !== 1'b0) begin
+        fail($sformatf("ERROR reads %08h %s, its reserved bit 1 must be 0", dut_data, when));
       end
       if (round == 1 && stuck) begin
         stuck_release = 1'b1;
@@ -1348,7 +1358,7 @@ module fec_upset_tb;
       judged = 1'b1;
       judge();
       apb_check(REG_COMMAND, 1'b1, 32'h1, 32'h0, 32'h0);
-      apb_check(REG_ERROR, 1'b1, 32'h3, 32'h0, 32'h0);
+      apb_check(REG_ERROR, 1'b1, 32'h1, 32'h0, 32'h0);
       if (stuck) begin
         stuck_checks();
       end

@@ -302,7 +302,13 @@ def apply_register_map(flops, pairs, netlist, path):
 def build_gates(netlist, release, register_map=None):
     flops, srams_found = read_netlist(netlist)
     if register_map:
-        flops = apply_register_map(flops, read_register_map(register_map), netlist, register_map)
+        pairs = read_register_map(register_map)
+        # Only the upset flag may sit in a flip-flop of another name.
+        for source, _ in pairs:
+            if re.sub(r"\[0\]$", "", source) not in upset_groups.flags_of(release):
+                sys.exit(f"{register_map}: {source} is not the upset flag of release {release} "
+                         f"({', '.join(upset_groups.flags_of(release)) or 'none'})")
+        flops = apply_register_map(flops, pairs, netlist, register_map)
     probes = {}
     for domain, (variable, bit) in upset_groups.RESET_PROBES.items():
         found = [instance for instance, name, index in flops if name == variable and index == bit]
@@ -339,7 +345,7 @@ def build_gates(netlist, release, register_map=None):
         if target.copy and target.copy[0] in copy_sets:
             target.set_index = copy_sets.index(target.copy[0])
 
-    # Each upset flag of the release, which a netlist of a metal-only change may hold in a spare flip-flop
+    # The release's upset flag, which a netlist of a metal-only change may hold in a spare flip-flop
     flags = []
     for name in upset_groups.flags_of(release):
         found = [t for t in targets if t.variable == name and t.bit == 0]
@@ -393,11 +399,9 @@ def write_gate_include(path, netlist, targets, copy_sets, members, srams_found, 
             terms += [f"{copies[0].path}.Q === {other.path}.Q" for other in copies[1:]]
         rows.append(f"    {s}: return " + "\n        && ".join(terms) + ";\n")
     case("function automatic bit copies_agree(input int set);\n", rows, "return 1'b1;")
-    # Upset flags, 0 for the line and 1 for the APB domain, in the order of upset_groups.FLAGS
-    out.append("function automatic logic upset_flag_value(input int which);\n  case (which)\n")
-    for number, flag in enumerate(sorted(flags, key=lambda t: list(upset_groups.FLAGS).index(t.variable))):
-        out.append(f"    {number}: return {flag.path}.Q;\n")
-    out.append("    default: return 1'b0;\n  endcase\nendfunction\n\n")
+    # The upset flag, at the Q pin of its flip-flop
+    flag_value = f"{flags[0].path}.Q" if flags else "1'b0"
+    out.append(f"function automatic logic upset_flag_value();\n  return {flag_value};\nendfunction\n\n")
     out.append("function automatic string sram_name(input int sram);\n  return \"\";\nendfunction\n\n")
     out.append("task automatic flip_sram(input int sram, input int address, input int index);\nendtask\n\n")
     out.append("// The memory model prints every access unless told otherwise.\n")

@@ -102,11 +102,11 @@ def flag_args(name):
 
 
 def watch_plusargs(target, release):
-    """A copy that an upset flag watches: the flag must set, and its bit is the one difference allowed"""
+    """A copy that the upset flag watches: the flag must set, and its bit is the one difference allowed"""
     name = groups_table.WATCHED[release].get(target.copy_set)
     if not name:
         return []
-    return flag_args(name) + [f"+flag_watch={0 if groups_table.FLAGS[name]['domain'] == 'line' else 1}"]
+    return flag_args(name) + ["+flag_watch=1"]
 
 
 def counter_plusargs(group, target, bit, release="1.0"):
@@ -245,7 +245,7 @@ def plan(targets, group_list, windows, release, seed, only):
 
 def plan_gates(targets, seed, release):
     """Every flip-flop of the hardened groups, then the next copy of the same bit once the first is mended,
-    a stuck copy of each watched bit, and each upset flag's own flip-flop"""
+    a stuck copy of each watched bit, and the upset flag's own flip-flop"""
     generator = random.Random(f"{seed}:gates")
     flips = []
     for target in targets:

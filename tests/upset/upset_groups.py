@@ -6,7 +6,7 @@ from dataclasses import dataclass
 RELEASES = ("1.0", "1.1", "1.2", "1.3")
 
 # What each release reads in ID. 1.2 has the hardening of 1.1 in its source and
-# differs from it only in the revision byte. 1.3 adds the upset flags.
+# differs from it only in the revision byte. 1.3 adds the upset flag.
 BLOCK_ID = {"1.0": 0x46454301, "1.1": 0x46454301, "1.2": 0x46454312, "1.3": 0x46454313}
 
 # Bounds in clk_line cycles, from the flip to the last wrong output: B_line for
@@ -121,10 +121,9 @@ def register_groups_1_1():
 
 
 def register_groups_1_3():
-    """1.2's groups and the two upset flags, which are wrong until their own clear, like a counter"""
+    """1.2's groups and the line side's upset flag, which is wrong until its own clear, like a counter"""
     return register_groups_1_1() + [
-        Group("upset_flag_line", [LINE_REGISTERS + r"upset"], 0, sticky=True),
-        Group("upset_flag_apb", [APB_REGISTERS + r"error_upset"], 0, sticky=True),
+        Group("upset_flag", [LINE_REGISTERS + r"upset"], 0, sticky=True),
     ]
 
 
@@ -206,26 +205,24 @@ HARDENED_COPIES = {
 HARDENED_COPIES["1.2"] = HARDENED_COPIES["1.1"]
 HARDENED_COPIES["1.3"] = HARDENED_COPIES["1.1"]
 
-# Copies watched by an upset flag in 1.3: a flip of any of them must set the
-# flag within FLAG_EDGES edges of its clock, and the flag's bit is then the only
-# difference from the reference until its clear. Each flag is named by its
-# register in the RTL, as the map of a netlist names it too.
+# Copies watched by the upset flag in 1.3, the line copies of CONTROL: a flip
+# of any of them must set the flag within FLAG_EDGES edges of the line clock,
+# and the flag's bit is then the only difference from the reference until its
+# clear. The flag is named by its register in the RTL, as the map of a netlist
+# names it too. The APB copy of CONTROL has no flag in 1.3, so its copies keep
+# the pass rule of 1.2 and ERROR bit 1 reads 0.
 FLAG_EDGES = 2
 FLAGS = {
-    "u_line_registers.upset": {"group": "upset_flag_line", "register": "STATUS", "bit": 2, "domain": "line"},
-    "u_registers.error_upset": {"group": "upset_flag_apb", "register": "ERROR", "bit": 1, "domain": "apb"},
+    "u_line_registers.upset": {"group": "upset_flag", "register": "STATUS", "bit": 2},
 }
 WATCHED = {
     "1.0": {}, "1.1": {}, "1.2": {},
-    "1.3": {
-        "u_line_registers.u_control": "u_line_registers.upset",
-        "u_registers.u_control_copy": "u_registers.error_upset",
-    },
+    "1.3": {"u_line_registers.u_control": "u_line_registers.upset"},
 }
 
 
 def flags_of(release):
-    """Names of the release's upset flags"""
+    """Names of the release's upset flags, one in 1.3 and none before"""
     return sorted(set(WATCHED[release].values()))
 
 
