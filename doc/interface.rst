@@ -54,11 +54,13 @@ clk_apb cycles), as described under Handshakes.
 =======  ================  ======  ======  ==========  ======================================
 offset   name              access  domain  reset       content
 =======  ================  ======  ======  ==========  ======================================
-0x000    ID                RO      APB     0x46454312  block name and revision (see ID)
+0x000    ID                RO      APB     0x46454313  block name and revision (see ID)
 0x004    CONTROL           RW      line    0x00000001  bit 0 CORRECT, bit 1 HUNT
-0x008    COMMAND           WO      line    0           bit 0 CLEAR: clear every counter
+0x008    COMMAND           WO      line    0           bit 0 CLEAR: clear every counter and
+                                                       STATUS.UPSET
 0x00C    STATUS            RO      line    0           bits 1:0 state (0 HUNT, 1 VERIFY,
-                                                       2 LOCK), bits 8:4 alignment offset
+                                                       2 LOCK), bit 2 UPSET (see Upset
+                                                       flag), bits 8:4 alignment offset
 0x010    CORRECTED_BITS    RO      line    0           counter
 0x014    FAILED_CODEWORDS  RO      line    0           counter
 0x018    LOCK_LOSSES       RO      line    0           counter
@@ -79,7 +81,7 @@ ID
 
 ID holds the block name "FEC" in ASCII in bits 31:8 (0x464543) and the revision in
 bits 7:0, with the major release number in bits 7:4 and the minor one in bits 3:0.
-Release 1.2 reads 0x46454312. Releases 1.0 and 1.1 had a constant in place of the
+Release 1.3 reads 0x46454313. Releases 1.0 and 1.1 had a constant in place of the
 revision and read 0x46454301 as built.
 
 =======  ==========  ==============
@@ -88,6 +90,7 @@ release  ID          revision byte
 1.0      0x46454301  0x01
 1.1      0x46454301  0x01
 1.2      0x46454312  0x12
+1.3      0x46454313  0x13
 =======  ==========  ==============
 
 Software reads ID once after reset and checks bits 31:8 for the block. A revision byte
@@ -109,6 +112,41 @@ and the engines count nothing. HUNT (reset 0) holds the input stage in HUNT whil
 1. The register block keeps the value last accepted by the line domain and returns it
 on a read, which also goes through the handshake, so that a read never returns a value
 the line domain is not using.
+
+Upset flag
+----------
+
+From release 1.3 the line domain has a sticky flag, UPSET in STATUS bit 2, over the
+three copies of the line copy of CONTROL (see Handshakes for the copies). It is set in
+any cycle in which the copies do not all agree, in either bit, which without an upset
+never happens, because the copies always load together. It stays set until software
+clears it, so one upset of a copy, which the vote corrects at the next edge, still
+shows.
+
+===========  ==============================================================
+event        effect on STATUS.UPSET
+===========  ==============================================================
+copies part  set, and read as 1 at most two clk_line cycles later
+CLEAR        cleared (COMMAND bit 0, which also clears the counters)
+rst_line_n   cleared
+rst_apb_n    none
+===========  ==============================================================
+
+A set in the cycle of CLEAR wins, so the flag stays set and no upset is lost. Reads
+never clear it, and neither does a write to ERROR.
+
+Software reads STATUS from time to time and, when it finds UPSET set, reads the
+counters, writes CLEAR and counts the clears (CLEAR zeroes the counters too). Over a long time the count of clears per hour is the upset rate of
+the line copy of CONTROL, since each upset sets the flag once. A flag that is set again
+soon after each clear points at a copy that is stuck, not at upsets. A stuck copy shows
+only while it differs from the register, though. With CONTROL at 0x1, a copy whose
+CORRECT bit is stuck at 1 agrees with the others and the flag stays clear, until
+software writes CONTROL with CORRECT at 0.
+
+The APB side's copy of CONTROL has no flag in release 1.3. ERROR keeps the layout of
+release 1.2: bit 1 is reserved, reads 0 and ignores writes, whatever the APB copy's
+copies do. A flag over the APB copy needs a clear that the spare cells of the 1.2
+layout cannot drive within the slew limit, so it waits for a release laid out anew.
 
 Counters
 --------

@@ -1,12 +1,13 @@
 // Unit test of the two register blocks and their handshake: register map,
 // counters and CLEAR, timeout with a stopped line clock, each reset alone and
-// both together in every cycle of a transfer, and accesses right after a reset
+// both together in every cycle of a transfer, accesses right after a reset, and
+// the upset flag over the line copies of CONTROL
 `timescale 1ns / 1ps
 
 module fec_registers_tb;
 
   localparam int ENGINES = 2;
-  localparam logic [31:0] BLOCK_ID = 32'h4645_4312;
+  localparam logic [31:0] BLOCK_ID = 32'h4645_4313;
   localparam logic [11:0] ID = 12'h000;
   localparam logic [11:0] CONTROL = 12'h004;
   localparam logic [11:0] COMMAND = 12'h008;
@@ -276,6 +277,413 @@ module fec_registers_tb;
     repeat (4) @(posedge clk_apb);
   endtask
 
+  // Upset flag over the line copies of CONTROL, UPSET in STATUS bit 2. The APB
+  // copy of CONTROL has no flag, and ERROR bit 1 reads 0 whatever its copies do.
+  localparam int LINE_SIDE = 0;
+  localparam int APB_SIDE = 1;
+  localparam int FLAG_EDGES = 2;
+
+  logic [1:0] flip_value;
+  logic [1:0] stuck_mask = 2'b00;
+  logic [1:0] stuck_bits = 2'b00;
+  logic       control_steady = 1'b0;
+  logic [1:0] steady_value;
+
+  // The voted line copy must not move while a single copy is wrong.
+  always @(correct_enable or hunt_request) begin
+    if (control_steady) begin
+      check({hunt_request, correct_enable} === steady_value,
+            $sformatf("line CONTROL moved to %b%b while one copy was wrong", hunt_request, correct_enable));
+    end
+  end
+
+  function automatic string side_name(input int side);
+    return side == APB_SIDE ? "APB CONTROL copy" : "line CONTROL";
+  endfunction
+
+  function automatic bit copies_agree(input int side);
+    if (side == APB_SIDE) begin
+      return u_registers.u_control_copy.copy_0 === u_registers.u_control_copy.copy_1 &&
+             u_registers.u_control_copy.copy_0 === u_registers.u_control_copy.copy_2;
+    end
+    return u_line_registers.u_control.copy_0 === u_line_registers.u_control.copy_1 &&
+           u_line_registers.u_control.copy_0 === u_line_registers.u_control.copy_2;
+  endfunction
+
+  task automatic side_edge(input int side);
+    if (side == APB_SIDE) begin
+      @(posedge clk_apb);
+    end else begin
+      @(posedge clk_line);
+    end
+  endtask
+
+  // A force keeps its expression alive, so the flipped value is taken into
+  // flip_value first and left alone until the release.
+  task automatic force_copy(input int side, input int copy, input int index);
+    case (side * 3 + copy)
+      0: begin
+        flip_value = u_line_registers.u_control.copy_0 ^ (2'b01 << index);
+        force u_line_registers.u_control.copy_0 = flip_value;
+      end
+      1: begin
+        flip_value = u_line_registers.u_control.copy_1 ^ (2'b01 << index);
+        force u_line_registers.u_control.copy_1 = flip_value;
+      end
+      2: begin
+        flip_value = u_line_registers.u_control.copy_2 ^ (2'b01 << index);
+        force u_line_registers.u_control.copy_2 = flip_value;
+      end
+      3: begin
+        flip_value = u_registers.u_control_copy.copy_0 ^ (2'b01 << index);
+        force u_registers.u_control_copy.copy_0 = flip_value;
+      end
+      4: begin
+        flip_value = u_registers.u_control_copy.copy_1 ^ (2'b01 << index);
+        force u_registers.u_control_copy.copy_1 = flip_value;
+      end
+      default: begin
+        flip_value = u_registers.u_control_copy.copy_2 ^ (2'b01 << index);
+        force u_registers.u_control_copy.copy_2 = flip_value;
+      end
+    endcase
+  endtask
+
+  // The bits of stuck_mask are held at stuck_bits, and the other bit follows
+  // the next copy, as a copy with one flip-flop stuck would.
+  task automatic stick_copy(input int side, input int copy);
+    case (side * 3 + copy)
+      0: force u_line_registers.u_control.copy_0 = (u_line_registers.u_control.copy_1 & ~stuck_mask) | (stuck_bits & stuck_mask);
+      1: force u_line_registers.u_control.copy_1 = (u_line_registers.u_control.copy_2 & ~stuck_mask) | (stuck_bits & stuck_mask);
+      2: force u_line_registers.u_control.copy_2 = (u_line_registers.u_control.copy_0 & ~stuck_mask) | (stuck_bits & stuck_mask);
+      3: force u_registers.u_control_copy.copy_0 = (u_registers.u_control_copy.copy_1 & ~stuck_mask) | (stuck_bits & stuck_mask);
+      4: force u_registers.u_control_copy.copy_1 = (u_registers.u_control_copy.copy_2 & ~stuck_mask) | (stuck_bits & stuck_mask);
+      default: force u_registers.u_control_copy.copy_2 = (u_registers.u_control_copy.copy_0 & ~stuck_mask) | (stuck_bits & stuck_mask);
+    endcase
+  endtask
+
+  task automatic release_copy(input int side, input int copy);
+    case (side * 3 + copy)
+      0: release u_line_registers.u_control.copy_0;
+      1: release u_line_registers.u_control.copy_1;
+      2: release u_line_registers.u_control.copy_2;
+      3: release u_registers.u_control_copy.copy_0;
+      4: release u_registers.u_control_copy.copy_1;
+      default: release u_registers.u_control_copy.copy_2;
+    endcase
+  endtask
+
+  // Forced just after an edge and released before the next, so the copy keeps
+  // the flipped value until it reloads the vote.
+  task automatic flip_copy(input int side, input int copy, input int index);
+    side_edge(side);
+    #1;
+    force_copy(side, copy, index);
+    #3;
+    release_copy(side, copy);
+  endtask
+
+  // Line edges until the flag reads 1, checked against the bound
+  task automatic expect_flag_set(input string what);
+    int edges;
+    edges = 0;
+    while (u_line_registers.upset !== 1'b1 && edges <= FLAG_EDGES) begin
+      @(posedge clk_line);
+      #1;
+      edges++;
+    end
+    check(u_line_registers.upset === 1'b1 && edges <= FLAG_EDGES,
+          $sformatf("%s: UPSET %b after %0d edges", what, u_line_registers.upset, edges));
+  endtask
+
+  function automatic logic [31:0] status_value(input logic flag);
+    return (32'd19 << 4) | {29'd0, flag, 2'd2};
+  endfunction
+
+  task automatic expect_flag(input logic flag, input string what);
+    read_expect(STATUS, status_value(flag), {what, ": STATUS"});
+    read_expect(ERROR, 32'h0, {what, ": ERROR"});
+  endtask
+
+  task automatic clear_flag();
+    transfer(1'b1, COMMAND, 32'h1);
+    check(!slave_error, "CLEAR");
+    clear_expected();
+  endtask
+
+  // Writes of 1 to ERROR bit 1, alone and with every bit, change nothing.
+  task automatic write_error_bit_1(input logic flag, input string what);
+    transfer(1'b1, ERROR, 32'h2);
+    check(!slave_error, {what, ": ERROR write of 2"});
+    expect_flag(flag, {what, ", after a write of 2 to ERROR"});
+    transfer(1'b1, ERROR, 32'hFFFF_FFFF);
+    check(!slave_error, {what, ": ERROR write of all ones"});
+    expect_flag(flag, {what, ", after a write of all ones to ERROR"});
+  endtask
+
+  task automatic write_control(input logic [1:0] value);
+    transfer(1'b1, CONTROL, 32'(value));
+    check(!slave_error, "CONTROL write");
+  endtask
+
+  task automatic pulse_reset(input bit line, input bit apb);
+    rst_line_n = !line;
+    rst_apb_n = !apb;
+    repeat (8) @(posedge clk_line);
+    repeat (6) @(posedge clk_apb);
+    #1;
+    rst_line_n = 1'b1;
+    rst_apb_n = 1'b1;
+    repeat (4) @(posedge clk_apb);
+    transfer(1'b0, CONTROL, '0);
+    while (slave_error) begin
+      transfer(1'b0, CONTROL, '0);
+    end
+  endtask
+
+  // One flipped line copy: the flag sets within two edges, holds over
+  // refreshes, reads, writes elsewhere and writes to ERROR, and only CLEAR
+  // takes it back. Nothing else changes.
+  task automatic flip_case(input int copy, input int index);
+    string what;
+    logic [1:0] control_value;
+
+    what = $sformatf("line CONTROL copy %0d bit %0d flipped", copy, index);
+    control_value = {hunt_request, correct_enable};
+    check(u_line_registers.upset === 1'b0, {what, ": the flag set before the flip"});
+    steady_value = control_value;
+    control_steady = 1'b1;
+    flip_copy(LINE_SIDE, copy, index);
+    expect_flag_set(what);
+    check(copies_agree(LINE_SIDE), {what, ": copies still differ"});
+    expect_flag(1'b1, what);
+    read_expect(CONTROL, 32'(control_value), {what, ": CONTROL"});
+    read_counters(what);
+
+    // A read of ERROR may carry write data, which it must ignore.
+    wait_line(700);
+    expect_flag(1'b1, {what, ", held"});
+    transfer(1'b0, ERROR, 32'hFFFF_FFFF);
+    check(read_data == 32'h0, $sformatf("%s: ERROR read with write data %h", what, read_data));
+    transfer(1'b1, ID, 32'hFFFF_FFFF);
+    transfer(1'b1, STATUS, 32'hFFFF_FFFF);
+    transfer(1'b1, CONFIG, 32'hFFFF_FFFF);
+    expect_flag(1'b1, {what, ", after reads and writes elsewhere"});
+    transfer(1'b1, COMMAND, 32'h0);
+    write_error_bit_1(1'b1, what);
+
+    clear_flag();
+    expect_flag(1'b0, {what, ", after CLEAR"});
+    read_expect(CONTROL, 32'(control_value), {what, ": CONTROL at the end"});
+    control_steady = 1'b0;
+  endtask
+
+  // The flag set in the cycle of CLEAR stays set, and CLEAR still acts.
+  task automatic clear_meets_flip(input int copy, input int index);
+    string what;
+    int edges;
+
+    what = $sformatf("line CONTROL copy %0d bit %0d flipped in the cycle of CLEAR", copy, index);
+    events_on = 1'b1;
+    wait_line(50);
+    events_on = 1'b0;
+    wait_line(4);
+    fork
+      clear_flag();
+      begin
+        edges = 0;
+        @(posedge clk_line);
+        #1;
+        while (u_line_registers.clear !== 1'b1 && edges < 100) begin
+          @(posedge clk_line);
+          #1;
+          edges++;
+        end
+        check(u_line_registers.clear === 1'b1, {what, ": no clear seen"});
+        force_copy(LINE_SIDE, copy, index);
+        #3;
+        release_copy(LINE_SIDE, copy);
+        @(posedge clk_line);
+        #1;
+        check(u_line_registers.upset === 1'b1, {what, ": CLEAR won"});
+      end
+    join
+    expect_flag(1'b1, what);
+    read_counters(what);
+    clear_flag();
+    expect_flag(1'b0, {what, ", after the next CLEAR"});
+  endtask
+
+  // A line copy stuck against its register sets the flag again after every
+  // CLEAR. One stuck at the register's value shows only once software writes
+  // the other value.
+  task automatic stuck_case(input int copy, input int index);
+    string what;
+    logic [1:0] control_value;
+
+    control_value = {hunt_request, correct_enable};
+    what = $sformatf("line CONTROL copy %0d bit %0d stuck at %b", copy, index, !control_value[index]);
+    stuck_mask = 2'b01 << index;
+    stuck_bits = ~control_value;
+    steady_value = control_value;
+    control_steady = 1'b1;
+    @(posedge clk_line);
+    #1;
+    stick_copy(LINE_SIDE, copy);
+    expect_flag_set(what);
+    for (int round = 0; round < 3; round++) begin
+      clear_flag();
+      expect_flag(1'b1, $sformatf("%s, clear %0d", what, round));
+      wait_line(20);
+    end
+    read_expect(CONTROL, 32'(control_value), {what, ": CONTROL"});
+    @(posedge clk_line);
+    #1;
+    release_copy(LINE_SIDE, copy);
+    @(posedge clk_line);
+    #1;
+    check(copies_agree(LINE_SIDE), {what, ": copies differ after the release"});
+    clear_flag();
+    expect_flag(1'b0, {what, ", released and cleared"});
+    control_steady = 1'b0;
+
+    what = $sformatf("line CONTROL copy %0d bit %0d stuck at %b", copy, index, control_value[index]);
+    stuck_bits = control_value;
+    @(posedge clk_line);
+    #1;
+    stick_copy(LINE_SIDE, copy);
+    wait_line(700);
+    clear_flag();
+    expect_flag(1'b0, {what, ", hidden"});
+    write_control(control_value ^ stuck_mask);
+    expect_flag_set({what, ", after the other value was written"});
+    expect_flag(1'b1, {what, ", after the other value was written"});
+    read_expect(CONTROL, 32'(control_value ^ stuck_mask), {what, ": CONTROL after the write"});
+    check({hunt_request, correct_enable} === (control_value ^ stuck_mask), {what, ": line CONTROL after the write"});
+    write_control(control_value);
+    clear_flag();
+    expect_flag(1'b0, {what, ", written back and cleared"});
+    @(posedge clk_line);
+    #1;
+    release_copy(LINE_SIDE, copy);
+    @(posedge clk_line);
+    #1;
+    check(copies_agree(LINE_SIDE), {what, ": copies differ after the release"});
+  endtask
+
+  // The line reset clears the flag, and the APB reset leaves it set.
+  task automatic reset_case();
+    string what;
+
+    what = "line flag";
+    flip_copy(LINE_SIDE, 1, 0);
+    expect_flag_set(what);
+    pulse_reset(1'b0, 1'b1);
+    expect_flag(1'b1, {what, " over the APB reset"});
+    pulse_reset(1'b1, 1'b0);
+    expect_flag(1'b0, {what, " after the line reset"});
+  endtask
+
+  // One flipped copy of the APB copy of CONTROL: its copies agree again at the
+  // next edge, neither STATUS bit 2 nor ERROR bit 1 sets, and writes of 1 to
+  // ERROR bit 1 change nothing.
+  task automatic apb_flip_case(input int copy, input int index);
+    string what;
+    logic [1:0] control_value;
+
+    what = $sformatf("APB CONTROL copy %0d bit %0d flipped", copy, index);
+    control_value = {hunt_request, correct_enable};
+    steady_value = control_value;
+    control_steady = 1'b1;
+    flip_copy(APB_SIDE, copy, index);
+    @(posedge clk_apb);
+    #1;
+    check(copies_agree(APB_SIDE), {what, ": copies still differ"});
+    repeat (FLAG_EDGES) @(posedge clk_line);
+    #1;
+    check(u_line_registers.upset === 1'b0, {what, ": the line flag set"});
+    expect_flag(1'b0, what);
+    read_expect(CONTROL, 32'(control_value), {what, ": CONTROL"});
+    wait_line(700);
+    write_error_bit_1(1'b0, what);
+    read_expect(CONTROL, 32'(control_value), {what, ": CONTROL at the end"});
+    control_steady = 1'b0;
+  endtask
+
+  // A stuck copy of the APB copy of CONTROL: ERROR bit 1 reads 0 while it is
+  // stuck against the register, and after the other value is written while it
+  // is stuck at the register's value.
+  task automatic apb_stuck_case(input int copy, input int index);
+    string what;
+    logic [1:0] control_value;
+
+    control_value = {hunt_request, correct_enable};
+    what = $sformatf("APB CONTROL copy %0d bit %0d stuck at %b", copy, index, !control_value[index]);
+    stuck_mask = 2'b01 << index;
+    stuck_bits = ~control_value;
+    steady_value = control_value;
+    control_steady = 1'b1;
+    @(posedge clk_apb);
+    #1;
+    stick_copy(APB_SIDE, copy);
+    wait_line(700);
+    expect_flag(1'b0, what);
+    write_error_bit_1(1'b0, what);
+    read_expect(CONTROL, 32'(control_value), {what, ": CONTROL"});
+    @(posedge clk_apb);
+    #1;
+    release_copy(APB_SIDE, copy);
+    @(posedge clk_apb);
+    #1;
+    check(copies_agree(APB_SIDE), {what, ": copies differ after the release"});
+    control_steady = 1'b0;
+
+    what = $sformatf("APB CONTROL copy %0d bit %0d stuck at %b", copy, index, control_value[index]);
+    stuck_bits = control_value;
+    @(posedge clk_apb);
+    #1;
+    stick_copy(APB_SIDE, copy);
+    write_control(control_value ^ stuck_mask);
+    expect_flag(1'b0, {what, ", after the other value was written"});
+    write_error_bit_1(1'b0, {what, ", after the other value was written"});
+    read_expect(CONTROL, 32'(control_value ^ stuck_mask), {what, ": CONTROL after the write"});
+    check({hunt_request, correct_enable} === (control_value ^ stuck_mask), {what, ": line CONTROL after the write"});
+    write_control(control_value);
+    @(posedge clk_apb);
+    #1;
+    release_copy(APB_SIDE, copy);
+    @(posedge clk_apb);
+    #1;
+    check(copies_agree(APB_SIDE), {what, ": copies differ after the release"});
+    expect_flag(1'b0, {what, ", released"});
+  endtask
+
+  task automatic upset_cases();
+    write_control(2'b01);
+    expect_flag(1'b0, "before any flip");
+    write_error_bit_1(1'b0, "with no upset");
+    for (int copy = 0; copy < 3; copy++) begin
+      for (int index = 0; index < 2; index++) begin
+        flip_case(copy, index);
+        apb_flip_case(copy, index);
+      end
+    end
+    write_control(2'b10);
+    flip_case(2, 1);
+    clear_meets_flip(0, 1);
+    clear_meets_flip(2, 0);
+    stuck_case(1, 0);
+    stuck_case(2, 1);
+    apb_stuck_case(1, 0);
+    apb_stuck_case(2, 1);
+    write_control(2'b01);
+    stuck_case(0, 0);
+    stuck_case(1, 1);
+    apb_stuck_case(0, 0);
+    apb_stuck_case(1, 1);
+    reset_case();
+  endtask
+
   initial begin
     clear_expected();
     reset_both();
@@ -332,6 +740,10 @@ module fec_registers_tb;
     line_clock_on = 1'b1;
     wait_line(20);
     read_expect(CONTROL, 32'h1, "CONTROL after the late acknowledge");
+    transfer(1'b1, ERROR, 32'h2);
+    read_expect(ERROR, 32'h1, "ERROR.TIMEOUT kept over a write of 1 to bit 1");
+    transfer(1'b1, ERROR, 32'h0);
+    read_expect(ERROR, 32'h1, "ERROR.TIMEOUT kept over a write of 0");
     transfer(1'b1, ERROR, 32'h1);
     read_expect(ERROR, 32'h0, "ERROR cleared");
 
@@ -467,6 +879,9 @@ module fec_registers_tb;
       check(read_data == (written ? 32'h0 : 32'h1), $sformatf("both resets at %0d: CONTROL %h", delay, read_data));
       read_counters($sformatf("both resets at %0d", delay));
     end
+
+    // Upset flag
+    upset_cases();
 
     $display("fec_registers_tb: %0d passed, %0d failed", tests - failures, failures);
     if (failures != 0) begin
