@@ -117,7 +117,9 @@ module fec_line_registers #(
 
   // Upset flag
   // Set in any cycle in which the copies of CONTROL differ and held until
-  // CLEAR. A set in the cycle of CLEAR wins, so no upset goes unseen.
+  // CLEAR. A set in the cycle of CLEAR wins, so a disagreement in that cycle is
+  // not lost. In silicon a copy flipped too late in a cycle for the detector's
+  // path is outvoted and corrected before the flag samples it.
   logic upset;
 
   always_ff @(posedge clk or negedge rst_n) begin
