@@ -26,9 +26,10 @@ except = ["clk_line_spine_0", "clk_line_rib_0_north_3", "clk_line_tap_0_north_5"
 reason = "a metal-only ECO: spare cells and one revision tie are rewired, and only their nets are routed again, on li1 to met3; four clock trunk nets have via pads moved off the track beside a strap or an SRAM, one met5 end pulled back and narrowed pieces given the trunk rule, so that the trunk keeps twice the minimum width and spacing; two signal nets beside those pads lose their met4 wire and route on met1 to met3"
 
 # Nothing is added, removed, resized or moved. The nets rerouted are at most
-# the 31 that the edits touch (build/metal_eco/work/touched.txt): the patch's
+# the 33 that the edits touch (build/metal_eco/work/touched.txt: the patch's
 # own nets, the existing nets that its gates load or whose pins it takes over,
-# the spares' tie nets and the revision net.
+# the spares' tie nets, the revision net and the two signal nets routed again
+# below met4) and the 4 mended trunk nets (eco/trunk_nets.txt).
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -47,7 +48,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 31
+max = 37
 
 [files]
 synth = "$netlist"
