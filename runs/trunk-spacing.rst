@@ -220,50 +220,55 @@ Widening the met5 piece of ``clk_line_spine_0`` alone would have left its end 3.
 from ``clk_line_rib_0_north_3`` on the same track. That is why the router narrowed it,
 so its end is pulled back with the widening.
 
-Two places cannot be mended this way. The M4M5 pads of ``clk_line_spine_0`` at
+Two places could not be mended that way. The M4M5 pads of ``clk_line_spine_0`` at
 (131.56 1068.52) and of ``clk_line_tap_0_north_5`` at (214.36 1218.12) are 0.45 um
-from a strap on one side and 0.64 um from a long signal wire on the other
+from a strap on one side and 0.64 um from a long signal wire on met4 on the other
 (``_19711_`` at x 132.94, 93 um long, and ``net7554`` at x 215.74, 109 um long). A
-1.18 um pad needs 2.38 um between the two and has 2.27 um. A via moved 0.15 um to
-clear the strap came 0.49 um from the signal, which is the worse neighbour for a
-clock, so both stay as they were. Mending them needs the signal wire moved, or the
-trunk branch rerouted around the signal, and neither is a change to named trunk
-nets on their own tracks. They stay open with a count of 2.
+1.18 um pad needs 2.38 um between the two and has 2.27 um, and a via moved 0.15 um to
+clear the strap came 0.49 um from the signal. Rerouting the trunk branch around the
+signal found no room on met4 or met5. So the two signal nets are routed again below
+met4 with the rewired nets (``reroute_net`` in ``eco/spacing_edits.tcl``), and both
+pads move 0.15 um east, off the strap. The two nets lose their met4 wire and their
+M3M4 vias and gain none on met4 (the DEF comparison's ``--lowered``), and sign-off's
+frozen check excepts them with the four trunk nets.
 
 Run
 ~~~
 
-``make metal-eco release-gds`` on h/mend with the base from ``make base``, then the
-checks on the result:
+``make metal-eco release-gds`` with the base from ``make base``, then the checks on
+the result (the first mend without the two signal nets, then the release's):
 
-======================================  ====================  ========================
-check                                   1.3 before the mend   1.3 mended
-======================================  ====================  ========================
-``make trunk-spacing``, places          13                    9
-places beyond the pin access            6                     2
-trunk report (fixed), faults            8                     0
-trunk report, narrowed away from pins   41.3 um               0.0 um
-``make metal-eco-compare``              not run               PASS
-sign-off frozen                         not run               PASS (4 nets excepted)
-======================================  ====================  ========================
+======================================  ==============  ==============  ==============
+check                                   1.3 before      first mend      1.3 mended
+                                        the mend
+======================================  ==============  ==============  ==============
+``make trunk-spacing``, places          13              9               7
+places beyond the pin access            6               2               0
+trunk report (fixed), faults            8               0               0
+trunk report, narrowed away from pins   41.3 um         0.0 um          0.0 um
+``make metal-eco-compare``              not run         PASS            PASS
+sign-off frozen                         not run         PASS            PASS
+======================================  ==============  ==============  ==============
 
-The measure's report after the mend::
+The measure's report after the mend ends::
 
-    beyond met4  supply      clk_line_spine_0        130.745  1068.520  0.450  0.60 taper via M4M5_PR wire  VSS
-    beyond met4  supply      clk_line_tap_0_north_5  213.545  1218.120  0.450  0.60 taper via M4M5_PR via   VDD
-    FAIL: 9 places nearer than twice the minimum spacing, 2 of them beyond the pin access
+    PASS: 7 places nearer than twice the minimum spacing, 0 of them beyond the pin access
 
-The comparison of the DEFs finds the 66 nets that the edits touch and the 4 mended
+The 7 places that remain are within 5 um of a pin of their trunk net, where the
+router tapers the trunk to reach the pin; 6 are via pads at 0.415 to 0.45 um from a
+strap and one a met5 taper 1.8 um from VDD (``runs/trunk-spacing-1.3.txt``).
+
+The comparison of the DEFs finds the 33 nets that the edits touch and the 4 mended
 nets changed, and every other net and special net the same text. The mended nets
 changed on met4, via4 and met5 alone (3 to 6 routing statements each). Its negative
 check now also moves a met4 wire of a trunk net that is not mended (``_00513_``) and
 a met4 strap (VDD) by one track, and fails on each as on the other three. Sign-off's
-frozen check holds via3 to met5 with the four mended nets excepted, and passes 10 of
-10 items. ``signoff run signoff/fec_decoder.toml --only drc,frozen,routing,antenna``
+frozen check holds via3 to met5 with the four mended nets and the two lowered signal
+nets excepted. ``signoff run signoff/fec_decoder.toml --only drc,frozen,routing,antenna``
 on the mended result passed all four (DRC 3 of 3 items in 1,305 s, 22 minutes in
-all with 6 jobs). The mask comparison (``make gds-compare``) now lets met4, via4 and
-met5 change, which only the DEF comparison can tie to the mended nets. It passes,
-with via3 and every front-end layer identical, and its negative check and
+all with 6 jobs). The mask comparison (``make gds-compare``) now lets via3, met4, via4
+and met5 change, which only the DEF comparison can tie to the named nets. It passes,
+with li1 and every front-end layer identical, and its negative check and
 ``make trunk-spacing-negative`` still fail as they must. A second
 ``make metal-eco release-gds`` gave the same final DEF, and the rewired nets' route
 was the same as without the mend.
@@ -278,8 +283,7 @@ well, ``clk_line_rib_2_south_2`` at 0.403 ns is the worst trunk net there, befor
 the mend and after it. The 1.2 records (worst 0.381 ns) left it out. It is under
 the 0.45 ns clock limit, and the mend does not touch it.
 
-Not checked: LVS, timing and the rest of sign-off were not run on the mended
-result, and the two open places keep ``make trunk-spacing`` failing.
+The whole sign-off of the release run covers the mended result (``runs/signoff-1.3.txt``).
 
 Cause and the next base
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -288,7 +292,7 @@ The places come from the trunk's own route, which sees the straps, their vias an
 the SRAMs' obstructions only at the layer's spacing and so lays a trunk wire two
 pitches from a strap, where its via pad is too near. The signal route then comes as
 near to the held trunk as the rule allows, so in two places a signal wire stands on
-the far side of such a pad, and no change to the trunk alone can clear both. The 8
+the far side of such a pad, and no change to the trunk alone could clear both. The 8
 narrowed pieces are where the trunk's own route could not keep the rule (next to
 another trunk wire's end, for the piece of ``clk_line_spine_0``), and the trunk
 report never saw them because it took their nets for leaf nets.

@@ -595,6 +595,9 @@ def read_design(args):
                 raise ParseError("SPECIALNETS statement not read: %s" % item[:80])
             name = match.group(1)
             split = re.search(r"\+\s*(ROUTED|FIXED|COVER|SHIELD)\b", item)
+            head = item if not split else item[:split.start()]
+            if re.search(r"\+\s*(RECT|POLYGON|VIA)\b", head):
+                raise ParseError("SPECIALNETS %s: shapes outside a routing statement are not read" % name)
             if not split:
                 continue
             routing = item[split.start() + 1:]
@@ -604,6 +607,10 @@ def read_design(args):
             wiring["net"] = name
             for layer, x0, y0, x1, y1, what, taper in routing_shapes(routing, dbu, wiring):
                 add(layer, (x0, y0, x1, y1), "supply", name, name, what)
+
+    fills = re.search(r"^FILLS\s+\d+\s*;(.*?)^END FILLS", text, re.M | re.S)
+    if fills and re.search(r"LAYER\s+met[45]\b", fills.group(1)):
+        raise ParseError("FILLS on met4 or met5 are not read")
 
     # Macro and cell shapes, block pins
     pin_net = {}
