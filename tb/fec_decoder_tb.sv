@@ -590,9 +590,12 @@ module fec_decoder_tb;
   // already hold its output low, and the flops behind it then clear at the first clock edge, not at the
   // assertion, so the outputs are judged from the second edge of a reset on.
   bit apb_reset_acted = 1'b0;
+  bit scanning = 1'b0;
 
   always @(posedge clk_apb) begin
-    if (!finishing && rst_apb_n === 1'b0 && apb_reset_acted) begin
+    if (scanning) begin
+      // the chains shift through the read data and answer registers
+    end else if (!finishing && rst_apb_n === 1'b0 && apb_reset_acted) begin
       if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== 32'h0) begin
         fail($sformatf("APB outputs active in reset: pready %b pslverr %b prdata %08h", apb_pready, apb_pslverr, apb_prdata));
       end
@@ -1230,6 +1233,7 @@ module fec_decoder_tb;
     int waits;
     real release_time;
 
+    scanning = 1'b1;
     scan_en = 1'b1;
     repeat (SCAN_CYCLES) begin
       @(negedge clk_apb);
@@ -1243,6 +1247,8 @@ module fec_decoder_tb;
     line_reset_hold = 1'b1;
     apb_reset_n = 1'b0;
     wait (rst_line_n === 1'b0);
+    repeat (2) @(posedge clk_apb);
+    scanning = 1'b0;
     repeat (reset_line_cycles) @(posedge clk_line);
     apb_idle(reset_apb_cycles);
     line_reset_hold = 1'b0;
