@@ -18,6 +18,7 @@ include Makefile.releases.mk
 include Makefile.correlation.mk
 include Makefile.metal_eco.mk
 include Makefile.spacing.mk
+include Makefile.equivalence.mk
 
 # The layout names its inputs by absolute path
 $(CURDIR)/build/synth/fec_decoder.synth.v: build/synth/fec_decoder.synth.v ;
@@ -39,6 +40,8 @@ help:
 	@echo "make derate-compare  which arcs of the hand-off timing views carry the grade's derates"
 	@echo "make revision-ties  the eight revision tie cells of ID in the synthesized netlist"
 	@echo "make rtl-equivalence-1.1  proof that the RTL with 1.1's revision byte equals release 1.1's"
+	@echo "make equivalence-1.3  proof that release 1.3's final netlist equals rtl/ (after make release-gds)"
+	@echo "make rtl-equivalence-1.2  proof that rtl/ with the UPSET flag held at 0 and 1.2's revision byte equals release 1.2's"
 	@echo "make mutant-proof  proof that survivor 10 of sign-off's mutant draw changes no output"
 	@echo "make upset-bench    the upset testbench on the RTL (upset-bench-1.0 on release 1.0's, which fails)"
 	@echo "make upset-bench-gates NETLIST=F  the upset testbench on a netlist (upset-bench-negative: its negative checks)"
