@@ -121,3 +121,54 @@ mutant-proof: mutant-copy-synth tools/equivalence_mutant.yaml
 	  test $$code = 0 || status=1; \
 	done; \
 	exit $$status
+
+# Release 1.3's final netlist against rtl/ (the netlist from Makefile.equivalence.mk)
+# The job is that of a placed base, guided by the stage files of the 1.2
+# base's synthesis. The ECO's gates have no stage files, and nothing in a
+# hint is believed, so they are proved like any other logic.
+.PHONY: equivalence-1.3
+equivalence-1.3: release-1.3-netlist tools/equivalence.yaml $(RTL_FILES)
+	dir=$(RELEASE_1_3_EQUIVALENCE_DIR); \
+	rm -rf $$dir/in/stages $$dir/report.json $$dir/eqcheck.log; \
+	cp -r $(RELEASE_1_3_STAGES) $$dir/in/stages; \
+	sed -e 's|@SLOW_LIB@|$(SLOW_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' \
+	    -e 's|@BUDGET_S@|$(EQUIVALENCE_BUDGET_S)|' -e 's|@THREADS@|$(THREADS)|' tools/equivalence.yaml > $$dir/job.yaml
+	gatesyn ref --top fec_decoder --lib $(SLOW_LIB) --lib $(SRAM_LIB) --remove-port scan_out \
+	    --findings $(RELEASE_1_3_EQUIVALENCE_DIR)/in/findings.txt --threads $(THREADS) \
+	    -o $(RELEASE_1_3_EQUIVALENCE_DIR)/in/reference.v $(RTL_FILES)
+	code=0; (cd $(RELEASE_1_3_EQUIVALENCE_DIR) && eqcheck --config job.yaml > run.txt 2>&1) || code=$$?; \
+	echo "equivalence-1.3: final netlist of release 1.3 against rtl/: exit $$code"; \
+	tail -6 $(RELEASE_1_3_EQUIVALENCE_DIR)/run.txt; \
+	exit $$code
+
+# Release 1.3 against release 1.2 with the UPSET flag held (sources from
+# Makefile.equivalence.mk), proved as release 1.2 against 1.1 above: one
+# netlist of the 1.3 copy against the 1.2 RTL (the claim) and against the
+# copy's own RTL. Both must exit 0.
+FLAG_EQUIVALENCE_JOBS = release_1.2 copy
+
+.PHONY: rtl-equivalence-1.2
+rtl-equivalence-1.2: release-1.3-copy-synth release-1.2-rtl tools/equivalence_release.yaml
+	set -e; \
+	for job in $(FLAG_EQUIVALENCE_JOBS); do \
+	  dir=$(FLAG_EQUIVALENCE_DIR)/$$job; rm -rf $$dir; mkdir -p $$dir/in; \
+	  cp $(FLAG_EQUIVALENCE_DIR)/synth/fec_decoder.synth.v $$dir/in/netlist.v; \
+	  cp -r $(FLAG_EQUIVALENCE_DIR)/synth/stages $$dir/in/stages; \
+	  sed -e 's|@SLOW_LIB@|$(SLOW_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' \
+	      -e 's|@BUDGET_S@|$(EQUIVALENCE_BUDGET_S)|' -e 's|@THREADS@|$(THREADS)|' \
+	      tools/equivalence_release.yaml > $$dir/job.yaml; \
+	done
+	gatesyn ref --top fec_decoder --lib $(SLOW_LIB) --lib $(SRAM_LIB) --threads $(THREADS) \
+	    --findings $(FLAG_EQUIVALENCE_DIR)/release_1.2/in/findings.txt \
+	    -o $(FLAG_EQUIVALENCE_DIR)/release_1.2/in/reference.v $(call design_files,$(RELEASE_1_2_RTL)/design.json)
+	gatesyn ref --top fec_decoder --lib $(SLOW_LIB) --lib $(SRAM_LIB) --threads $(THREADS) \
+	    --findings $(FLAG_EQUIVALENCE_DIR)/copy/in/findings.txt \
+	    -o $(FLAG_EQUIVALENCE_DIR)/copy/in/reference.v $(call design_files,$(RELEASE_1_3_COPY)/design.json)
+	status=0; \
+	for job in $(FLAG_EQUIVALENCE_JOBS); do \
+	  code=0; (cd $(FLAG_EQUIVALENCE_DIR)/$$job && eqcheck --config job.yaml > run.txt 2>&1) || code=$$?; \
+	  echo "rtl-equivalence-1.2: $$job, revision 0x$(FLAG_EQUIVALENCE_REVISION), UPSET flag $(UPSET_FLAG): exit $$code"; \
+	  tail -4 $(FLAG_EQUIVALENCE_DIR)/$$job/run.txt; \
+	  test $$code = 0 || status=1; \
+	done; \
+	exit $$status
