@@ -172,3 +172,7 @@ ECO rehearsal on both 1.2 layouts), ``spare-cells.rst``, ``revision-ties.txt``,
 ``rtl-equivalence-1.2.txt``, ``survivor-10.rst``, ``upset-bench-1.2.txt``,
 ``release-digests.txt`` and ``release-rebuilds.txt``. ``routed-1.2.png`` is drawn like
 ``routed.png`` from the final DEF of 52a872d.
+
+Release 1.3 (the metal-only ECO of 1.2) has ``equivalence-1.3.txt``: the proof that
+1.3 with its UPSET flag held at 0 and revision 0x12 equals 1.2 on every output, its
+negative runs, and the proof of the final netlist against the RTL, which gave no answer.
