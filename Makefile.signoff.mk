@@ -288,7 +288,7 @@ SIGNOFF_FLAGS ?= $(if $(strip $(shell grep -v '^\s*\(#\|$$\)' signoff/pending 2>
 signoff: release-gds handoff synth
 	status=0; \
 	signoff run signoff/fec_decoder.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k revision-ties route-checks handoff-check metal-eco-checks upset-bench || status=1; \
+	$(MAKE) --no-print-directory -k revision-ties route-checks handoff-check metal-eco-checks upset-bench rtl-equivalence-1.2 || status=1; \
 	exit $$status
 
 # Clock trunk slew and spine arrivals at ss on sign-off's own extraction, read
