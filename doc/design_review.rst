@@ -756,9 +756,10 @@ status is that of the record the row names.
      - The hold now grows its obstructions over the trunk's via pads on met4 and
        met5 as over its wire. The count did not fall (5,613 places on the first 1.2
        layout, 6,356 on that of 85cdc2e, 6,321 on that of 52a872d), so the places are not those. They were not located one by one.
-     - The count in the route log.
-     - open: the places are not known; a spacing column in the trunk report
-       would show them
+     - The count in the route log; release 1.3's spacing measure
+       (``runs/trunk-spacing.rst``).
+     - closed in 1.3: 2 of the 6,321 places are real, the rest the router's count of
+       the hold's own obstructions; 13 places in 1.2, 7 in 1.3, all at the pin access
    * - X5
      - The check after the held route printed no number, since ``detailed_route
        -check_only`` returns nothing, so it could never fail. While the trunk is
@@ -851,6 +852,266 @@ status is that of the record the row names.
      - The branch arrivals on that SPEF against those on sign-off's SPEF of the 1.2
        sign-off run.
      - closed: equal within 1 ps on every one of the 260 branches
+
+
+Release 1.3: upset telemetry as a metal-only ECO
+================================================
+
+Release 1.3 is a metal-only ECO of the routed 1.2. Rows R1 to R4 came up when release
+1.2 was read as a block owner reads it before a metal-only tape-out; R1 is the reason
+for the RTL change after the freeze. The job was read once before work started (rows
+Y1 to Y5). Rows T1 to T7 were found while the work was done, and rows Z1 to Z13 come
+from a review of the change's map onto the spares and of the trunk spacing check by an
+engineer who had no part in them and worked concrete cases. Each status is that of the
+release 1.3 run that the README names, unless the row names another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 28 21 10
+
+   * - id
+     - failing case
+     - severity
+     - what the design does now
+     - test or run
+     - status
+   * - R1
+     - The vote hides every upset of a triplicated register, and a copy stuck at one
+       value too: the register keeps its right value, protection is lost with no sign,
+       and a second upset then holds. Nothing gives software the upset rate.
+     - serious
+     - STATUS.UPSET over the copies of the line copy of CONTROL, set while they
+       disagree and held until CLEAR; ID 0x46454313. The APB side's flag could not be
+       made (T1).
+     - Sign-off bench (both bits read 0 in every run); unit bench and upset bench
+       (every copy flipped sets the flag, a stuck copy sets it after every clear)
+     - closed for the line side; the APB flag waits for the next base
+   * - R2
+     - The trunk report measured width and layers only, and the README called a rule
+       met of which the spacing was never measured (the router's 6,321 places, X4).
+     - serious
+     - ``scripts/trunk_spacing.py`` measures every trunk shape on met4 and met5 against
+       every shape of its layer; 1.3 mends the 6 places beyond the pin access in metal.
+     - ``make trunk-spacing`` and its negative check (``runs/trunk-spacing.rst``)
+     - closed: 7 places, all at the pin access
+   * - R3
+     - The README opened with 1.0's table and named e1cadca for 1.2; the integration
+       notes gave 1.0's clock figures first.
+     - minor
+     - Both open with the current release, and older figures follow under their
+       releases.
+     - Reading
+     - closed
+   * - R4
+     - Row S2 read open while X9 says that the regions hold the register blocks.
+     - minor
+     - S2 closed on X9.
+     - The final floorplan check
+     - closed
+   * - Y1
+     - With 1.3 in ``rtl/``, the checkout's own flow cannot give the 1.2 base; its
+       netlist can never match 1.2's digest.
+     - serious
+     - ``make base`` checks out 6dff316 in a work tree, runs its own flow and stops
+       unless the final DEF, GDS and netlist equal 1.2's digests; the ECO runs on that.
+     - ``make base`` in the release run (3 digests PASS)
+     - closed
+   * - Y2
+     - The spares beside the line copies of CONTROL may not make the detector, the
+       flag and its read term, and the conflict would show only after the RTL froze.
+     - serious
+     - The change was mapped onto the 1.2 spares before the RTL was written
+       (specification, Release 1.3 on the spares): 9 detector gates over
+       ``line_registers_0`` and ``engine1_9``, the flag in ``line_registers_1`` over a
+       buf_4 leg; the APB side could not be made (T1).
+     - ``scripts/eco_spares.py`` record; sign-off's electrical check
+     - closed
+   * - Y3
+     - The metal-only route holds other nets as bare shapes, so it cannot mend places
+       beside straps, and once met4 leaves the frozen layers nothing guards the trunk's
+       wire.
+     - serious
+     - A session of its own mends named trunk nets on the base; the DEF comparison
+       lets only those nets change on met4 and met5, and two signal nets leave met4
+       only by losing wire there; sign-off's frozen check keeps via3 to met5 with those
+       six nets excepted; the trunk and clock reports run again.
+     - ``make metal-eco-compare`` with its negative check (five damaged copies);
+       sign-off frozen
+     - closed
+   * - Y4
+     - A measure of trunk wires against nets and supplies would miss via pads and the
+       SRAMs' obstructions, which belong to no net, so the count could not be
+       reconciled with the router's.
+     - serious
+     - The measure reads vias with their pads, macro obstructions and pins; the router's
+       count is reproduced (6,321) and explained: 2 real places, the rest its count of
+       the hold's own obstructions.
+     - ``make trunk-spacing-negative`` (a signal wire, a strap beside a pad, a trunk
+       wire beside an SRAM edge, an unread shape)
+     - closed
+   * - Y5
+     - The mask comparison named li1 and contacts as base layers, which a correct ECO
+       changes.
+     - minor
+     - li1 and mcon go with the metal stack; every front-end layer must be identical.
+     - ``make gds-compare`` and its negative check (a poly and a licon1 shape moved)
+     - closed
+   * - T1
+     - The APB flag's clear needs PWRITE, whose input buffer (drive 1, eight loads)
+       stands near the 0.9 ns slew limit at ss, and no spare lies within 40 um of it.
+     - serious
+     - Tried, with sign-off's electrical check on each: PWRITE loaded directly
+       (0.924 ns), through the cluster's buf_4 taking three of its loads (1.227 ns), its
+       complement under the ERROR decode (1.467 ns), the port itself (refused by the
+       port buffer check); a first map through ``registers_1`` broke five nets (up to
+       1.68 ns). The APB flag is left out of 1.3.
+     - Quick sign-off runs of each map (electrical, equiv, frozen)
+     - open: waits for the next base
+   * - T2
+     - A rewired net that carried wire on met4 is routed again on met1 to met3 and
+       loses its M3M4 via, which the frozen check fails (a reset net of the APB map).
+     - minor
+     - The mapper does not load a net with wire on met4 or met5, and takes an equal net
+       instead.
+     - Sign-off frozen
+     - closed
+   * - T3
+     - The metal-only route with ``-skip_antennas`` left antenna violations on the
+       longest new nets, and a diode would be a new cell.
+     - minor
+     - The router cures them with metal bridges alone (tools notes).
+     - The route session's own antenna check; sign-off antenna
+     - closed
+   * - T4
+     - The trunk report took 24 trunk nets that carry antenna diodes for leaf nets, so
+       it never read them: the 1.2 layout has 8 pieces at minimum width on two of them
+       (41.3 um), and 1.2's worst trunk slew was that of a net it skipped.
+     - serious
+     - A diode is no sink in ``scripts/trunk_report.py`` and ``flow/clock_nets.tcl``; 1.3
+       mends the 8 pieces.
+     - Trunk report on 1.2 (8 faults) and 1.3 (0 on 475 nets)
+     - closed for 1.3; 1.2 stays as released
+   * - T5
+     - The own checks of the first whole 1.3 run failed on their own faults: the
+       four-state simulation expected ID 0x12, and the final floorplan check did not
+       run, since a variable of the ECO's makefile came later than its rule.
+     - minor
+     - Both mended.
+     - The release run's own checks
+     - closed
+   * - T6
+     - Sign-off's gate simulation of the final netlist failed the run with test_mode:
+       the bench's scan test shifts the chains through the read data registers, and the
+       bench judged PRDATA while they shifted.
+     - minor
+     - The APB output checks rest while the chains shift.
+     - Sign-off gatesim, 24 of 24
+     - closed
+   * - T7
+     - The project's own equivalence of the final netlist with the RTL (beside
+       sign-off's) gives no answer: 2,584 reference registers find no partner, among
+       them the layout's clock gate copies and the 758 spares.
+     - minor
+     - Sign-off's equiv and rtl checks pass on the final netlist; the proof that 1.3
+       equals 1.2 with the flag held and the revision at 0x12 passes.
+     - ``make equivalence-1.3`` (exit 2), ``make rtl-equivalence-1.2`` (exit 0, and
+       exit 1 with the revision left at 0x13) (``runs/equivalence-1.3.txt``)
+     - open
+   * - Z1
+     - The upset bench could not run on the 1.3 RTL (a register in no group, the old
+       ID) and had no check of the flag.
+     - serious
+     - The bench has a flag group, reads STATUS bit 2 back after every flip of a line
+       copy and holds each copy stuck.
+     - ``make upset-bench`` (RTL) and ``make upset-bench-gates`` on the final netlist
+       with its negative checks
+     - closed
+   * - Z2
+     - A copy flipped later in the cycle than the detector's path delay is corrected
+       before the flag samples it: by static timing about 3.2 ns at ss and 1.0 ns at ff
+       for bit 0's copies, whose detector runs through ``engine1_9``.
+     - minor
+     - The count is stated as a lower bound (interface description, integration notes);
+       the RTL comment says so.
+     - None: no timed simulation sweeps the flip across the cycle
+     - open
+   * - Z3
+     - A reset, a CONTROL write, the periodic refresh or scan mode could make the
+       copies differ for a cycle and set the flag falsely.
+     - minor
+     - The copies share one D net and one reset tree; the flag's own reset holds it
+       through the assertion skew; a reset follows scan test.
+     - Sign-off bench: STATUS bit 2 read after every reset, write, refresh and after
+       scan test followed by a reset
+     - closed
+   * - Z4
+     - An APB reset inside the setup window of a CONTROL write on the line side may
+       leave the copies apart for a cycle and set the flag with no upset.
+     - minor
+     - Stated as a weakness (README).
+     - None: the window is not simulated
+     - open
+   * - Z5
+     - The interface description had no UPSET bit and the old ID.
+     - serious
+     - STATUS bit 2, its clear, its use and ID 0x46454313 are described.
+     - Reading; the sign-off bench checks against that text
+     - closed
+   * - Z6
+     - The mapper judges a loaded net by its driver's strength alone, not by its present
+       load, its route or the sum of its legs.
+     - minor
+     - Kept as an estimate; sign-off's electrical check judges every new leg.
+     - Sign-off electrical
+     - open as a weakness
+   * - Z7
+     - A hold path on the new nets (copies to flag, flag to ``hold_data[2]``) with no
+       cell to add delay.
+     - minor
+     - Checked: the tightest is 0.237 ns at ff (flag to ``hold_data[2]``).
+     - Sign-off slack
+     - closed
+   * - Z8
+     - 1.3 would have kept 1.2's six spacing places beyond the pin access, unlisted.
+     - serious
+     - Mended in metal (R2).
+     - ``make trunk-spacing``
+     - closed
+   * - Z9
+     - The measure excused places on met4 and met5 within 5 um of a pin, skipped shapes
+       of special nets outside a routing statement and did not read fill.
+     - minor
+     - The pin access stands as the grade's exception; shapes it does not read and fill
+       on met4 or met5 now stop it (exit 2).
+     - A copy with a met4 shape in VDD before its routing (exit 2)
+     - closed; 7 places excused at the pin access
+   * - Z10
+     - Only a quick sign-off had been run, with no 1.3 records.
+     - serious
+     - The release run: the whole command and every own check.
+     - README, Release 1.3
+     - closed
+   * - Z11
+     - The frozen layers, the masks and the nets that the binding names.
+     - minor
+     - Checked by the reviewer's own comparison and by the equivalence checks.
+     - Sign-off frozen, ``make gds-compare``, sign-off equiv
+     - closed
+   * - Z12
+     - Mutants of the flag in ``fec_line_registers`` survive sign-off's bench, which
+       never makes the copies differ.
+     - minor
+     - The unit bench catches every mutant of the detector and the flag (18 of them)
+       on mutated copies; sign-off's draw takes none of them.
+     - ``make unit-mutants``; sign-off mutants
+     - closed
+   * - Z13
+     - A copy stuck at CONTROL's value is invisible until software writes the other
+       value; telling stuck from transient takes a CLEAR, which zeroes the counters.
+     - minor
+     - Stated in the interface description.
+     - Unit bench: both stuck cases
+     - closed as documented
 
 
 Considered and not adopted
