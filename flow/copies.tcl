@@ -6,7 +6,7 @@
 # the copies of each bit go to the corners of a triangle round their middle,
 # copy_radius out (about 35 um apart centre to centre), are legalized, and a
 # set still under copy_spacing, outline to outline, goes out further in up to
-# four rounds. A set that is far enough apart is FIXED at once, so that no
+# eight rounds. A set that is far enough apart is FIXED at once, so that no
 # later round, legalization or repair moves it. The copy check on the placed and the final layout holds them to
 # 20 um.
 set copy_radius 20.0
@@ -78,7 +78,7 @@ proc closest {members} {
 }
 
 set pending $copy_sets
-for {set round 1} {$round <= 4 && [llength $pending]} {incr round} {
+for {set round 1} {$round <= 8 && [llength $pending]} {incr round} {
   set reach [expr {$radius * (1.0 + 0.5 * ($round - 1))}]
   foreach set $pending {
     lassign $set members middle_x middle_y
@@ -105,6 +105,6 @@ for {set round 1} {$round <= 4 && [llength $pending]} {incr round} {
   set pending $short
 }
 if {[llength $pending]} {
-  utl::error FLW 951 "[llength $pending] copy sets closer than $copy_spacing um after four rounds"
+  utl::error FLW 951 "[llength $pending] copy sets closer than $copy_spacing um after eight rounds"
 }
 check_placement
