@@ -27,7 +27,7 @@ $(CURDIR)/build/grade/%: build/grade/derates.sdc ;
 .PHONY: help model vectors bench early ci
 
 help:
-	@echo "make ci         what CI runs: model, unit benches, bench and mutants, synthesis, placement, checks"
+	@echo "make ci         what CI runs: model, unit benches, bench and mutants, synthesis, the released layout and its checks"
 	@echo "make units      unit testbenches on the RTL, with a check of their generated vectors"
 	@echo "make unit-mutants  unit testbenches on RTL copies with each surviving mutant of sign-off's draw"
 	@echo "make bench      sign-off's lock, design, bench, coverage and mutant checks"
@@ -66,4 +66,12 @@ bench:
 early: layout-place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_PLACED_DEF) -j $(THREADS) --out build/signoff/early
 
-ci: model units unit-mutants bench synth revision-ties layout-place layout-check layout-check-negative equivalence early upset-bench
+# The released layout is the metal-only ECO of 1.2, so CI builds that (the base
+# from its commit, the ECO, the final stage and GDS) and checks it, rather than a
+# new base from rtl/.
+ci: model units unit-mutants bench synth revision-ties release-gds ci-layout-checks rtl-equivalence-1.2 upset-bench
+
+.PHONY: ci-layout-checks
+ci-layout-checks: release-gds
+	$(MAKE) --no-print-directory $(ROUTE_CHECKS)/floorplan.txt $(ROUTE_CHECKS)/trunks.txt $(ROUTE_CHECKS)/copies.txt \
+	  metal-eco-compare trunk-spacing

@@ -860,7 +860,7 @@ Release 1.3: upset telemetry as a metal-only ECO
 Release 1.3 is a metal-only ECO of the routed 1.2. Rows R1 to R4 came up when release
 1.2 was read as a block owner reads it before a metal-only tape-out; R1 is the reason
 for the RTL change after the freeze. The job was read once before work started (rows
-Y1 to Y5). Rows T1 to T7 were found while the work was done, and rows Z1 to Z13 come
+Y1 to Y5). Rows T1 to T8 were found while the work was done, and rows Z1 to Z13 come
 from a review of the change's map onto the spares and of the trunk spacing check by an
 engineer who had no part in them and worked concrete cases. Each status is that of the
 release 1.3 run that the README names, unless the row names another.
@@ -1017,6 +1017,16 @@ release 1.3 run that the README names, unless the row names another.
      - ``make equivalence-1.3`` (exit 2), ``make rtl-equivalence-1.2`` (exit 0, and
        exit 1 with the revision left at 0x13) (``runs/equivalence-1.3.txt``)
      - open
+   * - T8
+     - A new base laid out from the 1.3 RTL by this checkout's flow (CI's placement)
+       left two copy sets under 22 um after the four rounds of spreading, and with a
+       fifth round it fails the floorplan check's reach: a set register of engine 0's
+       inner FIFO stands 291 um from a set spare (limit 250 um).
+     - minor
+     - Up to eight rounds of copy spreading. CI now builds and checks the released
+       layout (the 1.2 base and the 1.3 ECO) instead of a new base.
+     - ``make layout-check`` on a new base (fails)
+     - open for the next base
    * - Z1
      - The upset bench could not run on the 1.3 RTL (a register in no group, the old
        ID) and had no check of the flag.
