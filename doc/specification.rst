@@ -1150,7 +1150,7 @@ watched                          both bits of the line copy of CONTROL (6 copies
 detector                         9 gates: 3 nor2 (one an a21oi), 2 nand2, 2 mux2, 2
                                  inverters, in ``line_registers_0`` (40 um from the
                                  copies) and ``engine1_9`` (up to 235 um)
-flag, clear and read term        3 gates (an o21ai, an a21oi, 2 inverters) and the
+flag, clear and read term        4 gates (an o21ai, an a21oi, 2 inverters) and the
                                  flip-flop ``spare_line_registers_1_sdfrtp_2`` on
                                  ``clk_line_tap_1_south_3``, in ``line_registers_1``,
                                  35 um from ``hold_data[2]`` and beside CLEAR

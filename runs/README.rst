@@ -173,6 +173,16 @@ ECO rehearsal on both 1.2 layouts), ``spare-cells.rst``, ``revision-ties.txt``,
 ``release-digests.txt`` and ``release-rebuilds.txt``. ``routed-1.2.png`` is drawn like
 ``routed.png`` from the final DEF of 52a872d.
 
-Release 1.3 (the metal-only ECO of 1.2) has ``equivalence-1.3.txt``: the proof that
-1.3 with its UPSET flag held at 0 and revision 0x12 equals 1.2 on every output, its
-negative runs, and the proof of the final netlist against the RTL, which gave no answer.
+Release 1.3 (the metal-only ECO of 1.2) has these records: ``signoff-1.3.txt`` (the
+sign-off run with ``--record`` and the release run in a clean clone, with the own
+checks), ``metal-eco-1.3.rst`` (the spares used, the sessions, the DEF and mask
+comparisons), ``trunk-spacing.rst`` with ``trunk-spacing-1.2.txt`` and
+``trunk-spacing-1.3.txt`` (the spacing measure, its reconciliation with the router's
+count, the mend and its cause), ``trunk-slews-1.3.txt`` and ``trunk-slews-1.2-diodes.txt``
+(the trunk's slew at ss on sign-off's extraction of both releases, diode nets read as
+trunk nets), ``upset-bench-1.3.txt``, ``equivalence-1.3.txt`` (the proof that 1.3 with
+its UPSET flag held at 0 and revision 0x12 equals 1.2 on every output, its negative
+runs, and the proof of the final netlist against the RTL, which gave no answer), and
+the 1.3 lines of ``release-digests.txt`` and ``release-rebuilds.txt``.
+``routed-1.3.png`` is drawn like ``routed.png`` from the release run's final DEF with
+``--mark`` on the spares that the ECO put to use.

@@ -11,7 +11,7 @@ Spares put to use
 
 The patch (``eco/upset_patch.sv``) was synthesized one module at a time onto the
 functions of ``eco/upset_patch_cells.txt``, and ``scripts/eco_spares.py`` placed its
-14 gates and its flip-flop on these spares (``build/metal_eco/spares.txt``). The
+13 gates, its flip-flop and one buf_4 leg on these spares (``build/metal_eco/spares.txt``). The
 length is the half perimeter of the gate's output net, against the reach of the spare
 that drives it.
 
