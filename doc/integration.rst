@@ -44,8 +44,8 @@ its floorplan. What changes:
   trunk nets alone, whose via pads move off the supply straps, and via3 where two
   signal nets leave met4.
 * The timing views, SPEF and netlist are written again from the 1.3 layout, with the
-  same content as 1.2's apart from the new logic. The clock figures are those of 1.2
-  (see Clocks).
+  same content as 1.2's apart from the new logic. The clock arrivals move by 2 ps at
+  most (see Clocks).
 
 ID
 --
@@ -101,10 +101,10 @@ clk_apb    system APB clock       south  20 ns (50 MHz),         40 ns
                                          asynchronous
 =========  =====================  =====  ======================  ===========
 
-clk_line is the line rate divided by 32. The block contains both clock trees, which
-release 1.3 leaves as 1.2 built them. clk_line arrives at its registers between
-2.436 and 2.895 ns at ss_100C_1v60, a skew of 0.460 ns (1.337 to 1.580 ns and 0.243 ns
-at tt_025C_1v80, 0.890 to 1.054 ns and 0.164 ns at ff_n40C_1v95), measured on wires
+clk_line is the line rate divided by 32. The block contains both clock trees, whose
+cells release 1.3 leaves as 1.2 placed them. clk_line arrives at its registers between
+2.436 and 2.897 ns at ss_100C_1v60, a skew of 0.461 ns (1.337 to 1.581 ns and 0.244 ns
+at tt_025C_1v80, 0.890 to 1.054 ns and 0.165 ns at ff_n40C_1v95), measured on wires
 extracted as sign-off extracts them and without OCV, against targets of at most
 3.5 ns of insertion and 0.6 ns of skew. clk_apb arrives between 2.620 and 2.651 ns at
 ss, ending with clk_line, so that the paths between the two register blocks hold in
@@ -237,7 +237,7 @@ ring around the block with a short stub to every strap end is one way to do this
 Chip wiring must not cross the block, because the abstract obstructs met1 to met5 over
 the whole die.
 
-The workload run of the testbench gives 127.18 mW at tt_025C_1v80, as in 1.2. The
+The workload run of the testbench gives 127.17 mW at tt_025C_1v80 (1.2: 127.18 mW). The
 SRAMs' share of it rests on their typical view and is an estimate. For the IR
 analysis each SRAM counts 5 mW as an estimate, and the supply is fed at every strap
 end on the boundary. The worst static drop is 0.024% of the supply (0.43 mV), against
