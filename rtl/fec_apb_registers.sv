@@ -40,15 +40,15 @@ module fec_apb_registers #(
   localparam logic [7:0]  REFRESH_CYCLES = 8'd255;
 
   // Revision ties
-  // Each bit of the revision (major in bits 7:4, minor in 3:0, 0x13 for 1.3)
+  // Each bit of the revision (major in bits 7:4, minor in 3:0, 0x14 for 1.4)
   // is driven by a tie cell of its own, kept through synthesis and layout, so
   // that a metal-only change can move a bit's net to the cell's other output.
   logic [7:0] revision;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  sky130_fd_sc_hd__conb_1 u_revision_tie_0 (.HI (revision[0]), .LO ());
-  sky130_fd_sc_hd__conb_1 u_revision_tie_1 (.HI (revision[1]), .LO ());
-  sky130_fd_sc_hd__conb_1 u_revision_tie_2 (.HI (),            .LO (revision[2]));
+  sky130_fd_sc_hd__conb_1 u_revision_tie_0 (.HI (),            .LO (revision[0]));
+  sky130_fd_sc_hd__conb_1 u_revision_tie_1 (.HI (),            .LO (revision[1]));
+  sky130_fd_sc_hd__conb_1 u_revision_tie_2 (.HI (revision[2]), .LO ());
   sky130_fd_sc_hd__conb_1 u_revision_tie_3 (.HI (),            .LO (revision[3]));
   sky130_fd_sc_hd__conb_1 u_revision_tie_4 (.HI (revision[4]), .LO ());
   sky130_fd_sc_hd__conb_1 u_revision_tie_5 (.HI (),            .LO (revision[5]));
@@ -77,6 +77,22 @@ module fec_apb_registers #(
     .in_async (line_reset_copy_n),
     .out_sync (line_active)
   );
+
+  // line_active comes from this side's own samples two edges after rst_apb_n
+  // rises. Until then the handshake counts as busy, so that no request goes out
+  // or is taken back on the synchronizer's reset value, and a transfer waits.
+  logic [1:0] line_view;
+  logic       line_view_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_view <= 2'b00;
+    end else begin
+      line_view <= {line_view[0], 1'b1};
+    end
+  end
+
+  assign line_view_ready = line_view[1];
 
   // Bus phases. setup_previous and setup_held have no reset on purpose. While the
   // reset synchronizer holds the slave, setup_held records a setup phase and keeps
@@ -168,7 +184,7 @@ module fec_apb_registers #(
   logic       line_lost;
   logic       refresh;
 
-  assign busy = request_toggle != acknowledge_sync;
+  assign busy = request_toggle != acknowledge_sync || !line_view_ready;
   assign line_lost = line_wait && !line_active;
   assign user_done = line_wait && line_active && user_in_flight && !busy;
   assign timeout = line_wait && line_active && !user_done && wait_cycles == TIMEOUT_CYCLES;
@@ -210,9 +226,11 @@ module fec_apb_registers #(
     .differ     ()
   );
 
+  // The fields have no reset. The line side takes them in its access cycle,
+  // which rst_apb_n may meet at any time, so they must hold until a new request.
   fec_voted_register #(
-    .WIDTH       (7),
-    .RESET_VALUE (7'd0)
+    .WIDTH      (7),
+    .RESETTABLE (1'b0)
   ) u_request_fields (
     .clk        (clk),
     .rst_n      (rst_n),

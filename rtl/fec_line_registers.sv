@@ -61,7 +61,9 @@ module fec_line_registers #(
   );
 
   // After its own reset this side takes the APB domain as running, and learns
-  // otherwise within two cycles.
+  // otherwise within two cycles. The request synchronizer has one stage more,
+  // so request_sync keeps its reset value until apb_active comes from samples,
+  // and no access starts on the reset value.
   fec_sync_2ff #(
     .RESET_VALUE (1'b1)
   ) u_apb_reset_sync (
