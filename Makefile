@@ -6,8 +6,9 @@ SHELL := /bin/bash
 PYTHON ?= python3
 THREADS ?= 8
 SIGNOFF_CONFIG = signoff/fec_decoder.toml
-# The released layout: release 1.3, the metal-only ECO of release 1.2
-ROUTED = $(ROUTE_BUILD)/results/sky130hd/fec_decoder/release13
+# The released layout: release 1.4, the metal-only ECO of release 1.3, itself
+# the metal-only ECO of release 1.2
+ROUTED = $(ROUTE_BUILD)/results/sky130hd/fec_decoder/release14
 
 include Makefile.synth.mk
 include Makefile.layout.mk

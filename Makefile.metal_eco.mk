@@ -1,4 +1,4 @@
-# Release 1.3: a metal-only ECO of the routed release 1.2
+# Releases 1.3 and 1.4: metal-only ECOs of the routed release 1.2
 # The base is release 1.2's own build, made in a work tree of its release
 # commit (make rebuild-1.2) and checked against its recorded digests. The
 # patch (eco/upset_patch.sv) is synthesized onto the spare cells' functions,
@@ -18,6 +18,7 @@ METAL_ECO_BUILD = $(CURDIR)/build/metal_eco
 METAL_ECO_WORK = $(METAL_ECO_BUILD)/work
 METAL_ECO_CHECKS = $(METAL_ECO_BUILD)/checks
 METAL_ECO_VARIANT = release13
+RELEASE13 = $(ROUTE_BUILD)/results/sky130hd/fec_decoder/$(METAL_ECO_VARIANT)
 # The flow's final stage reads the floorplan settings of the base.
 METAL_ECO_FLOW = $(ROUTE_FLOW) FLOW_VARIANT=$(METAL_ECO_VARIANT) LAYOUT_BUILD=$(CURDIR)/$(BASE_TREE)/build/flow
 METAL_ECO_PATCH = eco/upset_patch.sv
@@ -43,7 +44,27 @@ METAL_ECO_FROZEN_LAYERS ?= via3 met4 via4 met5
 METAL_ECO_TRUNK_NETS = eco/trunk_nets.txt
 METAL_ECO_TRUNK_EDITS = eco/trunk_mend.tcl
 
-.PHONY: base metal-eco-patch metal-eco-edits metal-eco release-gds metal-eco-compare metal-eco-compare-negative metal-eco-checks
+# Release 1.4: a second metal-only ECO, on the final layout of release 1.3
+# The patch (eco/handshake_patch.sv) holds the APB side's launches until its
+# view of the line reset comes from samples, and the fixed edits take the
+# request fields off the APB domain's reset and set the revision to 0x14.
+RELEASE14_BUILD = $(CURDIR)/build/metal_eco14
+RELEASE14_WORK = $(RELEASE14_BUILD)/work
+RELEASE14_PATCH = eco/handshake_patch.sv
+RELEASE14_CELLS = eco/handshake_patch_cells.txt
+RELEASE14_BINDING = eco/handshake_binding.txt
+RELEASE14_DOMAINS = apb=line_view_apb
+RELEASE14_FIXED_EDITS = eco/handshake_edits.tcl
+RELEASE14_FLOW = $(ROUTE_FLOW) FLOW_VARIANT=release14 LAYOUT_BUILD=$(CURDIR)/$(BASE_TREE)/build/flow
+
+# The released ECO, which the comparisons below judge: its start, its work
+# folder with the touched nets, and the nets that may change on frozen layers
+RELEASE_ECO_START = $(RELEASE13)
+RELEASE_ECO_WORK = $(RELEASE14_WORK)
+RELEASE_ECO_MENDED =
+RELEASE_ECO_LOWERED = eco/lowered_nets_1.4.txt
+
+.PHONY: base metal-eco-patch metal-eco-edits metal-eco release13-gds metal-eco-compare metal-eco-compare-negative metal-eco-checks
 
 # The base, rebuilt and compared with release 1.2's digests
 base: $(BASE_CHECKED)
@@ -75,61 +96,62 @@ $(METAL_ECO_BUILD)/edits.tcl: $(METAL_ECO_BUILD)/patch.v $(METAL_ECO_BINDING) $(
 	cat $@.spares $(METAL_ECO_FIXED_EDITS) > $@
 	rm $@.spares
 
-METAL_ECO_SESSION = METAL_ECO_WORK=$(METAL_ECO_WORK) FLOW_DIR=$(CURDIR)/flow \
+METAL_ECO_SESSION = FLOW_DIR=$(CURDIR)/flow \
   METAL_ECO_LEFS='$(TECH_LEFS)' METAL_ECO_LAYERS=$(METAL_ECO_LAYERS) METAL_ECO_ROUTE_HOOK=$(METAL_ECO_ROUTE_HOOK)
 METAL_ECO_SCRIPTS = flow/metal_eco_trunk.tcl flow/metal_eco_edit.tcl flow/metal_eco_route.tcl flow/metal_eco_join.tcl \
                     flow/wire_record.tcl $(METAL_ECO_ROUTE_HOOK) $(METAL_ECO_TRUNK_NETS) $(METAL_ECO_TRUNK_EDITS)
 
 # Each session is timed into times.txt, and its log's end shown if it fails.
+# The third argument is the work folder.
 define metal_eco_session
-TIMEFORMAT='$(1) %R s'; { time env $(METAL_ECO_SESSION) $(2) $(OPENROAD_EXE) -threads $(ROUTE_THREADS) -log $(METAL_ECO_WORK)/$(1).log \
-  -exit flow/metal_eco_$(1).tcl > /dev/null 2>&1; } 2>> $(METAL_ECO_WORK)/times.txt || \
-  { tail -20 $(METAL_ECO_WORK)/$(1).log; exit 1; }
+TIMEFORMAT='$(1) %R s'; { time env $(METAL_ECO_SESSION) METAL_ECO_WORK=$(3) $(2) $(OPENROAD_EXE) -threads $(ROUTE_THREADS) -log $(3)/$(1).log \
+  -exit flow/metal_eco_$(1).tcl > /dev/null 2>&1; } 2>> $(3)/times.txt || \
+  { tail -20 $(3)/$(1).log; exit 1; }
 endef
 
-metal-eco: $(ROUTED)/6_1_fill.odb
+metal-eco: $(RELEASE13)/6_1_fill.odb
 
 # The base's DEF is kept as it was released, for sign-off's frozen check and
 # the comparison below.
-$(ROUTED)/6_1_fill.odb: $(BASE_CHECKED) $(METAL_ECO_BUILD)/edits.tcl $(METAL_ECO_SCRIPTS) \
+$(RELEASE13)/6_1_fill.odb: $(BASE_CHECKED) $(METAL_ECO_BUILD)/edits.tcl $(METAL_ECO_SCRIPTS) \
                           build/grade/derates.sdc
 	rm -rf $(METAL_ECO_WORK)
-	mkdir -p $(METAL_ECO_WORK) $(ROUTED)
+	mkdir -p $(METAL_ECO_WORK) $(RELEASE13)
 	cp $(BASE_LAYOUT)/6_final.def $(METAL_ECO_WORK)/start.def
 	$(call metal_eco_session,trunk,METAL_ECO_DB_IN=$(BASE_LAYOUT)/6_final.odb \
-	  METAL_ECO_TRUNK_NETS=$(CURDIR)/$(METAL_ECO_TRUNK_NETS) METAL_ECO_TRUNK_EDITS=$(CURDIR)/$(METAL_ECO_TRUNK_EDITS))
-	$(call metal_eco_session,edit,METAL_ECO_DB_IN=$(METAL_ECO_WORK)/trunk.odb METAL_ECO_EDITS=$(METAL_ECO_BUILD)/edits.tcl)
-	$(call metal_eco_session,route)
-	$(call metal_eco_session,join,METAL_ECO_DB_OUT=$@)
+	  METAL_ECO_TRUNK_NETS=$(CURDIR)/$(METAL_ECO_TRUNK_NETS) METAL_ECO_TRUNK_EDITS=$(CURDIR)/$(METAL_ECO_TRUNK_EDITS),$(METAL_ECO_WORK))
+	$(call metal_eco_session,edit,METAL_ECO_DB_IN=$(METAL_ECO_WORK)/trunk.odb METAL_ECO_EDITS=$(METAL_ECO_BUILD)/edits.tcl,$(METAL_ECO_WORK))
+	$(call metal_eco_session,route,,$(METAL_ECO_WORK))
+	$(call metal_eco_session,join,METAL_ECO_DB_OUT=$@,$(METAL_ECO_WORK))
 	grep -h "^metal_eco:" $(METAL_ECO_WORK)/trunk.log $(METAL_ECO_WORK)/edit.log $(METAL_ECO_WORK)/route.log \
 	  $(METAL_ECO_WORK)/join.log
 	cat $(METAL_ECO_WORK)/times.txt
-	for stage in 5_route 6_1_fill; do cp $(BASE_LAYOUT)/6_final.sdc $(ROUTED)/$$stage.sdc; done
+	for stage in 5_route 6_1_fill; do cp $(BASE_LAYOUT)/6_final.sdc $(RELEASE13)/$$stage.sdc; done
 
 # DEF, final netlist and parasitics from the flow's final stage, then the
 # GDS as for a base
-release-gds: $(ROUTED)/6_final.gds
+release13-gds: $(RELEASE13)/6_final.gds
 
-$(ROUTED)/6_final.def $(ROUTED)/6_final.v &: $(ROUTED)/6_1_fill.odb flow/finish.tcl
+$(RELEASE13)/6_final.def $(RELEASE13)/6_final.v &: $(RELEASE13)/6_1_fill.odb flow/finish.tcl
 	$(METAL_ECO_FLOW) do-6_final.sdc do-6_report
-	test -f $(ROUTED)/6_final.def
+	test -f $(RELEASE13)/6_final.def
 
-$(ROUTED)/6_final.gds: $(ROUTED)/6_final.def flow/gds_pins.py
+$(RELEASE13)/6_final.gds: $(RELEASE13)/6_final.def flow/gds_pins.py
 	$(METAL_ECO_FLOW) do-klayout_tech do-klayout do-klayout_wrap do-gds-merged
-	$(PYTHON_EXE) flow/gds_pins.py --in $(ROUTED)/6_1_merged.gds --out $@
+	$(PYTHON_EXE) flow/gds_pins.py --in $(RELEASE13)/6_1_merged.gds --out $@
 
-# Only the touched and the mended nets differ from the base, and no wiring of
-# a touched net on a frozen layer. The negative check damages five copies of
+# Only the touched and the mended nets differ from the released ECO's start,
+# and no wiring of a touched net on a frozen layer. The negative check damages five copies of
 # the result: a wire of another net moved by one track, a met4 wire added to a
 # touched net, a cell moved by one site, a met4 wire of a trunk net that is
 # not mended moved by one track, and a met4 supply strap moved by one track;
 # the comparison must fail on each.
 metal-eco-compare: $(METAL_ECO_CHECKS)/compare.txt
 
-$(METAL_ECO_CHECKS)/compare.txt: $(ROUTED)/6_final.def scripts/compare_def.py eco/lowered_nets.txt
+$(METAL_ECO_CHECKS)/compare.txt: $(ROUTED)/6_final.def scripts/compare_def.py $(RELEASE_ECO_LOWERED)
 	mkdir -p $(@D)
-	$(PYTHON) scripts/compare_def.py --start $(METAL_ECO_WORK)/start.def --final $< \
-	  --nets $(METAL_ECO_WORK)/touched.txt --mended $(METAL_ECO_TRUNK_NETS) --lowered eco/lowered_nets.txt --frozen-layers $(METAL_ECO_FROZEN_LAYERS) \
+	$(PYTHON) scripts/compare_def.py --start $(RELEASE_ECO_WORK)/start.def --final $< \
+	  --nets $(RELEASE_ECO_WORK)/touched.txt $(RELEASE_ECO_MENDED) --lowered $(RELEASE_ECO_LOWERED) --frozen-layers $(METAL_ECO_FROZEN_LAYERS) \
 	  --lef $(firstword $(TECH_LEFS)) > $@.part || { cat $@.part; exit 1; }
 	mv $@.part $@
 	cat $@
@@ -138,10 +160,10 @@ metal-eco-compare-negative: $(ROUTED)/6_final.def scripts/compare_def.py tests/m
 	mkdir -p $(METAL_ECO_CHECKS)/negative
 	for damage in other_net frozen_layer cell_moved other_trunk strap; do \
 	  result=$(METAL_ECO_CHECKS)/negative/$$damage; \
-	  $(PYTHON) tests/metal_eco/damage_def.py --def $< --damage $$damage --nets $(METAL_ECO_WORK)/touched.txt \
-	    --mended $(METAL_ECO_TRUNK_NETS) --out $$result.def > $$result.txt || exit 1; \
-	  if $(PYTHON) scripts/compare_def.py --start $(METAL_ECO_WORK)/start.def --final $$result.def \
-	       --nets $(METAL_ECO_WORK)/touched.txt --mended $(METAL_ECO_TRUNK_NETS) --lowered eco/lowered_nets.txt --frozen-layers $(METAL_ECO_FROZEN_LAYERS) \
+	  $(PYTHON) tests/metal_eco/damage_def.py --def $< --damage $$damage --nets $(RELEASE_ECO_WORK)/touched.txt \
+	    $(RELEASE_ECO_MENDED) --out $$result.def > $$result.txt || exit 1; \
+	  if $(PYTHON) scripts/compare_def.py --start $(RELEASE_ECO_WORK)/start.def --final $$result.def \
+	       --nets $(RELEASE_ECO_WORK)/touched.txt $(RELEASE_ECO_MENDED) --lowered $(RELEASE_ECO_LOWERED) --frozen-layers $(METAL_ECO_FROZEN_LAYERS) \
 	       --lef $(firstword $(TECH_LEFS)) >> $$result.txt; then \
 	    echo "metal-eco-compare-negative: $$damage passed the comparison"; exit 1; \
 	  fi; \
@@ -163,7 +185,7 @@ metal-eco-compare-negative: $(ROUTED)/6_final.def scripts/compare_def.py tests/m
 # the DEF comparison above holds, since a mask has no nets. Label, pin and
 # text layers are reported on their own.
 
-GDS_BASE ?= $(BASE_LAYOUT)/6_final.gds
+GDS_BASE ?= $(RELEASE_ECO_START)/6_final.gds
 GDS_ECO ?= $(ROUTED)/6_final.gds
 GDS_COMPARE_OUT ?= $(METAL_ECO_CHECKS)/gds
 GDS_ALLOWED_LAYERS ?= li1 mcon met1 via met2 via2 met3 via3 met4 via4 met5
@@ -211,3 +233,57 @@ gds-compare-negative: $(GDS_BASE) $(GDS_ECO) scripts/compare_gds_layers.py tests
 
 # The ECO's own checks beside sign-off's
 metal-eco-checks: metal-eco-compare metal-eco-compare-negative gds-compare gds-compare-negative trunk-spacing trunk-spacing-negative
+
+# Release 1.4
+# The patch, the spares in reach of the APB side's handshake registers and the
+# edits, on the final DEF of release 1.3. The spares that 1.3 put to use are
+# wired, so the binding's clusters hold none of them.
+$(RELEASE14_BUILD)/patch.v: $(RELEASE14_PATCH) $(RELEASE14_CELLS) tools/synth_patch.tcl
+	mkdir -p $(RELEASE14_BUILD)/patch
+	rm -f $@.part
+	grep -v '^\s*\(#\|$$\)' $(RELEASE14_CELLS) | while read module cells; do \
+	  $(SYNTHESIZE_PATCH) $$module $(RELEASE14_BUILD)/patch/$$module.v $(RELEASE14_PATCH) $$cells \
+	    > $(RELEASE14_BUILD)/patch/$$module.log 2>&1 || { tail -20 $(RELEASE14_BUILD)/patch/$$module.log; exit 1; }; \
+	  cat $(RELEASE14_BUILD)/patch/$$module.v >> $@.part; \
+	done
+	mv $@.part $@
+
+$(RELEASE14_BUILD)/edits.tcl: $(RELEASE14_BUILD)/patch.v $(RELEASE14_BINDING) $(RELEASE14_FIXED_EDITS) scripts/eco_spares.py \
+                              $(RELEASE13)/6_final.def
+	$(PYTHON) scripts/eco_spares.py --def $(RELEASE13)/6_final.def --patch $< --binding $(RELEASE14_BINDING) \
+	  $(foreach domain,$(RELEASE14_DOMAINS),--domain $(domain)) --edits $@.spares --record $(RELEASE14_BUILD)/spares.txt \
+	  --map $(RELEASE14_BUILD)/registers.tsv --used $(RELEASE14_BUILD)/used.txt
+	cat $@.spares $(RELEASE14_FIXED_EDITS) > $@
+	rm $@.spares
+
+# Spares and registers that both ECOs put to use, for the floorplan check and
+# the upset testbench on the final netlist
+$(RELEASE14_BUILD)/used_all.txt $(RELEASE14_BUILD)/registers_all.tsv &: $(RELEASE14_BUILD)/edits.tcl $(METAL_ECO_BUILD)/edits.tcl
+	cat $(METAL_ECO_BUILD)/used.txt $(RELEASE14_BUILD)/used.txt > $(RELEASE14_BUILD)/used_all.txt
+	cat $(METAL_ECO_BUILD)/registers.tsv $(RELEASE14_BUILD)/registers.tsv > $(RELEASE14_BUILD)/registers_all.tsv
+
+# Pin edits on 1.3's final database, the route of the touched nets and the join
+metal-eco-1.4: $(ROUTED)/6_1_fill.odb
+
+$(ROUTED)/6_1_fill.odb: $(RELEASE13)/6_final.def $(RELEASE14_BUILD)/edits.tcl $(METAL_ECO_SCRIPTS)
+	rm -rf $(RELEASE14_WORK)
+	mkdir -p $(RELEASE14_WORK) $(ROUTED)
+	cp $(RELEASE13)/6_final.def $(RELEASE14_WORK)/start.def
+	$(call metal_eco_session,edit,METAL_ECO_DB_IN=$(RELEASE13)/6_final.odb METAL_ECO_EDITS=$(RELEASE14_BUILD)/edits.tcl,$(RELEASE14_WORK))
+	$(call metal_eco_session,route,,$(RELEASE14_WORK))
+	$(call metal_eco_session,join,METAL_ECO_DB_OUT=$@,$(RELEASE14_WORK))
+	grep -h "^metal_eco:" $(RELEASE14_WORK)/edit.log $(RELEASE14_WORK)/route.log $(RELEASE14_WORK)/join.log
+	cat $(RELEASE14_WORK)/times.txt
+	for stage in 5_route 6_1_fill; do cp $(RELEASE13)/6_final.sdc $(ROUTED)/$$stage.sdc; done
+
+release-gds: $(ROUTED)/6_final.gds
+
+$(ROUTED)/6_final.def $(ROUTED)/6_final.v &: $(ROUTED)/6_1_fill.odb flow/finish.tcl
+	$(RELEASE14_FLOW) do-6_final.sdc do-6_report
+	test -f $(ROUTED)/6_final.def
+
+$(ROUTED)/6_final.gds: $(ROUTED)/6_final.def flow/gds_pins.py
+	$(RELEASE14_FLOW) do-klayout_tech do-klayout do-klayout_wrap do-gds-merged
+	$(PYTHON_EXE) flow/gds_pins.py --in $(ROUTED)/6_1_merged.gds --out $@
+
+.PHONY: metal-eco-1.4 release-gds

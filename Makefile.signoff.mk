@@ -235,10 +235,10 @@ $(ROUTE_CHECKS)/copies.txt: $(ROUTED)/6_final.def scripts/check_copies.py flow/c
 
 # The upset testbench on the final netlist (every copy of every hardened bit
 # flipped), and its negative checks on two faulty copies of that netlist
-$(ROUTE_CHECKS)/upset_gates.txt: $(ROUTED)/6_final.v tests/upset/run_upsets.py tests/upset/negative_netlists.py
+$(ROUTE_CHECKS)/upset_gates.txt: $(ROUTED)/6_final.v tests/upset/run_upsets.py tests/upset/negative_netlists.py $(RELEASE14_BUILD)/registers_all.tsv
 	mkdir -p $(@D)
-	$(MAKE) --no-print-directory upset-bench-gates NETLIST=$< UPSET_REGISTER_MAP=$(METAL_ECO_BUILD)/registers.tsv > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
-	$(MAKE) --no-print-directory upset-bench-negative NETLIST=$< UPSET_REGISTER_MAP=$(METAL_ECO_BUILD)/registers.tsv >> $@.part 2>&1 || { tail -20 $@.part; exit 1; }
+	$(MAKE) --no-print-directory upset-bench-gates NETLIST=$< UPSET_REGISTER_MAP=$(RELEASE14_BUILD)/registers_all.tsv > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
+	$(MAKE) --no-print-directory upset-bench-negative NETLIST=$< UPSET_REGISTER_MAP=$(RELEASE14_BUILD)/registers_all.tsv >> $@.part 2>&1 || { tail -20 $@.part; exit 1; }
 	mv $@.part $@
 	grep -e "^upsets:" -e "^upset-bench-negative:" $@
 
@@ -246,10 +246,10 @@ $(ROUTE_CHECKS)/upset_gates.txt: $(ROUTED)/6_final.v tests/upset/run_upsets.py t
 # REVISION, the revision byte in hex, is set with the ties' netlist check.
 # The floorplan is the base's, and the spares that the ECO put to use are
 # checked as wired, not as tied.
-$(ROUTE_CHECKS)/floorplan.txt: $(ROUTED)/6_final.def scripts/check_floorplan.py $(CURDIR)/build/metal_eco/edits.tcl
+$(ROUTE_CHECKS)/floorplan.txt: $(ROUTED)/6_final.def scripts/check_floorplan.py $(RELEASE14_BUILD)/used_all.txt
 	mkdir -p $(@D)
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(CURDIR)/$(BASE_TREE)/build/flow/floorplan.json --config flow/config.mk \
-	  --lef $(LAYOUT_LEFS) --final --def $< --revision 0x$(REVISION) --used $(METAL_ECO_BUILD)/used.txt > $@.part || (cat $@.part; false)
+	  --lef $(LAYOUT_LEFS) --final --def $< --revision 0x$(REVISION) --used $(RELEASE14_BUILD)/used_all.txt > $@.part || (cat $@.part; false)
 	mv $@.part $@
 	cat $@
 

@@ -25,7 +25,7 @@ build/synth/fec_decoder.synth.v: $(RTL_FILES) constraints/func.sdc constraints/c
 
 # Revision ties of ID in the synthesized netlist: each of the eight cells is
 # there by name and its bit's output reaches that bit's read-data register.
-REVISION = 13
+REVISION = 14
 
 revision-ties: build/synth/fec_decoder.synth.v scripts/check_revision_ties.py
 	$(PYTHON) scripts/check_revision_ties.py --netlist $< --liberty $(SLOW_LIB) --revision $(REVISION)

@@ -1,6 +1,7 @@
-# fec_decoder release 1.3: files, modes, macros and crossings. The layout is
-# a metal-only ECO of release 1.2 (Makefile.metal_eco.mk), judged against the
-# 1.3 RTL and its synthesized netlist.
+# fec_decoder release 1.4: files, modes, macros and crossings. The layout is
+# a metal-only ECO of release 1.3, itself a metal-only ECO of release 1.2
+# (Makefile.metal_eco.mk), judged against the 1.4 RTL and its synthesized
+# netlist.
 
 include = "signoff/fec_decoder.limits.toml"
 design = "design.json"
@@ -9,27 +10,25 @@ patience = 3
 # A frozen copy of a routed result can be judged with -D layout=FOLDER and
 # -D netlist=FILE.
 [vars]
-layout = "build/route/results/sky130hd/fec_decoder/release13"
+layout = "build/route/results/sky130hd/fec_decoder/release14"
 netlist = "build/synth/fec_decoder.synth.v"
 
-# The start is release 1.2's final DEF, copied by the ECO stage as released.
+# The start is release 1.3's final DEF, copied by the ECO stage as released.
 # The rewired nets route on li1 to met3, so via3 and above, where the clock
 # trunk and the supply straps lie, are held as well as the base layers and
-# the clock tree. The trunk nets of eco/trunk_nets.txt are mended on met4,
-# via4 and met5 and are excepted there; the ECO's DEF comparison holds every
-# other trunk and strap shape.
+# the clock tree. Two reset nets of the APB side lose their met4 wire and are
+# excepted there; the ECO's DEF comparison holds that they gain none.
 [frozen]
-start = "build/metal_eco/work/start.def"
+start = "build/metal_eco14/work/start.def"
 keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["via3", "met4", "via4", "met5"]
-except = ["clk_line_spine_0", "clk_line_rib_0_north_3", "clk_line_tap_0_north_5", "clk_line_tap_2_north_4", "_19711_", "net7554"]
-reason = "a metal-only ECO: spare cells and one revision tie are rewired, and only their nets are routed again, on li1 to met3; four clock trunk nets have via pads moved off the track beside a strap or an SRAM, one met5 end pulled back and narrowed pieces given the trunk rule, so that the trunk keeps twice the minimum width and spacing; two signal nets beside those pads lose their met4 wire and route on met1 to met3"
+except = ["net5325", "net11339"]
+reason = "a metal-only ECO: spare cells and three revision ties are rewired, the reset pins of the request field flip-flops move to a spare cluster's high tie, and only the nets so touched are routed again, on li1 to met3; two of them, reset nets of the APB side, lose their met4 wire"
 
 # Nothing is added, removed, resized or moved. The nets rerouted are at most
-# the 33 that the edits touch (build/metal_eco/work/touched.txt: the patch's
+# the 20 that the edits touch (build/metal_eco14/work/touched.txt: the patch's
 # own nets, the existing nets that its gates load or whose pins it takes over,
-# the spares' tie nets, the revision net and the two signal nets routed again
-# below met4) and the 4 mended trunk nets (eco/trunk_nets.txt).
+# the spares' tie nets, the revision nets and the APB side's reset nets).
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -48,7 +47,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 37
+max = 20
 
 [files]
 synth = "$netlist"
@@ -103,7 +102,7 @@ reason = "toggle request and acknowledge, three copies of each, every copy throu
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.u_request_fields.copy_0", "u_registers.u_request_fields.copy_1", "u_registers.u_request_fields.copy_2", "u_line_registers.hold_data"]
-reason = "held from before the request toggles until the acknowledge is seen, and taken only on the synchronized toggle; the line side votes the three copies of the request fields"
+reason = "held from before the request toggles until the acknowledge is seen, and taken only on the synchronized toggle; neither has a reset, so no reset can change them in between; the line side votes the three copies of the request fields"
 
 [[crossing]]
 scheme = "static"
