@@ -19,6 +19,7 @@ include Makefile.correlation.mk
 include Makefile.metal_eco.mk
 include Makefile.spacing.mk
 include Makefile.equivalence.mk
+include Makefile.crossings.mk
 
 # The layout names its inputs by absolute path
 $(CURDIR)/build/synth/fec_decoder.synth.v: build/synth/fec_decoder.synth.v ;
@@ -39,6 +40,7 @@ help:
 	@echo "make handoff-check  the hand-off views read back, each in a fresh session"
 	@echo "make derate-compare  which arcs of the hand-off timing views carry the grade's derates"
 	@echo "make revision-ties  the eight revision tie cells of ID in the synthesized netlist"
+	@echo "make reset-paths [NETLIST=F]  no flip-flop on the APB reset reaches the line domain but through a synchronizer (reset-paths-negative: its negative check)"
 	@echo "make rtl-equivalence-1.1  proof that the RTL with 1.1's revision byte equals release 1.1's"
 	@echo "make equivalence-1.3  proof that release 1.3's final netlist equals rtl/ (after make release-gds)"
 	@echo "make rtl-equivalence-1.2  proof that rtl/ with the UPSET flag held at 0 and 1.2's revision byte equals release 1.2's"
