@@ -103,7 +103,7 @@ reason = "toggle request and acknowledge, three copies of each, every copy throu
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.u_request_fields.copy_0", "u_registers.u_request_fields.copy_1", "u_registers.u_request_fields.copy_2", "u_line_registers.hold_data"]
-reason = "held from before the request toggles until the acknowledge is seen, and taken only on the synchronized toggle; the line side votes the three copies of the request fields"
+reason = "the request fields and hold_data have no reset and load only with their own side's toggle, so each holds from before the toggle until the other side has seen it, whatever either reset does; each is taken only on the synchronized toggle, and the line side votes the three copies of the fields"
 
 [[crossing]]
 scheme = "static"
