@@ -11,10 +11,13 @@ RESET_PATHS = $(PYTHON) scripts/check_reset_paths.py $(addprefix --liberty ,$(RE
 
 .PHONY: reset-paths reset-paths-negative
 
+# The report is named after the netlist and its folder (synth-fec_decoder.synth.txt,
+# release13-6_final.txt).
+RESET_PATHS_REPORT = $(RESET_PATHS_REPORTS)/$(notdir $(patsubst %/,%,$(dir $(RESET_PATHS_NETLIST))))-$(basename $(notdir $(RESET_PATHS_NETLIST))).txt
+
 reset-paths: $(RESET_PATHS_NETLIST) build/grade/derates.sdc
 	mkdir -p $(RESET_PATHS_REPORTS)
-	$(RESET_PATHS) --netlist $(RESET_PATHS_NETLIST) \
-	  --out $(RESET_PATHS_REPORTS)/$(basename $(notdir $(RESET_PATHS_NETLIST))).txt
+	$(RESET_PATHS) --netlist $(RESET_PATHS_NETLIST) --out $(RESET_PATHS_REPORT)
 
 # Negative check
 # Two damaged copies of the netlist: in one, a request field flip-flop is back

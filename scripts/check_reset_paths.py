@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Check a flat gate-level netlist for paths from flip-flops cleared by the APB reset into the
-line domain: every line-domain flip-flop D, clock gate enable, memory input or reset pin that such
-a flip-flop reaches through logic alone is a fault, unless it is the first stage of one of the
-synchronizers below. Exit 0 on a pass, 1 on a fault, 2 if the netlist or Liberty cannot be read."""
+"""Paths from flip-flops on the APB reset into the line domain, in a flat gate-level netlist."""
 
 import argparse
 import os
@@ -32,11 +29,14 @@ class ReadError(Exception):
     pass
 
 
-def line_of(text, pattern, index):
-    """Line number of the index-th token of text, found again only for an error message."""
-    for number, match in enumerate(pattern.finditer(text)):
-        if number == index:
-            return text.count("\n", 0, match.start()) + 1
+def line_of(text, pattern, index, dropped):
+    """Line of the index-th token that is not dropped, found again only for an error message."""
+    kept = -1
+    for match in pattern.finditer(text):
+        if not dropped(match.group(0)):
+            kept += 1
+            if kept == index:
+                return text.count("\n", 0, match.start()) + 1
     return text.count("\n") + 1
 
 
@@ -58,28 +58,24 @@ class Group:
         return [group for group in self.groups if group.kind in kinds]
 
 
+def liberty_dropped(token):
+    return token.startswith("/*") or token == "\\\n"
+
+
 def unquote(text):
     return text[1:-1] if len(text) >= 2 and text[0] == text[-1] == '"' else text
 
 
 def read_liberty_groups(path):
     text = open(path).read()
-    tokens = [token for token in LIBERTY_TOKEN.findall(text) if not token.startswith("/*") and token != "\\\n"]
+    tokens = [token for token in LIBERTY_TOKEN.findall(text) if not liberty_dropped(token)]
     root = Group("file", path)
     stack = [root]
     index = 0
     count = len(tokens)
 
     def fail(at, message):
-        # Comments and line continuations were dropped, so count them back.
-        raw = 0
-        kept = -1
-        for raw, token in enumerate(LIBERTY_TOKEN.findall(text)):
-            if not token.startswith("/*") and token != "\\\n":
-                kept += 1
-                if kept == at:
-                    break
-        raise ReadError(f"{path}:{line_of(text, LIBERTY_TOKEN, raw)}: {message}")
+        raise ReadError(f"{path}:{line_of(text, LIBERTY_TOKEN, at, liberty_dropped)}: {message}")
 
     while index < count:
         token = tokens[index]
@@ -219,7 +215,8 @@ def read_cell(group, bus_types):
         storage = (flops or latches)[0]
         states = set(storage.name.split(","))
         if flops:
-            clocks = names_in(storage.attributes.get("clocked_on")) | names_in(storage.attributes.get("clocked_on_also"))
+            clocks = names_in(storage.attributes.get("clocked_on"))
+            clocks |= names_in(storage.attributes.get("clocked_on_also"))
             data = names_in(storage.attributes.get("next_state"))
         else:
             clocks = names_in(storage.attributes.get("enable")) | names_in(storage.attributes.get("enable_also"))
@@ -283,7 +280,8 @@ def read_liberty(paths):
 
 # Netlist
 
-VERILOG_TOKEN = re.compile(r"/\*.*?\*/|//[^\n]*|\\\S+|[A-Za-z_][\w$]*|\d*'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_?]+|\d+|\S", re.S)
+VERILOG_TOKEN = re.compile(r"/\*.*?\*/|//[^\n]*|\\\S+|[A-Za-z_][\w$]*|\d*'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_?]+|\d+|\S",
+                           re.S)
 IDENTIFIER = re.compile(r"\\\S+|[A-Za-z_][\w$]*")
 CONSTANT = re.compile(r"(\d*)'[sS]?([bBhHdDoO])([0-9a-fA-FxXzZ_?]+)")
 
@@ -328,14 +326,8 @@ class NetlistParser:
         self.index = 0
 
     def fail(self, message):
-        raw = -1
-        kept = -1
-        for raw, token in enumerate(VERILOG_TOKEN.findall(self.text)):
-            if not token.startswith(("/*", "//")):
-                kept += 1
-                if kept == self.index:
-                    break
-        raise ReadError(f"{self.path}:{line_of(self.text, VERILOG_TOKEN, raw)}: {message}")
+        line = line_of(self.text, VERILOG_TOKEN, self.index, lambda token: token.startswith(("/*", "//")))
+        raise ReadError(f"{self.path}:{line}: {message}")
 
     def peek(self, offset=0):
         position = self.index + offset
@@ -727,9 +719,11 @@ def table(rows, headings):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(
+        description=__doc__, epilog="Exit 1 on a fault, 2 on a netlist or Liberty that is not read in full.")
     parser.add_argument("--netlist", required=True, help="flat gate-level Verilog")
-    parser.add_argument("--liberty", required=True, action="append", help="Liberty of the cells and macros (repeat)")
+    parser.add_argument("--liberty", required=True, action="append",
+                        help="Liberty of the cells and macros (repeat)")
     parser.add_argument("--top", default="fec_decoder")
     parser.add_argument("--apb-reset", default="rst_apb_n")
     parser.add_argument("--line-clock", default="clk_line")
@@ -772,7 +766,8 @@ def main():
         domain = "/".join(sorted(set(pins.values())))
         kinds[design.cell(name).kind][domain] += 1
     rows = []
-    for kind, label in (("flop", "flip-flops"), ("latch", "latches"), ("gate", "clock gates"), ("macro", "memories")):
+    labels = (("flop", "flip-flops"), ("latch", "latches"), ("gate", "clock gates"), ("macro", "memories"))
+    for kind, label in labels:
         if kinds[kind]:
             rows.append([label] + [kinds[kind].get(domain, 0) for domain in
                                    (arguments.line_clock, arguments.apb_clock, "tied")])
@@ -810,7 +805,8 @@ def main():
     headings = ["source register", "endpoint", "pin", "kind"]
     report.extend(summary)
     report += ["Synchronizer first stages (allowed)"] + (table(crossings, headings) if crossings else ["  none"])
-    report += ["", "Scan paths (test only, not faults)"] + (table(test_paths, headings) if test_paths else ["  none"])
+    report += ["", "Scan paths (test only, not faults)"]
+    report += table(test_paths, headings) if test_paths else ["  none"]
     report += ["", "Faults"] + (table(faults, headings) if faults else ["  none"]) + [""]
 
     # Counts

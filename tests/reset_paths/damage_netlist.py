@@ -18,7 +18,8 @@ NAME = r"\\?(?:{})\s"
 
 def statement(text, pattern):
     """The one cell statement whose instance name matches pattern."""
-    found = list(re.finditer(r"(sky130_fd_sc_hd__\w+)\s+" + NAME.format(pattern) + r"\s*\((.*?)\)\s*;", text, re.S))
+    cell = r"(sky130_fd_sc_hd__\w+)\s+" + NAME.format(pattern) + r"\s*\((.*?)\)\s*;"
+    found = list(re.finditer(cell, text, re.S))
     if len(found) != 1:
         sys.exit(f"damage_netlist: {len(found)} cells match {pattern}")
     return found[0]
