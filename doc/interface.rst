@@ -54,7 +54,7 @@ clk_apb cycles), as described under Handshakes.
 =======  ================  ======  ======  ==========  ======================================
 offset   name              access  domain  reset       content
 =======  ================  ======  ======  ==========  ======================================
-0x000    ID                RO      APB     0x46454313  block name and revision (see ID)
+0x000    ID                RO      APB     0x46454314  block name and revision (see ID)
 0x004    CONTROL           RW      line    0x00000001  bit 0 CORRECT, bit 1 HUNT
 0x008    COMMAND           WO      line    0           bit 0 CLEAR: clear every counter and
                                                        STATUS.UPSET
@@ -81,7 +81,7 @@ ID
 
 ID holds the block name "FEC" in ASCII in bits 31:8 (0x464543) and the revision in
 bits 7:0, with the major release number in bits 7:4 and the minor one in bits 3:0.
-Release 1.3 reads 0x46454313. Releases 1.0 and 1.1 had a constant in place of the
+Release 1.4 reads 0x46454314. Releases 1.0 and 1.1 had a constant in place of the
 revision and read 0x46454301 as built.
 
 =======  ==========  ==============
@@ -91,6 +91,7 @@ release  ID          revision byte
 1.1      0x46454301  0x01
 1.2      0x46454312  0x12
 1.3      0x46454313  0x13
+1.4      0x46454314  0x14
 =======  ==========  ==============
 
 Software reads ID once after reset and checks bits 31:8 for the block. A revision byte
@@ -167,7 +168,8 @@ copies the selected value into a hold register), and toggles its acknowledge bit
 APB side sees the acknowledge through a synchronizer and completes the transfer, with
 the hold register as ``apb_prdata`` for a read. The held values are stable from before
 the request toggles until after the acknowledge is seen, so they cross as qualified
-data. A pending request is recognized by comparing the synchronized request with the
+data. They have no reset, so neither reset can change them while the line side may be
+taking them. A pending request is recognized by comparing the synchronized request with the
 acknowledge (level compare), never by an edge, so a request that is made while the
 other side is held in reset is served once that side leaves reset.
 
@@ -242,8 +244,8 @@ rst_line_n alone
   again, so the line domain runs with the value software last wrote.
 
 rst_apb_n alone
-  Every APB flip-flop is cleared: CONTROL's APB copy takes its reset value, ERROR is
-  cleared and ``apb_pready`` and ``apb_pslverr`` are low. The line domain keeps running
+  Every APB flip-flop but the held request fields is cleared: CONTROL's APB copy takes
+  its reset value, ERROR is cleared and ``apb_pready`` and ``apb_pslverr`` are low. The line domain keeps running
   and its counters keep their values, but its handshake registers are cleared, and
   after the release the APB side sends CONTROL's reset value to the line domain. While
   the slave is held in reset (while rst_apb_n is low and for the two clk_apb edges
@@ -251,11 +253,16 @@ rst_apb_n alone
   reset and whose access phase is held through it (one caught by the reset) completes
   with PSLVERR and no effect. A transfer whose setup phase the slave sampled while it
   was held is served once it is released, up to two cycles late, so a transfer may
-  start in the first clk_apb cycle after rst_apb_n rises.
+  start in the first clk_apb cycle after rst_apb_n rises. For two clk_apb edges after
+  rst_apb_n rises the APB side's view of the line reset is still its synchronizer's
+  reset value, so no request goes out before the third edge and a line access waits.
 
 Both together
   Both domains are cleared as above, and CONTROL is sent again after both are
-  released.
+  released. Whatever the order and spacing of the two releases, a line access completes
+  at once with PSLVERR while the APB side sees the line domain in reset, and is
+  otherwise served through the handshake after the CONTROL value has been sent again,
+  so a read returns what the line domain holds then (CONTROL reads 0x1).
 
 Minimum length
   Each reset must be held low for at least 8 clk_line cycles and 6 clk_apb cycles

@@ -656,6 +656,15 @@ UPSET flag over the copies of CONTROL, ``fec_voted_register`` gets the copy
 detector, and the revision reads 0x13. The change is as small as the 1.2 layout's spares make it
 (section Release 1.3 on the spares).
 
+Release 1.4 changes the RTL for findings H1 and H2 of the design review: after both
+resets the APB side could launch a request on its synchronizer's reset value and
+complete the next line read with stale data, and rst_apb_n could change the request
+fields in the line side's access cycle, so that a CLEAR cleared part of the
+counters. The APB side now holds its launches until its view of the line reset
+comes from samples (``line_view``), the request fields have no reset
+(``fec_voted_register`` takes ``RESETTABLE``), and the revision reads 0x14
+(section Release 1.4 on the spares).
+
 Single-event upsets
 ===================
 
@@ -1205,3 +1214,34 @@ operation.
 
 The flag counts as a class (b) register in the upset section: a flipped flag reads
 1 until CLEAR and 0 after it, so software sees one false upset.
+
+Release 1.4 on the spares
+=========================
+
+Release 1.4 mends two faults of the register handshake (interface description,
+Resets) as a metal-only ECO of the routed 1.3 layout, in the same way as 1.3. The
+request fields lose their reset, so that rst_apb_n can no longer change them while
+the line side takes them in its access cycle. Each of the 21 field flip-flops keeps
+its cell, and its reset pin moves from the APB domain's reset net to the high tie of
+the spare cluster ``registers_0``, which stands among them. The APB side also holds
+both of its launches for the first two clk_apb edges after rst_apb_n, while its view
+of the line reset is still the synchronizer's reset value (``line_view`` in
+``fec_apb_registers``). That hold is the patch ``eco/handshake_patch.sv``, bound to
+the 1.3 netlist by ``eco/handshake_binding.txt``: two flip-flops that shift in a one
+and an OR of their output into the handshake's busy term.
+
+===============================  ====================================================
+launch hold                      two flip-flops (``spare_registers_0_sdfrtp_0`` and
+                                 ``_2`` on the APB clock), an inverter and a nand2
+                                 in ``registers_0``, 5 to 63 um of new wire each
+busy term                        the nand2 takes over the input of the buffer that
+                                 drove the busy term's five loads in 1.3
+request fields                   21 reset pins on ``spare_registers_0_high``
+revision                         ties 0 and 1 from HI to LO, tie 2 from LO to HI
+spares used                      4 more, 19 of the 758 in all
+===============================  ====================================================
+
+The spare ``spare_registers_0_nand2_0`` is left out of the map because the router
+finds no access to its output among its neighbours' wiring. The 20 nets that the
+edits touch are routed again on met1 to met3. Two of them, APB reset nets that lose
+field flip-flops (``net5325`` and ``net11339``), had a met4 wire in 1.3 and lose it.

@@ -12,7 +12,7 @@ LINE_CONTROLS = ["rx_slip", "rx_lock", "dec_valid", "dec_sof"]
 APB_CONTROLS = ["apb_pready", "apb_pslverr"]
 RESET_LINE_CYCLES = 20
 RUN_LINE_CYCLES = 3000
-ID_VALUE = 0x46454313
+ID_VALUE = 0x46454314
 CONTROL_RESET = 0x1
 
 BENCH = """`timescale 1ns/1ps

@@ -17,7 +17,7 @@ module fec_decoder_tb;
   localparam logic [11:0] REG_ERROR            = 12'h030;
   localparam logic [11:0] REG_CONFIG           = 12'h034;
 
-  localparam logic [31:0] ID_VALUE       = 32'h4645_4313;
+  localparam logic [31:0] ID_VALUE       = 32'h4645_4314;
   localparam logic [31:0] CONTROL_RESET  = 32'h0000_0001;
   localparam int          STATUS_UPSET   = 2;
   localparam int          ERROR_RESERVED = 1;
