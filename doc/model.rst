@@ -16,7 +16,8 @@ file                content
 model/gf.py         GF(2^9) on x^9 + x^4 + 1 and its minimal polynomials
 model/bch.py        syndromes, the parity solvers of both codes, the decoding rule
 model/encoder.py    the transmitter: braided encoder, marker, scrambler, line bit order
-model/channel.py    bit errors, bursts, slips and cuts, and the deserializer's offset
+model/channel.py    bit errors, bursts, slips, repeated bits and cuts, and the
+                    deserializer's offset
 model/decoder.py    the decoder: input stage, engines with their port-0 schedule,
                     delay lines, output stage and counters
 model/gen_cases.py  the runs, written to ``tests/cases/<run>/``
@@ -103,10 +104,10 @@ whose result would change.
   data row when its position 13 is delivered. The flush drops everything not counted
   before it. The generator fails when any counted event lies within 16 cycles of a
   flush (8 for a commit), or when the row that straddles the flush would count anything.
-  The lock run picks its slips from a fixed list until this holds.
-* The HUNT search resumes with the window after the one that ended LOCK or VERIFY. A
-  design that searches a few windows later is covered, because the generator fails when
-  a marker pattern appears in the eight windows after HUNT is entered.
+  The lock run picks its slips and its repeat from fixed lists until this holds.
+* The HUNT search resumes with the window after the one that ended LOCK or VERIFY, and
+  a marker found there is taken at once, because the specification's HUNT searches in
+  every cycle.
 * VERIFY needs two hits of its own, so the first lock comes with the third marker after
   the HUNT match.
 
@@ -131,8 +132,9 @@ run             cycles  content                                                 
 workload        8,066   bit error rate 1e-3, 23 frames of output after lock       165        0       0, 0, 0
 heavy           4,552   1e-2 and 5e-3 with bursts, beyond the codes' power,       246        38      0, 0, 0
                         and five errors that fail every decoder
-lock            10,773  false marker, marker errors of 1 to 5 bits, a 5-bit       145        0       0, 0, 0
-                        slip, a phase jump of 100 words, three losses of lock
+lock            14,358  false marker, marker errors of 1 to 5 bits, a 6-bit       191        0       0, 0, 0
+                        slip, a phase jump of 100 words, a repeated word,
+                        four losses of lock
 nocorrect       4,178   CONTROL.CORRECT = 0, bit error rate 1e-3, test_mode 1     0          24      0, 0, 0
 port0           4,512   directed port-0 overload, queue full, described below     288        0       7, 0, 0
 port0_deadline  4,064   directed port-0 overload with first corrections at low    270        0       2, 0, 0
@@ -148,10 +150,15 @@ clock_stop      7,382   locked traffic with clk_line stopped for 600 cycles     
 
 In the lock run the marker checks in LOCK see 1, 2 and 3 differing bits, one hit, then
 3, 4 and 5 bits (three misses in a row) and 2 bits, which keeps lock. Markers are kept
-free of random errors there so that these counts hold. Then a few line bits are lost
-lock goes after four misses and is taken again at the new offset,
+free of random errors there so that these counts hold. Then a few line bits are lost,
+so lock goes after four misses and is taken again at the new offset,
 and later 100 words are lost, so lock is taken again with a new frame phase while the
-old rows are still in the windows.
+old rows are still in the windows. Last, one word and up to three more bits are
+delivered twice, so every marker comes one window late. Lock goes after four misses,
+and the window right after the one that ended LOCK holds the marker, so HUNT takes the
+new alignment at once. The input stage then delivers the marker (row 2, position 1) in
+the flush cycle, where the first engine still holds decoder results of the old
+alignment that the flush drops.
 
 The port0 run repeats a pattern with a period of 32 channel rows. Every row fails its
 inner decode, except rows 0 to 3 and 16 to 19 of the period, with four errors at

@@ -1,4 +1,4 @@
-"""Line channel: bit errors, bit slips, stream cuts and the deserializer's word offset."""
+"""Line channel: bit errors, bit slips, repeats, stream cuts and the deserializer's word offset."""
 
 import random
 
@@ -48,6 +48,10 @@ class Line:
                                         self.bits[position:]])
         else:
             self.bits = np.concatenate([self.bits[:position], self.bits[position - count:]])
+
+    def repeat(self, position, count):
+        """The count bits before a bit position are delivered a second time."""
+        self.bits = np.concatenate([self.bits[:position], self.bits[position - count:]])
 
     def cut(self, start, end):
         """The signal is lost: the deserializer sees zeros on [start, end)."""

@@ -32,7 +32,6 @@ COMMIT_SLOTS = 2
 INNER_MARGIN = 16
 COMMIT_MARGIN = 8
 OUTPUT_MARGIN = 16
-HUNT_GAP = 8
 
 
 class Ambiguity(Exception):
@@ -102,7 +101,6 @@ class InputStage:
 
     def _run(self):
         state = HUNT
-        hunt_entered = -HUNT_GAP - 1
         epoch = None
         hits = misses = 0
         counters = self.counters
@@ -117,8 +115,6 @@ class InputStage:
                 match = next((s for s in range(32) if (window >> s) & MASK32 == MARKER), None)
                 if match is None:
                     continue
-                if m - hunt_entered <= HUNT_GAP:
-                    raise Ambiguity(f"marker pattern in window {m}, right after HUNT was entered")
                 epoch = Epoch(delivered - MARKER_WORD, match)
                 self.epochs.append(epoch)
                 counters.offset = match
@@ -134,7 +130,7 @@ class InputStage:
 
             if state == VERIFY:
                 if not hit:
-                    state, hunt_entered = HUNT, m
+                    state = HUNT
                     continue
                 hits += 1
                 if hits == 2:
@@ -149,7 +145,7 @@ class InputStage:
                 continue
             misses += 1
             if misses == 4:
-                state, hunt_entered = HUNT, m
+                state = HUNT
                 counters.lock_losses += 1
                 epoch.flush = delivered + 1
 

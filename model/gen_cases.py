@@ -41,6 +41,7 @@ class Plan:
     error_spans: list = field(default_factory=list)
     flips: list = field(default_factory=list)
     slips: list = field(default_factory=list)
+    repeats: list = field(default_factory=list)
     protect_markers: bool = False
 
     def transmit(self):
@@ -72,8 +73,10 @@ class Plan:
             line.random_errors(rate, self.seed * 1000 + number, start, 32 * last - base, protect)
         assert all(position >= base for position in self.flips)
         line.flip([position - base for position in self.flips])
-        for position, count in sorted(self.slips, reverse=True):
-            line.slip(position - base, count)
+        edits = [(position, count, line.slip) for position, count in self.slips]
+        edits += [(position, count, line.repeat) for position, count in self.repeats]
+        for position, count, edit in sorted(edits, key=lambda e: e[0], reverse=True):
+            edit(position - base, count)
         return line
 
 
@@ -281,13 +284,20 @@ def port0_engines(engines):
     return assemble(plan.line(), plan.offset), True
 
 
-def lock_stream(engines, slip_bits, jump_bits):
+def lock_stream(engines, slip_bits, jump_bits, repeat=None):
     marker_tests = 7
     slip_frame = marker_tests + 8
     relock = slip_frame + 4 + 3
     jump_frame = relock + 2 * engines + 3
     second_relock = jump_frame + 4 + 3
     end_frame = second_relock + 2 * engines + 3
+    repeats = []
+    if repeat:
+        repeat_frames, repeat_bits = repeat
+        repeat_frame = end_frame + repeat_frames
+        third_relock = repeat_frame + 4 + 3
+        end_frame = third_relock + 2 * engines + 3
+        repeats.append((32 * (frame_start(repeat_frame) + 120), repeat_bits))
 
     # False marker in the payload during the first HUNT
     false_word = frame_start(3) + ROW_WORDS + 5
@@ -299,30 +309,48 @@ def lock_stream(engines, slip_bits, jump_bits):
                         (11, (4, 5, 6)), (12, (7, 8, 9, 10)), (13, (11, 12, 13, 14, 15)), (14, (16, 17))):
         flips.extend(32 * marker_word(frame) + b for b in bits)
 
-    # A few line bits lost, then 100 words and a few bits lost, which moves the frame phase
+    # A few line bits lost, then 100 words and a few bits lost, which moves the frame phase,
+    # then one word and a few bits delivered twice, which puts every marker one window late
     plan = Plan(seed=303, start_word=frame_start(3), end_frame=end_frame, offset=7,
                 payload={(row, position): value}, flips=flips, protect_markers=True,
                 error_spans=[(frame_start(3), frame_start(end_frame - 2), 1e-4)],
                 slips=[(32 * (frame_start(slip_frame) + 100), -slip_bits),
-                       (32 * (frame_start(jump_frame) + 120), -32 * 100 - jump_bits)])
+                       (32 * (frame_start(jump_frame) + 120), -32 * 100 - jump_bits)],
+                repeats=repeats)
     return assemble(plan.line(), plan.offset), True
 
 
 # Rows decoded in LOCK between a slip and the loss of lock are noise, and some of them
 # miscorrect. The first pair of slips in this list that leaves no such count near a
-# flush is taken.
+# flush is taken, and then the first repeat that does the same. The repeat must also
+# put the marker into the window right after the one that ends LOCK, so that HUNT takes
+# the new alignment at once and the input stage delivers the marker in the flush cycle.
 LOCK_SLIPS = [(slip, jump) for slip in range(5, 32) for jump in range(0, 32)]
+LOCK_REPEATS = [(frames, bits) for frames in range(4) for bits in range(32, 36)]
+
+
+def lock_clear(engines, *disturbances):
+    stimulus, correct = lock_stream(engines, *disturbances)
+    try:
+        _, segments = Decoder(engines, correct).run(stimulus)
+    except Ambiguity:
+        return None
+    return stimulus, correct, segments[-1].stage.epochs
 
 
 def lock(engines):
-    for slip_bits, jump_bits in LOCK_SLIPS:
-        stimulus, correct = lock_stream(engines, slip_bits, jump_bits)
-        try:
-            Decoder(engines, correct).run(stimulus)
-        except Ambiguity:
+    for slips in LOCK_SLIPS:
+        if lock_clear(engines, *slips) is None:
             continue
-        return stimulus, correct
-    raise Ambiguity("lock: no pair of slips is clear of the flushes")
+        for repeat in LOCK_REPEATS:
+            run = lock_clear(engines, *slips, repeat)
+            if run is None:
+                continue
+            stimulus, correct, epochs = run
+            lost, taken = epochs[-2:]
+            if taken.t0 + MARKER_WORD == lost.flush:
+                return stimulus, correct
+    raise Ambiguity("lock: no slips and repeat are clear of the flushes")
 
 
 def spaced_resets(seed, first, count, low, high):
