@@ -394,13 +394,15 @@ module fec_engine (
 
   // Decoder latency as assumed above. The checks wait for rst_n, because a
   // start state that is only cleared at the first clock edge would otherwise
-  // be checked at that edge.
+  // be checked at that edge. They skip the flush cycle, because the flush drops
+  // the mask and result still held there while HUNT may already have given
+  // the input a new alignment.
   always_ff @(posedge clk) begin
-    if (rst_n && inner_mask_valid) begin
+    if (rst_n && !flush && inner_mask_valid) begin
       assert (inner_mask_position == position_back(in_position, MASK_LATENCY))
       else $error("fec_engine: inner mask of position %0d arrived with input position %0d", inner_mask_position, in_position);
     end
-    if (rst_n && outer_result_valid) begin
+    if (rst_n && !flush && outer_result_valid) begin
       assert (in_position == 4'd8)
       else $error("fec_engine: outer result arrived with input position %0d", in_position);
     end

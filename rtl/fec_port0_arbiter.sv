@@ -632,9 +632,10 @@ module fec_port0_arbiter (
     end
   end
 
-  // The inner result comes with the next row's first write
+  // The inner result comes with the next row's first write, unless a flush
+  // drops it in a cycle whose input may already follow a new alignment
   always_ff @(posedge clk) begin
-    if (rst_n && (inner_passed || inner_failed)) begin
+    if (rst_n && !flush && (inner_passed || inner_failed)) begin
       assert (row_boundary)
       else $error("fec_port0_arbiter: inner result of row %0d away from the row boundary", capture_row);
     end
