@@ -9,6 +9,7 @@ SIGNOFF_CONFIG = signoff/fec_decoder.toml
 # The released layout: release 1.4, the metal-only ECO of release 1.3, itself
 # the metal-only ECO of release 1.2
 ROUTED = $(ROUTE_BUILD)/results/sky130hd/fec_decoder/release14
+RELEASE14_BUILD = $(CURDIR)/build/metal_eco14
 
 include Makefile.synth.mk
 include Makefile.layout.mk

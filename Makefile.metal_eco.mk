@@ -48,13 +48,14 @@ METAL_ECO_TRUNK_EDITS = eco/trunk_mend.tcl
 # The patch (eco/handshake_patch.sv) holds the APB side's launches until its
 # view of the line reset comes from samples, and the fixed edits take the
 # request fields off the APB domain's reset and set the revision to 0x14.
-RELEASE14_BUILD = $(CURDIR)/build/metal_eco14
 RELEASE14_WORK = $(RELEASE14_BUILD)/work
 RELEASE14_PATCH = eco/handshake_patch.sv
 RELEASE14_CELLS = eco/handshake_patch_cells.txt
 RELEASE14_BINDING = eco/handshake_binding.txt
 RELEASE14_DOMAINS = apb=line_view_apb
 RELEASE14_FIXED_EDITS = eco/handshake_edits.tcl
+# The fixed edits put this tie to use: it drives the request fields' reset pins.
+RELEASE14_FIXED_USED = spare_registers_0_tie
 RELEASE14_FLOW = $(ROUTE_FLOW) FLOW_VARIANT=release14 LAYOUT_BUILD=$(CURDIR)/$(BASE_TREE)/build/flow
 
 # The released ECO, which the comparisons below judge: its start, its work
@@ -258,8 +259,8 @@ $(RELEASE14_BUILD)/edits.tcl: $(RELEASE14_BUILD)/patch.v $(RELEASE14_BINDING) $(
 
 # Spares and registers that both ECOs put to use, for the floorplan check and
 # the upset testbench on the final netlist
-$(RELEASE14_BUILD)/used_all.txt $(RELEASE14_BUILD)/registers_all.tsv &: $(RELEASE14_BUILD)/edits.tcl $(METAL_ECO_BUILD)/edits.tcl
-	cat $(METAL_ECO_BUILD)/used.txt $(RELEASE14_BUILD)/used.txt > $(RELEASE14_BUILD)/used_all.txt
+$(RELEASE14_BUILD)/used_all.txt $(RELEASE14_BUILD)/registers_all.tsv &: $(RELEASE14_BUILD)/edits.tcl $(METAL_ECO_BUILD)/edits.tcl Makefile.metal_eco.mk
+	{ cat $(METAL_ECO_BUILD)/used.txt $(RELEASE14_BUILD)/used.txt; printf '%s\n' $(RELEASE14_FIXED_USED); } > $(RELEASE14_BUILD)/used_all.txt
 	cat $(METAL_ECO_BUILD)/registers.tsv $(RELEASE14_BUILD)/registers.tsv > $(RELEASE14_BUILD)/registers_all.tsv
 
 # Pin edits on 1.3's final database, the route of the touched nets and the join
