@@ -122,23 +122,24 @@ mutant-proof: mutant-copy-synth tools/equivalence_mutant.yaml
 	done; \
 	exit $$status
 
-# Release 1.3's final netlist against rtl/ (the netlist from Makefile.equivalence.mk)
-# The job is that of a placed base, guided by the stage files of the 1.2
-# base's synthesis. The ECO's gates have no stage files, and nothing in a
-# hint is believed, so they are proved like any other logic.
-.PHONY: equivalence-1.3
-equivalence-1.3: release-1.3-netlist tools/equivalence.yaml $(RTL_FILES)
-	dir=$(RELEASE_1_3_EQUIVALENCE_DIR); \
+# The released layout's final netlist against rtl/ (the netlist from
+# Makefile.equivalence.mk). The job is that of a placed base, guided by the
+# stage files of the 1.2 base's synthesis. The ECOs' gates have no stage
+# files, and nothing in a hint is believed, so they are proved like any other
+# logic.
+.PHONY: equivalence-final
+equivalence-final: final-netlist tools/equivalence.yaml $(RTL_FILES)
+	dir=$(FINAL_EQUIVALENCE_DIR); \
 	rm -rf $$dir/in/stages $$dir/report.json $$dir/eqcheck.log; \
-	cp -r $(RELEASE_1_3_STAGES) $$dir/in/stages; \
+	cp -r $(FINAL_STAGES) $$dir/in/stages; \
 	sed -e 's|@SLOW_LIB@|$(SLOW_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' \
 	    -e 's|@BUDGET_S@|$(EQUIVALENCE_BUDGET_S)|' -e 's|@THREADS@|$(THREADS)|' tools/equivalence.yaml > $$dir/job.yaml
 	gatesyn ref --top fec_decoder --lib $(SLOW_LIB) --lib $(SRAM_LIB) --remove-port scan_out \
-	    --findings $(RELEASE_1_3_EQUIVALENCE_DIR)/in/findings.txt --threads $(THREADS) \
-	    -o $(RELEASE_1_3_EQUIVALENCE_DIR)/in/reference.v $(RTL_FILES)
-	code=0; (cd $(RELEASE_1_3_EQUIVALENCE_DIR) && eqcheck --config job.yaml > run.txt 2>&1) || code=$$?; \
-	echo "equivalence-1.3: final netlist of release 1.3 against rtl/: exit $$code"; \
-	tail -6 $(RELEASE_1_3_EQUIVALENCE_DIR)/run.txt; \
+	    --findings $(FINAL_EQUIVALENCE_DIR)/in/findings.txt --threads $(THREADS) \
+	    -o $(FINAL_EQUIVALENCE_DIR)/in/reference.v $(RTL_FILES)
+	code=0; (cd $(FINAL_EQUIVALENCE_DIR) && eqcheck --config job.yaml > run.txt 2>&1) || code=$$?; \
+	echo "equivalence-final: final netlist of the released layout against rtl/: exit $$code"; \
+	tail -6 $(FINAL_EQUIVALENCE_DIR)/run.txt; \
 	exit $$code
 
 # Release 1.3 against release 1.2 with the UPSET flag held (sources from
