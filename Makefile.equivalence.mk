@@ -1,23 +1,26 @@
-# Equivalence sources of release 1.3 (the proofs run in tools/tools.mk)
+# Equivalence sources of the released layout and of release 1.3 (the proofs
+# run in tools/tools.mk)
 
-# Release 1.3's final netlist, for its proof against rtl/
+# The released layout's final netlist, for its proof against rtl/
 # The netlist comes from the final DEF without the scan outputs, as for a
 # placed base. Its registers keep the 1.2 base's names except those of the
-# ECO, which sit on spare cells, so the proof pairs no register by name.
-RELEASE_1_3_EQUIVALENCE_DIR = $(realpath build)/equivalence_1.3
-RELEASE_1_3_NETLIST = $(RELEASE_1_3_EQUIVALENCE_DIR)/in/netlist.v
-RELEASE_1_3_STAGES = $(BASE_TREE)/build/synth/stages
+# ECOs, which sit on spare cells, so the proof pairs no register by name.
+FINAL_EQUIVALENCE_DIR = $(realpath build)/equivalence_final
+FINAL_NETLIST = $(FINAL_EQUIVALENCE_DIR)/in/netlist.v
+FINAL_STAGES = $(BASE_TREE)/build/synth/stages
 
-.PHONY: release-1.3-netlist
-release-1.3-netlist: $(RELEASE_1_3_NETLIST)
+.PHONY: final-netlist
+final-netlist: $(FINAL_NETLIST)
 
-$(RELEASE_1_3_NETLIST): $(ROUTED)/6_final.def scripts/equivalence_netlist.tcl build/grade/$(SRAM).lef
+$(FINAL_NETLIST): $(ROUTED)/6_final.def scripts/equivalence_netlist.tcl build/grade/$(SRAM).lef
 	mkdir -p $(@D)
 	DEF_FILE=$(ROUTED)/6_final.def NETLIST_FILE=$@ SRAM_LEF=build/grade/$(SRAM).lef \
 	    $(OPENROAD_EXE) -no_init -exit -threads $(THREADS) scripts/equivalence_netlist.tcl
 
 # Release 1.3 against release 1.2, on every output
-# The 1.2 RTL is that of its release commit. The 1.3 copy is rtl/ with the
+# This proof holds for rtl/ as of release 1.3 (55791dd); the 1.4 RTL changes
+# the handshake and is no longer equal to 1.2 with the flag held. The 1.2 RTL
+# is that of its release commit. The 1.3 copy is rtl/ with the
 # line side's UPSET flag held at 0 (scripts/hold_upset.py) and the revision
 # ties at 1.2's byte, 0x12. Either FLAG_EQUIVALENCE_REVISION=13 or
 # UPSET_FLAG=live makes a copy that differs from 1.2 in what it is built
