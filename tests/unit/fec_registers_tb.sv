@@ -1,12 +1,18 @@
 // Unit test of the two register blocks and their handshake: register map,
 // counters and CLEAR, timeout with a stopped line clock, each reset alone and
-// both together in every cycle of a transfer, accesses right after a reset, and
-// the upset flag over the line copies of CONTROL
+// both together in every cycle of a transfer, the order of the two releases,
+// accesses right after a reset, and the upset flag over the line copies of
+// CONTROL
 `timescale 1ns / 1ps
+
+// The run list builds the bench once for each number of engines.
+`ifndef REGISTERS_TB_ENGINES
+`define REGISTERS_TB_ENGINES 2
+`endif
 
 module fec_registers_tb;
 
-  localparam int ENGINES = 2;
+  localparam int ENGINES = `REGISTERS_TB_ENGINES;
   localparam logic [31:0] BLOCK_ID = 32'h4645_4313;
   localparam logic [11:0] ID = 12'h000;
   localparam logic [11:0] CONTROL = 12'h004;
@@ -164,6 +170,67 @@ module fec_registers_tb;
     end
   end
 
+  // Request fields as qualified data
+  // The fields are recorded at each launch, the APB edge at which the request
+  // toggles to a new request (not the withdrawal while the line domain is seen
+  // in reset). Until the line side has served that request, every copy must
+  // hold the launched value, and in its access cycle the line side must vote
+  // exactly that value, whatever rst_apb_n does in between.
+  logic [6:0] launched_fields;
+  bit         launched = 1'b0;
+  bit         fields_pending = 1'b0;
+  int         launches = 0;
+  int         field_faults = 0;
+  int         access_faults = 0;
+
+  task automatic field_fault(string what);
+    failures++;
+    field_faults++;
+    if (field_faults <= 10) begin
+      $display("FAIL at %0t ns: %s", $time, what);
+    end
+  endtask
+
+  always @(posedge clk_apb) begin
+    if (apb_reset_n && u_registers.line_active && u_registers.next_request !== u_registers.request_toggle) begin
+      launched_fields = u_registers.next_fields;
+      launched = 1'b1;
+      fields_pending = 1'b1;
+      launches++;
+    end
+  end
+
+  always @(posedge clk_line) begin
+    if (line_reset_n && fields_pending && request_fields !== {3{launched_fields}}) begin
+      field_fault($sformatf("request field copies %h before the line side served the launch of %h",
+                            request_fields, launched_fields));
+    end
+    if (line_reset_n && launched && u_line_registers.access) begin
+      if (u_line_registers.voted_fields !== launched_fields) begin
+        access_faults++;
+        field_fault($sformatf("line access took fields %h, the launch sent %h", u_line_registers.voted_fields,
+                              launched_fields));
+      end
+      fields_pending = 1'b0;
+    end
+  end
+
+  // Line accesses of CONTROL, and the last value written by one
+  int         control_reads_served = 0;
+  int         control_writes_served = 0;
+  logic [1:0] control_served;
+
+  always @(posedge clk_line) begin
+    if (line_reset_n && u_line_registers.access && u_line_registers.request_address == 4'(CONTROL >> 2)) begin
+      if (u_line_registers.request_write) begin
+        control_writes_served++;
+        control_served = u_line_registers.request_data;
+      end else begin
+        control_reads_served++;
+      end
+    end
+  end
+
   // Line-side events and their expected counts
   logic events_on = 1'b0;
   int   expected_count [4 + ENGINES];
@@ -275,6 +342,187 @@ module fec_registers_tb;
     rst_line_n = 1'b1;
     rst_apb_n = 1'b1;
     repeat (4) @(posedge clk_apb);
+  endtask
+
+  // Order of the two releases
+  // Traffic runs and a counter read leaves its count in the hold register.
+  // Both resets are then held past their minimum, rst_apb_n is released lead
+  // ns before rst_line_n (after it for a negative lead), and a CONTROL access
+  // is set up in the given clk_apb cycle after the later release. It must end
+  // with PSLVERR, or with OKAY once the line domain has served it: a read then
+  // returns 0x1, and a write of 0x2 is in the line copy when it completes.
+  localparam logic [1:0] ORDER_WRITE_VALUE = 2'b10;
+  localparam real        RESET_HOLD_NS = 200.0;
+
+  int order_okay;
+  int order_refused;
+
+  task automatic release_order_case(input real lead, input real release_phase, input int setup_cycle,
+                                    input bit write);
+    string      what;
+    int         reads_before;
+    int         writes_before;
+    bit         accepted;
+    logic [1:0] line_control;
+
+    what = $sformatf("rst_apb_n %0.1f ns before rst_line_n, CONTROL %s in cycle %0d after the later release",
+                     lead, write ? "write" : "read", setup_cycle);
+
+    // Counter value in the hold register
+    events_on = 1'b1;
+    wait_line(30);
+    transfer(1'b0, CORRECTED_BITS, '0);
+    check(!slave_error && read_data > 32'h1, $sformatf("%s: CORRECTED_BITS before the resets read %h err %b", what,
+                                                        read_data, slave_error));
+
+    // Both resets past their minimum, released in the given order
+    @(posedge clk_apb);
+    #3;
+    rst_line_n = 1'b0;
+    rst_apb_n = 1'b0;
+    #(RESET_HOLD_NS);
+    @(posedge clk_apb);
+    #(release_phase);
+    if (lead >= 0.0) begin
+      rst_apb_n = 1'b1;
+      #(lead);
+      rst_line_n = 1'b1;
+    end else begin
+      rst_line_n = 1'b1;
+      #(-lead);
+      rst_apb_n = 1'b1;
+    end
+
+    // Access in the given cycle after the later release
+    repeat (setup_cycle - 1) @(posedge clk_apb);
+    reads_before = control_reads_served;
+    writes_before = control_writes_served;
+    transfer(write, CONTROL, 32'(ORDER_WRITE_VALUE));
+    accepted = !slave_error;
+    line_control = {hunt_request, correct_enable};
+    events_on = 1'b0;
+    if (!accepted) begin
+      order_refused++;
+    end else if (write) begin
+      order_okay++;
+      check(control_writes_served > writes_before && control_served == ORDER_WRITE_VALUE &&
+            line_control == ORDER_WRITE_VALUE,
+            $sformatf("%s: OKAY after %0d cycles with line CONTROL %b and %0d line writes", what, wait_cycles,
+                      line_control, control_writes_served - writes_before));
+    end else begin
+      order_okay++;
+      check(read_data == 32'h1 && control_reads_served > reads_before,
+            $sformatf("%s: OKAY after %0d cycles with %h and %0d line reads", what, wait_cycles, read_data,
+                      control_reads_served - reads_before));
+    end
+
+    // CONTROL afterwards: the write if it was accepted, else the reset value
+    transfer(1'b0, CONTROL, '0);
+    while (slave_error) begin
+      transfer(1'b0, CONTROL, '0);
+    end
+    check(read_data == (write && accepted ? 32'(ORDER_WRITE_VALUE) : 32'h1),
+          $sformatf("%s: CONTROL %h afterwards", what, read_data));
+    check({hunt_request, correct_enable} == read_data[1:0], $sformatf("%s: line CONTROL afterwards", what));
+  endtask
+
+  // Leads in tenths of a clk_apb cycle, from first to last
+  task automatic release_order_sweep(input int first, input int last, input string what);
+    int failures_before;
+    failures_before = failures;
+    order_okay = 0;
+    order_refused = 0;
+    for (int tenths = first; tenths <= last; tenths++) begin
+      for (int setup_cycle = 1; setup_cycle <= 4; setup_cycle++) begin
+        for (int access = 0; access < 4; access++) begin
+          release_order_case(2.0 * tenths, access < 2 ? 2.0 : 12.0, setup_cycle, access[0]);
+        end
+      end
+    end
+    $display("%s: %0d accesses OKAY, %0d PSLVERR, %0d failed checks", what, order_okay, order_refused,
+             failures - failures_before);
+  endtask
+
+  // APB reset in a CLEAR or a CONTROL write
+  // With the counters at rest and nonzero and CONTROL at 0x2, rst_apb_n falls
+  // the given line cycles and phase after the setup phase of a CLEAR or of a
+  // CONTROL write of 0x1. Every counter must then be cleared, or every one
+  // kept, in all 32 bits, and the line copy of CONTROL may only take the old
+  // value or the new one (0x1 is also the value sent after the reset).
+  int clear_kept;
+  int clear_done;
+
+  task automatic apb_reset_in_write(input bit clear, input int line_cycles, input real phase);
+    string       what;
+    logic [31:0] kept_value [4 + ENGINES];
+    logic [31:0] value;
+    bit          kept;
+    bit          zero;
+    bit          done_before;
+
+    what = $sformatf("APB reset %0d line cycles and %0.1f ns into a %s", line_cycles, phase,
+                     clear ? "CLEAR" : "CONTROL write");
+    write_control(2'b10);
+    events_on = 1'b1;
+    wait_line(100);
+    events_on = 1'b0;
+    wait_line(4);
+    for (int i = 0; i < 4 + ENGINES; i++) begin
+      kept_value[i] = 32'(expected_count[i]);
+      check(kept_value[i] != 32'h0, $sformatf("%s: counter %0d is zero before the reset", what, i));
+    end
+
+    seen_control = '{default: 1'b0};
+    watch_control = 1'b1;
+    fork
+      begin
+        transfer(1'b1, clear ? COMMAND : CONTROL, 32'h1);
+        done_before = !reset_seen;
+      end
+      begin
+        reset_seen = 1'b0;
+        repeat (2) @(posedge clk_apb);
+        repeat (line_cycles) @(posedge clk_line);
+        #(phase);
+        rst_apb_n = 1'b0;
+        reset_seen = 1'b1;
+        #(RESET_HOLD_NS);
+        rst_apb_n = 1'b1;
+      end
+    join
+    check(!(done_before && slave_error), $sformatf("%s: PSLVERR before the reset", what));
+    wait (rst_apb_n);
+    wait_line(4);
+    transfer(1'b0, CONTROL, '0);
+    while (slave_error) begin
+      transfer(1'b0, CONTROL, '0);
+    end
+    check(read_data == 32'h1, $sformatf("%s: CONTROL %h after the reset", what, read_data));
+    watch_control = 1'b0;
+    check(!seen_control[0] && !seen_control[3], $sformatf("%s: line CONTROL took 0x0 %b or 0x3 %b", what,
+                                                         seen_control[0], seen_control[3]));
+
+    kept = 1'b1;
+    zero = 1'b1;
+    for (int i = 0; i < 4 + ENGINES; i++) begin
+      logic [11:0] address;
+      address = i < 4 ? CORRECTED_BITS + 12'(4 * i) : DROPPED0 + 12'(4 * (i - 4));
+      transfer(1'b0, address, '0);
+      value = slave_error ? 32'hDEAD_0000 : read_data;
+      kept = kept && value == kept_value[i];
+      zero = zero && value == 32'h0;
+    end
+    if (clear) begin
+      check(kept || zero, $sformatf("%s: counters neither all kept nor all cleared", what));
+      check(zero || !done_before, $sformatf("%s: counters kept after a CLEAR that completed before it", what));
+      clear_kept += 32'(kept);
+      clear_done += 32'(zero);
+    end else begin
+      check(kept, $sformatf("%s: counters changed", what));
+    end
+    if (zero) begin
+      clear_expected();
+    end
   endtask
 
   // Upset flag over the line copies of CONTROL, UPSET in STATUS bit 2. The APB
@@ -685,6 +933,7 @@ module fec_registers_tb;
   endtask
 
   initial begin
+    $timeformat(-9, 1, "", 0);
     clear_expected();
     reset_both();
     bus_checks = 1'b1;
@@ -879,6 +1128,30 @@ module fec_registers_tb;
       check(read_data == (written ? 32'h0 : 32'h1), $sformatf("both resets at %0d: CONTROL %h", delay, read_data));
       read_counters($sformatf("both resets at %0d", delay));
     end
+
+    // Order of the releases after both resets. The access after a release of
+    // rst_apb_n 1 to 2.5 cycles ahead must not take the old hold register.
+    release_order_sweep(10, 25, "rst_apb_n released 1 to 2.5 cycles first");
+    release_order_sweep(-25, -10, "rst_line_n released 1 to 2.5 cycles first");
+    release_order_sweep(50, 65, "rst_apb_n released 5 to 6.5 cycles first");
+
+    // APB reset in every line cycle of a CLEAR and of a CONTROL write, at four
+    // phases of each
+    clear_kept = 0;
+    clear_done = 0;
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int line_cycles = 0; line_cycles < 16; line_cycles++) begin
+        for (int phase = 0; phase < 4; phase++) begin
+          apb_reset_in_write(kind == 0, line_cycles, 0.5 + 3.2 * phase);
+        end
+      end
+    end
+    check(clear_kept > 0 && clear_done > 0, $sformatf("APB reset kept the counters in %0d CLEARs and cleared them in %0d",
+                                                      clear_kept, clear_done));
+    $display("APB reset in a CLEAR: counters kept %0d times, cleared %0d times", clear_kept, clear_done);
+    $display("request fields: %0d launches, %0d faults, %0d of them in the line side's access cycle", launches,
+             field_faults, access_faults);
+    check(launches > 0, "no launch seen");
 
     // Upset flag
     upset_cases();

@@ -19,12 +19,13 @@ TIMEOUT_S = 300
 
 
 def benches():
-    """Name, top and plusargs of each run."""
+    """Name, top, plusargs and macro definitions of each run."""
     cases = os.path.join(ROOT, "tests", "cases")
     runs = [
-        ("decoder", "fec_bch_decoder_tb", [f"+vectors={cases}/unit_decoder/vectors.hex"]),
-        ("input_stage", "fec_input_stage_tb", [f"+prbs={cases}/unit_input/prbs_words.hex"]),
-        ("registers", "fec_registers_tb", []),
+        ("decoder", "fec_bch_decoder_tb", [f"+vectors={cases}/unit_decoder/vectors.hex"], []),
+        ("input_stage", "fec_input_stage_tb", [f"+prbs={cases}/unit_input/prbs_words.hex"], []),
+        ("registers", "fec_registers_tb", [], []),
+        ("registers_3", "fec_registers_tb", [], ["REGISTERS_TB_ENGINES=3"]),
     ]
     engine_cases = os.path.join(cases, "unit_engine")
     folders = sorted(name for name in os.listdir(engine_cases)
@@ -32,7 +33,7 @@ def benches():
     if not folders:
         sys.exit(f"no engine cases in {engine_cases}")
     for name in folders:
-        runs.append((f"engine_{name}", "fec_engine_tb", [f"+case={engine_cases}/{name}"]))
+        runs.append((f"engine_{name}", "fec_engine_tb", [f"+case={engine_cases}/{name}"], []))
     return runs
 
 
@@ -44,13 +45,15 @@ def rtl_files(rtl):
             for path in files]
 
 
-def run(simulator, work, files, top, plusargs):
+def run(simulator, work, files, top, plusargs, defines):
     os.makedirs(work, exist_ok=True)
     filelist = os.path.join(work, "files.f")
 
     # Zero cell delay, so that the clock gates' outputs switch in the same step as the clock
     with open(filelist, "w") as out:
         out.write("+define+FUNCTIONAL\n+define+UNIT_DELAY=\n")
+        for define in defines:
+            out.write(f"+define+{define}\n")
         for path in files:
             out.write(path + "\n")
     command = [word.format(filelist=filelist, top=top) for word in shlex.split(simulator)] + plusargs
@@ -88,17 +91,17 @@ def main():
 
     runs = benches()
     if arguments.only:
-        unknown = set(arguments.only) - {name for name, _, _ in runs}
+        unknown = set(arguments.only) - {name for name, _, _, _ in runs}
         if unknown:
             sys.exit(f"no run named {', '.join(sorted(unknown))}")
         runs = [entry for entry in runs if entry[0] in arguments.only]
 
     failed = []
     total = 0.0
-    for name, top, plusargs in runs:
+    for name, top, plusargs, defines in runs:
         bench = os.path.join(ROOT, "tests", "unit", f"{top}.sv")
         work = os.path.abspath(os.path.join(arguments.out, name))
-        passed, code, seconds = run(arguments.simulator, work, models + design + [bench], top, plusargs)
+        passed, code, seconds = run(arguments.simulator, work, models + design + [bench], top, plusargs, defines)
         total += seconds
         verdict = "PASS" if passed else f"FAIL (exit {code})"
         print(f"{name:16s} {verdict:14s} {seconds:6.1f} s   {os.path.relpath(work, ROOT)}/simulation.log")
