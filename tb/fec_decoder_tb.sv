@@ -970,6 +970,78 @@ module fec_decoder_tb;
       fail("the vectors hold no line reset in traffic");
     end
     common_end();
+    release_order_after_stream();
+  endtask
+
+  // Both resets once more for each step after the stream, with rst_apb_n released 1 to 2.5 clk_apb cycles ahead
+  // of rst_line_n in tenths of a cycle. The stream is sent again with no model behind it, so that the block locks
+  // and a counter read leaves a count in the hold register before each pair of resets. A CONTROL read set up 1 to
+  // 4 cycles after rst_line_n rises must end with PSLVERR or read the reset value, never the old count.
+  localparam int ORDER_STEPS       = 16;
+  localparam int ORDER_RESET_LINES = 16;
+  localparam int ORDER_COUNT_LINES = 4000;
+
+  task automatic release_order_after_stream();
+    logic [31:0] count;
+    logic [31:0] rdata;
+    logic error;
+    int waits;
+    int limit;
+    int start;
+    int setup_cycle;
+    int refused;
+    real lead;
+    real release_time;
+
+    mirror_line_reset = 1'b0;
+    replay_line = reset_end[0];
+    replay_active = 1'b1;
+    refused = 0;
+    for (int step = 0; step < ORDER_STEPS; step++) begin
+      lead = apb_period * (1.0 + 0.1 * step);
+      setup_cycle = 1 + step % 4;
+
+      // Count in the hold register
+      count = 32'h0;
+      limit = line_cycle + ORDER_COUNT_LINES;
+      while (count <= 32'h1 && line_cycle < limit) begin
+        wait_line_cycle(line_cycle + 100);
+        read_value(REG_CORRECTED_BITS, count);
+      end
+      if (count <= 32'h1) begin
+        fail($sformatf("CORRECTED_BITS still reads %0d %0d cycles into the replayed stream", count, ORDER_COUNT_LINES));
+        break;
+      end
+
+      // Both resets from one line cycle boundary, rst_apb_n released lead ns ahead of rst_line_n
+      start = line_cycle + 2;
+      wait_line_cycle(start - 1);
+      #(START_NS + start * line_period - 0.5 - $realtime);
+      line_reset_hold = 1'b1;
+      #0.5;
+      apb_reset_n = 1'b0;
+      release_time = START_NS + (start + ORDER_RESET_LINES) * line_period;
+      #(release_time - lead - $realtime);
+      apb_reset_n = 1'b1;
+      #(lead - 0.5);
+      line_reset_hold = 1'b0;
+      wait (rst_line_n === 1'b1);
+
+      // CONTROL read in the given cycle after rst_line_n rises
+      repeat (setup_cycle) @(negedge clk_apb);
+      apb_transfer(REG_CONTROL, 1'b0, 32'h0, rdata, error, waits, 1'b1);
+      if (error === 1'b0 && rdata !== CONTROL_RESET) begin
+        fail($sformatf("CONTROL read %0d cycles after both resets, rst_apb_n released %0.1f ns first, returned %08h after %0d wait states",
+                       setup_cycle, lead, rdata, waits));
+      end
+      refused += int'(error === 1'b1);
+      read_control_after_line_reset(release_time, CONTROL_RESET);
+      read_expect(REG_ERROR, 32'h0);
+      check_upset_bits($sformatf("after both resets with rst_apb_n released %0.1f ns first", lead));
+    end
+    replay_active = 1'b0;
+    $display("both resets with rst_apb_n released 1 to 2.5 cycles first: %0d CONTROL reads, %0d with PSLVERR",
+             ORDER_STEPS, refused);
   endtask
 
   // Requests that meet on one register: counters against events and CLEAR, CONTROL writes against reads,
