@@ -17,7 +17,8 @@ module fec_decoder_tb;
   localparam logic [11:0] REG_ERROR            = 12'h030;
   localparam logic [11:0] REG_CONFIG           = 12'h034;
 
-  localparam logic [31:0] ID_VALUE       = 32'h4645_4313;
+  localparam logic [23:0] ID_NAME        = 24'h46_4543;
+  localparam logic [7:0]  ID_FIRST_REVISION = 8'h13;
   localparam logic [31:0] CONTROL_RESET  = 32'h0000_0001;
   localparam int          STATUS_UPSET   = 2;
   localparam int          ERROR_RESERVED = 1;
@@ -132,6 +133,7 @@ module fec_decoder_tb;
 
   // APB side state
   real   apb_free_at   = -1.0;
+  logic [31:0] id_value = 32'h0;
   int    line_waits_max = 0;
   int    line_waits_min = 1 << 30;
   logic [31:0] control_value = CONTROL_RESET;
@@ -706,7 +708,13 @@ module fec_decoder_tb;
     wait (rst_line_n === 1'b1 && rst_apb_n === 1'b1);
     apb_idle(RELEASE_SEEN + 2);
 
-    read_expect(REG_ID, ID_VALUE);
+    // The block name, and a revision from 1.3 on, the first release with STATUS.UPSET. Later reads must
+    // return the same ID.
+    read_value(REG_ID, id_value);
+    if (id_value[31:8] !== ID_NAME || id_value[7:0] < ID_FIRST_REVISION) begin
+      fail($sformatf("ID reads %08h, expected %06h in bits 31:8 and a revision of %02h or above", id_value, ID_NAME,
+                     ID_FIRST_REVISION));
+    end
     read_value(REG_CONFIG, value);
     if (value !== 32'(engines)) begin
       fail($sformatf("CONFIG reads %08h, the vectors were made for %0d engines", value, engines));
@@ -798,7 +806,7 @@ module fec_decoder_tb;
       // First cycle after the release
       wait_line_release(w);
       read_control_after_line_reset(START_NS + reset_end[w] * line_period, control_value);
-      read_expect(REG_ID, ID_VALUE);
+      read_expect(REG_ID, id_value);
       check_upset_bits($sformatf("after line reset %0d", w));
       read_expect(REG_ERROR, 32'h0);
     end
@@ -859,7 +867,7 @@ module fec_decoder_tb;
       // First cycle after the release: an APB register at once, or CONTROL after the resend
       if (round % 4 == 2) begin
         apb_release_waits = APB_RELEASE_WAITS;
-        read_expect(REG_ID, ID_VALUE);
+        read_expect(REG_ID, id_value);
         apb_release_waits = 0;
       end else begin
         read_expect(REG_CONTROL, CONTROL_RESET, RESEND_WAIT_LIMIT);
@@ -958,7 +966,7 @@ module fec_decoder_tb;
       $display("%s: outcome %0d", what, outcome);
       if (w % 4 < 2) begin
         apb_transfer(REG_ID, 1'b0, 32'h0, rdata, error, waits, 1'b1);
-        if (error !== 1'b0 || waits > APB_RELEASE_WAITS || rdata !== ID_VALUE) begin
+        if (error !== 1'b0 || waits > APB_RELEASE_WAITS || rdata !== id_value) begin
           fail($sformatf("ID read in the first cycle after both resets: pslverr %b, %0d wait states, %08h", error, waits, rdata));
         end
       end
@@ -1055,7 +1063,7 @@ module fec_decoder_tb;
     common_start();
 
     // Register map
-    read_expect(REG_ID | 12'h003, ID_VALUE);
+    read_expect(REG_ID | 12'h003, id_value);
     read_expect(REG_CONFIG | 12'h001, 32'(engines));
     apb_check(REG_COMMAND, 1'b0, 32'h0, 32'h0, 32'hFFFF_FFFF, 1'b0, rdata, LINE_WAIT_LIMIT);
     for (int i = engines; i < 4; i++) begin
@@ -1070,7 +1078,7 @@ module fec_decoder_tb;
     end
     write_expect(REG_ID, 32'h0);
     write_expect(REG_CONFIG, 32'h0);
-    read_expect(REG_ID, ID_VALUE);
+    read_expect(REG_ID, id_value);
     read_expect(REG_CONFIG, 32'(engines));
     write_expect(REG_ERROR, 32'hFFFF_FFFF);
     read_expect(REG_ERROR, 32'h0);
@@ -1263,7 +1271,7 @@ module fec_decoder_tb;
     // Busy: every line access is refused at once
     apb_check(REG_CONTROL, 1'b1, 32'h0, 32'h0, 32'h0, 1'b1, rdata);
     apb_check(REG_CORRECTED_BITS, 1'b0, 32'h0, 32'h0, 32'hFFFF_FFFF, 1'b1, rdata);
-    read_expect(REG_ID, ID_VALUE);
+    read_expect(REG_ID, id_value);
     if (line_cycle >= stop_end[0]) begin
       fail("clk_line restarted before the busy handshake was checked");
     end
@@ -1330,7 +1338,7 @@ module fec_decoder_tb;
 
     // First cycle after the release
     apb_transfer(REG_ID, 1'b0, 32'h0, rdata, error, waits, 1'b1);
-    if (error !== 1'b0 || waits > APB_RELEASE_WAITS || rdata !== ID_VALUE) begin
+    if (error !== 1'b0 || waits > APB_RELEASE_WAITS || rdata !== id_value) begin
       fail($sformatf("ID read in the first cycle after scan test and reset: pslverr %b, %0d wait states, %08h",
                      error, waits, rdata));
     end

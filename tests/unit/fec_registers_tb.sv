@@ -13,7 +13,11 @@
 module fec_registers_tb;
 
   localparam int ENGINES = `REGISTERS_TB_ENGINES;
-  localparam logic [31:0] BLOCK_ID = 32'h4645_4313;
+  // ID holds the block name and the revision byte. The bench checks the upset
+  // flag, which releases from 1.3 on have, and takes the exact ID from its
+  // first read.
+  localparam logic [23:0] BLOCK_NAME = 24'h46_4543;
+  localparam logic [7:0]  FIRST_REVISION = 8'h13;
   localparam logic [11:0] ID = 12'h000;
   localparam logic [11:0] CONTROL = 12'h004;
   localparam logic [11:0] COMMAND = 12'h008;
@@ -132,6 +136,7 @@ module fec_registers_tb;
   );
 
   // Bookkeeping
+  logic [31:0] block_id;
   int tests = 0;
   int failures = 0;
   int caught = 0;
@@ -940,9 +945,11 @@ module fec_registers_tb;
 
     // Register map
     transfer(1'b0, ID, '0);
-    check(read_data == BLOCK_ID && !slave_error && wait_cycles == 1, "ID with no wait state");
+    block_id = read_data;
+    check(block_id[31:8] == BLOCK_NAME && block_id[7:0] >= FIRST_REVISION && !slave_error && wait_cycles == 1,
+          $sformatf("ID %h with no wait state", block_id));
     read_expect(CONFIG, ENGINES, "CONFIG");
-    read_expect(ID | 12'h003, BLOCK_ID, "ID with address bits 1:0 set");
+    read_expect(ID | 12'h003, block_id, "ID with address bits 1:0 set");
     read_expect(CONTROL, 32'h1, "CONTROL after reset");
     read_expect(STATUS, (32'd19 << 4) | 32'd2, "STATUS");
     transfer(1'b0, COMMAND, '0);
@@ -985,7 +992,7 @@ module fec_registers_tb;
     read_expect(ERROR, 32'h1, "ERROR.TIMEOUT set");
     transfer(1'b0, STATUS, '0);
     check(slave_error && wait_cycles == 1, "line access while the timed-out handshake is busy");
-    read_expect(ID, BLOCK_ID, "ID while the handshake is busy");
+    read_expect(ID, block_id, "ID while the handshake is busy");
     line_clock_on = 1'b1;
     wait_line(20);
     read_expect(CONTROL, 32'h1, "CONTROL after the late acknowledge");
@@ -1092,7 +1099,7 @@ module fec_registers_tb;
     #15;
     rst_apb_n = 1'b1;
     transfer(1'b0, ID, '0);
-    check(read_data == BLOCK_ID && !slave_error, "ID read in the first cycle after APB reset");
+    check(read_data == block_id && !slave_error, "ID read in the first cycle after APB reset");
     read_expect(CONTROL, 32'h1, "CONTROL read right after APB reset");
 
     // Both resets together in every cycle of a CONTROL write
