@@ -1,9 +1,11 @@
 # Upset testbench: single-bit flips in one of two decoder instances, on the
-# RTL of release 1.3, on the RTL of release 1.0 and on a netlist
+# RTL in rtl/ (release 1.4), on the RTL of release 1.0 and on a netlist
 
 UPSET_BENCH = build/upset_bench
 UPSET_JOBS ?= $(THREADS)
-UPSET_RELEASE ?= 1.3
+UPSET_RELEASE ?= 1.4
+# The released netlist is release 1.3, the metal-only ECO of 1.2.
+UPSET_GATE_RELEASE ?= 1.3
 UPSET_REGISTERS = build/synth/fec_decoder.registers.tsv
 
 .PHONY: upset-targets upset-targets-check upset-bench-1.0 upset-bench upset-bench-gates upset-bench-negative
@@ -57,7 +59,7 @@ UPSET_MAP_OPTION = $(if $(UPSET_REGISTER_MAP),--register-map $(UPSET_REGISTER_MA
 
 upset-bench-gates:
 	@test -n "$(NETLIST)" || { echo "upset-bench-gates needs NETLIST=FILE"; exit 1; }
-	$(PYTHON) tests/upset/run_upsets.py --simulator '$(UPSET_GATE_SIMULATOR)' --release $(UPSET_RELEASE) \
+	$(PYTHON) tests/upset/run_upsets.py --simulator '$(UPSET_GATE_SIMULATOR)' --release $(UPSET_GATE_RELEASE) \
 	    --netlist $(NETLIST) $(UPSET_MAP_OPTION) --out $(UPSET_BENCH)/gates -j $(UPSET_JOBS)
 
 # Negative checks of the gate-level run: on two faulty copies of NETLIST (a
@@ -72,7 +74,7 @@ upset-bench-negative:
 	$(PYTHON) tests/upset/negative_netlists.py --netlist $(NETLIST) --out $(UPSET_NEGATIVE)
 	for case in missing_copy:'u_registers.u_answer' stuck_copy:'u_line_registers\.u_control\.copy_1\[0\].* disagree'; do \
 	  name=$${case%%:*}; expect=$${case#*:}; \
-	  if $(PYTHON) tests/upset/run_upsets.py --simulator '$(UPSET_GATE_SIMULATOR)' --release $(UPSET_RELEASE) \
+	  if $(PYTHON) tests/upset/run_upsets.py --simulator '$(UPSET_GATE_SIMULATOR)' --release $(UPSET_GATE_RELEASE) \
 	      --netlist $(UPSET_NEGATIVE)/$$name.v $(UPSET_MAP_OPTION) --out $(UPSET_NEGATIVE)/$$name -j $(UPSET_JOBS) > $(UPSET_NEGATIVE)/$$name.log 2>&1; then \
 	    echo "upset-bench-negative: $$name passed, and must fail"; exit 1; \
 	  fi; \

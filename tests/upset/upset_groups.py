@@ -3,11 +3,12 @@
 import re
 from dataclasses import dataclass
 
-RELEASES = ("1.0", "1.1", "1.2", "1.3")
+RELEASES = ("1.0", "1.1", "1.2", "1.3", "1.4")
 
 # What each release reads in ID. 1.2 has the hardening of 1.1 in its source and
-# differs from it only in the revision byte. 1.3 adds the upset flag.
-BLOCK_ID = {"1.0": 0x46454301, "1.1": 0x46454301, "1.2": 0x46454312, "1.3": 0x46454313}
+# differs from it only in the revision byte. 1.3 adds the upset flag, and 1.4
+# the APB side's own view of the line reset (line_view).
+BLOCK_ID = {"1.0": 0x46454301, "1.1": 0x46454301, "1.2": 0x46454312, "1.3": 0x46454313, "1.4": 0x46454314}
 
 # Bounds in clk_line cycles, from the flip to the last wrong output: B_line for
 # the stream and a loss of lock, B_control where the CONTROL refresh must also
@@ -127,6 +128,14 @@ def register_groups_1_3():
     ]
 
 
+def register_groups_1_4():
+    """1.3's groups and line_view, two flip-flops that are not triplicated. A flip holds the handshake busy for one
+    or two cycles, which delays a launch or an answer by as much and changes no value, like a moved refresh."""
+    return register_groups_1_3() + [
+        Group("line_view", [APB_REGISTERS + r"line_view"], 100, answers=ANSWERS),
+    ]
+
+
 def groups(engines, release):
     """Every register of the design in exactly one group, in the order of the record."""
     if release not in RELEASES:
@@ -147,6 +156,8 @@ def groups(engines, release):
         result += register_groups_1_0()
     elif release == "1.3":
         result += register_groups_1_3()
+    elif release == "1.4":
+        result += register_groups_1_4()
     else:
         result += register_groups_1_1()
     return result
@@ -176,6 +187,7 @@ HANDSHAKE_TARGETS = {
 }
 HANDSHAKE_TARGETS["1.2"] = HANDSHAKE_TARGETS["1.1"]
 HANDSHAKE_TARGETS["1.3"] = HANDSHAKE_TARGETS["1.1"]
+HANDSHAKE_TARGETS["1.4"] = HANDSHAKE_TARGETS["1.1"] + [r"u_registers\.line_view"]
 
 # Sets of copies that releases 1.1 and 1.2 must have: the three copy
 # variables, their width, and the cycles within which the copies agree again
@@ -204,6 +216,7 @@ HARDENED_COPIES = {
 }
 HARDENED_COPIES["1.2"] = HARDENED_COPIES["1.1"]
 HARDENED_COPIES["1.3"] = HARDENED_COPIES["1.1"]
+HARDENED_COPIES["1.4"] = HARDENED_COPIES["1.1"]
 
 # Copies watched by the upset flag in 1.3, the line copies of CONTROL: a flip
 # of any of them must set the flag within FLAG_EDGES edges of the line clock,
@@ -218,6 +231,7 @@ FLAGS = {
 WATCHED = {
     "1.0": {}, "1.1": {}, "1.2": {},
     "1.3": {"u_line_registers.u_control": "u_line_registers.upset"},
+    "1.4": {"u_line_registers.u_control": "u_line_registers.upset"},
 }
 
 
