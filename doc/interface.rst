@@ -262,7 +262,10 @@ Both together
   released. Whatever the order and spacing of the two releases, a line access completes
   at once with PSLVERR while the APB side sees the line domain in reset, and is
   otherwise served through the handshake after the CONTROL value has been sent again,
-  so a read returns what the line domain holds then (CONTROL reads 0x1).
+  so a read returns what the line domain holds then (CONTROL reads 0x1). An access set
+  up in the first two clk_apb cycles after rst_apb_n rises waits until the APB side
+  has sampled the line reset, and ends with PSLVERR after one or two wait states if
+  the line domain is still in reset.
 
 Minimum length
   Each reset must be held low for at least 8 clk_line cycles and 6 clk_apb cycles
