@@ -303,11 +303,13 @@ def build_gates(netlist, release, register_map=None):
     flops, srams_found = read_netlist(netlist)
     if register_map:
         pairs = read_register_map(register_map)
-        # Only the upset flag may sit in a flip-flop of another name.
+        # Only the registers that an ECO put on spares may sit in a flip-flop of
+        # another name: the upset flag, and from 1.4 the APB side's line_view.
+        on_spares = list(upset_groups.flags_of(release)) + (["u_registers.line_view"] if release == "1.4" else [])
         for source, _ in pairs:
-            if re.sub(r"\[0\]$", "", source) not in upset_groups.flags_of(release):
-                sys.exit(f"{register_map}: {source} is not the upset flag of release {release} "
-                         f"({', '.join(upset_groups.flags_of(release)) or 'none'})")
+            if re.sub(r"\[\d+\]$", "", source) not in on_spares:
+                sys.exit(f"{register_map}: {source} is not a register that an ECO put on spares in release "
+                         f"{release} ({', '.join(on_spares) or 'none'})")
         flops = apply_register_map(flops, pairs, netlist, register_map)
     probes = {}
     for domain, (variable, bit) in upset_groups.RESET_PROBES.items():
