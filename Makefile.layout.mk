@@ -36,8 +36,9 @@ $(PYTHON) flow/stage.py --name $(1) --stamps $(LAYOUT_BUILD)/stamps \
   -- $(ORFS) $(3)
 endef
 
+PENDING = signoff/pending
 FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --floorplan $(LAYOUT_BUILD)/floorplan.json \
-                  --config flow/config.mk --lef $(LAYOUT_LEFS)
+                  --config flow/config.mk --lef $(LAYOUT_LEFS) --pending $(PENDING)
 NEGATIVE = $(LAYOUT_BUILD)/negative
 
 .PHONY: layout layout-floorplan layout-place layout-reports layout-check layout-check-negative layout-picture
@@ -91,7 +92,11 @@ layout-check: layout-place
 # The floorplan check must fail on the placed DEF with a revision tie replaced,
 # as the tie repair would replace it, with one spare gone and another's input
 # untied, and with the set-type spare flip-flops gone, which leaves every set
-# register without a spare of its kind. It passes both on the DEF itself.
+# register without a spare of its kind, however far the pending list lets
+# the set registers' reach go. It passes both on the DEF itself. Its listed
+# misses must not hide a failure: the check must fail on the placed DEF when
+# the list also names an item that passes, and when the list leaves out its
+# rows for the placed DEF while they still fail.
 layout-check-negative: layout-place
 	mkdir -p $(NEGATIVE)
 	$(FLOORPLAN_CHECK) --def $(LAYOUT_PLACED_DEF) > $(NEGATIVE)/placed.txt || true
@@ -106,7 +111,15 @@ layout-check-negative: layout-place
 	grep -A3 '^FAIL spares' $(NEGATIVE)/spares.txt
 	sed -e '/^ *- spare_[a-z0-9_]*_sdfstp_[0-9]* /d' $(LAYOUT_PLACED_DEF) > $(NEGATIVE)/set_spares.def
 	! $(FLOORPLAN_CHECK) --def $(NEGATIVE)/set_spares.def > $(NEGATIVE)/set_spares.txt
-	grep -o 'set inf um ([^)]*)' $(NEGATIVE)/set_spares.txt
+	grep '^FAIL reach\.set .* inf um' $(NEGATIVE)/set_spares.txt
+	{ cat $(PENDING); echo "floorplan.placed.revision  a row under which nothing fails"; } > $(NEGATIVE)/stale.pending
+	! $(FLOORPLAN_CHECK) --def $(LAYOUT_PLACED_DEF) --pending $(NEGATIVE)/stale.pending > $(NEGATIVE)/stale.txt
+	grep '^FAIL revision .* remove the row' $(NEGATIVE)/stale.txt
+	if grep -q '^floorplan\.placed\.' $(PENDING); then \
+	  grep -v '^floorplan\.placed\.' $(PENDING) > $(NEGATIVE)/unlisted.pending; \
+	  ! $(FLOORPLAN_CHECK) --def $(LAYOUT_PLACED_DEF) --pending $(NEGATIVE)/unlisted.pending > $(NEGATIVE)/unlisted.txt && \
+	  grep '^FAIL' $(NEGATIVE)/unlisted.txt; \
+	fi
 
 layout-picture: layout-place
 	$(PYTHON) scripts/layout_picture.py --def $(LAYOUT_PLACED_DEF) \

@@ -246,10 +246,11 @@ $(ROUTE_CHECKS)/upset_gates.txt: $(ROUTED)/6_final.v tests/upset/run_upsets.py t
 # REVISION, the revision byte in hex, is set with the ties' netlist check.
 # The floorplan is the base's, and the spares that the ECO put to use are
 # checked as wired, not as tied.
-$(ROUTE_CHECKS)/floorplan.txt: $(ROUTED)/6_final.def scripts/check_floorplan.py $(CURDIR)/build/metal_eco/edits.tcl
+$(ROUTE_CHECKS)/floorplan.txt: $(ROUTED)/6_final.def scripts/check_floorplan.py $(CURDIR)/build/metal_eco/edits.tcl $(PENDING)
 	mkdir -p $(@D)
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(CURDIR)/$(BASE_TREE)/build/flow/floorplan.json --config flow/config.mk \
-	  --lef $(LAYOUT_LEFS) --final --def $< --revision 0x$(REVISION) --used $(METAL_ECO_BUILD)/used.txt > $@.part || (cat $@.part; false)
+	  --lef $(LAYOUT_LEFS) --final --def $< --revision 0x$(REVISION) --used $(METAL_ECO_BUILD)/used.txt \
+	  --pending $(PENDING) > $@.part || (cat $@.part; false)
 	mv $@.part $@
 	cat $@
 
@@ -283,8 +284,10 @@ $(ROUTE_CHECKS)/four_state.txt: $(HANDOFF)/fec_decoder.v scripts/four_state_sim.
 # after both have run. SIGNOFF_FLAGS=--record writes the run's figures to
 # runs/signoff.csv.
 SIGNOFF_THREADS ?= 12
-# With nothing on the pending list the verdicts come from the release bars.
-SIGNOFF_FLAGS ?= $(if $(strip $(shell grep -v '^\s*\(#\|$$\)' signoff/pending 2>/dev/null)),,--release)
+# With no row of sign-off's own checks on the pending list (a key with a
+# colon) the verdicts come from the release bars. Rows of the project's own
+# checks are judged by those checks.
+SIGNOFF_FLAGS ?= $(if $(strip $(shell grep '^[^#[:space:]]*:' $(PENDING) 2>/dev/null)),,--release)
 signoff: release-gds handoff synth
 	status=0; \
 	signoff run signoff/fec_decoder.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \

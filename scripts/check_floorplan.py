@@ -199,19 +199,80 @@ class Def:
 
 
 class Checker:
-    def __init__(self):
-        self.failures = 0
+    """Items and their verdicts, with the misses that the pending list allows.
 
-    def report(self, check, faults, summary):
-        if faults:
-            self.failures += 1
-            print("FAIL %-12s %s" % (check, summary))
-            for fault in faults[:10]:
-                print("     %s" % fault)
-            if len(faults) > 10:
-                print("     ... and %d more" % (len(faults) - 10))
+    A row of the list names an item of one layout, floorplan.LAYOUT.ITEM,
+    and gives the item's figure in um where it measures one. The item still
+    runs; it is printed as MISS while it fails within that figure, and fails
+    when it fails beyond it, or when it passes and the row is still there.
+    """
+
+    def __init__(self, listed):
+        self.listed = listed
+        self.failures = []
+        self.misses = []
+
+    def report(self, check, faults, summary, figure=None):
+        row = self.listed.pop(check, None)
+        if faults and row is not None and (figure is None or figure < row["figure"] + 0.5):
+            verdict = "MISS"
+            self.misses.append(check)
+            summary += "; listed at %g um in %s" % (row["figure"], row["file"]) if figure is not None \
+                else "; listed in %s" % row["file"]
+        elif faults:
+            verdict = "FAIL"
+            self.failures.append(check)
+            if row is not None:
+                summary += "; beyond the %g um listed in %s" % (row["figure"], row["file"])
+        elif row is not None:
+            verdict = "FAIL"
+            self.failures.append(check)
+            summary += "; passes, but %s still lists it: remove the row %s" % (row["file"], row["key"])
         else:
-            print("PASS %-12s %s" % (check, summary))
+            verdict = "PASS"
+        print("%s %-12s %s" % (verdict, check, summary))
+        for fault in faults[:10]:
+            print("     %s" % fault)
+        if len(faults) > 10:
+            print("     ... and %d more" % (len(faults) - 10))
+
+    def finish(self):
+        for check, row in sorted(self.listed.items()):
+            print("FAIL %-12s %s lists %s, which this check does not have" % (check, row["file"], row["key"]))
+            self.failures.append(check)
+        if self.failures:
+            print("check_floorplan: %d checks failed (%s)" % (len(self.failures), ", ".join(self.failures)))
+            sys.exit(1)
+        if self.misses:
+            print("check_floorplan: all checks passed but the listed %s" % ", ".join(self.misses))
+        else:
+            print("check_floorplan: all checks passed")
+
+
+LAYOUTS = ("placed", "final")
+FIGURE = re.compile(r"(\d+(?:\.\d+)?) um\b")
+
+
+def listed_misses(path, layout):
+    """Rows of the pending list for this check on this layout, by item."""
+    listed = {}
+    if path is None:
+        return listed
+    for number, line in enumerate(open(path), 1):
+        words = line.split(None, 1)
+        if not words or words[0].startswith("#") or not words[0].startswith("floorplan."):
+            continue
+        key = words[0]
+        parts = key.split(".", 2)
+        figure = FIGURE.search(words[1]) if len(words) > 1 else None
+        if len(parts) != 3 or parts[1] not in LAYOUTS:
+            sys.exit("check_floorplan: %s:%d: %s names no layout of %s" % (path, number, key, ", ".join(LAYOUTS)))
+        if parts[2].startswith("reach.") and figure is None:
+            sys.exit("check_floorplan: %s:%d: %s gives no figure in um" % (path, number, key))
+        if parts[1] == layout:
+            listed[parts[2]] = {"key": key, "file": path,
+                                "figure": float(figure.group(1)) if figure else None}
+    return listed
 
 
 def reset_kind(master):
@@ -235,12 +296,13 @@ def main():
     parser.add_argument("--revision", type=lambda text: int(text, 0),
                         help="the value that the revision ties must give")
     parser.add_argument("--used", help="spares that an ECO has put to use, one name a line")
+    parser.add_argument("--pending", help="the pending list, whose floorplan rows are this check's listed misses")
     args = parser.parse_args()
 
     lef = Lef(args.lef)
     design = Def(args.def_file)
     plan = json.load(open(args.floorplan))
-    check = Checker()
+    check = Checker(listed_misses(args.pending, "final" if args.final else "placed"))
     if design.die is None or not design.rows or not design.components:
         sys.exit("check_floorplan: %s lacks a die, rows or components" % args.def_file)
     unknown = sorted({c["master"] for c in design.components.values()} - set(lef.masters))
@@ -706,6 +768,7 @@ def main():
     # Reach by kind: a spare flip-flop of the register's clock and reset kind
     # near every register, and the nearest spare clock gate of its clock
     reach = {}
+    far = defaultdict(list)
     gated = {clock for _, clock, _, _, offers in centres if "gate" in offers}
     gate_reach = (0.0, None)
     beyond_gate = 0
@@ -717,11 +780,11 @@ def main():
         x, y = (x0 + x1) / 2, (y0 + y1) / 2
         near = [abs(cx - x) + abs(cy - y) for _, clock, cx, cy, offers in centres if clock == root and kind in offers]
         distance = min(near) if near else float("inf")
-        if distance > reach.get(kind, (0.0, None))[0]:
+        if distance >= reach.get(kind, (-1.0, None))[0]:
             reach[kind] = (distance, name)
         if distance > SPARE_REACH:
-            faults.append("%s (%s, %s) is %.0f um from a spare flip-flop of its clock and kind"
-                          % (name, root, kind, distance))
+            far[kind].append("%s (%s, %s) is %.0f um from a spare flip-flop of its clock and kind"
+                             % (name, root, kind, distance))
         if root in gated:
             gate_sinks += 1
             distance = min(abs(cx - x) + abs(cy - y) for _, clock, cx, cy, offers in centres
@@ -729,12 +792,15 @@ def main():
             gate_reach = max(gate_reach, (distance, name))
             beyond_gate += distance > SPARE_GATE_REACH
     check.report("spares", faults, "%d of %d planned in %d clusters (%s), %d in use, within %.0f um of their sites;"
-                 " farthest register from a spare flip-flop of its clock and kind: %s;"
-                 " from a spare clock gate %.0f um (%s), %d of %d registers of gated clocks beyond %.0f um"
+                 " farthest register of a gated clock from a spare clock gate %.0f um (%s),"
+                 " %d of %d beyond %.0f um"
                  % (sum(kinds.values()), len(spare_names), len(plan.get("spares", [])),
                     ", ".join("%d %s" % (n, k) for k, n in sorted(kinds.items())), len(used), worst_drift,
-                    ", ".join("%s %.0f um (%s)" % (kind, distance, name) for kind, (distance, name) in sorted(reach.items())),
                     gate_reach[0], gate_reach[1], beyond_gate, gate_sinks, SPARE_GATE_REACH))
+    for kind, (distance, name) in sorted(reach.items()):
+        check.report("reach." + kind.replace(" ", "-"), far[kind],
+                     "farthest register from a spare flip-flop of its clock and kind %.0f um (%s), limit %.0f um"
+                     % (distance, name, SPARE_REACH), figure=distance)
 
     # Revision ties: each named tie in place, driving one net of its own
     faults = []
@@ -758,10 +824,7 @@ def main():
     check.report("revision", faults, "%d named ties, one net each, revision 0x%02x" % (REVISION_BITS, value)
                  if not faults else "%d named ties expected" % REVISION_BITS)
 
-    if check.failures:
-        print("check_floorplan: %d checks failed" % check.failures)
-        sys.exit(1)
-    print("check_floorplan: all checks passed")
+    check.finish()
 
 
 if __name__ == "__main__":
