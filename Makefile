@@ -27,7 +27,7 @@ $(CURDIR)/build/grade/%: build/grade/derates.sdc ;
 .PHONY: help model vectors bench early ci
 
 help:
-	@echo "make ci         what CI runs: model, unit benches, bench and mutants, synthesis, the released layout and its checks"
+	@echo "make ci         what CI runs (make -j3 ci: three streams): the design's checks, placement of rtl/ with its checks, proof and early sign-off; the upset bench; the released layout and its checks"
 	@echo "make units      unit testbenches on the RTL, with a check of their generated vectors"
 	@echo "make unit-mutants  unit testbenches on RTL copies with each surviving mutant of sign-off's draw"
 	@echo "make bench      sign-off's lock, design, bench, coverage and mutant checks"
@@ -66,12 +66,34 @@ bench:
 early: layout-place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_PLACED_DEF) -j $(THREADS) --out build/signoff/early
 
-# The released layout is the metal-only ECO of 1.2, so CI builds that (the base
-# from its commit, the ECO, the final stage and GDS) and checks it, rather than a
-# new base from rtl/.
-ci: model units unit-mutants bench synth revision-ties release-gds ci-layout-checks rtl-equivalence-1.2 upset-bench
+# CI
+# Three streams that share nothing once the grade and synthesis are made: the
+# design (the RTL's checks, the placement of a new base from rtl/ with its
+# checks, the proof of its netlist, the early sign-off and the proof against
+# release 1.2), the upset testbench on the RTL, and the released layout
+# (release 1.2 rebuilt from its commit, the metal-only ECO, the final stage and
+# GDS, and the layout's checks). make -j3 ci runs them side by side, each in
+# turn within itself. The released layout keeps the thread count of its
+# release runs.
+CI_DESIGN = model units revision-ties layout-place layout-check layout-check-negative equivalence early \
+            unit-mutants bench rtl-equivalence-1.2
+CI_RELEASE_THREADS ?= 8
 
-.PHONY: ci-layout-checks
+.PHONY: ci-design ci-upset ci-release ci-layout-checks
+ci: ci-design ci-upset ci-release
+
+ci-design ci-upset ci-release: grade synth
+
+ci-design:
+	$(MAKE) --no-print-directory -j1 $(CI_DESIGN)
+
+ci-upset:
+	$(MAKE) --no-print-directory -j1 upset-bench
+
+ci-release:
+	$(MAKE) --no-print-directory -j1 THREADS=$(CI_RELEASE_THREADS) ROUTE_THREADS=$(CI_RELEASE_THREADS) \
+	  release-gds ci-layout-checks
+
 ci-layout-checks: release-gds
 	$(MAKE) --no-print-directory $(ROUTE_CHECKS)/floorplan.txt $(ROUTE_CHECKS)/trunks.txt $(ROUTE_CHECKS)/copies.txt \
 	  metal-eco-compare trunk-spacing

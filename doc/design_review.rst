@@ -1023,9 +1023,12 @@ release 1.3 run that the README names, unless the row names another.
        fifth round it fails the floorplan check's reach: a set register of engine 0's
        inner FIFO stands 291 um from a set spare (limit 250 um).
      - minor
-     - Up to eight rounds of copy spreading. CI now builds and checks the released
-       layout (the 1.2 base and the 1.3 ECO) instead of a new base.
-     - ``make layout-check`` on a new base (fails)
+     - Up to eight rounds of copy spreading. The reach stands in ``signoff/pending``
+       with its figure (``floorplan.placed.reach.set``), and CI's floorplan check on the
+       placement of ``rtl/`` prints it as a listed miss and fails on any other fault.
+       The released layout keeps 1.2's spares (set reach 146 um).
+     - ``make layout-check`` on a new base (MISS reach.set, 291 um), ``make
+       layout-check-negative`` (``runs/ci-placement.rst``)
      - open for the next base
    * - Z1
      - The upset bench could not run on the 1.3 RTL (a register in no group, the old
