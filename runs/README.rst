@@ -143,6 +143,17 @@ otherwise. Area is the die.
      - 0
      - 5.920
      - ``signoff-release.txt``, ``handoff-readback.txt``, ``derate-compare.txt``
+   * - CI's placement of the 1.3 RTL, a new base that no release uses
+     - af6d347
+     - detailed placement, floorplan check (spare reach of set registers listed), proof,
+       early sign-off
+     - -1.71
+     - -469.7
+     - not run
+     - not run
+     - not run
+     - 5.920
+     - ``ci-placement.rst``
 
 Release 1.1 (the upset ECO on the routed 1.0 design) has its own records:
 ``upset-eco.rst`` (the ECO run), ``upset-bench-1.0.txt`` (the upset testbench on the
@@ -186,3 +197,7 @@ runs, and the proof of the final netlist against the RTL, which gave no answer),
 the 1.3 lines of ``release-digests.txt`` and ``release-rebuilds.txt``.
 ``routed-1.3.png`` is drawn like ``routed.png`` from the release run's final DEF with
 ``--mark`` on the spares that the ECO put to use.
+
+``ci-placement.rst`` records the placement of ``rtl/`` that CI runs again since af6d347,
+with the spare reach that stands in ``signoff/pending``, and the time of ``.ci/run`` in
+a clean clone.
