@@ -72,11 +72,11 @@ early: layout-place
 
 # CI
 # Three streams that share nothing once the grade and synthesis are made: the
-# design (the RTL's checks, the placement of a new base from rtl/ with its
-# checks, the proof of its netlist, the early sign-off and the proof against
-# release 1.2), the upset testbench on the RTL, and the released layout
-# (release 1.2 rebuilt from its commit, the metal-only ECO, the final stage and
-# GDS, and the layout's checks). make -j3 ci runs them side by side, each in
+# design (the RTL's checks, the reset path check on the synthesized netlist,
+# the placement of a new base from rtl/ with its checks, the proof of its
+# netlist and the early sign-off), the upset testbench on the RTL, and the
+# released layout (release 1.2 rebuilt from its commit, the metal-only ECOs of
+# 1.3 and 1.4, the final stage and GDS, and the layout's checks). make -j3 ci runs them side by side, each in
 # turn within itself. The released layout keeps the thread count of its
 # release runs.
 CI_DESIGN = model units revision-ties reset-paths reset-paths-negative layout-place layout-check layout-check-negative \

@@ -1026,9 +1026,10 @@ release 1.3 run that the README names, unless the row names another.
      - Up to eight rounds of copy spreading. The reach stands in ``signoff/pending``
        with its figure (``floorplan.placed.reach.set``), and CI's floorplan check on the
        placement of ``rtl/`` prints it as a listed miss and fails on any other fault.
-       The released layout keeps 1.2's spares (set reach 146 um).
-     - ``make layout-check`` on a new base (MISS reach.set, 291 um), ``make
-       layout-check-negative`` (``runs/ci-placement.rst``)
+       The released layout keeps 1.2's spares (set reach 146 um). With the 1.4 RTL the
+       reach is 336 um, and the input stage leaves its band (H4).
+     - ``make layout-check`` on a new base (MISS reach.set, 291 um with the 1.3 RTL,
+       336 um with 1.4's), ``make layout-check-negative`` (``runs/ci-placement.rst``)
      - open for the next base
    * - Z1
      - The upset bench could not run on the 1.3 RTL (a register in no group, the old
@@ -1061,9 +1062,10 @@ release 1.3 run that the README names, unless the row names another.
      - An APB reset inside the setup window of a CONTROL write on the line side may
        leave the copies apart for a cycle and set the flag with no upset.
      - minor
-     - Stated as a weakness (README).
-     - None: the window is not simulated
-     - open
+     - The request fields have no reset from release 1.4, so an APB reset cannot change
+       what the line copies load (H2).
+     - ``make reset-paths`` and its negative check
+     - closed in 1.4
    * - Z5
      - The interface description had no UPSET bit and the old ID.
      - serious
@@ -1126,6 +1128,84 @@ release 1.3 run that the README names, unless the row names another.
      - Unit bench: both stuck cases
      - closed as documented
 
+
+Release 1.4: handshake defects
+==============================
+
+Release 1.4 is a metal-only ECO of the routed 1.3. Rows H1 to H3 are defects of the RTL
+found by checking the block against the interface description and the specification,
+and H1 and H2 are the reasons for the RTL change after the freeze. H4 is CI's check of
+the current RTL, which the 1.3 work had taken out. Each status is that of the release
+1.4 run that the README names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 28 21 10
+
+   * - id
+     - failing case
+     - severity
+     - what the design does now
+     - test or run
+     - status
+   * - H1
+     - Both resets past the minimum, rst_apb_n released 1 to 2.5 clk_apb cycles
+       before rst_line_n: for two cycles the APB side takes the line domain as running
+       (its synchronizer's reset value) and toggles the request, then takes it back.
+       The line domain serves the pulse twice, and the next line access completes
+       with OKAY in its third or fourth cycle, a read with the data of the read before
+       the resets.
+     - serious
+     - The APB side counts the handshake as busy until its view of the line reset
+       comes from its own samples (``line_view``, two clk_apb edges), so no request
+       goes out or is taken back on the reset value and an access waits. The line
+       side's request synchronizer has one stage more than its APB reset
+       synchronizer, so it starts no access on that one's reset value.
+     - Unit bench: releases 1 to 2.5 cycles apart in both orders and 5 cycles apart,
+       CONTROL read and write 1 to 4 cycles after (67 failures before the mend, 0
+       after); bench run ``reset_both``: sixteen pairs of resets, each followed by a
+       CONTROL read (5 errors before, 0 after)
+     - closed in 1.4
+   * - H2
+     - rst_apb_n falls in the line side's access cycle of a CLEAR: the three copies
+       of the request fields reset at once, and the line side, which votes them
+       without a register, decodes CLEAR in some of the 265 counter flip-flops and
+       seven clock gate enables and not in others. Counters are left partly cleared
+       until the next CLEAR, and the line copies of CONTROL can part (Z4).
+     - serious
+     - The request fields have no reset, so they hold from before the request toggles
+       until the acknowledge is seen whatever either reset does. In the layout each
+       field flip-flop keeps its cell, and its reset pin is tied high.
+     - ``make reset-paths``: no flip-flop cleared by the APB reset reaches a line
+       flip-flop, clock gate enable or SRAM input but through a synchronizer (1.3's
+       netlist: 5,409 faults from the 21 field flip-flops; 1.4's: none), on the
+       synthesized and the final netlist, with its negative check; unit bench: the
+       fields that the line side takes equal those launched (378 faults before, 0
+       after in 4,627 launches), and rst_apb_n in each cycle of a CLEAR and a CONTROL
+       write leaves every counter cleared or every one kept
+     - closed in 1.4
+   * - H3
+     - One word delivered twice in LOCK: the fourth missed marker ends LOCK, HUNT
+       takes the marker in the next window, and in the flush cycle the inner-mask
+       position check fires on a mask that the flush drops. Outputs stay right.
+     - minor
+     - The inner-mask check, the outer-result check and the port 0 row-boundary check
+       leave out the flush cycle. The synthesized netlist is unchanged.
+     - Bench run ``lock``, with a word repeated after the second relock (the
+       assertion fires before the mend, with ENGINES 3 and 2)
+     - closed in 1.4
+   * - H4
+     - CI built only the released layout, so no CI step read the constraints against
+       the current RTL, placed it or proved a netlist of it equal to it.
+     - major
+     - CI runs the placement of ``rtl/`` again with its stops, the floorplan check and
+       its negative cases, the proof of the placed netlist and the early sign-off,
+       beside the released layout and its checks. The placement of the 1.4 RTL misses
+       two floorplan items, listed in ``signoff/pending``: the set spare reach (336 um,
+       T8) and the input stage's band (7% of its cells west of 662 um, against 90%),
+       since the global placement of the 1.4 netlist spreads the input stage east.
+     - ``make ci`` (``runs/ci-placement.rst``)
+     - open for the next base
 
 Considered and not adopted
 ==========================
