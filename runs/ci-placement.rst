@@ -48,6 +48,30 @@ Setup at detailed placement, before the clock tree and repair, is -1.71 ns (TNS
 On the released layout the same check passes every item, with the set reach at 146 um
 from 1.2's spares.
 
+Placement of the 1.4 RTL
+========================
+
+The 1.4 RTL changes only the APB register block (two flip-flops and a gate more, 21
+flip-flops without reset), but synthesis gives 121 cells fewer (37,606 against 37,727)
+and the global placement comes out different. The input stage no longer keeps to its
+band west of the first column: its 295 named cells spread from 380 to 1,497 um (median
+782 um, against 144 um with the 1.3 RTL), and it sits in the middle band between
+engines 0 and 1 (``runs/placed-1.4.png``). The set spare reach grows to 336 um. Both
+stand in ``signoff/pending``, and the check prints them as listed misses::
+
+    FAIL units        ... u_input 7% ...   (before the row)
+    MISS units        gen_engine[0] 100%, gen_engine[1] 100%, gen_engine[2] 100%, u_delay_lines 100%, u_input 7%, u_output 98%, u_registers 100%; listed in signoff/pending
+    MISS reach.set    farthest register from a spare flip-flop of its clock and kind 336 um (gen_engine[0].u_engine.u_inner_fifo.read_pointer[0]$_DFF_PP1_), limit 250 um; listed at 336 um in signoff/pending
+    check_floorplan: all checks passed but the listed units, reach.set
+
+The units row carries no figure, since the share is not a length, so any share of the
+input stage passes as a listed miss until the row is removed. The copies needed five
+rounds (closest pair 22.1 um), the constraints read without a warning, the eight
+macros are legal, the proof of the placed netlist exits 0 and the early run passes its
+five checks. No release uses this placement. The next base must hold the input stage
+to its band, for example with a region as the register blocks have, which is a layout
+change and not made here.
+
 The negative cases, all run with the pending list, fail as they must: a revision tie
 replaced (``FAIL revision``), a spare gone and another untied (``FAIL spares``), the
 set spares gone (``FAIL reach.set ... inf um ...; beyond the 291 um listed``), a row
