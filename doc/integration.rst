@@ -8,12 +8,38 @@ block is routed on met1 to met5 and carries its own supply grid on met4 and met5
 has two clocks, two resets, a 32-bit line input, a 32-bit decoded output, an APB3 slave
 and 16 scan chains. These notes say what the chip has to provide around it.
 
-The current release is 1.3, a metal-only ECO of the routed release 1.2 that adds an
-upset flag to the line side (section Release 1.3 below). Figures are those of the
-1.3 release run, ``make signoff`` in a clean clone of the commit that the README's
-Release 1.3 section names, unless a figure names another run; the figures of
-earlier releases are under History of figures. Every figure that involves the SRAMs
-rests on the kit's typical-only timing view and is an estimate.
+The current release is 1.4, a metal-only ECO of the routed release 1.3 that mends
+two faults of the register handshake (section Release 1.4 below). Figures are those
+of the 1.4 release run, ``make signoff`` in a clean clone of the commit that the
+README's Release 1.4 section names, unless a figure names another run; the figures
+of earlier releases are under History of figures. Every figure that involves the
+SRAMs rests on the kit's typical-only timing view and is an estimate.
+
+Release 1.4
+===========
+
+Release 1.4 is a metal-only ECO of the routed release 1.3, as 1.3 is of 1.2: every
+cell keeps its type and place, and only wiring changes. The outline, the pins with
+their edges, order and shapes, the port timing budgets and the LEF's obstructions
+stay as they are, so the chip takes the new GDS, netlist, parasitics and timing
+views and keeps its floorplan. What changes:
+
+* ID reads 0x46454314 (table below).
+* After both resets, whatever the order and spacing of their releases, the first line
+  access either completes with PSLVERR, while the APB side still sees the line domain
+  in reset, or is served through the handshake. Before 1.4, with rst_apb_n released 1
+  to 2.5 clk_apb cycles before rst_line_n, it could complete with OKAY and the read
+  data of the access made before the resets. An access set up in the first two clk_apb
+  cycles after rst_apb_n now waits until the APB side has sampled the line reset.
+* An APB reset during a CLEAR leaves every counter cleared or every one kept, and
+  during a CONTROL write leaves the line copies of CONTROL together. The request
+  fields that cross to the line domain have no reset, and in the layout their reset
+  pins are tied high.
+* The masks that change are mcon, met1, via, met2, via2, met3, via3 and met4; li1,
+  via4, met5 and every front-end layer are identical to 1.3's (``runs/metal-eco-1.4.rst``).
+  via3 and met4 change only where two APB reset nets leave met4.
+* The timing views, SPEF and netlist are written again from the 1.4 layout. The clock
+  trees are untouched, and the clock arrivals are 1.3's (see Clocks).
 
 Release 1.3
 ===========
@@ -60,12 +86,14 @@ release  ID          revision byte
 1.1      0x46454301  0x01
 1.2      0x46454312  0x12
 1.3      0x46454313  0x13
+1.4      0x46454314  0x14
 =======  ==========  ==============
 
 Releases 1.0 and 1.1 read the same value, so a chip that must tell them apart needs
 to know it from outside the block (interface description, ID). Each revision bit
-comes from a tie cell of its own, ``u_registers.u_revision_tie_0`` to ``_7``, and
-release 1.3 moved the load of ``u_revision_tie_0`` from its LO to its HI output.
+comes from a tie cell of its own, ``u_registers.u_revision_tie_0`` to ``_7``. Release
+1.3 moved the load of ``u_revision_tie_0`` from its LO to its HI output, and release
+1.4 moved those of ties 0 and 1 back to LO and that of tie 2 to HI.
 
 Upsets
 ------
@@ -102,11 +130,11 @@ clk_apb    system APB clock       south  20 ns (50 MHz),         40 ns
 =========  =====================  =====  ======================  ===========
 
 clk_line is the line rate divided by 32. The block contains both clock trees, whose
-cells release 1.3 leaves as 1.2 placed them. clk_line arrives at its registers between
+cells releases 1.3 and 1.4 leave as 1.2 placed them. clk_line arrives at its registers between
 2.436 and 2.897 ns at ss_100C_1v60, a skew of 0.461 ns (1.337 to 1.581 ns and 0.244 ns
 at tt_025C_1v80, 0.890 to 1.054 ns and 0.165 ns at ff_n40C_1v95), measured on wires
 extracted as sign-off extracts them and without OCV, against targets of at most
-3.5 ns of insertion and 0.6 ns of skew. clk_apb arrives between 2.620 and 2.651 ns at
+3.5 ns of insertion and 0.6 ns of skew. clk_apb arrives between 2.620 and 2.652 ns at
 ss, ending with clk_line, so that the paths between the two register blocks hold in
 scan shift. Each corner's timing view gives the insertion delay of both clocks as
 its minimum and maximum clock tree path, and the chip's clock tree should balance
@@ -137,7 +165,8 @@ rst_line_n  8 clk_line cycles and 6       every line register, the input stage b
             clk_apb cycles, whichever is  to HUNT, counters to zero, outputs low; a
             longer (120 ns with nominal   line access in progress ends with PSLVERR
             clocks), both clocks running
-rst_apb_n   the same                      every APB register, CONTROL back to its
+rst_apb_n   the same                      every APB register but the held request
+                                          fields, CONTROL back to its
                                           reset value, which is sent to the line
                                           domain after the release; the line domain
                                           keeps running and counting
@@ -153,9 +182,9 @@ Pins
 Every signal pin sits on the edge planned for it. The order and spans below are those
 of the 1.0 LEF (pin centres), from south to north on the west and east edges and from
 west to east on the south and north edges. Release 1.2 placed the pins again in the
-same order on the same edges, and release 1.3 keeps 1.2's pins exactly (sign-off's
-frozen check), so the chip should take positions from the 1.3 LEF, which equal
-1.2's.
+same order on the same edges, and releases 1.3 and 1.4 keep 1.2's pins exactly
+(sign-off's frozen check), so the chip should take positions from the 1.4 LEF, which
+equal 1.2's.
 
 =====  =====  ==================  =========================================================
 edge   layer  span (um)           pins in order
@@ -293,8 +322,8 @@ A chip whose flops next to the block are balanced against the block's insertion 
 Views
 =====
 
-``make handoff`` writes the views of the released layout (for 1.3, the metal-only
-ECO of 1.2) into ``build/handoff``, and ``make signoff`` writes them as part of the
+``make handoff`` writes the views of the released layout (for 1.4, the metal-only
+ECO of 1.3) into ``build/handoff``, and ``make signoff`` writes them as part of the
 whole sign-off build.
 
 +-------------------------+-----------------------------------------------------+
@@ -349,8 +378,8 @@ estimate). The grade step ``scripts/grade.py`` reads the installed PDK and write
 derates for each corner, the SRAMs' run-time views and the clock trunk rule into
 ``build/grade``. A frozen copy of a routed result can be judged with
 ``-D layout=FOLDER -D netlist=FILE``. ``make signoff`` instead rebuilds release 1.2
-from its commit, checks it against its digests, makes the 1.3 ECO on it, writes the
-GDS and the views, and runs the command and the project's own checks.
+from its commit, checks it against its digests, makes the 1.3 and 1.4 ECOs on it,
+writes the GDS and the views, and runs the command and the project's own checks.
 
 Spare cells and metal-only ECOs
 ===============================
@@ -364,7 +393,9 @@ for long legs, and always one conb_1 tie cell. Every spare is named ``spare_``
 followed by its unit, cluster number, kind and index (for example
 ``spare_engine1_0_sdlclkp_0``, or ``spare_registers_2_tie`` for a cluster's tie), so
 it is found by name in the netlist and the layout. Release 1.3 puts 15 of them to
-use, in ``line_registers_0``, ``line_registers_1`` and ``engine1_9``.
+use, in ``line_registers_0``, ``line_registers_1`` and ``engine1_9``, and release 1.4
+four more and the tie of ``registers_0``, whose high output now also holds the reset
+pins of the request field flip-flops.
 
 An unused spare's inputs are tied by its own cluster's tie cell and its output is
 unloaded, except that a spare flip-flop's output may feed the next scan input. Spare
@@ -435,3 +466,7 @@ positions again in 1.2, in the same order on the same edges. In the 1.2 sign-off
 (f68ae12) the router counted 0 violations at the die's edge. The release 1.2
 rehearsal of a metal-only ECO (revision 0x13 by one tie's load, met3 and via2 frozen
 as well) is kept as a record in ``runs/rehearsal-eco.rst``.
+
+Release 1.3 (0d575fd, ``runs/signoff-1.3.txt``), the metal-only ECO of 1.2: clk_line
+between 2.436 and 2.897 ns at ss (skew 0.461 ns; 0.244 ns at tt and 0.165 ns at ff),
+clk_apb between 2.620 and 2.651 ns at ss, 127.17 mW and an IR drop of 0.024%.
