@@ -150,3 +150,9 @@ Not checked
   those stop on a name in them that matches nothing.
 * The flow's stops were not made to fail again here; the placement trials saw each of
   them fail once (``placement-trial.rst``).
+
+With the 1.4 RTL and ECO, ``.ci/run`` passed in a clean clone of 8531632 (empty HOME,
+empty build folder, no core limit) in 10.5 minutes, while a sign-off run with twelve
+jobs shared the machine. The design stream ran the reset path check and its negative
+check in place of the proof against release 1.2, and the release stream built the 1.3
+and 1.4 ECOs and checked the final netlist's reset paths.

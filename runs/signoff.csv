@@ -3,16 +3,16 @@ fec_decoder,bench_line_words_per_kcycle,1000
 fec_decoder,cell_area_um2,516706
 fec_decoder,core_area_um2,5.84999e+06
 fec_decoder,die_area_um2,5.91984e+06
-fec_decoder,excepted_endpoints,5488
+fec_decoder,excepted_endpoints,5450
 fec_decoder,exceptions,12
 fec_decoder,hold_slack_ns,0.094655
 fec_decoder,max_delays_ns,52.8
 fec_decoder,period_ns,12.8
-fec_decoder,power_mw,127.171
-fec_decoder,setup_slack_ns,0.838347
-fec_decoder,synth_cells,37727
-fec_decoder,timed_endpoints,35414
-fec_decoder,wire_length_um,2.46796e+06
+fec_decoder,power_mw,127.172
+fec_decoder,setup_slack_ns,0.838718
+fec_decoder,synth_cells,37606
+fec_decoder,timed_endpoints,35378
+fec_decoder,wire_length_um,2.46868e+06
 fec_decoder_rehearsal,bench_line_words_per_kcycle,1000
 fec_decoder_rehearsal,cell_area_um2,516703
 fec_decoder_rehearsal,core_area_um2,5.84999e+06
