@@ -154,6 +154,27 @@ otherwise. Area is the die.
      - not run
      - 5.920
      - ``ci-placement.rst``
+   * - release 1.4, metal-only ECO of 1.3, sign-off with ``--record``
+     - 7d7d4bb
+     - GDS, whole sign-off (SIGNOFF PASS), own checks
+     - 0.839
+     - 0
+     - 0.095
+     - 0
+     - 0
+     - 5.920
+     - ``signoff-1.4.txt``, ``metal-eco-1.4.rst``, ``reset-paths.txt``
+   * - CI's placement of the 1.4 RTL, a new base that no release uses
+     - 8531632
+     - detailed placement, floorplan check (spare reach of set registers and the input
+       stage's band listed), proof, early sign-off
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - 5.920
+     - ``ci-placement.rst``, ``placed-1.4.png``
 
 Release 1.1 (the upset ECO on the routed 1.0 design) has its own records:
 ``upset-eco.rst`` (the ECO run), ``upset-bench-1.0.txt`` (the upset testbench on the
@@ -201,3 +222,12 @@ the 1.3 lines of ``release-digests.txt`` and ``release-rebuilds.txt``.
 ``ci-placement.rst`` records the placement of ``rtl/`` that CI runs again since af6d347,
 with the spare reach that stands in ``signoff/pending``, and the time of ``.ci/run`` in
 a clean clone.
+
+Release 1.4 (the metal-only ECO of 1.3) has these records: ``signoff-1.4.txt`` (the
+sign-off run with ``--record`` and the release run in a clean clone, with the own
+checks), ``metal-eco-1.4.rst`` (the spares used, the fixed edits, the sessions, the DEF
+and mask comparisons), ``reset-paths.txt`` (the reset path check on the netlists of
+1.3 and 1.4), the 1.4 section of ``ci-placement.rst`` with ``placed-1.4.png``, and the
+1.4 lines of ``release-digests.txt``. ``routed-1.4.png`` is drawn like
+``routed-1.3.png`` from the final DEF of 1.4 with ``--mark`` on the spares that both
+ECOs put to use.
