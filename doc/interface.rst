@@ -60,7 +60,9 @@ offset   name              access  domain  reset       content
                                                        STATUS.UPSET
 0x00C    STATUS            RO      line    0           bits 1:0 state (0 HUNT, 1 VERIFY,
                                                        2 LOCK), bit 2 UPSET (see Upset
-                                                       flag), bits 8:4 alignment offset
+                                                       flag), bits 8:4 offset of the last
+                                                       alignment taken (0 after
+                                                       rst_line_n)
 0x010    CORRECTED_BITS    RO      line    0           counter
 0x014    FAILED_CODEWORDS  RO      line    0           counter
 0x018    LOCK_LOSSES       RO      line    0           counter
@@ -73,8 +75,9 @@ offset   name              access  domain  reset       content
 
 Unused bits read as zero and ignore writes. A transfer to any other offset, including
 DROPPED_COMMITS of an engine that is not built, completes at once with PSLVERR, reads
-zero and has no effect. A write to a read-only register completes at once with no
-error and no effect, and a read of COMMAND returns zero with no error.
+zero and has no effect. A write to a read-only register completes at once with no error
+and no effect, and a read of COMMAND returns zero at once, with no handshake and no
+error.
 
 ID
 --
@@ -235,9 +238,11 @@ rst_line_n alone
   Every line flip-flop is cleared: the input stage returns to HUNT, all valid tags are
   cleared, counters are zero, and the line copy of CONTROL takes its reset value. The
   SRAM contents are kept but are never read, since no row is valid. ``rx_lock``,
-  ``rx_slip`` and the ``dec_*`` outputs are low. On the APB side, a line access in
-  progress completes with PSLVERR and no effect, and a line access made while the line
-  domain is in reset as the APB side sees it completes at once with PSLVERR. The APB
+  ``rx_slip`` and the ``dec_*`` outputs are low. The line domain stays in reset for the
+  two clk_line edges after rst_line_n rises, so the pin register takes its first word
+  at the third. On the APB side, a line access in progress completes with PSLVERR and
+  no effect, and a line access made while the line domain is in reset as the APB side
+  sees it completes at once with PSLVERR. The APB
   side sees the line reset through its two-stage synchronizer, from up to three clk_apb
   cycles after rst_line_n falls until up to three after it rises. APB registers keep
   their values. After the release, the APB side sends its CONTROL value

@@ -100,16 +100,10 @@ whose result would change.
   first (which frees its place for an arrival in the same cycle), then a drop on
   arrival (a codeword whose last write issues in that cycle still counts as held), then
   the choice of operation, so the next codeword may issue in the cycle of a drop.
-* An inner decode is counted at e(j, 13) + 21, a commit at its last write, and a failed
-  data row when its position 13 is delivered. The flush drops everything not counted
-  before it. The generator fails when any counted event lies within 16 cycles of a
-  flush (8 for a commit), or when the row that straddles the flush would count anything.
-  The lock run picks its slips and its repeat from fixed lists until this holds.
-* The HUNT search resumes with the window after the one that ended LOCK or VERIFY, and
-  a marker found there is taken at once, because the specification's HUNT searches in
-  every cycle.
-* VERIFY needs two hits of its own, so the first lock comes with the third marker after
-  the HUNT match.
+* The generator keeps counted events clear of a flush: it fails when any lies within 16
+  cycles of one (8 for a commit), or when the row that straddles the flush would count
+  anything. The lock run picks its slips and its repeat from fixed lists until this
+  holds.
 
 Runs
 ====

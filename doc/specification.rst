@@ -126,10 +126,12 @@ state     behaviour
 HUNT      Every cycle all 32 offsets of the window are compared with the marker.
           The lowest offset with an exact match is taken: the alignment changes to
           that offset, the matching word becomes word 29 of a frame, ``rx_slip``
-          pulses for one cycle and the state moves to VERIFY.
+          pulses for one cycle and the state moves to VERIFY. After VERIFY or LOCK
+          ends, the search starts with the next window.
 VERIFY    Word 29 of each frame is compared with the marker. A word that differs in
           at most 2 bits is a hit. Two hits in a row move the state to LOCK. A miss
-          returns the state to HUNT.
+          returns the state to HUNT. The HUNT match does not count, so hits at the
+          markers of the next two frames move the state to LOCK.
 LOCK      Word 29 of each frame is compared. A hit clears the miss count, a miss
           (3 or more bits differ) increments it, and the fourth miss in a row is a
           loss of lock: the state returns to HUNT and the pipeline is flushed.
@@ -139,7 +141,9 @@ The marker search runs on registered data, never between the ``rx_data`` pins an
 first flip-flop. In LOCK every checked marker word that differs from the marker in at
 least one bit counts as a marker error. Each loss of lock counts once. While the HUNT
 bit of the CONTROL register is set the state is held in HUNT and no search is made; if
-the state was LOCK this counts as a loss of lock and flushes the pipeline.
+the state was LOCK this counts as a loss of lock and flushes the pipeline. HUNT takes
+effect before the marker check of the same window, which is then neither made nor
+counted.
 
 ``rx_lock`` is high while the state is LOCK. ``rx_slip`` is high for one cycle after
 each new alignment taken in HUNT, and tells the deserializer that the block has moved
@@ -254,12 +258,14 @@ in this order of priority:
 1. to the oldest queued undo write for that bank;
 2. to the next operation of the correction commit, if it is for that bank and ready.
 
-A correction is one word of an outer codeword with at least one flipped bit. The commit
-unit holds at most two codewords and serves them in order. For the codeword at its head
-it issues the reads of all its corrections, in position order, then the writes in
-position order. A write may issue no earlier than two cycles after the last read of
-that codeword, and it writes the word read on port 0 XORed with the error mask. The
-next codeword's first read may issue in the cycle after the last write.
+A correction is one word of an outer codeword with at least one flipped bit. Only an
+outer codeword with at least one correction enters the commit unit; any other takes no
+place and is never dropped or counted there. The commit unit holds at most two codewords
+and serves them in order. For the codeword at its head it issues the reads of all its
+corrections, in position order, then the writes in position order. A write may issue no
+earlier than two cycles after the last read of that codeword, and it writes the word
+read on port 0 XORed with the error mask. The next codeword's first read may issue in
+the cycle after the last write.
 
 Corrections are committed all or none. Let d be the cycle of the outgoing read of the
 word of the first write. If that write has not issued before cycle d, the codeword is
@@ -270,10 +276,11 @@ codeword leave at least 29 cycles after the first, so once the first write has i
 the others always complete. Dropped codewords pass uncorrected.
 
 Within one cycle a deadline drop is decided first, then a drop on arrival, then the
-choice of operation, so the next codeword's first read may issue in the cycle of a
-drop. The dropped-commit count is taken in that cycle. CONTROL.CORRECT is sampled with
-each codeword's decision (at position 0 for an inner codeword, with the 14 tags for an
-outer one), and corrections already queued are still committed after it falls.
+choice of operation, so the next codeword's first read may issue in the cycle of a drop.
+The dropped-commit count is taken in that cycle. CONTROL.CORRECT is sampled with each
+codeword's decision (in e(j, 0) for inner codeword j, and in e(r + 28, 0) - 1, with its
+14 tags, for the outer codeword of data row r), and corrections already queued are still
+committed after it falls.
 
 No SRAM address is written on port 0 in a cycle in which it is read on port 1.
 
@@ -319,6 +326,10 @@ MARKER_ERRORS      marker words checked in LOCK that differ from the marker
 DROPPED_COMMITS k  outer codewords of engine k dropped by the commit deadline or a full
                    queue
 =================  ===================================================================
+
+A flush in cycle f drops the count of an inner decode whose e(j, 13) + 21 (e as in the
+engine schedule) is later than f and of an outer codeword whose last write issues later
+than f.
 
 A counted event and a CLEAR in the same cycle leave the counter holding that event's
 increment. When CONTROL.CORRECT is 0 the engines neither correct nor count, and the
